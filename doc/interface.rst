@@ -1,0 +1,250 @@
+Mountaineer-DBF interface
+=========================
+
+This document gives everything that can be seen at the ports and in the registers of
+``dbf_top`` and ``dbf_partition``. The numerical processing behind the ports is described
+in the plan. Bit 0 is the least significant bit of every field. All samples are two's
+complement.
+
+Top-level ports
+---------------
+
+========================  =====  ====  ==========  ========================================
+Port                      Dir    Bits  Clock       Function
+========================  =====  ====  ==========  ========================================
+``clk``                   in     1                 core clock, 137 MHz
+``rst_n``                 in     1                 core reset, active low
+``beam_valid``            in     1     ``clk``     a beam sample is on ``beam_data``
+``beam_data``             in     80    ``clk``     four beams, 10-bit I and Q each
+``beam_dwell``            in     1     ``clk``     dwell-switch strobe, travels with the sample
+``elem_valid``            out    1     ``clk``     an element sample is on ``elem_data``
+``elem_data``             out    192   ``clk``     eight elements, 12-bit I and Q each
+``ring_clk``              in     1                 register ring clock, 25 MHz
+``ring_rst_n``            in     1                 ring reset, active low
+``ring_in_valid``         in     1     ring_clk    ring byte valid
+``ring_in_data``          in     8     ring_clk    ring byte
+``ring_out_valid``        out    1     ring_clk    ring byte valid
+``ring_out_data``         out    8     ring_clk    ring byte
+``scan_en``               in     1                 scan shift enable
+``scan_mode``             in     1                 scan test mode, bypasses the reset synchronizers
+``scan_in``               in     25                scan chain inputs
+``scan_out``              out    25                scan chain outputs
+========================  =====  ====  ==========  ========================================
+
+Beam b occupies ``beam_data[20b+19:20b]``, with I in the low ten bits and Q in the high ten.
+Element e occupies ``elem_data[24e+23:24e]``, with I in the low twelve bits and Q in the
+high twelve. ``elem_data`` holds its last value while ``elem_valid`` is low.
+
+Scan chains ``scan_in[5k+4:5k]`` and ``scan_out[5k+4:5k]`` belong to ``u_partition<k>``
+(bits 0 to 3 of each group are ``clk`` chains, bit 4 the ``ring_clk`` chain). Bits 20 to 23
+are the top's own ``clk`` chains and bit 24 its ``ring_clk`` chain. Until scan is inserted
+every ``scan_out`` bit is driven low.
+
+Partition ports
+---------------
+
+Every partition port is registered at the partition boundary.
+
+========================  =====  ====  ==========  ========================================
+Port                      Dir    Bits  Clock       Function
+========================  =====  ====  ==========  ========================================
+``clk``, ``rst_n``        in     1                 as at the top, ``rst_n`` unsynchronized
+``beam_valid``            in     1     ``clk``     gained sample valid, even phase only
+``beam_data``             in     80    ``clk``     gained beams, 10-bit I and Q
+``beam_dwell``            in     1     ``clk``     dwell strobe, with its sample
+``beam_dwell_next``       in     7     ``clk``     dwell that the next strobe selects
+``elem_valid``            out    1     ``clk``     element pair valid
+``elem_data``             out    48    ``clk``     element 2k in bits 23:0, 2k+1 in bits 47:24
+``tlm_peak``              out    4     ``clk``     one-cycle pulse per allocated peak
+``tlm_drop``              out    4     ``clk``     one-cycle pulse per dropped peak
+``ring_clk``, ``ring_rst_n``  in 1                 as at the top, ``ring_rst_n`` unsynchronized
+``ring_in_valid``, ``ring_in_data``  in  1, 8  ring_clk  ring input
+``ring_out_valid``, ``ring_out_data`` out 1, 8 ring_clk  ring output
+``scan_en``, ``scan_mode`` in    1                 as at the top
+``scan_in``, ``scan_out`` in, out 5                four ``clk`` chains, then the ``ring_clk`` chain
+========================  =====  ====  ==========  ========================================
+
+The telemetry bits are ordered {iteration 2 element 2k+1, iteration 2 element 2k,
+iteration 1 element 2k+1, iteration 1 element 2k}, bit 0 last in that list.
+
+Beam input
+----------
+
+A sample is taken in every cycle in which ``beam_valid`` is high. The nominal rate is one
+sample every second cycle. The block processes samples on its even phase, one sample per
+two cycles, through a one-sample alignment register:
+
+* a sample that arrives in the cycle before an even-phase cycle goes straight to the gain
+  stage;
+* a sample that arrives in the cycle before an odd-phase cycle waits one cycle in the
+  alignment register;
+* a sample that arrives while the alignment register is full and not being emptied in that
+  cycle is dropped, and the input overrun counter is incremented;
+* the ``beam_dwell`` strobe of a dropped sample moves to the next accepted sample.
+
+With samples on alternate cycles nothing is dropped, whichever phase they take. With
+samples on every cycle, every second one is dropped. After a phase slip (samples at cycles
+0, 2, 4, 7, 9, 11) no sample is dropped, and the samples after the slip take one cycle more.
+
+The phase bit toggles in every cycle and starts in a fixed state when the top leaves
+reset. Samples are not accepted (they are ignored and not counted) while ``rst_n`` is
+asserted and for 64 cycles after the top's synchronized reset is released, while the
+partitions reload their register copies of SRAM words.
+
+Dwell strobes
+-------------
+
+``beam_dwell`` on an accepted sample steps the dwell sequencer (see the register map) and
+makes the new dwell's weights active from that sample on, in all eight elements. Strobes
+must be at least 4 accepted samples apart. A strobe that follows the previous accepted
+strobe by fewer than 4 accepted samples is ignored (the dwell does not change) and the
+early-strobe counter is incremented. The first strobe after reset is always accepted.
+
+Element output
+--------------
+
+``elem_valid`` is high for one cycle per processed sample, so at most every second cycle,
+and all eight elements are updated together. The latency from a sample on the beam ports
+to its elements on the element ports is 285 cycles for a sample that goes straight to the
+gain stage, and 286 cycles for one that waits in the alignment register. It is the same
+for all eight elements.
+
+Register ring
+-------------
+
+The ring is eight bits wide with a valid and is clocked by ``ring_clk``. It passes through
+five nodes in this order: node 0 in the top (the head), then ``u_partition0`` to
+``u_partition3`` (nodes 1 to 4), and back through the top to ``ring_out_*``. The head adds
+two ``ring_clk`` cycles, each partition two, and the return path one, so a byte leaves
+``ring_out_data`` 11 cycles after it entered ``ring_in_data``.
+
+A frame is 21 bytes with ``ring_in_valid`` high on each. Consecutive frames may follow
+with no gap. A byte with ``ring_in_valid`` low between frames is ignored, and valid low
+inside a frame is not allowed (the frame is then broken off and the node waits for the
+next byte with valid high as the start of a frame).
+
+=======  =================  ==============================================================
+Byte     Field              Meaning
+=======  =================  ==============================================================
+0        hop                decremented by every node; the node that receives 0 executes
+1        command            bit 7: 1 write, 0 read; bits 6:0 are passed unchanged
+2        address high       register or word address within the node, bits 15:8
+3        address low        bits 7:0
+4 - 11   write data         64 bits, least significant byte first; passed unchanged
+12 - 19  read data          replaced by the target on a read that is executed
+20       status             the target ORs in bit 0 (executed) or bit 1 (refused)
+=======  =================  ==============================================================
+
+Every node decrements the hop byte modulo 256 as it passes, so a frame sent with hop h is
+executed by node h and leaves the ring with hop h-5. A frame sent with a hop of 5 or more
+passes through unexecuted. Registers narrower than 64 bits take the low bits of the write
+data and return zeros in the upper bits of the read data.
+
+A node hands each frame to its ``clk`` domain by a four-phase request and acknowledge
+handshake. Reads are requested when byte 3 has been received and writes when byte 11 has
+been received. The node refuses a frame (status bit 1, nothing executed, read data passed
+unchanged) if at byte 1 its ``clk`` domain is in reset or the previous handshake has not
+finished, or if a read's data has not been returned by the time byte 12 reaches the node.
+At 137 MHz a handshake finishes within six ``ring_clk`` cycles, so back-to-back frames to
+one node are all executed. A write is executed exactly once or not at all: status bit 0
+means that it was handed over, and it is performed within 32 ``clk`` cycles of byte 11.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain of every level and ``ring_rst_n`` the ``ring_clk``
+domain. ``rst_n`` is synchronized in both edges in each level, so the ``clk`` domain enters
+reset two to three cycles after ``rst_n`` falls and leaves it two to three cycles after it
+rises. This lets an SRAM access that is under way complete. ``ring_rst_n`` is asserted
+asynchronously and released through a two-flop synchronizer.
+
+Both resets must be held low for at least 8 ``ring_clk`` cycles (320 ns, 44 ``clk``
+cycles). That covers a full handshake on the slower clock.
+
+========================  ===============================================================
+Reset                     Effect
+========================  ===============================================================
+``rst_n`` alone           ``clk``-domain registers, counters and pipelines cleared,
+                          registers to their reset values, ``elem_valid`` low. SRAM
+                          contents are kept. Frames for a ``clk`` domain in reset are
+                          refused. After release the partitions reload the active and
+                          pending weights, the pulse head words and the main-lobe taps
+                          from the SRAMs, and beam samples are ignored for 64 cycles.
+``ring_rst_n`` alone      ring nodes cleared; a frame in flight is lost. A write that the
+                          ``clk`` side had already taken completes; none is half done.
+                          ``clk``-domain registers and traffic are not affected.
+both                      both of the above
+========================  ===============================================================
+
+Register map
+------------
+
+Addresses are 16-bit word addresses within a node. Data is up to 64 bits.
+
+Node 0, the top (``dbf_top``):
+
+==============  ====  =====  =============  ==============================================
+Address         Bits  Reset  Access         Function
+==============  ====  =====  =============  ==============================================
+0x0000-0x007F   7     0      read, write    dwell table entry 0 to 127
+0x0080          7     0      read, write    last table index (the sequence length less 1)
+0x0081          7     0      read           sequencer position
+0x0100-0x0103   24    0x400  read, write    beam 0 to 3 gain, I coefficient in bits 11:0,
+                                            Q coefficient in bits 23:12 (reset is 1 + 0j)
+0x0200-0x020F   24    0      read, clear    peak counters, index 2e + (iteration - 1)
+0x0210-0x021F   24    0      read, clear    drop counters, index 2e + (iteration - 1)
+0x0220          24    0      read, clear    input overrun counter
+0x0221          24    0      read, clear    early-strobe counter
+==============  ====  =====  =============  ==============================================
+
+A write of any value to a counter clears it. Counters saturate at 0xFFFFFF. Unlisted
+addresses read as zero and ignore writes.
+
+Nodes 1 to 4, the partitions (``dbf_partition``):
+
+==============  ====  =====  =============  ==============================================
+Address         Bits  Reset  Access         Function
+==============  ====  =====  =============  ==============================================
+0x0000-0x00FF   64    kept   read, write    weight SRAM, word 2d + j for dwell d and
+                                            element 2k + j
+0x0100-0x01FF   64    kept   read, write    pulse SRAM, word 32s + w for shape s, taps 4w
+                                            to 4w + 3
+0x0200          17    0x1FFFF read, write   iteration 1 threshold
+0x0201          17    0x1FFFF read, write   iteration 2 threshold
+0x0202          3     0      read, write    iteration 1 pulse shape
+0x0203          3     0      read, write    iteration 2 pulse shape
+==============  ====  =====  =============  ==============================================
+
+A weight word holds beam b's weight in bits 16b+15:16b, with I in the low byte and Q in the
+high byte. A pulse word holds tap 4w + i in bits 16i+15:16i.
+
+Collisions
+----------
+
+=============================================  =============================================
+Requests that meet                             Outcome
+=============================================  =============================================
+Ring write to a weight word that is active     The SRAM and the active registers are written.
+                                               Samples that enter the beamformer after the
+                                               write's handshake ends use the new weight.
+Ring write to the pending dwell's weight word  The SRAM and the pending registers are
+(already prefetched)                           written, so the next strobe swaps in the new
+                                               word.
+Ring write to weights during a prefetch read   The write is performed after the read, and the
+of the same word                               pending register takes the written value.
+Ring write to a pulse word held in the head    The SRAM and the held registers are written.
+or main-lobe registers                         Generators allocated after the handshake ends
+                                               use the new taps. A generator that is already
+                                               running keeps the words that it has fetched.
+Ring access to a pulse word                    Waits for a free slot of the eight-cycle
+                                               schedule, at most eight cycles.
+Ring access to a weight word during a prefetch Waits for the prefetch, at most three cycles.
+Strobe closer than 4 samples                   Ignored and counted (see Dwell strobes).
+Peak with no free generator                    Dropped: no pulse, ``tlm_drop`` pulses, and
+                                               the sample stays as it is.
+Write to a pulse shape register                The iteration reloads its head and main-lobe
+                                               registers and allocates no generator for 64
+                                               cycles; peaks in that time are not counted.
+Frame while the other side is in reset         Refused, status bit 1.
+Frame while a handshake is outstanding         Refused, status bit 1.
+=============================================  =============================================
