@@ -117,3 +117,173 @@ position is 0 and the active dwell is table[0]. An accepted strobe moves the pos
 each partition fetches the pending dwell's two weight words into shadow registers before
 the strobe and swaps them in on the strobe sample. After ``rst_n`` every partition starts
 with dwell 0 active and fetches the pending dwell.
+
+Latency
+-------
+
+Every stage runs every cycle with its valid alongside, so you can count a sample's latency
+stage by stage.
+
+=========================================  ==========  ==========
+Stage                                      Level       Cycles
+=========================================  ==========  ==========
+input register                             top         1
+alignment register                         top         0 or 1
+gain                                       top         2
+broadcast                                  top         2
+input register                             partition   1
+beamformer                                 partition   5
+iteration 1                                partition   136
+iteration 2                                partition   136
+element alignment and output register      partition   2
+output                                     top         0
+total                                                  285 or 286
+=========================================  ==========  ==========
+
+A sample that arrives in the cycle before an odd-phase cycle spends one cycle in the
+alignment register and takes 286 cycles. Both totals are within the specification's limit
+of 291 cycles. Every partition is fed through its own two broadcast stages, and element 2k
+waits one cycle in the element alignment so that both elements of a partition leave
+together. The latency is the same on all eight elements, and a dwell switch lands on the
+same sample across the array.
+
+The 136 cycles of an iteration are 68 samples of one element, which is the 64-sample half
+window plus the detection depth. The delay SRAM has 256 words shared by the two elements,
+so each element has 128 entries, of which about 68 are used. The valid cannot be stored in
+the 32-bit delay word, so each iteration delays it by the same 136 cycles in registers
+beside the SRAM.
+
+Pulse SRAM schedule
+-------------------
+
+``u_pulses`` is a single-port SRAM that feeds every generator of both iterations. It is
+read on a fixed frame of eight cycles. Slot g belongs to generator g of iteration 1 and
+slot 3 + g to generator g of iteration 2. The remaining slots are free for ring accesses
+and for the reloads of the held copies.
+
+======  ==================  ==================  ==================
+Slot    GENERATORS = 1      GENERATORS = 2      GENERATORS = 3
+======  ==================  ==================  ==================
+0       iteration 1, g = 0  iteration 1, g = 0  iteration 1, g = 0
+1       free                iteration 1, g = 1  iteration 1, g = 1
+2       free                free                iteration 1, g = 2
+3       iteration 2, g = 0  iteration 2, g = 0  iteration 2, g = 0
+4       free                iteration 2, g = 1  iteration 2, g = 1
+5       free                free                iteration 2, g = 2
+6       free                free                free
+7       free                free                free
+======  ==================  ==================  ==================
+
+A word holds four taps, which a generator applies to four samples of its element, one
+every second cycle. A word therefore lasts eight cycles, and one read a frame keeps a
+generator fed whatever the number of generators.
+
+A newly allocated generator starts from the head registers, which hold words 0 and 1 of
+its iteration's selected shape. They cover the first 16 cycles of the pulse. The
+generator's own slot comes within eight cycles and its read data is captured one cycle
+later, so no allocation waits for a slot.
+
+The detector path subtracts taps 67 to 72 of each pulse (see Peak cancellation). The
+main-lobe registers hold those taps, taken from words 16 to 18 of the selected shape, so
+the detector path never reads the SRAM.
+
+A ring write to a word held in the head or main-lobe registers also writes the held copy.
+After ``rst_n`` and after a write to its pulse shape register, an iteration reloads its
+five held words in free slots. A ring access takes the first free slot ahead of a reload,
+so it never waits more than one frame.
+
+Dwell switch and prefetch
+-------------------------
+
+Each partition keeps the weights of two dwells in registers: the active dwell's in the
+active registers and the pending dwell's in the shadow registers. Dwell d occupies weight
+SRAM words 2d and 2d + 1, one for each element of the partition. When
+``beam_dwell_next`` changes, the partition reads the pending dwell's two words into the
+shadow registers. When the strobe sample enters the beamformer, the shadow registers are
+copied to the active registers, and that sample is the first to use the new weights.
+
+The top changes ``beam_dwell_next`` at the partition ports in the cycle in which the
+strobe sample that stepped the sequencer is there. This keeps the fetch for the following
+dwell from overwriting the shadow registers before they are swapped in. The strobe and
+``beam_dwell_next`` pass the same broadcast stages to every partition, so all eight
+elements switch on the same sample.
+
+The minimum strobe spacing of 4 accepted samples follows from the worst-case fetch. The
+weight SRAM is single-port and shared with ring accesses, and the fetch has priority over
+them, so it waits at most for a ring access that is already under way. Its two reads and
+the capture of their data end at most five cycles after ``beam_dwell_next`` changes. A
+strobe 4 accepted samples later arrives at least 8 cycles later, when the shadow registers
+have been full for 3 cycles. A closer strobe could swap in a half-fetched shadow set, so
+the top ignores it and counts it.
+
+A ring write to a weight word that the active or shadow registers hold also writes that
+register, and a write that meets a fetch of the same word is performed after the read and
+written through to the shadow register. The interface document states from which sample
+each write takes effect.
+
+``rst_n`` clears the dwell table, so dwell 0 is both active and pending after reset. Each
+partition then reads its two dwell 0 words into the active and the shadow registers before
+the top accepts a sample.
+
+Clocking and resets
+-------------------
+
+============  ===================  ===========  ===========================================
+Clock         Period, ``func``     ``shift``    Domain
+============  ===================  ===========  ===========================================
+``clk``       7.299 ns (137 MHz)   40 ns        datapath, configuration, telemetry
+``ring_clk``  40 ns (25 MHz)       40 ns        register ring, asynchronous to ``clk``
+============  ===================  ===========  ===========================================
+
+You run the block in one of two modes, ``func`` and ``shift``, and every constraint set
+and sign-off configuration uses these names. Clock gates are the kit's
+``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with their test enable on
+``scan_en``.
+
+Each level synchronizes both raw resets itself, with one synchronizer for each domain. In
+``scan_mode`` the synchronizers are bypassed and the resets come straight from the ports.
+
+==============  ==========================================================================
+Reset           Synchronizer in every level
+==============  ==========================================================================
+``rst_n``       two flops in the ``clk`` domain for both edges, with no asynchronous clear
+``ring_rst_n``  asserted asynchronously, released through two ``ring_clk`` flops
+==============  ==========================================================================
+
+``rst_n`` is synchronized in both edges because an asynchronous assertion could change an
+SRAM enable inside the macro's hold window after a clock edge and corrupt the word being
+written. With the synchronized reset the enables fall on a clock edge, so an SRAM access
+under way completes. Flops that drive SRAM address, data and mask pins have no reset, and
+neither do the hold registers of the ring crossing. The ring domain drives no SRAM pin and
+keeps its asynchronous assertion.
+
+======================  ===============================  ================================
+Reset                   ``clk`` domain                   ``ring_clk`` domain
+======================  ===============================  ================================
+``rst_n`` alone         cleared, SRAMs kept, register    runs on, and every node refuses
+                        copies reloaded after release    frames for its ``clk`` side
+``ring_rst_n`` alone    runs on, and a ring write that   cleared, a frame in flight is
+                        it has taken completes           lost
+both                    as for ``rst_n`` alone           as for ``ring_rst_n`` alone
+======================  ===============================  ================================
+
+Both resets must be held for at least 8 ``ring_clk`` cycles, which is 320 ns or 44
+``clk`` cycles. A handshake between the domains finishes within six ``ring_clk`` cycles,
+and a node needs up to two more to see the other side's reset through its synchronizer.
+A reset of that length therefore outlasts every handshake that was under way when it
+began, and both sides see it.
+
+The top ignores beam samples for 64 cycles after its synchronized release, while the
+partitions reload their register copies. The weight reload is four reads of the weight
+SRAM. The pulse reload is ten words, five for each iteration, in the free slots of the
+pulse SRAM, of which there are two in each eight-cycle frame with three generators. A ring
+frame lasts 21 ``ring_clk`` cycles (840 ns), so at most one ring access takes a free slot
+in that time. The eleven slots take at most six eight-cycle frames, and the reload ends
+within 48 cycles, ahead of the 64.
+
+The five levels can leave reset up to one cycle apart, because each samples the
+asynchronous ``rst_n`` with its own synchronizer. A free-running interleave phase in a
+partition could then start inverted and apply one element's weights to the other's
+samples. The partition takes its phase from ``beam_valid`` instead. The cycle after a
+registered ``beam_valid`` is element 2k's beamformer cycle and the next is element 2k+1's.
+The phase bit toggles in between and is aligned again by every valid.
