@@ -45,24 +45,28 @@ Partition ports
 
 Every partition port is registered at the partition boundary.
 
-========================  =====  ====  ==========  ========================================
-Port                      Dir    Bits  Clock       Function
-========================  =====  ====  ==========  ========================================
-``clk``, ``rst_n``        in     1                 as at the top, ``rst_n`` unsynchronized
-``beam_valid``            in     1     ``clk``     gained sample valid, even phase only
-``beam_data``             in     80    ``clk``     gained beams, 10-bit I and Q
-``beam_dwell``            in     1     ``clk``     dwell strobe, with its sample
-``beam_dwell_next``       in     7     ``clk``     dwell that the next strobe selects
-``elem_valid``            out    1     ``clk``     element pair valid
-``elem_data``             out    48    ``clk``     element 2k in bits 23:0, 2k+1 in bits 47:24
-``tlm_peak``              out    4     ``clk``     one-cycle pulse per allocated peak
-``tlm_drop``              out    4     ``clk``     one-cycle pulse per dropped peak
-``ring_clk``, ``ring_rst_n``  in 1                 as at the top, ``ring_rst_n`` unsynchronized
-``ring_in_valid``, ``ring_in_data``  in  1, 8  ring_clk  ring input
-``ring_out_valid``, ``ring_out_data`` out 1, 8 ring_clk  ring output
-``scan_en``, ``scan_mode`` in    1                 as at the top
-``scan_in``, ``scan_out`` in, out 5                four ``clk`` chains, then the ``ring_clk`` chain
-========================  =====  ====  ==========  ========================================
+=======================================  =======  ====  ============  ====================================
+Port                                     Dir      Bits  Clock         Function
+=======================================  =======  ====  ============  ====================================
+``clk``, ``rst_n``                       in       1                   as at the top, ``rst_n`` unsynchronized
+``beam_valid``                           in       1     ``clk``       gained sample valid, even phase only
+``beam_data``                            in       80    ``clk``       gained beams, 10-bit I and Q
+``beam_dwell``                           in       1     ``clk``       dwell strobe, with its sample
+``beam_dwell_next``                      in       7     ``clk``       dwell that the next strobe selects
+``elem_valid``                           out      1     ``clk``       element pair valid
+``elem_data``                            out      48    ``clk``       element 2k in bits 23:0, 2k+1 in 47:24
+``tlm_peak``                             out      4     ``clk``       one-cycle pulse per allocated peak
+``tlm_drop``                             out      4     ``clk``       one-cycle pulse per dropped peak
+``ring_clk``, ``ring_rst_n``             in       1                   as at the top, ``ring_rst_n`` unsynchronized
+``ring_in_valid``, ``ring_in_data``      in       1, 8  ``ring_clk``  ring input
+``ring_out_valid``, ``ring_out_data``    out      1, 8  ``ring_clk``  ring output
+``scan_en``, ``scan_mode``               in       1                   as at the top
+``scan_in``, ``scan_out``                in, out  5                   four ``clk`` chains, then the ``ring_clk`` chain
+=======================================  =======  ====  ============  ====================================
+
+``beam_dwell_next`` changes at the partition ports in the same cycle as the strobe sample
+that stepped the sequencer, so a partition never prefetches over its shadow registers
+before it has swapped them in.
 
 The telemetry bits are ordered {iteration 2 element 2k+1, iteration 2 element 2k,
 iteration 1 element 2k+1, iteration 1 element 2k}, bit 0 last in that list.
@@ -142,12 +146,17 @@ data and return zeros in the upper bits of the read data.
 
 A node hands each frame to its ``clk`` domain by a four-phase request and acknowledge
 handshake. Reads are requested when byte 3 has been received and writes when byte 11 has
-been received. The node refuses a frame (status bit 1, nothing executed, read data passed
-unchanged) if at byte 1 its ``clk`` domain is in reset or the previous handshake has not
-finished, or if a read's data has not been returned by the time byte 12 reaches the node.
-At 137 MHz a handshake finishes within six ``ring_clk`` cycles, so back-to-back frames to
-one node are all executed. A write is executed exactly once or not at all: status bit 0
-means that it was handed over, and it is performed within 32 ``clk`` cycles of byte 11.
+been received. The ``clk`` side answers within 12 ``clk`` cycles, so at 137 MHz a
+handshake finishes within six ``ring_clk`` cycles and back-to-back frames to one node are
+all executed.
+
+The node refuses a frame (status bit 1, read data passed unchanged) if at byte 1 its
+``clk`` domain is in reset or the previous handshake has not finished, or if the ``clk``
+side has not acknowledged the request by the time the read data (byte 12, reads) or the
+status byte (byte 20, writes) reaches the node. Status bit 0 is set only when the ``clk``
+side has acknowledged. A write is performed exactly once or not at all. A refused write
+whose request had already reached the ``clk`` side may still be performed once, with the
+frame's own address and data, and never on another word.
 
 Resets
 ------
@@ -209,8 +218,8 @@ Address         Bits  Reset  Access         Function
                                             element 2k + j
 0x0100-0x01FF   64    kept   read, write    pulse SRAM, word 32s + w for shape s, taps 4w
                                             to 4w + 3
-0x0200          17    0x1FFFF read, write   iteration 1 threshold
-0x0201          17    0x1FFFF read, write   iteration 2 threshold
+0x0200          17    all 1  read, write    iteration 1 threshold (0x1FFFF)
+0x0201          17    all 1  read, write    iteration 2 threshold (0x1FFFF)
 0x0202          3     0      read, write    iteration 1 pulse shape
 0x0203          3     0      read, write    iteration 2 pulse shape
 ==============  ====  =====  =============  ==============================================
@@ -221,30 +230,33 @@ high byte. A pulse word holds tap 4w + i in bits 16i+15:16i.
 Collisions
 ----------
 
-=============================================  =============================================
-Requests that meet                             Outcome
-=============================================  =============================================
-Ring write to a weight word that is active     The SRAM and the active registers are written.
-                                               Samples that enter the beamformer after the
-                                               write's handshake ends use the new weight.
-Ring write to the pending dwell's weight word  The SRAM and the pending registers are
-(already prefetched)                           written, so the next strobe swaps in the new
-                                               word.
-Ring write to weights during a prefetch read   The write is performed after the read, and the
-of the same word                               pending register takes the written value.
-Ring write to a pulse word held in the head    The SRAM and the held registers are written.
-or main-lobe registers                         Generators allocated after the handshake ends
-                                               use the new taps. A generator that is already
-                                               running keeps the words that it has fetched.
-Ring access to a pulse word                    Waits for a free slot of the eight-cycle
-                                               schedule, at most eight cycles.
-Ring access to a weight word during a prefetch Waits for the prefetch, at most three cycles.
-Strobe closer than 4 samples                   Ignored and counted (see Dwell strobes).
-Peak with no free generator                    Dropped: no pulse, ``tlm_drop`` pulses, and
-                                               the sample stays as it is.
-Write to a pulse shape register                The iteration reloads its head and main-lobe
-                                               registers and allocates no generator for 64
-                                               cycles; peaks in that time are not counted.
-Frame while the other side is in reset         Refused, status bit 1.
-Frame while a handshake is outstanding         Refused, status bit 1.
-=============================================  =============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests that meet
+     - Outcome
+   * - Ring write to a weight word that is active
+     - The SRAM and the active registers are written. Samples that enter the beamformer after the write's handshake ends use the new weight.
+   * - Ring write to the pending dwell's weight word (already prefetched)
+     - The SRAM and the pending registers are written, so the next strobe swaps in the new word.
+   * - Ring write to weights during a prefetch read of the same word
+     - The write is performed after the read, and the pending register takes the written value.
+   * - Ring write to a pulse word held in the head or main-lobe registers
+     - The SRAM and the held registers are written. Generators allocated after the handshake ends use the new taps. A generator that is already running keeps the words that it has fetched.
+   * - Ring access to a pulse word
+     - Waits for a free slot of the eight-cycle schedule, at most eight cycles.
+   * - Ring access to a weight word during a prefetch
+     - Waits for the prefetch, at most three cycles.
+   * - Ring access to a weight word during the reload after ``rst_n``
+     - Waits for the reload, at most five cycles.
+   * - Strobe closer than 4 samples
+     - Ignored and counted (see Dwell strobes).
+   * - Peak with no free generator
+     - Dropped: no pulse, ``tlm_drop`` pulses, and the sample stays as it is.
+   * - Write to a pulse shape register
+     - The iteration reloads its head and main-lobe registers and allocates no generator for 64 cycles. Peaks in that time are neither allocated nor counted.
+   * - Frame while the other side is in reset
+     - Refused, status bit 1.
+   * - Frame while a handshake is outstanding
+     - Refused, status bit 1.

@@ -70,7 +70,7 @@ Detector path. The detector sees the corrected sample
 where n_g is the sample at which pulse g was allocated for this element and s_g its
 complex scale. Only the main-lobe taps 67 to 72 are subtracted on this path.
 
-Magnitude. m(n) = max(|ci|, |cq|) + (min(|ci|, |cq|) >> 1), with |-32768| = 32768.
+Magnitude. ``m(n) = max(|ci|, |cq|) + (min(|ci|, |cq|) >> 1)``, with ``|-32768| = 32768``.
 
 Decision. Sample n is a peak if it is valid, m(n) > T, and no generator was allocated to
 this element in this iteration at samples n-1 or n-2. The rule decides on sample n alone,
