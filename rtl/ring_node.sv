@@ -58,6 +58,7 @@ module ring_node (
   logic        raise_read;
   logic        raise_write;
   logic        insert_now;
+  logic        executed;
   logic [2:0]  read_index;
   logic [7:0]  read_byte;
   logic [7:0]  next_data;
@@ -111,6 +112,9 @@ module ring_node (
     end
   end
 
+  // Refuse a write that is not acknowledged by the status byte
+  assign executed = ~refused & (frame_write ? returned : inserting);
+
   // Modify the passing byte
   always_comb begin
     next_data = byte_data;
@@ -119,8 +123,8 @@ module ring_node (
     end else if (insert_now) begin
       next_data = read_byte;
     end else if (target && position == LAST_BYTE) begin
-      next_data[1] = byte_data[1] | refused;
-      next_data[0] = byte_data[0] | (frame_write ? (~refused & returned) : inserting);
+      next_data[1] = byte_data[1] | ~executed;
+      next_data[0] = byte_data[0] | executed;
     end
   end
 
