@@ -1,0 +1,361 @@
+# Reference model known-answer tests
+
+import os
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import dbf_model as dbf
+
+
+# Program words
+def cycle_word(valid, beams=((0, 0),) * 4, dwell=0):
+    data = 0
+    for beam, (i, q) in enumerate(beams):
+        data |= (((q & 0x3FF) << 10) | (i & 0x3FF)) << (20 * beam)
+    return (0x01 << 120) | (dwell << 81) | (valid << 80) | data
+
+
+def frame_word(hop, write, address, data, status=0xFF, compare=0):
+    command = 0x80 if write else 0x00
+    return (0x02 << 120) | (compare << 104) | (status << 96) | (hop << 88) | (command << 80) | (address << 64) | data
+
+
+def idle_word(cycles):
+    return (0x06 << 120) | cycles
+
+
+def reset_word(cycles):
+    return (0x04 << 120) | cycles
+
+
+END_WORD = 0x0F << 120
+
+
+def run_words(words, generators=2):
+    model = dbf.Model(generators)
+    model.run(dbf.parse_program(["%032x" % w for w in words]))
+    return model
+
+
+# Iteration driver
+def run_iteration(streams, threshold, taps, generators=2, length=300):
+    iteration = dbf.Iteration(generators)
+    events = []
+    outputs = ({}, {})
+    for n in range(length):
+        for element in range(2):
+            x = streams[element].get(n, (0, 0))
+            cycle = 2 * n + dbf.READINGS.decision_offsets[element]
+            event = iteration.detect(element, n, cycle, x, True, threshold, taps)
+            if event is not None:
+                events.append((element, n) + event)
+        for element in range(2):
+            y = iteration.output(element, n - dbf.HALF_WINDOW)
+            if y is not None:
+                outputs[element][n - dbf.HALF_WINDOW] = y
+    return events, outputs, iteration
+
+
+def pulse(taps):
+    shape = [0] * dbf.PULSE_TAPS
+    for index, value in taps.items():
+        shape[index] = value
+    return tuple(shape)
+
+
+# Beam input driver, release chosen so that cycle 1 is an even-phase cycle
+def run_input(sample_cycles, strobes=(), release=-65, cycles=20):
+    unit = dbf.BeamInput(release)
+    taken = []
+    dropped = []
+    for cycle in range(cycles):
+        sample = None
+        if cycle in sample_cycles:
+            sample = dbf.PortSample(cycle, (), cycle in strobes, None)
+        slot, got, lost = unit.clock(cycle, sample)
+        if got is not None:
+            taken.append((got.cycle, got.slot, got.dwell))
+        if lost is not None:
+            dropped.append(lost.cycle)
+    return taken, dropped
+
+
+def test_gain_rounding():
+    assert dbf.gain((-300, 77), (1024, 0)) == (-300, 77)
+    assert dbf.gain((1, 0), (512, 0)) == (1, 0)
+    assert dbf.gain((-1, 0), (512, 0)) == (0, 0)
+    assert dbf.gain((3, 0), (-512, 0)) == (-1, 0)
+    assert dbf.gain_coefficient(0x400) == (1024, 0)
+    assert dbf.gain_coefficient((0xFFF << 12) | 0x400) == (1024, -1)
+
+
+def test_gain_saturation():
+    # 1023 * 2047 / 1024 = 2044.998, and the cross term is -2047 / 1024 = -1.999
+    assert dbf.gain((511, -512), (2047, 2047)) == (511, -2)
+    assert dbf.gain((-512, 511), (2047, 2047)) == (-512, -2)
+
+
+def test_beamformer_rounding():
+    zero = ((0, 0),) * 3
+    assert dbf.beamformer(((1, 0),) + zero, ((1, 0),) + zero) == (0, 0)
+    assert dbf.beamformer(((2, 0),) + zero, ((1, 0),) + zero) == (1, 0)
+    assert dbf.beamformer(((-2, 0),) + zero, ((1, 0),) + zero) == (0, 0)
+    assert dbf.beamformer(((100, 50),) + zero, ((64, -32),) + zero) == (2000, 0)
+    assert dbf.beamformer(((511, 0),) * 4, ((127, 0),) * 4) == (32767, 0)
+    assert dbf.beamformer(((-512, 0),) * 4, ((127, 0),) * 4) == (-32768, 0)
+    assert dbf.weight_word(0x0180 << 16) == ((0, 0), (-128, 1), (0, 0), (0, 0))
+
+
+def test_magnitude():
+    assert dbf.magnitude((3, -4)) == 5
+    assert dbf.magnitude((-3, 7)) == 8
+    assert dbf.magnitude((1, 1)) == 1
+    assert dbf.magnitude((-32768, 0)) == 32768
+    assert dbf.magnitude((-32768, -32768)) == 49152
+
+
+def test_r_table():
+    assert len(dbf.R_TABLE) == 64
+    assert dbf.R_TABLE[0] == 254
+    assert dbf.R_TABLE[1] == 250
+    assert dbf.R_TABLE[32] == 170
+    assert dbf.R_TABLE[63] == 129
+    assert all(a >= b for a, b in zip(dbf.R_TABLE, dbf.R_TABLE[1:]))
+
+
+def test_scale_factor():
+    assert dbf.scale_factor(32768, 16384) == 127
+    assert dbf.scale_factor(49152, 16384) == 170
+    assert dbf.scale_factor(1000, 0) == 255
+    assert dbf.scale_factor(20000, 19999) == 0
+    assert dbf.scale_factor(32768, 0) == 254
+
+    # 66558 * 254 >> 16 is 257 before the limit
+    assert dbf.scale_factor(33279, 0) == 255
+
+
+def test_scale():
+    assert dbf.scale((20000, 0), 127) == (9922, 0)
+    assert dbf.scale((-32768, 0), 255) == (-32640, 0)
+
+
+def test_isolated_peak():
+    taps = pulse({63: -6554, 64: 32767, 65: -6554, 67: 16384})
+    streams = ({10: (20000, 0), 13: (14000, 0)}, {})
+    events, outputs, iteration = run_iteration(streams, 10000, taps)
+
+    # q = 127 and s = 9922, the main lobe removes 4961 from sample 13
+    assert events == [(0, 10, "peak", 0)]
+    assert iteration.pulses[0].scale == (9922, 0)
+    assert outputs[0][10] == (10078, 0)
+    assert outputs[0][9] == (1985, 0)
+    assert outputs[0][11] == (1985, 0)
+    assert outputs[0][12] == (0, 0)
+    assert outputs[0][13] == (9039, 0)
+    assert outputs[1][10] == (0, 0)
+    assert abs(dbf.magnitude(outputs[0][10]) - 10000) < 100
+
+
+def test_sidelobe_saturates():
+    taps = pulse({63: -6554, 64: 32767, 65: -6554})
+    streams = ({10: (32767, 32767), 11: (30000, 30000)}, {})
+    events, outputs, iteration = run_iteration(streams, 16384, taps)
+
+    # q = 171 and s = 21887, the sidelobe adds 4378 to 30000
+    assert events == [(0, 10, "peak", 0)]
+    assert iteration.pulses[0].scale == (21887, 21887)
+    assert outputs[0][11] == (32767, 32767)
+    assert outputs[0][10] == (10881, 10881)
+    assert outputs[0][9] == (4378, 4378)
+
+
+def test_detector_path_saturates():
+    iteration = dbf.Iteration()
+    taps = pulse({67: -16384})
+    iteration.recent[0].append(dbf.Pulse(0, 0, 0, (21887, 0), taps))
+    assert iteration.corrected(0, 3, (32000, -5)) == (32767, -5)
+    assert iteration.corrected(0, 2, (32000, -5)) == (32000, -5)
+
+
+def test_allocation_blocks_two_samples():
+    taps = pulse({64: 16384})
+    streams = ({10: (5000, 0), 11: (5000, 0), 12: (5000, 0), 13: (5000, 0)}, {})
+    events, _, _ = run_iteration(streams, 1000, taps)
+    assert events == [(0, 10, "peak", 0), (0, 13, "peak", 1)]
+
+
+def test_generator_exhaustion():
+    taps = pulse({64: 16384})
+    peak = (5000, 0)
+    streams = ({0: peak, 3: peak, 131: peak}, {6: peak, 127: peak, 128: peak})
+    events, outputs, _ = run_iteration(streams, 1000, taps)
+
+    # decision cycles 0, 6, 13, 255, 257 and 262 against a 256-cycle busy time
+    assert events == [
+        (0, 0, "peak", 0),
+        (0, 3, "peak", 1),
+        (1, 6, "drop", None),
+        (1, 127, "drop", None),
+        (1, 128, "peak", 0),
+        (0, 131, "peak", 1),
+    ]
+    assert outputs[1][6] == peak
+    assert outputs[1][127] == peak
+
+
+def test_generator_busy_boundary():
+    taps = pulse({64: 16384})
+    peak = (5000, 0)
+    events, _, _ = run_iteration(({0: peak, 128: peak}, {}), 1000, taps, generators=1)
+    assert events == [(0, 0, "peak", 0), (0, 128, "peak", 0)]
+    events, _, _ = run_iteration(({0: peak, 127: peak}, {}), 1000, taps, generators=1)
+    assert events == [(0, 0, "peak", 0), (0, 127, "drop", None)]
+    events, _, _ = run_iteration(({0: peak}, {127: peak, 130: peak}), 1000, taps, generators=1)
+    assert events == [(0, 0, "peak", 0), (1, 127, "drop", None), (1, 130, "peak", 0)]
+
+
+def test_phase_slip_drops_nothing():
+    taken, dropped = run_input({0, 2, 4, 7, 9, 11})
+    assert dropped == []
+    assert [(cycle, slot) for cycle, slot, _ in taken] == [(0, 1), (2, 3), (4, 5), (7, 9), (9, 11), (11, 13)]
+
+
+def test_alternate_cycles_either_phase():
+    for release in (-65, -64):
+        taken, dropped = run_input(set(range(0, 16, 2)), release=release)
+        assert dropped == []
+        assert len(taken) == 8
+
+
+def test_every_cycle_drops_every_second():
+    taken, dropped = run_input(set(range(10)))
+    assert [cycle for cycle, _, _ in taken] == [0, 1, 3, 5, 7, 9]
+    assert dropped == [2, 4, 6, 8]
+    assert [slot - cycle for cycle, slot, _ in taken] == [1, 2, 2, 2, 2, 2]
+
+
+def test_strobe_of_dropped_sample_moves_on():
+    taken, dropped = run_input(set(range(6)), strobes={2})
+    assert dropped == [2, 4]
+    assert [(cycle, dwell) for cycle, _, dwell in taken] == [(0, False), (1, False), (3, True), (5, False)]
+
+
+def test_ignore_after_release():
+    unit = dbf.BeamInput(release=100)
+    assert not unit.accepting(99)
+    assert not unit.accepting(163)
+    assert unit.accepting(164)
+
+
+def test_dwell_sequencer_early_strobes():
+    table = (10, 11, 12, 13) + (0,) * 124
+    sequencer = dbf.DwellSequencer()
+    strobes = {0, 2, 4, 8, 9, 12}
+    active = []
+    early = []
+    for index in range(14):
+        dwell, is_early = sequencer.sample(index in strobes, table, 3)
+        active.append(dwell)
+        if is_early:
+            early.append(index)
+    assert active == [11, 11, 11, 11, 12, 12, 12, 12, 13, 13, 13, 13, 10, 10]
+    assert early == [2, 9]
+    assert sequencer.position == 0
+
+
+def test_dwell_after_reset():
+    sequencer = dbf.DwellSequencer()
+    table = (5,) + (6,) * 127
+    assert sequencer.sample(False, table, 0) == (0, False)
+    assert sequencer.sample(True, table, 0) == (5, False)
+    assert sequencer.sample(True, table, 0) == (5, True)
+
+
+def setup_words(weights):
+    words = [reset_word(50), idle_word(100)]
+    for partition in range(dbf.PARTITIONS):
+        for address, word in weights.items():
+            words.append(frame_word(partition + 1, 1, address, word))
+    return words
+
+
+def test_model_strobe_on_dropped_sample():
+    # dwell 0 weighs beam 0 by 0.5 (output 160), dwell 1 by 0.25 (output 80)
+    words = setup_words({0: 64, 1: 64, 2: 32, 3: 32})
+    words += [frame_word(0, 1, 0x0001, 1), frame_word(0, 1, 0x0080, 1), idle_word(3000)]
+
+    # release at cycle 53, so cycle 3100 arrives before an even-phase cycle
+    beams = ((160, 0),) + ((0, 0),) * 3
+    for cycle in range(3100, 3106):
+        words.append(cycle_word(1, beams, dwell=int(cycle == 3102)))
+    words += [idle_word(1000)]
+    words += [frame_word(0, 0, 0x0220, 2, status=1, compare=1)]
+    words += [frame_word(0, 0, 0x0221, 0, status=1, compare=1)]
+    words += [frame_word(0, 0, 0x0081, 1, status=1, compare=1), END_WORD]
+    model = run_words(words)
+
+    assert model.stats["dropped"] == 2
+    assert [o.port_cycle for o in model.outputs] == [3100, 3101, 3103, 3105]
+    assert [o.cycle - o.port_cycle for o in model.outputs] == [285, 286, 286, 286]
+    assert [o.elements[0] for o in model.outputs] == [(160, 0), (160, 0), (80, 0), (80, 0)]
+    assert all(o.elements[7] == o.elements[0] for o in model.outputs)
+    assert not any(o.dont_compare for o in model.outputs)
+    assert model.mismatches() == []
+
+
+def test_model_counts_peaks_and_resets():
+    words = setup_words({0: 127, 1: 127})
+    for partition in range(dbf.PARTITIONS):
+        words.append(frame_word(partition + 1, 1, 0x0110, 16384))
+        words.append(frame_word(partition + 1, 1, 0x0200, 8000))
+        words.append(frame_word(partition + 1, 1, 0x0201, 8000))
+    words.append(idle_word(3000))
+
+    # 15875 peaks in iteration 1 and leaves 11968, which peaks again in iteration 2
+    beams = ((500, 0),) * 4
+    words += [cycle_word(1, beams), idle_word(1000)]
+    words += [frame_word(1, 0, 0x0200, 8000, status=1, compare=1)]
+    words += [frame_word(0, 0, 0x0200, 1, status=1, compare=1)]
+    words += [frame_word(0, 0, 0x0201, 1, status=1, compare=1)]
+    words += [frame_word(0, 0, 0x020F, 1, status=1, compare=1)]
+    words += [frame_word(0, 1, 0x0200, 0), frame_word(0, 0, 0x0200, 0, status=1, compare=1)]
+
+    # a core reset restores the threshold and keeps the SRAM
+    words += [reset_word(50), frame_word(1, 0, 0x0200, 0, status=2)]
+    words += [idle_word(200), frame_word(1, 0, 0x0200, 0x1FFFF, status=1, compare=1)]
+    words += [frame_word(1, 0, 0x0110, 16384, status=1, compare=1)]
+    words += [frame_word(0, 0, 0x0100, 0x400, status=1, compare=1), END_WORD]
+    model = run_words(words)
+
+    assert model.mismatches() == []
+    assert len(model.outputs) == 1
+    telemetry = model.telemetry()
+    assert telemetry == {("peak", e, 0): 1 for e in range(8)} | {("peak", e, 1): 1 for e in range(8)}
+
+
+def test_expected_file_format(tmp_path):
+    words = setup_words({0: 64, 1: 32}) + [idle_word(3000)]
+    words += [cycle_word(1, ((100, -100),) + ((0, 0),) * 3), END_WORD]
+    program = tmp_path / "program.hex"
+    expected = tmp_path / "expected.hex"
+    program.write_text("".join("%032x\n" % w for w in words))
+    assert dbf.main([str(program), "-o", str(expected)]) == 0
+
+    # element 0 is (100, -100) and element 1 is (50, -50)
+    lines = expected.read_text().splitlines()
+    assert len(lines) == 1
+    assert len(lines[0]) == 49
+    word = int(lines[0], 16)
+    assert word >> 192 == 0
+    assert word & 0xFFFFFF == (0xF9C << 12) | 0x064
+    assert (word >> 24) & 0xFFFFFF == (0xFCE << 12) | 0x032
+
+
+def test_bad_program_line():
+    with pytest.raises(dbf.ProgramError):
+        dbf.parse_program(["01000000000000000000000000000000", "zz"])
+    with pytest.raises(dbf.ProgramError):
+        dbf.parse_program(["08000000000000000000000000000000"])
