@@ -2,6 +2,7 @@
 # Mountaineer-DBF reference model
 
 import argparse
+import copy
 import sys
 from dataclasses import dataclass, replace
 
@@ -387,8 +388,7 @@ class Output:
 
 
 class Datapath:
-    def __init__(self, start, generators=2, readings=READINGS, events=None):
-        self.start = start
+    def __init__(self, generators=2, readings=READINGS, events=None):
         self.readings = readings
         self.iterations = [[Iteration(generators) for _ in range(ITERATIONS)] for _ in range(PARTITIONS)]
         self.slots = {}
@@ -396,6 +396,7 @@ class Datapath:
         self.last_valid = None
         self.events = [] if events is None else events
         self.taps_cache = {}
+        self.unwritten = set()
 
     def quiet(self):
         return self.last_valid is None or self.next_slot - self.last_valid > QUIET_SLOTS
@@ -408,6 +409,8 @@ class Datapath:
         if entry is None or entry[0] is not part.pulses or entry[1] != shape:
             entry = (part.pulses, shape, shape_taps(part.pulses, shape))
             self.taps_cache[key] = entry
+            if None in part.pulses[32 * shape:32 * shape + 32]:
+                self.unwritten.add((partition, shape))
         return entry[2]
 
     def blocked(self, slot, partition, iteration):
@@ -574,14 +577,15 @@ class Model:
         self.ring_free = 0.0
         self.ring_reset_until = None
         self.reset_start = None
-        self.previous_valid = False
         self.last_accepted = None
         self.weight_warned = set()
         self.stats = dict(samples_in=0, ignored=0, accepted=0, dropped=0)
 
         # assume the core left reset long ago with cycle 0 on the even phase
-        self.phase_assumed = True
+        self.epochs = []
+        self.shadow = None
         self.start_segment(-16 * BUSY_CYCLES)
+        self.start_epoch(assumed=True)
 
     def warn(self, text):
         if text in self.warnings:
@@ -590,11 +594,60 @@ class Model:
             self.warnings[text] = [self.cycle, 1]
 
     def start_segment(self, release):
+        if hasattr(self, "datapath"):
+            self.note_unwritten()
         self.release = release
         self.beam_input = BeamInput(release, self.readings)
         self.sequencer = DwellSequencer(self.readings)
-        self.datapath = Datapath(release, self.generators, self.readings, self.events)
+        self.datapath = Datapath(self.generators, self.readings, self.events)
         self.weights_cache = None
+
+    # Follow the other phase beside the assumed one while the phase is unknown, to warn
+    # where the outcome depends on it.
+    def start_epoch(self, assumed):
+        self.close_epoch()
+        self.shadow = None
+        if assumed:
+            self.shadow = BeamInput(self.release + 1, self.readings)
+            self.shadow_sequencer = copy.deepcopy(self.sequencer)
+            self.epochs.append(dict(first=self.cycle, last=self.cycle, taken=[], shadow=[]))
+
+    def shadow_clock(self, cycle, sample, taken):
+        epoch = self.epochs[-1]
+        if sample is not None:
+            sample = PortSample(sample.cycle, sample.beams, sample.dwell, sample.config)
+        _, other, _ = self.shadow.clock(cycle, sample)
+        if taken is not None:
+            epoch["taken"].append((taken.beams, self.sequencer.active, taken.slot, taken.cycle))
+        if other is not None:
+            active, _ = self.shadow_sequencer.sample(other.dwell, other.config.table, other.config.last)
+            epoch["shadow"].append((other.beams, active, other.slot, other.cycle))
+        epoch["last"] = cycle
+
+    def close_epoch(self, cut=None):
+        if self.shadow is None:
+            return
+        epoch = self.epochs[-1]
+
+        # drop the samples that a reset cuts off under one phase only
+        if cut is not None:
+            for key in ("taken", "shadow"):
+                epoch[key] = [t for t in epoch[key] if t[3] < cut - 2]
+        # compare data and dwell, where the dwell matters for nonzero data only
+        first = [(t[0], t[1] if any(any(b) for b in t[0]) else None) for t in epoch["taken"]]
+        second = [(t[0], t[1] if any(any(b) for b in t[0]) else None) for t in epoch["shadow"]]
+        if first != second:
+            self.warn("samples taken between cycles %d and %d depend on the unknown phase" % (epoch["first"], epoch["last"]))
+        spacing = [[b[2] - a[2] for a, b in zip(t, t[1:])] for t in (epoch["taken"], epoch["shadow"])]
+        epoch["spacing_differs"] = spacing[0] != spacing[1]
+
+    def check_epochs(self):
+        for epoch in self.epochs:
+            if not epoch.get("spacing_differs"):
+                continue
+            if any(epoch["first"] <= e[3] <= epoch["last"] for e in self.events if e[0] in ("peak", "drop")):
+                self.warn("slot spacing between cycles %d and %d depends on the unknown phase while peaks occur"
+                          % (epoch["first"], epoch["last"]))
 
     def in_reset(self, cycle):
         return self.reset_start is not None and self.reset_start <= cycle < self.release
@@ -610,10 +663,7 @@ class Model:
             if not self.beam_input.accepting(cycle):
                 self.stats["ignored"] += 1
             else:
-                if self.previous_valid and self.phase_assumed:
-                    self.warn("back-to-back samples while the phase is only assumed")
                 sample = PortSample(cycle, decode_beams(data), bool(dwell), self.config)
-        self.previous_valid = bool(valid)
 
         slot, taken, dropped = self.beam_input.clock(cycle, sample)
         if dropped is not None:
@@ -621,6 +671,8 @@ class Model:
             self.events.append(("overrun", 0, 0, dropped.cycle))
         if slot:
             self.gain_stage(cycle, taken)
+        if self.shadow is not None:
+            self.shadow_clock(cycle, sample, taken)
         self.cycle += 1
 
     def gain_stage(self, cycle, taken):
@@ -664,7 +716,6 @@ class Model:
         while self.cycle < end:
             if self.beam_input.idle() and self.datapath.quiet():
                 self.cycle = end
-                self.previous_valid = False
                 break
             self.clock()
 
@@ -673,17 +724,20 @@ class Model:
         start = self.cycle
         sync = self.readings.reset_sync_cycles
         kept = [o for o in self.outputs if o.cycle < start + sync]
-        if any(start + sync - 1 <= o.cycle <= start + sync for o in self.outputs):
-            self.warn("an output lands within a cycle of the reset taking hold")
+        if any(start + 2 <= o.cycle < start + sync for o in self.outputs):
+            self.warn("an output lands while the reset may already hold")
         self.outputs = kept
-        for frame in self.frames:
-            if frame.cycle < start < frame.arrival and frame.node is not None:
-                self.warn("frame on line %d meets a reset edge before it arrives" % frame.line)
+        late = [f.line for f in self.frames if f.node is not None and f.cycle < start < f.arrival]
+        if late:
+            self.warn("%d frames sent before the reset at cycle %d may arrive after it (lines %d to %d)"
+                      % (len(late), start, late[0], late[-1]))
         self.config = self.config.reset()
         self.resets.append((start, len(self.frames) - 0.5))
         self.reset_start = start
-        self.phase_assumed = False
+        self.close_epoch(cut=start)
+        self.shadow = None
         self.start_segment(start + length + sync)
+        self.start_epoch(assumed=False)
 
     def ring_reset(self, length):
         if self.ring_free > self.cycle:
@@ -695,9 +749,11 @@ class Model:
             self.warn("WAIT_RING while samples are in flight")
         for window in self.doubts:
             window.last = min(window.last, self.cycle)
+        for frame in self.frames:
+            frame.arrival = min(frame.arrival, self.cycle)
         self.idle(self.readings.wait_ring_cycles)
         self.ring_free = float(self.cycle)
-        self.phase_assumed = True
+        self.start_epoch(assumed=True)
 
     def frame(self, command):
         payload = command.payload
@@ -724,7 +780,7 @@ class Model:
         frame.arrival = start + (2 + 2 * frame.node) * RING_PERIOD
         settled = start + (FRAME_BYTES + RING_LOOP) * RING_PERIOD + HANDSHAKE_CYCLES
         if self.cycle < self.release <= frame.arrival:
-            self.warn("frame on line %d meets a reset edge before it arrives" % command.line)
+            self.warn("frame on line %d is sent in a reset that may end before it arrives" % command.line)
 
         # refuse while the core is in reset
         if self.in_reset(self.cycle):
@@ -850,7 +906,15 @@ class Model:
         self.idle(self.readings.drain_cycles)
         self.finish()
 
+    def note_unwritten(self):
+        for partition, shape in sorted(self.datapath.unwritten):
+            self.warn("partition %d allocates pulses of shape %d with unwritten words" % (partition, shape))
+
     def finish(self):
+        self.note_unwritten()
+        self.close_epoch()
+        self.shadow = None
+        self.check_epochs()
         for frame in self.frames:
             if frame.counter is not None:
                 frame.value = self.counter_value(frame.counter, (frame.cycle, self.frames.index(frame)))

@@ -359,3 +359,60 @@ def test_bad_program_line():
         dbf.parse_program(["01000000000000000000000000000000", "zz"])
     with pytest.raises(dbf.ProgramError):
         dbf.parse_program(["08000000000000000000000000000000"])
+
+
+def test_core_reset_in_mid_traffic():
+    words = setup_words({0: 64, 1: 64}) + [idle_word(3000)]
+    beams = ((100, 0),) + ((0, 0),) * 3
+    for _ in range(200):
+        words += [cycle_word(1, beams), cycle_word(0)]
+
+    # outputs from cycle 3503 on are lost, then the reset ends at 3553 and 64 cycles pass
+    words += [reset_word(50), idle_word(200)]
+    for _ in range(10):
+        words += [cycle_word(1, beams), cycle_word(0)]
+    words.append(END_WORD)
+    model = run_words(words)
+
+    cycles = [o.port_cycle for o in model.outputs]
+    assert cycles == list(range(3100, 3217, 2)) + list(range(3700, 3719, 2))
+    assert all(o.elements[0] == (100, 0) for o in model.outputs)
+    assert model.warnings == {}
+
+
+def test_pulse_shape_write_blackout():
+    words = setup_words({0: 127, 1: 127})
+    for partition in range(dbf.PARTITIONS):
+        words.append(frame_word(partition + 1, 1, 0x0110, 16384))
+        words.append(frame_word(partition + 1, 1, 0x0200, 8000))
+        words.append(frame_word(partition + 1, 1, 0x0201, 8000))
+    words.append(idle_word(3000))
+
+    # peaks at 3100, 3120 and 3900 around shape writes queued from 3110
+    beams = ((500, 0),) * 4
+    words += [cycle_word(1, beams), idle_word(9)]
+    words += [frame_word(p + 1, 1, 0x0202, 1) for p in range(dbf.PARTITIONS)]
+    words += [idle_word(10), cycle_word(1, beams), idle_word(779), cycle_word(1, beams), END_WORD]
+    model = run_words(words)
+
+    assert [o.port_cycle for o in model.outputs] == [3100, 3120, 3900]
+    # iteration 2 is not blanked, but both elements took its generators at 3100
+    iteration1 = sorted((c, kind) for kind, e, i, c in model.events if e == 0 and i == 0)
+    iteration2 = sorted((c, kind) for kind, e, i, c in model.events if e == 0 and i == 1)
+    assert iteration1 == [(3100, "peak"), (3900, "peak")]
+    assert iteration2 == [(3100, "peak"), (3120, "drop"), (3900, "peak")]
+    assert [o.dont_compare for o in model.outputs] == [True, True, False]
+    assert any("pulse shape write" in text for text in model.warnings)
+
+
+def test_unknown_phase_is_checked():
+    # after WAIT_RING the phase is unknown, so only pairs of equal samples are safe
+    words = setup_words({0: 64, 1: 64}) + [0x03 << 120]
+    pair = [cycle_word(1, ((100, 0),) + ((0, 0),) * 3)] * 2 + [cycle_word(0)] * 2
+    model = run_words(words + pair * 4 + [END_WORD])
+    assert model.warnings == {}
+    assert len(model.outputs) == 4
+
+    distinct = [cycle_word(1, ((100, 0),) + ((0, 0),) * 3), cycle_word(1, ((50, 0),) + ((0, 0),) * 3)]
+    model = run_words(words + (distinct + [cycle_word(0)] * 2) * 4 + [END_WORD])
+    assert any("unknown phase" in text for text in model.warnings)
