@@ -406,13 +406,14 @@ def test_pulse_shape_write_blackout():
 
 
 def test_unknown_phase_is_checked():
-    # after WAIT_RING the phase is unknown, so only pairs of equal samples are safe
+    # after WAIT_RING the phase is unknown, and a burst of a, b, b takes a and b under both
     words = setup_words({0: 64, 1: 64}) + [0x03 << 120]
-    pair = [cycle_word(1, ((100, 0),) + ((0, 0),) * 3)] * 2 + [cycle_word(0)] * 2
-    model = run_words(words + pair * 4 + [END_WORD])
+    first = cycle_word(1, ((100, 0),) + ((0, 0),) * 3)
+    second = cycle_word(1, ((50, 0),) + ((0, 0),) * 3)
+    burst = [first, second, second] + [cycle_word(0)] * 2
+    model = run_words(words + burst * 4 + [END_WORD])
     assert model.warnings == {}
-    assert len(model.outputs) == 4
+    assert [o.elements[0] for o in model.outputs] == [(100, 0), (50, 0)] * 4
 
-    distinct = [cycle_word(1, ((100, 0),) + ((0, 0),) * 3), cycle_word(1, ((50, 0),) + ((0, 0),) * 3)]
-    model = run_words(words + (distinct + [cycle_word(0)] * 2) * 4 + [END_WORD])
+    model = run_words(words + ([first, second] + [cycle_word(0)] * 2) * 4 + [END_WORD])
     assert any("unknown phase" in text for text in model.warnings)
