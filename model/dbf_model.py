@@ -633,6 +633,7 @@ class Model:
         if cut is not None:
             for key in ("taken", "shadow"):
                 epoch[key] = [t for t in epoch[key] if t[3] < cut - 2]
+
         # compare data and dwell, where the dwell matters for nonzero data only
         first = [(t[0], t[1] if any(any(b) for b in t[0]) else None) for t in epoch["taken"]]
         second = [(t[0], t[1] if any(any(b) for b in t[0]) else None) for t in epoch["shadow"]]
