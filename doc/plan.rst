@@ -80,7 +80,7 @@ Allocation. A peak takes the lowest-numbered free generator. If none is free the
 dropped: the element's ``tlm_drop`` bit pulses and nothing else happens. Otherwise the
 ``tlm_peak`` bit pulses. A generator is busy for exactly 256 cycles: one allocated at the
 decision cycle t can be allocated again at a decision cycle t + 256 or later, for either
-element. The decision cycle of element 2k's sample n is two cycles before that of
+element. The decision cycle of element 2k's sample n is one cycle before that of
 element 2k+1's sample n.
 
 Scale. With e = m - T, let z be the number of leading zeros of m as a 17-bit number,
