@@ -18,6 +18,8 @@ module dbf_beamformer (
   logic               valid   [5];
   logic               element [5];
 
+  logic [79:0]        beams_held;
+  logic [63:0]        weights_held;
   logic signed [9:0]  beam_i [4];
   logic signed [9:0]  beam_q [4];
   logic signed [7:0]  weight_i [4];
@@ -27,8 +29,6 @@ module dbf_beamformer (
   logic signed [17:0] product_qq [4];
   logic signed [17:0] product_iq [4];
   logic signed [17:0] product_qi [4];
-  logic signed [18:0] term_i [4];
-  logic signed [18:0] term_q [4];
   logic signed [19:0] pair_i [2];
   logic signed [19:0] pair_q [2];
   logic signed [20:0] sum_i;
@@ -36,12 +36,22 @@ module dbf_beamformer (
   logic signed [18:0] rounded_i;
   logic signed [18:0] rounded_q;
 
-  // Split beams and weights
+  // Stage 1: operands
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beams_held   <= 80'd0;
+      weights_held <= 64'd0;
+    end else begin
+      beams_held   <= beams;
+      weights_held <= weights;
+    end
+  end
+
   for (genvar beam = 0; beam < 4; beam++) begin : g_operand
-    assign beam_i[beam]   = beams[20*beam +: 10];
-    assign beam_q[beam]   = beams[20*beam+10 +: 10];
-    assign weight_i[beam] = weights[16*beam +: 8];
-    assign weight_q[beam] = weights[16*beam+8 +: 8];
+    assign beam_i[beam]   = beams_held[20*beam +: 10];
+    assign beam_q[beam]   = beams_held[20*beam+10 +: 10];
+    assign weight_i[beam] = weights_held[16*beam +: 8];
+    assign weight_q[beam] = weights_held[16*beam+8 +: 8];
   end
 
   // Carry valid and element
@@ -61,7 +71,7 @@ module dbf_beamformer (
     end
   end
 
-  // Stage 1: products
+  // Stage 2: products
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int beam = 0; beam < 4; beam++) begin
@@ -80,22 +90,7 @@ module dbf_beamformer (
     end
   end
 
-  // Stage 2: complex product per beam
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int beam = 0; beam < 4; beam++) begin
-        term_i[beam] <= 19'sd0;
-        term_q[beam] <= 19'sd0;
-      end
-    end else begin
-      for (int beam = 0; beam < 4; beam++) begin
-        term_i[beam] <= 19'(product_ii[beam]) - 19'(product_qq[beam]);
-        term_q[beam] <= 19'(product_iq[beam]) + 19'(product_qi[beam]);
-      end
-    end
-  end
-
-  // Stage 3: pair sums
+  // Stage 3: complex products summed in pairs of beams
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int pair = 0; pair < 2; pair++) begin
@@ -104,8 +99,10 @@ module dbf_beamformer (
       end
     end else begin
       for (int pair = 0; pair < 2; pair++) begin
-        pair_i[pair] <= 20'(term_i[2*pair]) + 20'(term_i[2*pair+1]);
-        pair_q[pair] <= 20'(term_q[2*pair]) + 20'(term_q[2*pair+1]);
+        pair_i[pair] <= 20'(product_ii[2*pair]) - 20'(product_qq[2*pair])
+                      + 20'(product_ii[2*pair+1]) - 20'(product_qq[2*pair+1]);
+        pair_q[pair] <= 20'(product_iq[2*pair]) + 20'(product_qi[2*pair])
+                      + 20'(product_iq[2*pair+1]) + 20'(product_qi[2*pair+1]);
       end
     end
   end
