@@ -1,0 +1,96 @@
+{
+  "top": "dbf_partition",
+  "files": [
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_gate.sv",
+    "rtl/ring_node.sv",
+    "rtl/sram_sp_256x64.sv",
+    "rtl/sram_tp_256x32.sv",
+    "rtl/dbf_booth_encoder.sv",
+    "rtl/dbf_multiplier.sv",
+    "rtl/dbf_partition_regs.sv",
+    "rtl/dbf_weight_fetch.sv",
+    "rtl/dbf_beamformer.sv",
+    "rtl/dbf_delay_line.sv",
+    "rtl/dbf_detector.sv",
+    "rtl/dbf_generator.sv",
+    "rtl/dbf_iteration.sv",
+    "rtl/dbf_pulse_store.sv",
+    "rtl/dbf_cfr.sv",
+    "rtl/dbf_element_out.sv",
+    "rtl/dbf_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.299,
+      "target_ns": 7.299
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "dbf_top_tb",
+    "files": [
+      "rtl/dbf_beam_input.sv",
+      "rtl/dbf_gain.sv",
+      "rtl/dbf_dwell_sequencer.sv",
+      "rtl/dbf_broadcast.sv",
+      "rtl/dbf_telemetry.sv",
+      "rtl/dbf_top_regs.sv",
+      "rtl/dbf_top.sv",
+      "tb/dbf_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_partition0",
+    "plusargs": [
+      "+test=workload",
+      "+test=dwell",
+      "+test=peaks",
+      "+test=slip",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dbf_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": null,
+    "sdc": null
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

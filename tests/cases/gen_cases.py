@@ -1,0 +1,1315 @@
+#!/usr/bin/env python3
+# Bench case generator
+
+import argparse
+import copy
+import importlib.util
+import math
+import os
+import random
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
+CASES = os.path.join(ROOT, "tests", "cases")
+MODEL = os.path.join(ROOT, "model", "dbf_model.py")
+COMMAND = "python3 tests/cases/gen_cases.py"
+
+CLK_NS = 7.299
+RING_NS = 40.0
+FRAME_BYTES = 21
+RING_LOOP = 11
+HANDSHAKE_CLK = 32
+
+READ_FILL = 0xC3A596F00F695A3C
+THRESHOLD_MAX = 0x1FFFF
+GAIN_ONE = 0x400
+PARTITIONS = 4
+ELEMENTS = 8
+BUSY_CYCLES = 256
+MIN_RESET_CLK = 44
+MIN_RESET_RING = 8
+
+# Bench conventions, in clk cycles
+RESET_LOSS_BEFORE = 292
+RESET_GUARD_BEFORE = 278
+RESET_IGNORE_AFTER = 68
+RESET_GUARD_AFTER = 56
+
+OP_CYCLE = 0x01
+OP_FRAME = 0x02
+OP_WAIT_RING = 0x03
+OP_CORE_RESET = 0x04
+OP_RING_RESET = 0x05
+OP_IDLE = 0x06
+OP_FIGURES = 0x07
+OP_END = 0x0F
+
+
+class CaseError(Exception):
+    pass
+
+
+# Arithmetic of the plan, used to place peaks with margin
+def round_shift(value, shift):
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def saturate(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return max(low, min(high, value))
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def gain_stage(sample, coefficient):
+    xi, xq = sample
+    ci = signed(coefficient, 12)
+    cq = signed(coefficient >> 12, 12)
+    gi = saturate(round_shift(xi * ci - xq * cq, 10), 10)
+    gq = saturate(round_shift(xi * cq + xq * ci, 10), 10)
+    return gi, gq
+
+
+def working_sample(gained, word):
+    si = 0
+    sq = 0
+    for beam in range(4):
+        wi = signed(word >> (16 * beam), 8)
+        wq = signed(word >> (16 * beam + 8), 8)
+        gi, gq = gained[beam]
+        si += gi * wi - gq * wq
+        sq += gi * wq + gq * wi
+    return saturate(round_shift(si, 2), 16), saturate(round_shift(sq, 2), 16)
+
+
+def magnitude(sample):
+    a = abs(sample[0])
+    b = abs(sample[1])
+    return max(a, b) + (min(a, b) >> 1)
+
+
+# Field packing
+def beam_word(beams):
+    word = 0
+    for beam, (i, q) in enumerate(beams):
+        word |= ((i & 0x3FF) | ((q & 0x3FF) << 10)) << (20 * beam)
+    return word
+
+
+def beams_of(word):
+    return [(signed(word >> (20 * b), 10), signed(word >> (20 * b + 10), 10)) for b in range(4)]
+
+
+def weight_word(weights):
+    word = 0
+    for beam, (i, q) in enumerate(weights):
+        word |= ((i & 0xFF) | ((q & 0xFF) << 8)) << (16 * beam)
+    return word
+
+
+def gain_word(i, q):
+    return (i & 0xFFF) | ((q & 0xFFF) << 12)
+
+
+def pulse_shape(width, level=1.0):
+    taps = []
+    for k in range(128):
+        d = k - 64
+        x = d / width
+        s = 1.0 if d == 0 else math.sin(math.pi * x) / (math.pi * x)
+        w = math.cos(math.pi * d / 130.0) ** 2
+        taps.append(saturate(int(round(32767 * level * s * w)), 16))
+    return taps
+
+
+def pulse_words(taps):
+    return [sum((taps[4 * w + i] & 0xFFFF) << (16 * i) for i in range(4)) for w in range(32)]
+
+
+# Register map shadow
+class Registers:
+    def __init__(self):
+        self.table = [0] * 128
+        self.last = 0
+        self.gains = [GAIN_ONE] * 4
+        self.counters = {}
+        self.weights = [[None] * 256 for _ in range(PARTITIONS)]
+        self.pulses = [[None] * 256 for _ in range(PARTITIONS)]
+        self.reset()
+
+    def reset(self):
+        self.table = [0] * 128
+        self.last = 0
+        self.gains = [GAIN_ONE] * 4
+        self.counters = {address: 0 for address in list(range(0x200, 0x220)) + [0x220, 0x221]}
+        self.thresholds = [[THRESHOLD_MAX, THRESHOLD_MAX] for _ in range(PARTITIONS)]
+        self.shapes = [[0, 0] for _ in range(PARTITIONS)]
+
+    def read(self, node, address, position=0):
+        if node == 0:
+            if address < 0x80:
+                return self.table[address]
+            if address == 0x80:
+                return self.last
+            if address == 0x81:
+                return position
+            if 0x100 <= address <= 0x103:
+                return self.gains[address - 0x100]
+            if address in self.counters:
+                return self.counters[address]
+            return 0
+        part = node - 1
+        if address < 0x100:
+            return self.weights[part][address]
+        if address < 0x200:
+            return self.pulses[part][address - 0x100]
+        if address in (0x200, 0x201):
+            return self.thresholds[part][address - 0x200]
+        if address in (0x202, 0x203):
+            return self.shapes[part][address - 0x202]
+        return 0
+
+    def write(self, node, address, data):
+        if node == 0:
+            if address < 0x80:
+                self.table[address] = data & 0x7F
+            elif address == 0x80:
+                self.last = data & 0x7F
+            elif 0x100 <= address <= 0x103:
+                self.gains[address - 0x100] = data & 0xFFFFFF
+            elif address in self.counters:
+                self.counters[address] = 0
+            return
+        part = node - 1
+        if address < 0x100:
+            self.weights[part][address] = data
+        elif address < 0x200:
+            self.pulses[part][address - 0x100] = data
+        elif address in (0x200, 0x201):
+            self.thresholds[part][address - 0x200] = data & 0x1FFFF
+        elif address in (0x202, 0x203):
+            self.shapes[part][address - 0x202] = data & 7
+
+    def changes(self, node, address, data):
+        trial = copy.deepcopy(self)
+        trial.write(node, address, data)
+        if node == 0 and address in self.counters:
+            return self.counters[address] != 0
+        return trial.read(node, address) != self.read(node, address) or (
+            node == 0 and (trial.table != self.table or trial.last != self.last or trial.gains != self.gains))
+
+
+# Dwell sequencer
+class Sequencer:
+    def __init__(self):
+        self.position = 0
+        self.active = 0
+        self.accepted = 0
+        self.last_strobe = None
+        self.early = 0
+        self.switches = 0
+
+    def sample(self, strobe, registers):
+        if strobe:
+            if self.last_strobe is None or self.accepted - self.last_strobe >= 4:
+                self.position = self.position + 1 if self.position < registers.last else 0
+                self.active = registers.table[self.position]
+                self.last_strobe = self.accepted
+                self.switches += 1
+            else:
+                self.early += 1
+        self.accepted += 1
+        return self.active
+
+
+# Input alignment under one assumed phase
+class Alignment:
+    def __init__(self, parity, sequencer):
+        self.parity = parity
+        self.sequencer = sequencer
+        self.previous_cycle = None
+        self.previous_taken = False
+        self.carry = False
+        self.drops = 0
+        self.taken = []
+
+    def sample(self, cycle, data, strobe, registers, gains, weights):
+        # a sample waits when it arrives before an odd cycle, and a sample
+        # that finds the waiting one in front of it is dropped
+        waits = cycle % 2 == self.parity
+        if not waits and self.previous_taken and self.previous_cycle == cycle - 1:
+            self.drops += 1
+            self.carry = self.carry or strobe
+            self.previous_cycle = cycle
+            self.previous_taken = False
+            return
+        entry = cycle + (2 if waits else 1)
+        dwell = self.sequencer.sample(strobe or self.carry, registers)
+        self.carry = False
+        self.taken.append((entry, data, dwell, gains, weights, cycle))
+        self.previous_cycle = cycle
+        self.previous_taken = True
+
+
+class Frame:
+    def __init__(self, **fields):
+        self.__dict__.update(fields)
+
+
+# One bench run
+class Case:
+    def __init__(self, name, seed, title):
+        self.name = name
+        self.title = title
+        self.random = random.Random(seed)
+        self.words = []
+        self.cycle = 0
+        self.ring_low = 0.0
+        self.ring_high = 0.0
+        self.frames = []
+        self.core_resets = []
+        self.ring_resets = []
+        self.registers = Registers()
+        self.sequencer = Sequencer()
+        self.epoch = None
+        self.samples = []
+        self.overrun = 0
+        self.peaks_possible = False
+        self.settled = 0.0
+        self.last_valid = -10 ** 6
+        self.notes = []
+        self.start_epoch()
+
+    # timing helpers
+    def now(self):
+        return self.cycle * CLK_NS
+
+    def start_epoch(self):
+        self.epoch = [Alignment(parity, copy.deepcopy(self.sequencer)) for parity in (0, 1)]
+
+    def close_epoch(self):
+        if self.cycle - self.last_valid < 2:
+            raise CaseError("%s: epoch closed next to a sample at cycle %d" % (self.name, self.cycle))
+        first, second = self.epoch
+        if len(first.taken) != len(second.taken) or first.drops != second.drops:
+            raise CaseError("%s: sample count depends on the phase near cycle %d" % (self.name, self.cycle))
+        for a, b in zip(first.taken, second.taken):
+            if a[1] != b[1] or (a[1] != 0 and a[2] != b[2]):
+                raise CaseError("%s: the sample of cycle %d depends on the phase" % (self.name, a[5]))
+        if self.peaks_possible:
+            deltas = [[t[i + 1][0] - t[i][0] for i in range(len(t) - 1)] for t in (first.taken, second.taken)]
+            if deltas[0] != deltas[1]:
+                raise CaseError("%s: slot spacing depends on the phase while peaks are possible" % self.name)
+        for name in ("position", "early", "accepted", "active", "switches"):
+            if getattr(first.sequencer, name) != getattr(second.sequencer, name):
+                raise CaseError("%s: dwell sequencer depends on the phase (%s)" % (self.name, name))
+        self.samples.extend(first.taken)
+        self.overrun += first.drops
+        self.registers.counters[0x220] = min(0xFFFFFF, self.registers.counters[0x220] + first.drops)
+        self.registers.counters[0x221] = min(0xFFFFFF, self.registers.counters[0x221] + first.sequencer.early - self.sequencer.early)
+        self.sequencer = first.sequencer
+        self.start_epoch()
+
+    def in_guard(self, cycle):
+        for fall, rise in self.core_resets:
+            if fall - RESET_LOSS_BEFORE <= cycle <= fall - RESET_GUARD_BEFORE:
+                return "before"
+            if rise + RESET_GUARD_AFTER <= cycle < rise + RESET_IGNORE_AFTER:
+                return "after"
+            if fall <= cycle < rise + RESET_IGNORE_AFTER:
+                return "ignored"
+        return None
+
+    # program words
+    def emit(self, opcode, payload=0):
+        self.words.append((opcode << 120) | payload)
+
+    def sample(self, data, strobe=False):
+        guard = self.in_guard(self.cycle)
+        if guard in ("before", "after"):
+            raise CaseError("%s: sample at cycle %d in the guard %s a core reset" % (self.name, self.cycle, guard))
+        self.emit(OP_CYCLE, (int(strobe) << 81) | (1 << 80) | data)
+        if guard is None:
+            gains = tuple(self.registers.gains)
+            weights = tuple(tuple(self.registers.weights[p]) for p in range(PARTITIONS))
+            for alignment in self.epoch:
+                alignment.sample(self.cycle, data, strobe, self.registers, gains, weights)
+            self.last_valid = self.cycle
+        elif strobe:
+            raise CaseError("%s: strobe on an ignored sample at cycle %d" % (self.name, self.cycle))
+        self.cycle += 1
+
+    def gap(self, cycles=1):
+        if cycles <= 0:
+            return
+        if cycles == 1:
+            self.emit(OP_CYCLE, 0)
+        else:
+            self.emit(OP_IDLE, cycles)
+        self.cycle += cycles
+
+    def stream(self, data, strobes=(), spacing=2):
+        for index, word in enumerate(data):
+            self.sample(word, index in strobes)
+            self.gap(spacing - 1)
+
+    def figures(self, end):
+        self.emit(OP_FIGURES, int(end))
+
+    def wait_ring(self):
+        if self.cycle - self.last_valid < 300:
+            raise CaseError("%s: WAIT_RING at cycle %d with samples in flight" % (self.name, self.cycle))
+        self.emit(OP_WAIT_RING)
+        self.close_epoch()
+        done = max(self.now(), self.ring_high + RING_LOOP * RING_NS) + 2 * RING_NS
+        self.cycle = int(math.ceil(done / CLK_NS)) + 2
+        self.ring_low = self.ring_high = self.now()
+        self.settled = min(self.settled, self.cycle)
+
+    def core_reset(self, cycles):
+        if cycles < MIN_RESET_CLK:
+            raise CaseError("%s: core reset shorter than the minimum" % self.name)
+        if any(self.cycle < rise + 300 for _, rise in self.core_resets):
+            raise CaseError("%s: core resets too close together" % self.name)
+        for cycle in range(max(0, self.cycle - RESET_LOSS_BEFORE), self.cycle - RESET_GUARD_BEFORE + 1):
+            if any(alignment.taken and alignment.taken[-1][5] == cycle for alignment in self.epoch):
+                raise CaseError("%s: sample at cycle %d in the guard before a core reset" % (self.name, cycle))
+        self.emit(OP_CORE_RESET, cycles)
+        self.close_epoch()
+        self.core_resets.append((self.cycle, self.cycle + cycles))
+        self.registers.reset()
+        self.sequencer = Sequencer()
+        self.start_epoch()
+        self.peaks_possible = False
+
+    def ring_reset(self, cycles):
+        if cycles < MIN_RESET_RING:
+            raise CaseError("%s: ring reset shorter than the minimum" % self.name)
+        start = self.now()
+        self.emit(OP_RING_RESET, cycles)
+        self.ring_resets.append((start, cycles))
+
+        # frames not yet started go out after the release
+        resume_low = start + (cycles + 2) * RING_NS
+        resume_high = start + (cycles + 3) * RING_NS
+        for frame in self.frames:
+            if frame.start_high >= start:
+                frame.start_high = max(frame.start_high, resume_high)
+                resume_high = frame.start_high + FRAME_BYTES * RING_NS
+        self.ring_low = resume_low
+        self.ring_high = resume_high
+
+    def end(self):
+        self.emit(OP_END)
+        self.close_epoch()
+
+    # ring frames
+    def frame(self, node, address, write=False, data=0, intent="exec", compare=True, hop=None, from_model=False):
+        hop = node if hop is None else hop
+        issue = self.now()
+        start_low = max(issue, self.ring_low)
+        start_high = max(issue + RING_NS, self.ring_high)
+        self.ring_low = start_low + FRAME_BYTES * RING_NS
+        self.ring_high = start_high + FRAME_BYTES * RING_NS
+        executed_by = start_high + (13 + 2 * min(hop, 4) + 6) * RING_NS + HANDSHAKE_CLK * CLK_NS
+        expected = data
+        status = {"exec": 0x01, "refuse": 0x02, "any": 0xFF}[intent]
+        if node == 0 and hop == 0 and address in (0x81, 0x220, 0x221):
+            self.close_epoch()
+        if hop >= 5:
+            status = 0x00
+            if write and address != 0x0300:
+                raise CaseError("%s: writes that pass through unexecuted go to an unlisted address only" % self.name)
+            expected = data if write else READ_FILL
+        elif write:
+            if intent == "exec":
+                self.registers.write(node, address, data)
+                self.settled = max(self.settled, executed_by / CLK_NS)
+            elif intent == "any" and self.registers.changes(node, address, data):
+                raise CaseError("%s: a write whose outcome is open must not change its word (node %d 0x%04x)"
+                                % (self.name, node, address))
+        else:
+            if intent == "refuse":
+                expected = READ_FILL
+            elif intent == "any":
+                compare = False
+            elif node == 0 and address == 0x81:
+                expected = self.registers.read(node, address, self.sequencer.position)
+            else:
+                expected = self.registers.read(node, address)
+            if expected is None:
+                compare = False
+                expected = 0
+            if from_model:
+                compare = False
+        frame = Frame(index=len(self.words), node=node, hop=hop, address=address, write=write, data=expected,
+                      status=status, compare=compare, intent=intent, issue=issue, start_low=start_low,
+                      start_high=start_high, cycle=self.cycle, from_model=from_model)
+        self.frames.append(frame)
+        self.words.append(None)
+        return frame
+
+    def write(self, node, address, data, intent="exec"):
+        return self.frame(node, address, True, data, intent)
+
+    def read(self, node, address, intent="exec", compare=True, from_model=False):
+        return self.frame(node, address, False, 0, intent, compare, from_model=from_model)
+
+    def frame_word(self, frame):
+        command = 0x80 if frame.write else 0x00
+        payload = ((int(frame.compare) << 104) | (frame.status << 96) | ((frame.hop & 0xFF) << 88)
+                   | (command << 80) | ((frame.address & 0xFFFF) << 64) | (frame.data & ((1 << 64) - 1)))
+        return (OP_FRAME << 120) | payload
+
+    # Check each frame's expected outcome against the resets around it
+    def check_timing(self, frame):
+        if frame.hop >= 5:
+            return
+        h = frame.hop
+        first = frame.start_low + (1 + 2 * h) * RING_NS
+        last = frame.start_high + (3 + 2 * h) * RING_NS
+        if frame.write:
+            done = frame.start_high + (12 + 2 * h + 7) * RING_NS + HANDSHAKE_CLK * CLK_NS
+        else:
+            done = frame.start_high + (14 + 2 * h) * RING_NS
+        lost = any(frame.start_low - RING_NS <= start <= frame.start_high + (FRAME_BYTES + RING_LOOP + 1) * RING_NS
+                   for start, _ in self.ring_resets)
+        refused = False
+        touched = False
+        issued_in_reset = False
+        for fall, rise in self.core_resets:
+            fall_ns = fall * CLK_NS
+            rise_ns = rise * CLK_NS
+            if fall <= frame.cycle < rise + 3:
+                issued_in_reset = True
+            if fall_ns + 3 * CLK_NS + 4 * RING_NS <= first and last <= rise_ns + 2 * CLK_NS + RING_NS:
+                refused = True
+            if frame.issue <= rise_ns + 3 * CLK_NS + 5 * RING_NS and fall_ns <= done + RING_NS:
+                touched = True
+        where = "%s: frame at cycle %d (node %d, 0x%04x, %s)" % (self.name, frame.cycle, frame.node, frame.address,
+                                                                 "write" if frame.write else "read")
+        if frame.intent == "exec" and (lost or touched):
+            raise CaseError(where + " is expected to execute but meets a reset")
+        if frame.intent == "refuse" and (lost or not refused or not issued_in_reset):
+            raise CaseError(where + " is expected to be refused but is not surely inside a core reset")
+        if frame.intent == "any" and frame.write and lost is False and touched is False:
+            self.notes.append(where + " is open but meets no reset")
+
+    def finish(self, model_values=None):
+        for frame in self.frames:
+            self.check_timing(frame)
+            if frame.from_model and model_values is not None:
+                frame.data = model_values[frame.index + 1]
+                frame.compare = True
+            self.words[frame.index] = self.frame_word(frame)
+        return ["%032x" % word for word in self.words]
+
+
+# Configuration helpers
+def random_weights(rng, level):
+    return [(rng.randint(-level, level), rng.randint(-level, level)) for _ in range(4)]
+
+
+def write_weights(case, dwell, words):
+    for part in range(PARTITIONS):
+        for j in range(2):
+            case.write(part + 1, 2 * dwell + j, words[2 * part + j])
+
+
+def write_shape(case, node, shape, taps):
+    for w, word in enumerate(pulse_words(taps)):
+        case.write(node, 0x100 + 32 * shape + w, word)
+
+
+def element_samples(data, gains, weights, dwell):
+    gained = [gain_stage(x, g) for x, g in zip(beams_of(data), gains)]
+    return [working_sample(gained, weights[e // 2][2 * dwell + e % 2]) for e in range(ELEMENTS)]
+
+
+def background(rng, level, beams=4):
+    return beam_word([(rng.randint(-level, level), rng.randint(-level, level)) if b < beams else (0, 0)
+                      for b in range(4)])
+
+
+def pair_burst(rng, length, level, zero_pair=None):
+    # offsets 2i-1 and 2i carry the same data, so either phase takes the same samples
+    data = [background(rng, level)]
+    for pair in range(length // 2):
+        word = 0 if zero_pair == pair else background(rng, level)
+        data.extend([word, word])
+    return data
+
+
+def burst(case, data, strobe_at=None):
+    for index, word in enumerate(data):
+        case.sample(word, index == strobe_at)
+
+
+# Peak prediction for isolated peaks
+def predict_peaks(case, taken, threshold, main_lobe, skip_elements=()):
+    peaks = [0] * ELEMENTS
+    drops = [0] * ELEMENTS
+    events = []
+    for index, (entry, data, dwell, gains, weights, _) in enumerate(taken):
+        for e, x in enumerate(element_samples(data, gains, weights, dwell)):
+            m = magnitude(x)
+            if m > threshold - 1500 and m <= threshold + 1500:
+                raise CaseError("%s: magnitude %d too close to the threshold %d" % (case.name, m, threshold))
+            if m > 2 * threshold - 1500:
+                raise CaseError("%s: peak magnitude %d leaves no room for the main lobe" % (case.name, m))
+            if m > threshold:
+                events.append((entry + 2 * (e % 2), e, index, m))
+    free_from = [[-10 ** 9] * 2 for _ in range(PARTITIONS)]
+    last_peak = {}
+    for decision, e, index, m in sorted(events):
+        part = e // 2
+        if e in last_peak and index - last_peak[e] < 12:
+            raise CaseError("%s: peaks on element %d too close together" % (case.name, e))
+        last_peak[e] = index
+        for generator in range(2):
+            if abs(decision - free_from[part][generator]) < 8:
+                raise CaseError("%s: peak at a generator's release" % case.name)
+        free = [g for g in range(2) if decision >= free_from[part][g]]
+        if free:
+            free_from[part][free[0]] = decision + BUSY_CYCLES
+            peaks[e] += 1
+        else:
+            drops[e] += 1
+    # samples 3 to 8 after a peak see its main lobe
+    for decision, e, index, m in events:
+        for after in range(index + 3, min(index + 9, len(taken))):
+            entry, data, dwell, gains, weights, _ = taken[after]
+            x = element_samples(data, gains, weights, dwell)[e]
+            bound = max(abs(x[0]), abs(x[1])) + int(m * main_lobe) + 2
+            if bound * 3 // 2 > threshold - 1000:
+                raise CaseError("%s: main lobe may lift a sample over the threshold" % case.name)
+    return peaks, drops
+
+
+def main_lobe_bound(taps):
+    return max(abs(taps[64 + k]) for k in range(3, 9)) / 32768.0
+
+
+# Runs
+def case_workload(seed):
+    case = Case("workload", seed, "sustained traffic at the nominal rate, with peaks on every element and dwell switches")
+    rng = case.random
+    dwells = [0, 5, 12, 33, 70]
+
+    # gains, weights and dwell table
+    for beam in range(4):
+        angle = rng.uniform(-math.pi, math.pi)
+        level = rng.uniform(0.85, 1.1)
+        case.write(0, 0x100 + beam, gain_word(int(1024 * level * math.cos(angle)), int(1024 * level * math.sin(angle))))
+    weights = {}
+    for dwell in dwells:
+        weights[dwell] = [weight_word(random_weights(rng, 90)) for _ in range(ELEMENTS)]
+        write_weights(case, dwell, weights[dwell])
+    for index, dwell in enumerate(dwells[1:]):
+        case.write(0, index, dwell)
+    case.write(0, 0x80, len(dwells) - 2)
+
+    # one shape per partition, both iterations
+    shapes = [1, 3, 6, 7]
+    for part in range(PARTITIONS):
+        taps = pulse_shape(2.5 + 0.5 * part, 0.98 - 0.04 * part)
+        write_shape(case, part + 1, shapes[part], taps)
+        case.write(part + 1, 0x202, shapes[part])
+        case.write(part + 1, 0x203, shapes[part])
+    case.wait_ring()
+
+    # traffic, thresholds from the spread of the element magnitudes
+    count = 3600
+    data = [background(rng, 260) for _ in range(count)]
+    for index in range(150, count, 170):
+        spike = [(rng.choice((-1, 1)) * rng.randint(380, 500), rng.choice((-1, 1)) * rng.randint(380, 500)) for _ in range(4)]
+        data[index] = beam_word(spike)
+    strobes = {600, 1300, 2000, 2700}
+    magnitudes = [[] for _ in range(ELEMENTS)]
+    gains = case.registers.gains
+    table_weights = case.registers.weights
+    sequencer = copy.deepcopy(case.sequencer)
+    for index, word in enumerate(data):
+        active = sequencer.sample(index in strobes, case.registers)
+        for e, x in enumerate(element_samples(word, gains, table_weights, active)):
+            magnitudes[e].append(magnitude(x))
+    for part in range(PARTITIONS):
+        values = sorted(magnitudes[2 * part] + magnitudes[2 * part + 1])
+        first = values[int(0.97 * len(values))]
+        case.write(part + 1, 0x200, first)
+        case.write(part + 1, 0x201, int(first * 0.92))
+    case.gap(20)
+    case.wait_ring()
+    case.peaks_possible = True
+
+    case.figures(False)
+    case.stream(data, strobes)
+    case.figures(True)
+    case.gap(600)
+
+    # counters after the traffic
+    for address in (0x220, 0x221, 0x81):
+        case.read(0, address)
+    for address in range(0x200, 0x220):
+        case.read(0, address, from_model=True)
+    case.end()
+    return case
+
+
+def configure_dwells(case, rng, dwells, level=80):
+    weights = {}
+    for dwell in dwells:
+        weights[dwell] = [weight_word(random_weights(rng, level)) for _ in range(ELEMENTS)]
+        write_weights(case, dwell, weights[dwell])
+    return weights
+
+
+def case_dwell(seed):
+    case = Case("dwell", seed, "dwell switches at the minimum spacing, early strobes and strobes on dropped samples")
+    rng = case.random
+    table = [9, 2, 127, 40, 0, 77]
+    configure_dwells(case, rng, [0] + table)
+    configure_dwells(case, rng, [100])
+    for beam in range(4):
+        case.write(0, 0x100 + beam, gain_word(rng.randint(700, 1300), rng.randint(-400, 400)))
+    for index, dwell in enumerate(table):
+        case.write(0, index, dwell)
+    case.write(0, 0x80, len(table) - 1)
+    case.wait_ring()
+
+    # switch on the first sample after configuration, then every fourth sample
+    data = [background(rng, 300) for _ in range(80)]
+    case.stream(data, strobes=set(range(0, 80, 4)))
+    case.stream([background(rng, 300) for _ in range(20)])
+
+    # early strobes: 1, 2 and 3 samples after an accepted one
+    for spacing in (1, 2, 3):
+        case.stream([background(rng, 300) for _ in range(12)], {0, spacing})
+    case.stream([background(rng, 300) for _ in range(12)], {0, 1, 2, 3, 4})
+    case.stream([background(rng, 300) for _ in range(12)], {0, 3, 4, 7})
+    case.stream([background(rng, 300) for _ in range(20)])
+
+    # strobes on dropped samples: offset 1 of a three-sample burst is dropped
+    # under one phase, offset 2 of a five-sample burst under the other
+    for repeat in range(3):
+        burst(case, pair_burst(rng, 3, 300), strobe_at=1)
+        case.gap(1)
+        case.stream([background(rng, 300) for _ in range(14)])
+        burst(case, pair_burst(rng, 5, 300, zero_pair=0), strobe_at=2)
+        case.gap(1)
+        case.stream([background(rng, 300) for _ in range(14)])
+        case.gap(1)
+        burst(case, pair_burst(rng, 3, 300), strobe_at=1)
+        case.gap(1)
+        case.stream([background(rng, 300) for _ in range(14)])
+    case.stream([background(rng, 300) for _ in range(150)])
+    case.gap(400)
+    case.read(0, 0x221)
+    case.read(0, 0x220)
+    case.read(0, 0x81)
+    case.write(0, 0x221, 0)
+    case.write(0, 0x220, 0)
+
+    # weight writes to an unused dwell while prefetches run; the model leaves
+    # the samples around them uncompared
+    strobes = set(range(0, 400, 4))
+    words = [weight_word(random_weights(rng, 80)) for _ in range(ELEMENTS)]
+    case.stream([background(rng, 300) for _ in range(20)], strobes)
+    for part in range(PARTITIONS):
+        case.write(part + 1, 200, words[2 * part])
+        case.write(part + 1, 201, words[2 * part + 1])
+    case.stream([background(rng, 300) for _ in range(600)], strobes)
+    case.gap(400)
+    case.read(0, 0x221)
+    case.read(0, 0x81)
+
+    # switch the pending entry to that dwell while no sample is in flight
+    case.wait_ring()
+    case.write(0, (case.sequencer.position + 1) % len(table), 100)
+    case.gap(500)
+    case.stream([background(rng, 300) for _ in range(60)])
+    case.stream([background(rng, 300) for _ in range(100)], strobes={0})
+    case.stream([background(rng, 300) for _ in range(100)], strobes={0, 4, 8, 12})
+    case.gap(400)
+    case.read(0, 0x221)
+    case.read(0, 0x81)
+    for index in range(len(table)):
+        case.read(0, index)
+    case.read(0, 0x80)
+    for part in range(PARTITIONS):
+        case.read(part + 1, 200)
+        case.read(part + 1, 201)
+    case.end()
+    return case
+
+
+def case_peaks(seed):
+    case = Case("peaks", seed, "peaks beyond the free generators, drop counters, and full-scale peaks with sidelobes")
+    rng = case.random
+
+    # even elements listen to beam 0, odd ones to beam 1
+    plain = [weight_word([(100, 0), (0, 0), (0, 0), (0, 0)]) if e % 2 == 0 else
+             weight_word([(0, 0), (100, 0), (0, 0), (0, 0)]) for e in range(ELEMENTS)]
+    write_weights(case, 0, plain)
+    full = [weight_word([(127, 0)] * 4) for _ in range(ELEMENTS)]
+    write_weights(case, 1, full)
+    case.write(0, 1, 1)
+    case.write(0, 0x80, 1)
+    taps = pulse_shape(3.0)
+    for part in range(PARTITIONS):
+        write_shape(case, part + 1, 2, taps)
+        case.write(part + 1, 0x202, 2)
+        case.write(part + 1, 0x203, 2)
+    threshold = 8000
+    for part in range(PARTITIONS):
+        case.write(part + 1, 0x200, threshold)
+    case.wait_ring()
+
+    # spike schedule in samples: who peaks, and where
+    schedule = [(0, "both"), (12, "both"), (40, "even"), (70, "odd"), (150, "both"), (300, "even"),
+                (320, "odd"), (340, "both"), (445, "even"), (475, "odd"), (490, "both"), (620, "both")]
+
+    def spike_stream():
+        count = 700
+        data = []
+        spikes = dict(schedule)
+        for index in range(count):
+            beams = [(rng.randint(-50, 50), rng.randint(-50, 50)) for _ in range(4)]
+            kind = spikes.get(index)
+            if kind in ("both", "even"):
+                beams[0] = (rng.choice((-1, 1)) * rng.randint(400, 430), rng.randint(-40, 40))
+            if kind in ("both", "odd"):
+                beams[1] = (rng.randint(-40, 40), rng.choice((-1, 1)) * rng.randint(400, 430))
+            data.append(beam_word(beams))
+        return data
+
+    def counted_phase(iteration):
+        case.peaks_possible = True
+        case.close_epoch()
+        before = len(case.samples)
+        case.stream([background(rng, 50) for _ in range(20)] + spike_stream())
+        case.gap(400)
+        case.close_epoch()
+        taken = case.samples[before:]
+        peaks, drops = predict_peaks(case, taken, threshold, main_lobe_bound(taps))
+        for e in range(ELEMENTS):
+            case.registers.counters[0x200 + 2 * e + iteration] = peaks[e]
+            case.registers.counters[0x210 + 2 * e + iteration] = drops[e]
+        case.notes.append("iteration %d: peaks %s, drops %s" % (iteration + 1, peaks, drops))
+        for address in range(0x200, 0x220):
+            case.read(0, address)
+
+    # iteration 1 alone, then iteration 2 alone
+    counted_phase(0)
+    case.wait_ring()
+    for part in range(PARTITIONS):
+        case.write(part + 1, 0x200, THRESHOLD_MAX)
+        case.write(part + 1, 0x201, threshold)
+    case.wait_ring()
+    counted_phase(1)
+    case.wait_ring()
+
+    # full-scale peaks with a near full-scale sample under a negative sidelobe
+    for part in range(PARTITIONS):
+        case.write(part + 1, 0x200, 16384)
+        case.write(part + 1, 0x201, 16384)
+    case.wait_ring()
+    data = [background(rng, 40) for _ in range(40)]
+    for block in range(6):
+        sign = 1 if block % 2 == 0 else -1
+        data.append(beam_word([(sign * 511, sign * 511)] * 4))
+        data.extend([background(rng, 40) for _ in range(3)])
+        data.append(beam_word([(sign * 240, sign * 240)] * 4))
+        data.append(beam_word([(sign * 236, sign * 230)] * 4))
+        data.extend([background(rng, 40) for _ in range(150)])
+    case.stream(data, strobes={0})
+    case.gap(400)
+    case.read(0, 0x81)
+    case.end()
+    return case
+
+
+def case_slip(seed):
+    case = Case("slip", seed, "phase slips, back-to-back samples and gaps")
+    rng = case.random
+    configure_dwells(case, rng, [0])
+    for beam in range(4):
+        case.write(0, 0x100 + beam, gain_word(rng.randint(800, 1200), rng.randint(-300, 300)))
+    case.wait_ring()
+
+    # alternate cycles, then slips of one cycle
+    case.stream([background(rng, 400) for _ in range(40)])
+    for repeat in range(6):
+        case.gap(1)
+        case.stream([background(rng, 400) for _ in range(rng.randint(3, 30))])
+
+    # gaps
+    for length in (3, 9, 51, 300):
+        case.gap(length)
+        case.stream([background(rng, 400) for _ in range(20)])
+
+    # back-to-back bursts of odd length
+    for length in (3, 5, 7, 9, 15, 21):
+        burst(case, pair_burst(rng, length, 400))
+        case.gap(rng.choice((1, 2, 3)))
+        case.stream([background(rng, 400) for _ in range(10)])
+    case.gap(400)
+    case.read(0, 0x220)
+    case.write(0, 0x220, 0)
+    case.read(0, 0x220)
+
+    # slips and bursts mixed
+    for repeat in range(20):
+        choice = rng.randint(0, 2)
+        if choice == 0:
+            burst(case, pair_burst(rng, rng.choice((3, 5, 7)), 400))
+            case.gap(1)
+        elif choice == 1:
+            case.gap(rng.choice((1, 3, 5)))
+        case.stream([background(rng, 400) for _ in range(rng.randint(2, 12))])
+    case.gap(400)
+    case.read(0, 0x220)
+    case.end()
+    return case
+
+
+def case_ring(seed):
+    case = Case("ring", seed, "every register kind on every node, pass-through frames, back-to-back frames, and writes to words in use")
+    rng = case.random
+
+    # top registers
+    for address, data in ((0, 0xFFFFFFFF_FFFFFF85), (1, 0x1234_0003), (63, 0x7F), (127, 0x100 | 0x2A)):
+        case.write(0, address, data)
+    for address in (0, 1, 63, 127, 2):
+        case.read(0, address)
+    case.write(0, 0x80, 0xFFFF_FFFF)
+    case.read(0, 0x80)
+    case.write(0, 0x80, 1)
+    case.read(0, 0x80)
+    case.read(0, 0x81)
+    case.write(0, 0x81, 0x55)
+    case.read(0, 0x81)
+    for beam in range(4):
+        case.read(0, 0x100 + beam)
+        case.write(0, 0x100 + beam, 0xFFFF_FF00_0000_0000 | gain_word(rng.randint(600, 1400), rng.randint(-500, 500)))
+        case.read(0, 0x100 + beam)
+    for address in (0x200, 0x21F, 0x221):
+        case.read(0, address)
+        case.write(0, address, 0xFFFFFF)
+        case.read(0, address)
+    for address in (0x82, 0x104, 0x222, 0xFFFF):
+        case.write(0, address, 0xFFFF_FFFF_FFFF_FFFF)
+        case.read(0, address)
+    case.read(0, 0)
+    case.wait_ring()
+
+    # partition registers and SRAM words, every kind on every node
+    for node in range(1, 5):
+        sram = (0x00, 0xFF, 0x100, 0x1FF) if node > 1 else (0x00, 0x01, 0x55, 0xFE, 0xFF, 0x100, 0x17F, 0x1FF)
+        unlisted = (0x204, 0xFFFF) if node > 1 else (0x204, 0x2FF, 0x300, 0x8000, 0xFFFF)
+        for address in sram:
+            case.write(node, address, rng.getrandbits(64))
+        for address in (0x200, 0x201, 0x202, 0x203):
+            case.read(node, address)
+        case.write(node, 0x200, 0xFFFF_FFFF_FFF1_2345)
+        case.write(node, 0x201, 0x0000_0000_0000_0ABC + node)
+        case.write(node, 0x202, 0xFFFF_FFFF_FFFF_FFFA)
+        case.write(node, 0x203, 0x5 - node)
+        for address in unlisted:
+            case.write(node, address, 0xFFFF_FFFF_FFFF_FFFF)
+        for address in sram + (0x200, 0x201, 0x202, 0x203) + unlisted:
+            case.read(node, address)
+    case.wait_ring()
+
+    # frames that pass every node, and back-to-back frames to one node
+    for hop in (5, 6, 0x80, 0xFF):
+        case.frame(0, 0x0300, hop=hop)
+    for repeat in range(6):
+        address = rng.randint(0x20, 0x4F)
+        case.write(3, address, rng.getrandbits(64))
+        case.read(3, address)
+    case.write(3, 0x200, 0x1FFFF)
+    case.read(3, 0x200)
+    for repeat in range(4):
+        case.write(0, 0x100 + repeat, gain_word(1024 - 50 * repeat, 30 * repeat))
+        case.read(0, 0x100 + repeat)
+    case.wait_ring()
+
+    # configuration for the traffic: dwell 0 now, dwell 3 pending
+    for node in range(1, 5):
+        case.write(node, 0x200, THRESHOLD_MAX)
+        case.write(node, 0x201, THRESHOLD_MAX)
+        case.write(node, 0x202, 0)
+        case.write(node, 0x203, 0)
+    dwell0 = [weight_word(random_weights(rng, 70)) for _ in range(ELEMENTS)]
+    write_weights(case, 0, dwell0)
+    old3 = [weight_word(random_weights(rng, 70)) for _ in range(ELEMENTS)]
+    write_weights(case, 3, old3)
+    case.write(0, 0, 0)
+    case.write(0, 1, 3)
+    case.write(0, 0x80, 1)
+    taps = pulse_shape(3.0)
+    write_shape(case, 1, 5, taps)
+    case.write(1, 0x202, 5)
+    case.write(1, 0x203, 5)
+    case.wait_ring()
+    case.write(1, 0x200, 9000)
+    case.wait_ring()
+
+    # the pending dwell's weights after its prefetch
+    new3 = [weight_word(random_weights(rng, 70)) for _ in range(ELEMENTS)]
+    write_weights(case, 3, new3)
+    case.wait_ring()
+
+    # peaks in partition 0 with the shape as written
+    def quiet(count):
+        return [background(rng, 20) for _ in range(count)]
+
+    def spiky(count):
+        data = [background(rng, 60) for _ in range(count)]
+        for index in range(10, count, 160):
+            data[index] = beam_word([(rng.choice((-1, 1)) * rng.randint(300, 500), rng.randint(-300, 300)) for _ in range(4)])
+        return data
+
+    case.peaks_possible = True
+    case.stream(spiky(400))
+
+    # a weight word in use and a head word of the shape in use, written under quiet traffic
+    case.stream(quiet(150))
+    for part in range(PARTITIONS):
+        case.write(part + 1, 0, weight_word(random_weights(rng, 70)))
+    case.write(1, 0x100 + 32 * 5 + 0, pulse_words([t // 2 for t in taps])[0])
+    case.write(1, 0x100 + 32 * 5 + 1, pulse_words([-t for t in taps])[1])
+    case.write(1, 0x100 + 32 * 5 + 17, pulse_words([t * 3 // 4 for t in taps])[17])
+    case.stream(quiet(500))
+    case.stream(spiky(500))
+
+    # the strobe that swaps in the rewritten pending dwell
+    case.stream(quiet(100))
+    case.stream(spiky(400), strobes={200})
+    case.gap(400)
+    for part in range(PARTITIONS):
+        case.read(part + 1, 0)
+        case.read(part + 1, 6)
+        case.read(part + 1, 7)
+    case.read(1, 0x100 + 32 * 5)
+    case.read(1, 0x100 + 32 * 5 + 1)
+    case.read(1, 0x100 + 32 * 5 + 17)
+    case.read(0, 0x81)
+    case.end()
+    return case
+
+
+# Reset runs
+def base_config(case, rng, shape_node=None):
+    # shape 0 is the one selected after reset, so its copies must come back from the SRAM
+    dwell0 = [weight_word(random_weights(rng, 80)) for _ in range(ELEMENTS)]
+    write_weights(case, 0, dwell0)
+    for node in range(1, 5):
+        for address in range(0xFC, 0x100):
+            case.write(node, address, rng.getrandbits(64) & ~0xFF | address)
+    for address in range(0x7C, 0x80):
+        case.write(0, address, address)
+    taps = pulse_shape(3.0)
+    if shape_node is not None:
+        write_shape(case, shape_node, 0, taps)
+    return taps
+
+
+def thresholds_for(case, node, first=8000, second=THRESHOLD_MAX):
+    case.write(node, 0x200, first)
+    case.write(node, 0x201, second)
+
+
+def readback(case, rng, nodes=range(5), words=4):
+    # registers at their present values, SRAM words kept
+    for node in nodes:
+        if node == 0:
+            for address in (0x60, 0x7C, 0x7F, 0x80, 0x81, 0x100, 0x103, 0x221):
+                case.read(0, address)
+            case.read(0, rng.randint(0x60, 0x6F))
+        else:
+            for address in (0x200, 0x201, 0x203, 0x00):
+                case.read(node, address)
+            for repeat in range(words):
+                case.read(node, rng.randint(0xFC, 0xFF))
+
+
+def frame_node_address(rng, node):
+    # table entries that hold their reset value, or weight words of unused dwells
+    if node == 0:
+        return rng.randint(0x60, 0x6F)
+    return rng.randint(0xFC, 0xFF)
+
+
+def no_op_write(case, node, address):
+    value = case.registers.read(node, address)
+    return case.write(node, address, value, intent="any")
+
+
+def traffic(case, rng, count, level=200, spikes=False):
+    data = [background(rng, level) for _ in range(count)]
+    if spikes:
+        for index in range(30, count, 150):
+            data[index] = beam_word([(rng.choice((-1, 1)) * rng.randint(300, 480), rng.randint(-200, 200)) for _ in range(4)])
+    case.stream(data)
+
+
+def resume_after_reset(case):
+    # the first sample in the first cycle that every reading of the
+    # specification accepts
+    fall, rise = case.core_resets[-1]
+    if case.cycle > rise + RESET_GUARD_AFTER:
+        raise CaseError("%s: traffic ran into the guard after a reset" % case.name)
+    case.gap(rise + RESET_IGNORE_AFTER - case.cycle)
+
+
+def traffic_to(case, rng, fall, action=None, action_at=None, level=200):
+    # stream up to a reset at cycle fall, leaving its guard empty, and run
+    # action at cycle action_at on the way
+    done = action is None
+    while case.cycle + 1 < fall:
+        if not done and case.cycle >= action_at:
+            action()
+            done = True
+        inside = fall - RESET_LOSS_BEFORE - 2 <= case.cycle <= fall - RESET_GUARD_BEFORE + 1
+        if inside:
+            case.gap(2)
+        else:
+            case.sample(background(rng, level))
+            case.gap(1)
+    case.gap(fall - case.cycle)
+    if not done:
+        action()
+
+
+def case_reset_core(seed):
+    case = Case("reset_core", seed, "rst_n alone in mid-traffic, in every phase of ring frames, and at its minimum length")
+    rng = case.random
+    base_config(case, rng, shape_node=2)
+    thresholds_for(case, 2)
+    case.wait_ring()
+    case.peaks_possible = True
+
+    # rst_n alone in mid-traffic on a static dwell, frames refused inside it
+    traffic(case, rng, 700, spikes=True)
+    traffic_to(case, rng, case.cycle + 400)
+    case.core_reset(1000)
+    case.gap(60)
+    for node in range(5):
+        address = frame_node_address(rng, node)
+        if node == 0:
+            case.write(node, address, 0x15, intent="refuse")
+        else:
+            case.write(node, address, rng.getrandbits(64), intent="refuse")
+        case.gap(2)
+    case.read(2, 0xF3, intent="refuse")
+    traffic(case, rng, 80)
+    resume_after_reset(case)
+    traffic(case, rng, 300)
+
+    # reset values and kept SRAM words, then peaks with the reloaded shape
+    case.gap(300)
+    readback(case, rng)
+    case.wait_ring()
+    thresholds_for(case, 2)
+    case.gap(500)
+    traffic(case, rng, 100, level=40)
+    case.peaks_possible = True
+    traffic(case, rng, 800, spikes=True)
+    case.gap(300)
+    case.wait_ring()
+
+    # minimum-length resets at points through a ring write and a ring read
+    for index, (write, offset) in enumerate([(True, 0), (True, 20), (True, 60), (True, 95), (True, 130),
+                                             (False, 10), (False, 40), (False, 75), (True, 250)]):
+        node = rng.randint(0, 4)
+        address = frame_node_address(rng, node)
+
+        def open_frame():
+            if write:
+                no_op_write(case, node, address)
+            else:
+                case.read(node, address, intent="any")
+
+        fall = case.cycle + 400 + rng.randint(0, 40)
+        traffic_to(case, rng, fall, open_frame, fall - offset)
+        case.core_reset(MIN_RESET_CLK)
+        case.gap(MIN_RESET_CLK)
+
+        # a frame in the first cycle after the reset, then a sure one
+        no_op_write(case, node, address)
+        resume_after_reset(case)
+        traffic(case, rng, 250)
+        case.read(node, address)
+        traffic(case, rng, 100)
+        case.gap(300)
+        case.wait_ring()
+        readback(case, rng, nodes=[node, (node + 2) % 5], words=2)
+        case.read(node, address)
+        case.wait_ring()
+    case.end()
+    return case
+
+
+def case_reset_ring(seed):
+    case = Case("reset_ring", seed, "ring_rst_n alone in mid-traffic and in every phase of ring frames")
+    rng = case.random
+    base_config(case, rng, shape_node=3)
+    thresholds_for(case, 3)
+    case.wait_ring()
+    case.peaks_possible = True
+
+    # ring resets during frames while traffic and peaks go on
+    phases = [0, 4, 9, 16, 30, 45, 60, 75, 90, 110, 140, 170]
+    rng.shuffle(phases)
+    for index, offset in enumerate(phases):
+        node = rng.randint(0, 4)
+        address = frame_node_address(rng, node)
+        other = (node + 1 + rng.randint(0, 3)) % 5
+        case.stream([background(rng, 200) for _ in range(100)])
+        if index % 3 == 2:
+            case.read(node, address, intent="any")
+        else:
+            no_op_write(case, node, address)
+        case.stream([background(rng, 200) for _ in range(offset // 2)])
+        length = MIN_RESET_RING if index % 2 == 0 else MIN_RESET_RING + rng.randint(1, 20)
+        case.ring_reset(length)
+
+        # the first frame goes in the first ring cycle after the release
+        case.read(other, frame_node_address(rng, other))
+        case.stream([background(rng, 200) for _ in range(120)])
+        case.read(node, address)
+        readback(case, rng, nodes=[node], words=2)
+        data = [background(rng, 200) for _ in range(150)]
+        data[40] = beam_word([(rng.choice((-1, 1)) * rng.randint(350, 480), rng.randint(-200, 200)) for _ in range(4)])
+        case.stream(data)
+        case.gap(300)
+        case.wait_ring()
+    readback(case, rng)
+    case.end()
+    return case
+
+
+def case_reset_both(seed):
+    case = Case("reset_both", seed, "both resets together at their minimum length, in every phase of ring frames")
+    rng = case.random
+    base_config(case, rng, shape_node=4)
+    thresholds_for(case, 4)
+    case.wait_ring()
+
+    for index, offset in enumerate([0, 12, 33, 57, 80, 101, 126, 160]):
+        case.peaks_possible = index == 0
+        node = rng.randint(0, 4)
+        address = frame_node_address(rng, node)
+        traffic(case, rng, 200, spikes=index == 0)
+
+        def open_frame():
+            if index % 3 == 1:
+                case.read(node, address, intent="any")
+            else:
+                no_op_write(case, node, address)
+
+        fall = case.cycle + 400
+        traffic_to(case, rng, fall, open_frame, fall - offset)
+        case.core_reset(MIN_RESET_CLK)
+        case.ring_reset(MIN_RESET_RING)
+
+        # the first frame waits in the queue for the ring release
+        no_op_write(case, (node + 1) % 5, frame_node_address(rng, (node + 1) % 5))
+        case.gap(MIN_RESET_CLK + 10)
+        resume_after_reset(case)
+        traffic(case, rng, 200)
+        case.read(node, address)
+        case.gap(300)
+        case.wait_ring()
+        readback(case, rng, nodes=[node, (node + 3) % 5], words=2)
+        case.wait_ring()
+    case.end()
+    return case
+
+
+RUNS = {
+    "workload": case_workload,
+    "dwell": case_dwell,
+    "peaks": case_peaks,
+    "slip": case_slip,
+    "ring": case_ring,
+    "reset_core": case_reset_core,
+    "reset_ring": case_reset_ring,
+    "reset_both": case_reset_both,
+}
+
+
+def load_model():
+    spec = importlib.util.spec_from_file_location("dbf_model", MODEL)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def model_values(module, lines):
+    # run the model in this process to fill reads that only it can predict
+    commands = module.parse_program(lines) if hasattr(module, "parse_program") else None
+    model = module.Model()
+    model.run(commands)
+    return {frame.line: frame.value for frame in model.frames}
+
+
+def generate(name, seed, use_model, folder):
+    case = RUNS[name](seed)
+    lines = case.finish()
+    if use_model and any(frame.from_model for frame in case.frames):
+        module = load_model()
+        values = model_values(module, lines)
+        lines = case.finish(values)
+    os.makedirs(folder, exist_ok=True)
+    program = os.path.join(folder, "program.hex")
+    with open(program, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    cycles = case.cycle
+    print("%s: %d program words, about %d clk cycles, %d frames, %d samples taken, %d dropped"
+          % (name, len(lines), cycles, len(case.frames), len(case.samples), case.overrun), flush=True)
+    for note in case.notes:
+        print("%s: %s" % (name, note))
+    with open(os.path.join(folder, "README"), "w") as handle:
+        handle.write("%s: %s. Generated by `%s --only %s`, which runs the model for expected.hex; do not edit.\n"
+                     % (name, case.title[0].upper() + case.title[1:], COMMAND, name))
+    if use_model:
+        expected = os.path.join(folder, "expected.hex")
+        done = subprocess.run([sys.executable, MODEL, program, "-o", expected], cwd=ROOT,
+                              capture_output=True, text=True)
+        for line in done.stdout.splitlines():
+            if "warning" in line or "mismatch" in line or "FAIL" in line or "wrote" in line:
+                print("%s: %s" % (name, line))
+        if done.returncode != 0:
+            raise CaseError("%s: the model failed (exit %d)" % (name, done.returncode))
+    return case
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write program.hex and expected.hex of every bench run")
+    parser.add_argument("--only", nargs="*", choices=sorted(RUNS), help="runs to write")
+    parser.add_argument("--seed", type=int, default=2024, help="base seed")
+    parser.add_argument("--no-model", action="store_true", help="write program.hex only")
+    parser.add_argument("--out", default=CASES, help="folder of the case folders")
+    args = parser.parse_args()
+    failed = 0
+    for index, name in enumerate(RUNS):
+        if args.only and name not in args.only:
+            continue
+        try:
+            generate(name, args.seed + 101 * index, not args.no_model, os.path.join(args.out, name))
+        except CaseError as error:
+            print("FAIL %s" % error, flush=True)
+            failed += 1
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
