@@ -98,11 +98,12 @@ module dbf_beam_input (
   end
 
   // Hand the even-phase sample to the gain
+  // The alignment register is full only in even cycles, so its valid alone selects it.
   always_comb begin
     sample_valid = 1'b0;
     sample_data  = input_data;
     sample_dwell = 1'b0;
-    if (even && align_valid) begin
+    if (align_valid) begin
       sample_valid = 1'b1;
       sample_data  = align_data;
       sample_dwell = align_dwell;

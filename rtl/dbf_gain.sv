@@ -13,10 +13,16 @@ module dbf_gain (
   localparam int BEAMS = 4;
 
   logic                      product_valid;
-  logic signed [21:0]        product_ii [BEAMS];
-  logic signed [21:0]        product_qq [BEAMS];
-  logic signed [21:0]        product_iq [BEAMS];
-  logic signed [21:0]        product_qi [BEAMS];
+  logic signed [16:0]        low_ii [BEAMS];
+  logic signed [16:0]        low_qq [BEAMS];
+  logic signed [16:0]        low_iq [BEAMS];
+  logic signed [16:0]        low_qi [BEAMS];
+  logic signed [15:0]        high_ii [BEAMS];
+  logic signed [15:0]        high_qq [BEAMS];
+  logic signed [15:0]        high_iq [BEAMS];
+  logic signed [15:0]        high_qi [BEAMS];
+  logic signed [22:0]        sum_i [BEAMS];
+  logic signed [22:0]        sum_q [BEAMS];
   logic signed [9:0]         gained_i [BEAMS];
   logic signed [9:0]         gained_q [BEAMS];
 
@@ -33,23 +39,33 @@ module dbf_gain (
     end
   endfunction
 
-  // Form the four products
+  // Form the products in coefficient halves
+  // Each coefficient is split into a signed upper six bits and an unsigned lower six bits,
+  // so that each stage holds half a multiplier's depth.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
       for (int beam = 0; beam < BEAMS; beam++) begin
-        product_ii[beam] <= 22'sd0;
-        product_qq[beam] <= 22'sd0;
-        product_iq[beam] <= 22'sd0;
-        product_qi[beam] <= 22'sd0;
+        low_ii[beam]  <= 17'sd0;
+        low_qq[beam]  <= 17'sd0;
+        low_iq[beam]  <= 17'sd0;
+        low_qi[beam]  <= 17'sd0;
+        high_ii[beam] <= 16'sd0;
+        high_qq[beam] <= 16'sd0;
+        high_iq[beam] <= 16'sd0;
+        high_qi[beam] <= 16'sd0;
       end
     end else begin
       product_valid <= in_valid;
       for (int beam = 0; beam < BEAMS; beam++) begin
-        product_ii[beam] <= $signed(in_data[20 * beam +: 10]) * $signed(coefficients[24 * beam +: 12]);
-        product_qq[beam] <= $signed(in_data[20 * beam + 10 +: 10]) * $signed(coefficients[24 * beam + 12 +: 12]);
-        product_iq[beam] <= $signed(in_data[20 * beam +: 10]) * $signed(coefficients[24 * beam + 12 +: 12]);
-        product_qi[beam] <= $signed(in_data[20 * beam + 10 +: 10]) * $signed(coefficients[24 * beam +: 12]);
+        low_ii[beam]  <= $signed(in_data[20 * beam +: 10]) * $signed({1'b0, coefficients[24 * beam +: 6]});
+        low_qq[beam]  <= $signed(in_data[20 * beam + 10 +: 10]) * $signed({1'b0, coefficients[24 * beam + 12 +: 6]});
+        low_iq[beam]  <= $signed(in_data[20 * beam +: 10]) * $signed({1'b0, coefficients[24 * beam + 12 +: 6]});
+        low_qi[beam]  <= $signed(in_data[20 * beam + 10 +: 10]) * $signed({1'b0, coefficients[24 * beam +: 6]});
+        high_ii[beam] <= $signed(in_data[20 * beam +: 10]) * $signed(coefficients[24 * beam + 6 +: 6]);
+        high_qq[beam] <= $signed(in_data[20 * beam + 10 +: 10]) * $signed(coefficients[24 * beam + 18 +: 6]);
+        high_iq[beam] <= $signed(in_data[20 * beam +: 10]) * $signed(coefficients[24 * beam + 18 +: 6]);
+        high_qi[beam] <= $signed(in_data[20 * beam + 10 +: 10]) * $signed(coefficients[24 * beam + 6 +: 6]);
       end
     end
   end
@@ -57,8 +73,10 @@ module dbf_gain (
   // Sum, round and saturate
   always_comb begin
     for (int beam = 0; beam < BEAMS; beam++) begin
-      gained_i[beam] = round_saturate(23'(product_ii[beam]) - 23'(product_qq[beam]));
-      gained_q[beam] = round_saturate(23'(product_iq[beam]) + 23'(product_qi[beam]));
+      sum_i[beam]    = ((23'(high_ii[beam]) - 23'(high_qq[beam])) <<< 6) + 23'(low_ii[beam]) - 23'(low_qq[beam]);
+      sum_q[beam]    = ((23'(high_iq[beam]) + 23'(high_qi[beam])) <<< 6) + 23'(low_iq[beam]) + 23'(low_qi[beam]);
+      gained_i[beam] = round_saturate(sum_i[beam]);
+      gained_q[beam] = round_saturate(sum_q[beam]);
     end
   end
 
