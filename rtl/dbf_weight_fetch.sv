@@ -153,9 +153,12 @@ module dbf_weight_fetch (
           issue_op       = OP_SHADOW;
           issue_address  = {dwell_next, 1'b0};
           step_next      = STEP_SHADOW1;
+        end else if (ring_pending && ring_write) begin
+          issue_valid = 1'b1;
+          issue_op    = OP_WRITE;
         end else if (ring_pending) begin
           issue_valid = 1'b1;
-          issue_op    = ring_write ? OP_WRITE : OP_READ;
+          issue_op    = OP_READ;
         end
       end
     endcase
