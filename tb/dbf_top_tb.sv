@@ -473,10 +473,15 @@ module dbf_top_tb;
     end
   endfunction
 
-  // Element output monitor
+  // Element output monitor, from the end of the initial reset, since a
+  // netlist starts from a random state
   initial begin
     forever begin
       @(negedge clk);
+      if (cycle < INITIAL_RESET_CYCLES) begin
+        previous_elem_data = elem_data;
+        continue;
+      end
       if (elem_valid === 1'b1) begin
         take_output(cycle);
       end else if (elem_valid !== 1'b0 && cycle > INITIAL_RESET_CYCLES + 8) begin

@@ -640,9 +640,9 @@ def case_workload(seed):
             magnitudes[e].append(magnitude(x))
     for part in range(PARTITIONS):
         values = sorted(magnitudes[2 * part] + magnitudes[2 * part + 1])
-        first = values[int(0.97 * len(values))]
+        first = values[int(0.995 * len(values))]
         case.write(part + 1, 0x200, first)
-        case.write(part + 1, 0x201, int(first * 0.92))
+        case.write(part + 1, 0x201, int(first * 0.96))
     case.gap(20)
     case.wait_ring()
     case.peaks_possible = True
@@ -1030,11 +1030,11 @@ def readback(case, rng, nodes=range(5), words=4):
     # registers at their present values, SRAM words kept
     for node in nodes:
         if node == 0:
-            for address in (0x60, 0x7C, 0x7F, 0x80, 0x81, 0x100, 0x103, 0x221):
+            for address in (0x00, 0x60, 0x7C, 0x7F, 0x80, 0x81, 0x100, 0x103, 0x221):
                 case.read(0, address)
             case.read(0, rng.randint(0x60, 0x6F))
         else:
-            for address in (0x200, 0x201, 0x203, 0x00):
+            for address in (0x200, 0x201, 0x203, 0x00, 0x100):
                 case.read(node, address)
             for repeat in range(words):
                 case.read(node, rng.randint(0xFC, 0xFF))
