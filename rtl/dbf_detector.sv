@@ -30,16 +30,6 @@ module dbf_detector #(
 
   localparam logic [63:0][7:0] RECIPROCAL = reciprocal_table();
 
-  function automatic logic signed [15:0] saturate(input logic signed [18:0] value);
-    if (value > 19'sd32767) begin
-      saturate = 16'sh7fff;
-    end else if (value < -19'sd32768) begin
-      saturate = 16'sh8000;
-    end else begin
-      saturate = value[15:0];
-    end
-  endfunction
-
   function automatic logic [4:0] leading_zeros(input logic [16:0] value);
     leading_zeros = 5'd17;
     for (int b = 0; b < 17; b++) begin
@@ -49,8 +39,6 @@ module dbf_detector #(
     end
   endfunction
 
-  logic signed [18:0] lobe_sum_i;
-  logic signed [18:0] lobe_sum_q;
   logic signed [15:0] corrected_i;
   logic signed [15:0] corrected_q;
 
@@ -58,10 +46,6 @@ module dbf_detector #(
   logic               element1;
   logic signed [15:0] sample1_i;
   logic signed [15:0] sample1_q;
-  logic [16:0]        absolute_i;
-  logic [16:0]        absolute_q;
-  logic [16:0]        larger;
-  logic [16:0]        smaller;
   logic [16:0]        magnitude;
 
   logic               valid2;
@@ -72,6 +56,10 @@ module dbf_detector #(
   logic [17:0]        excess;
   logic [4:0]         zeros;
   logic [16:0]        normalized;
+  logic [7:0]         reciprocal;
+  logic [4:0]         reciprocal_single;
+  logic [4:0]         reciprocal_double;
+  logic [4:0]         reciprocal_negative;
   logic               peak;
 
   logic               peak3;
@@ -79,9 +67,14 @@ module dbf_detector #(
   logic signed [15:0] sample3_i;
   logic signed [15:0] sample3_q;
   logic [16:0]        excess3;
-  logic [5:0]         index3;
-  logic [24:0]        ratio_product;
+  logic [4:0]         reciprocal3_single;
+  logic [4:0]         reciprocal3_double;
+  logic [4:0]         reciprocal3_negative;
+  logic [8:0]         ratio_product;
   logic [7:0]         ratio;
+  logic [4:0]         ratio_single;
+  logic [4:0]         ratio_double;
+  logic [4:0]         ratio_negative;
   logic               allowed;
   logic [GENERATORS-1:0] grant;
   logic [6:0]         hold;
@@ -92,23 +85,26 @@ module dbf_detector #(
 
   logic signed [15:0] sample4_i;
   logic signed [15:0] sample4_q;
-  logic [7:0]         ratio4;
-  logic signed [8:0]  factor;
-  logic signed [24:0] scaled_i;
-  logic signed [24:0] scaled_q;
+  logic [4:0]         ratio4_single;
+  logic [4:0]         ratio4_double;
+  logic [4:0]         ratio4_negative;
 
   // Subtract main-lobe products
-  always_comb begin
-    lobe_sum_i = '0;
-    lobe_sum_q = '0;
-    for (int g = 0; g < GENERATORS; g++) begin
-      lobe_sum_i = lobe_sum_i + 19'(lobe_i[g]);
-      lobe_sum_q = lobe_sum_q + 19'(lobe_q[g]);
-    end
-  end
+  dbf_corrector #(
+    .TERMS (GENERATORS)
+  ) u_corrector_i (
+    .sample    (in_i),
+    .terms     (lobe_i),
+    .corrected (corrected_i)
+  );
 
-  assign corrected_i = saturate(19'(in_i) - lobe_sum_i);
-  assign corrected_q = saturate(19'(in_q) - lobe_sum_q);
+  dbf_corrector #(
+    .TERMS (GENERATORS)
+  ) u_corrector_q (
+    .sample    (in_q),
+    .terms     (lobe_q),
+    .corrected (corrected_q)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -125,11 +121,11 @@ module dbf_detector #(
   end
 
   // Form magnitude
-  assign absolute_i = sample1_i[15] ? 17'(-18'(sample1_i)) : 17'(sample1_i);
-  assign absolute_q = sample1_q[15] ? 17'(-18'(sample1_q)) : 17'(sample1_q);
-  assign larger     = (absolute_i > absolute_q) ? absolute_i : absolute_q;
-  assign smaller    = (absolute_i > absolute_q) ? absolute_q : absolute_i;
-  assign magnitude  = larger + (smaller >> 1);
+  dbf_magnitude u_magnitude (
+    .sample_i  (sample1_i),
+    .sample_q  (sample1_q),
+    .magnitude (magnitude)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -154,28 +150,64 @@ module dbf_detector #(
   assign peak       = valid2 && !excess[17] && (excess != '0) && !allocated && !allocated_d2;
   assign zeros      = leading_zeros(magnitude2);
   assign normalized = magnitude2 << zeros;
+  assign reciprocal = RECIPROCAL[normalized[15:10]];
+
+  dbf_booth_encoder #(
+    .DIGITS (5)
+  ) u_reciprocal_encoder (
+    .value    ({2'b00, reciprocal}),
+    .single   (reciprocal_single),
+    .double   (reciprocal_double),
+    .negative (reciprocal_negative)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      peak3     <= 1'b0;
-      element3  <= 1'b0;
-      sample3_i <= '0;
-      sample3_q <= '0;
-      excess3   <= '0;
-      index3    <= '0;
+      peak3                <= 1'b0;
+      element3             <= 1'b0;
+      sample3_i            <= '0;
+      sample3_q            <= '0;
+      excess3              <= '0;
+      reciprocal3_single   <= '0;
+      reciprocal3_double   <= '0;
+      reciprocal3_negative <= '0;
     end else begin
-      peak3     <= peak;
-      element3  <= element2;
-      sample3_i <= sample2_i;
-      sample3_q <= sample2_q;
-      excess3   <= excess[16:0] << zeros;
-      index3    <= normalized[15:10];
+      peak3                <= peak;
+      element3             <= element2;
+      sample3_i            <= sample2_i;
+      sample3_q            <= sample2_q;
+      excess3              <= excess[16:0] << zeros;
+      reciprocal3_single   <= reciprocal_single;
+      reciprocal3_double   <= reciprocal_double;
+      reciprocal3_negative <= reciprocal_negative;
     end
   end
 
   // Approximate scale factor
-  assign ratio_product = excess3 * RECIPROCAL[index3];
-  assign ratio         = ratio_product[24] ? 8'd255 : ratio_product[23:16];
+  dbf_multiplier #(
+    .MULTIPLICAND (18),
+    .DIGITS       (5),
+    .SHIFT        (16),
+    .ROUND        (1'b0),
+    .PRODUCT      (9)
+  ) u_ratio (
+    .multiplicand ({1'b0, excess3}),
+    .single       (reciprocal3_single),
+    .double       (reciprocal3_double),
+    .negative     (reciprocal3_negative),
+    .product      (ratio_product)
+  );
+
+  assign ratio = ratio_product[8] ? 8'd255 : ratio_product[7:0];
+
+  dbf_booth_encoder #(
+    .DIGITS (5)
+  ) u_ratio_encoder (
+    .value    ({2'b00, ratio}),
+    .single   (ratio_single),
+    .double   (ratio_double),
+    .negative (ratio_negative)
+  );
 
   // Hold off allocation after a shape change
   always_ff @(posedge clk or negedge rst_n) begin
@@ -209,9 +241,6 @@ module dbf_detector #(
       allocated_d2 <= 1'b0;
       tlm_peak     <= '0;
       tlm_drop     <= '0;
-      sample4_i    <= '0;
-      sample4_q    <= '0;
-      ratio4       <= '0;
     end else begin
       start        <= grant;
       allocated    <= grant != '0;
@@ -221,17 +250,47 @@ module dbf_detector #(
       tlm_drop     <= '0;
       tlm_peak[element3] <= grant != '0;
       tlm_drop[element3] <= allowed && (free == '0);
-      sample4_i    <= sample3_i;
-      sample4_q    <= sample3_q;
-      ratio4       <= ratio;
+    end
+  end
+
+  // Register scale operands
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample4_i       <= '0;
+      sample4_q       <= '0;
+      ratio4_single   <= '0;
+      ratio4_double   <= '0;
+      ratio4_negative <= '0;
+    end else begin
+      sample4_i       <= sample3_i;
+      sample4_q       <= sample3_q;
+      ratio4_single   <= ratio_single;
+      ratio4_double   <= ratio_double;
+      ratio4_negative <= ratio_negative;
     end
   end
 
   // Scale the peak
-  assign factor   = {1'b0, ratio4};
-  assign scaled_i = sample4_i * factor + 25'sd128;
-  assign scaled_q = sample4_q * factor + 25'sd128;
-  assign scale_i  = scaled_i[23:8];
-  assign scale_q  = scaled_q[23:8];
+  dbf_multiplier #(
+    .DIGITS (5),
+    .SHIFT  (8)
+  ) u_scale_i (
+    .multiplicand (sample4_i),
+    .single       (ratio4_single),
+    .double       (ratio4_double),
+    .negative     (ratio4_negative),
+    .product      (scale_i)
+  );
+
+  dbf_multiplier #(
+    .DIGITS (5),
+    .SHIFT  (8)
+  ) u_scale_q (
+    .multiplicand (sample4_q),
+    .single       (ratio4_single),
+    .double       (ratio4_double),
+    .negative     (ratio4_negative),
+    .product      (scale_q)
+  );
 
 endmodule

@@ -30,13 +30,17 @@ module dbf_generator (
   logic               fill;
   logic               fetching;
   logic [4:0]         fetch_word;
-  logic signed [15:0] tap;
+  logic [15:0]        next_tap;
+  logic               next_lobe;
+  logic [7:0]         next_single;
+  logic [7:0]         next_double;
+  logic [7:0]         next_negative;
+  logic [7:0]         tap_single;
+  logic [7:0]         tap_double;
+  logic [7:0]         tap_negative;
   logic               tap_lobe;
-  logic signed [31:0] product_i;
-  logic signed [31:0] product_q;
-  logic signed [15:0] result_i;
-  logic signed [15:0] result_q;
-  logic               result_lobe;
+  logic signed [15:0] product_i;
+  logic signed [15:0] product_q;
 
   // Count pulse phase
   // Phase p is cycle p + 2 after allocation. The generator may be allocated again while
@@ -107,45 +111,82 @@ module dbf_generator (
   // Select next tap
   // Odd phases up to 9 carry main-lobe taps 68 to 72 for the detector, even phases the
   // pulse taps 0 to 127 for the delayed path.
+  always_comb begin
+    if (start) begin
+      next_tap  = lobe_taps[0];
+      next_lobe = 1'b1;
+    end else if (running && !phase[0]) begin
+      next_tap  = words[phase[3]][16 * phase[2:1] +: 16];
+      next_lobe = 1'b0;
+    end else if (running && phase <= 8'd9) begin
+      next_tap  = lobe_taps[3'((phase + 8'd1) >> 1)];
+      next_lobe = 1'b1;
+    end else begin
+      next_tap  = '0;
+      next_lobe = 1'b0;
+    end
+  end
+
+  // Register tap as Booth digits
+  dbf_booth_encoder #(
+    .DIGITS (8)
+  ) u_tap_encoder (
+    .value    (next_tap),
+    .single   (next_single),
+    .double   (next_double),
+    .negative (next_negative)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tap      <= '0;
-      tap_lobe <= 1'b0;
-    end else if (start) begin
-      tap      <= lobe_taps[0];
-      tap_lobe <= 1'b1;
-    end else if (running && !phase[0]) begin
-      tap      <= words[phase[3]][16 * phase[2:1] +: 16];
-      tap_lobe <= 1'b0;
-    end else if (running && phase <= 8'd9) begin
-      tap      <= lobe_taps[3'((phase + 8'd1) >> 1)];
-      tap_lobe <= 1'b1;
+      tap_single   <= '0;
+      tap_double   <= '0;
+      tap_negative <= '0;
+      tap_lobe     <= 1'b0;
     end else begin
-      tap      <= '0;
-      tap_lobe <= 1'b0;
+      tap_single   <= next_single;
+      tap_double   <= next_double;
+      tap_negative <= next_negative;
+      tap_lobe     <= next_lobe;
     end
   end
 
   // Multiply and round
-  assign product_i = factor_i * tap + 32'sd16384;
-  assign product_q = factor_q * tap + 32'sd16384;
+  dbf_multiplier #(
+    .DIGITS (8),
+    .SHIFT  (15)
+  ) u_multiplier_i (
+    .multiplicand (factor_i),
+    .single       (tap_single),
+    .double       (tap_double),
+    .negative     (tap_negative),
+    .product      (product_i)
+  );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      result_i    <= '0;
-      result_q    <= '0;
-      result_lobe <= 1'b0;
-    end else begin
-      result_i    <= product_i[30:15];
-      result_q    <= product_q[30:15];
-      result_lobe <= tap_lobe;
-    end
-  end
+  dbf_multiplier #(
+    .DIGITS (8),
+    .SHIFT  (15)
+  ) u_multiplier_q (
+    .multiplicand (factor_q),
+    .single       (tap_single),
+    .double       (tap_double),
+    .negative     (tap_negative),
+    .product      (product_q)
+  );
 
   // Route product to its path
-  assign lobe_i  = result_lobe ? result_i : '0;
-  assign lobe_q  = result_lobe ? result_q : '0;
-  assign pulse_i = result_lobe ? '0 : result_i;
-  assign pulse_q = result_lobe ? '0 : result_q;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lobe_i  <= '0;
+      lobe_q  <= '0;
+      pulse_i <= '0;
+      pulse_q <= '0;
+    end else begin
+      lobe_i  <= tap_lobe ? product_i : '0;
+      lobe_q  <= tap_lobe ? product_q : '0;
+      pulse_i <= tap_lobe ? '0 : product_i;
+      pulse_q <= tap_lobe ? '0 : product_q;
+    end
+  end
 
 endmodule

@@ -33,16 +33,6 @@ module dbf_iteration #(
   input  logic [31:0]        delay_read_data
 );
 
-  function automatic logic signed [15:0] saturate(input logic signed [18:0] value);
-    if (value > 19'sd32767) begin
-      saturate = 16'sh7fff;
-    end else if (value < -19'sd32768) begin
-      saturate = 16'sh8000;
-    end else begin
-      saturate = value[15:0];
-    end
-  endfunction
-
   logic [GENERATORS-1:0] start;
   logic [GENERATORS-1:0] free;
   logic signed [15:0] scale_i;
@@ -55,8 +45,8 @@ module dbf_iteration #(
   logic               delayed_valid;
   logic signed [15:0] delayed_i;
   logic signed [15:0] delayed_q;
-  logic signed [18:0] pulse_sum_i;
-  logic signed [18:0] pulse_sum_q;
+  logic signed [15:0] corrected_i;
+  logic signed [15:0] corrected_q;
   logic               element_delay;
   logic [2:0]         pulse_shape;
 
@@ -137,14 +127,21 @@ module dbf_iteration #(
   );
 
   // Subtract pulses
-  always_comb begin
-    pulse_sum_i = '0;
-    pulse_sum_q = '0;
-    for (int g = 0; g < GENERATORS; g++) begin
-      pulse_sum_i = pulse_sum_i + 19'(pulse_i[g]);
-      pulse_sum_q = pulse_sum_q + 19'(pulse_q[g]);
-    end
-  end
+  dbf_corrector #(
+    .TERMS (GENERATORS)
+  ) u_corrector_i (
+    .sample    (delayed_i),
+    .terms     (pulse_i),
+    .corrected (corrected_i)
+  );
+
+  dbf_corrector #(
+    .TERMS (GENERATORS)
+  ) u_corrector_q (
+    .sample    (delayed_q),
+    .terms     (pulse_q),
+    .corrected (corrected_q)
+  );
 
   // Register output
   // The element alternates every cycle, so the element of two cycles ago is also the one of
@@ -160,8 +157,8 @@ module dbf_iteration #(
       element_delay <= in_element;
       out_valid     <= delayed_valid;
       out_element   <= element_delay;
-      out_i         <= saturate(19'(delayed_i) - pulse_sum_i);
-      out_q         <= saturate(19'(delayed_q) - pulse_sum_q);
+      out_i         <= corrected_i;
+      out_q         <= corrected_q;
     end
   end
 
