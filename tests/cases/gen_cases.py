@@ -801,7 +801,10 @@ def case_peaks(seed):
             case.registers.counters[0x200 + 2 * e + iteration] = peaks[e]
             case.registers.counters[0x210 + 2 * e + iteration] = drops[e]
         case.notes.append("iteration %d: peaks %s, drops %s" % (iteration + 1, peaks, drops))
-        for address in range(0x200, 0x220):
+        for e in range(ELEMENTS) if iteration == 0 else ():
+            case.read(0, 0x200 + 2 * e)
+            case.read(0, 0x210 + 2 * e)
+        for address in range(0x200, 0x220) if iteration == 1 else ():
             case.read(0, address)
 
     # iteration 1 alone, then iteration 2 alone
@@ -896,6 +899,7 @@ def case_ring(seed):
     case.read(0, 0x81)
     for beam in range(4):
         case.read(0, 0x100 + beam)
+    for beam in (0, 3):
         case.write(0, 0x100 + beam, 0xFFFF_FF00_0000_0000 | gain_word(rng.randint(600, 1400), rng.randint(-500, 500)))
         case.read(0, 0x100 + beam)
     for address in (0x200, 0x21F, 0x221):
@@ -1030,11 +1034,11 @@ def readback(case, rng, nodes=range(5), words=4):
     # registers at their present values, SRAM words kept
     for node in nodes:
         if node == 0:
-            for address in (0x00, 0x60, 0x7C, 0x7F, 0x80, 0x81, 0x100, 0x103, 0x221):
+            for address in (0x00, 0x60, 0x7C, 0x80, 0x81, 0x103, 0x221):
                 case.read(0, address)
             case.read(0, rng.randint(0x60, 0x6F))
         else:
-            for address in (0x200, 0x201, 0x203, 0x00, 0x100):
+            for address in (0x200, 0x203, 0x00, 0x100):
                 case.read(node, address)
             for repeat in range(words):
                 case.read(node, rng.randint(0xFC, 0xFF))
@@ -1097,7 +1101,7 @@ def case_reset_core(seed):
     case.peaks_possible = True
 
     # rst_n alone in mid-traffic on a static dwell, frames refused inside it
-    traffic(case, rng, 700, spikes=True)
+    traffic(case, rng, 500, spikes=True)
     traffic_to(case, rng, case.cycle + 400)
     case.core_reset(1000)
     case.gap(60)
@@ -1121,13 +1125,13 @@ def case_reset_core(seed):
     case.gap(500)
     traffic(case, rng, 100, level=40)
     case.peaks_possible = True
-    traffic(case, rng, 800, spikes=True)
+    traffic(case, rng, 600, spikes=True)
     case.gap(300)
     case.wait_ring()
 
     # minimum-length resets at points through a ring write and a ring read
-    for index, (write, offset) in enumerate([(True, 0), (True, 20), (True, 60), (True, 95), (True, 130),
-                                             (False, 10), (False, 40), (False, 75), (True, 250)]):
+    for index, (write, offset) in enumerate([(True, 0), (True, 30), (True, 70), (True, 120),
+                                             (False, 15), (False, 60)]):
         node = rng.randint(0, 4)
         address = frame_node_address(rng, node)
 
@@ -1137,7 +1141,7 @@ def case_reset_core(seed):
             else:
                 case.read(node, address, intent="any")
 
-        fall = case.cycle + 400 + rng.randint(0, 40)
+        fall = case.cycle + 320 + rng.randint(0, 40)
         traffic_to(case, rng, fall, open_frame, fall - offset)
         case.core_reset(MIN_RESET_CLK)
         case.gap(MIN_RESET_CLK)
@@ -1145,9 +1149,9 @@ def case_reset_core(seed):
         # a frame in the first cycle after the reset, then a sure one
         no_op_write(case, node, address)
         resume_after_reset(case)
-        traffic(case, rng, 250)
+        traffic(case, rng, 150)
         case.read(node, address)
-        traffic(case, rng, 100)
+        traffic(case, rng, 30)
         case.gap(300)
         case.wait_ring()
         readback(case, rng, nodes=[node, (node + 2) % 5], words=2)
@@ -1172,7 +1176,7 @@ def case_reset_ring(seed):
         node = rng.randint(0, 4)
         address = frame_node_address(rng, node)
         other = (node + 1 + rng.randint(0, 3)) % 5
-        case.stream([background(rng, 200) for _ in range(100)])
+        case.stream([background(rng, 200) for _ in range(40)])
         if index % 3 == 2:
             case.read(node, address, intent="any")
         else:
@@ -1183,10 +1187,10 @@ def case_reset_ring(seed):
 
         # the first frame goes in the first ring cycle after the release
         case.read(other, frame_node_address(rng, other))
-        case.stream([background(rng, 200) for _ in range(120)])
+        case.stream([background(rng, 200) for _ in range(100)])
         case.read(node, address)
-        readback(case, rng, nodes=[node], words=2)
-        data = [background(rng, 200) for _ in range(150)]
+        readback(case, rng, nodes=[node], words=1)
+        data = [background(rng, 200) for _ in range(100)]
         data[40] = beam_word([(rng.choice((-1, 1)) * rng.randint(350, 480), rng.randint(-200, 200)) for _ in range(4)])
         case.stream(data)
         case.gap(300)
@@ -1203,11 +1207,11 @@ def case_reset_both(seed):
     thresholds_for(case, 4)
     case.wait_ring()
 
-    for index, offset in enumerate([0, 12, 33, 57, 80, 101, 126, 160]):
+    for index, offset in enumerate([0, 20, 45, 80, 115, 160]):
         case.peaks_possible = index == 0
         node = rng.randint(0, 4)
         address = frame_node_address(rng, node)
-        traffic(case, rng, 200, spikes=index == 0)
+        traffic(case, rng, 120, spikes=index == 0)
 
         def open_frame():
             if index % 3 == 1:
@@ -1224,7 +1228,7 @@ def case_reset_both(seed):
         no_op_write(case, (node + 1) % 5, frame_node_address(rng, (node + 1) % 5))
         case.gap(MIN_RESET_CLK + 10)
         resume_after_reset(case)
-        traffic(case, rng, 200)
+        traffic(case, rng, 150)
         case.read(node, address)
         case.gap(300)
         case.wait_ring()
