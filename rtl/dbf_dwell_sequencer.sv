@@ -30,10 +30,12 @@ module dbf_dwell_sequencer (
   logic [6:0]   next_position;
 
   // Dwell table, one clock gate per entry
+  // Open every gate during reset, so that the entries clear on a clock edge even when the
+  // reset shows no falling edge.
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (table_write && table_index == 7'(index)),
+      .enable      (!rst_n || (table_write && table_index == 7'(index))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[index])
     );

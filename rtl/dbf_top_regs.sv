@@ -74,10 +74,12 @@ module dbf_top_regs (
   assign counter_index = address[5:0];
 
   // Gain coefficients, written rarely
+  // The gate is also open during reset. A reset that is already low when the clock starts
+  // gives the flops no reset edge, so they take the reset value on a clock edge instead.
   for (genvar beam = 0; beam < 4; beam++) begin : g_gain
     clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (write_pulse && gain_hit && address[1:0] == 2'(beam)),
+      .enable      (!rst_n || (write_pulse && gain_hit && address[1:0] == 2'(beam))),
       .test_enable (scan_en),
       .gated_clk   (gain_clk[beam])
     );
