@@ -28,7 +28,6 @@ module dbf_corrector #(
 
   logic [18:0] tree [LEVELS + 1][ROWS];
   logic [18:0] difference;
-  logic        carry;
 
   // Subtract each term as its inverse plus one
   always_comb begin
@@ -43,14 +42,18 @@ module dbf_corrector #(
     end
     tree[0][TERMS + 1] = 19'(TERMS);
     for (int l = 0; l < LEVELS; l++) begin
-      for (int k = 0; k < reduced(ROWS, l) / 3; k++) begin
-        tree[l + 1][2 * k]     = tree[l][3 * k] ^ tree[l][3 * k + 1] ^ tree[l][3 * k + 2];
-        tree[l + 1][2 * k + 1] = ((tree[l][3 * k] & tree[l][3 * k + 1]) |
-                                  (tree[l][3 * k] & tree[l][3 * k + 2]) |
-                                  (tree[l][3 * k + 1] & tree[l][3 * k + 2])) << 1;
+      for (int k = 0; k < ROWS / 3; k++) begin
+        if (k < reduced(ROWS, l) / 3) begin
+          tree[l + 1][2 * k]     = tree[l][3 * k] ^ tree[l][3 * k + 1] ^ tree[l][3 * k + 2];
+          tree[l + 1][2 * k + 1] = ((tree[l][3 * k] & tree[l][3 * k + 1]) |
+                                    (tree[l][3 * k] & tree[l][3 * k + 2]) |
+                                    (tree[l][3 * k + 1] & tree[l][3 * k + 2])) << 1;
+        end
       end
-      for (int k = 0; k < reduced(ROWS, l) % 3; k++) begin
-        tree[l + 1][2 * (reduced(ROWS, l) / 3) + k] = tree[l][3 * (reduced(ROWS, l) / 3) + k];
+      for (int k = 0; k < 2; k++) begin
+        if (k < reduced(ROWS, l) % 3) begin
+          tree[l + 1][2 * (reduced(ROWS, l) / 3) + k] = tree[l][3 * (reduced(ROWS, l) / 3) + k];
+        end
       end
     end
   end
@@ -62,7 +65,7 @@ module dbf_corrector #(
     .b         (tree[LEVELS][1]),
     .carry_in  (1'b0),
     .sum       (difference),
-    .carry_out (carry)
+    .carry_out ()
   );
 
   // Saturate to 16 bits

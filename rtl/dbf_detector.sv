@@ -21,14 +21,15 @@ module dbf_detector #(
   output logic [1:0]         tlm_drop
 );
 
-  // Scale reciprocals, round(16384 / (64.5 + i))
-  function automatic logic [63:0][7:0] reciprocal_table();
+  // Look up round(16384 / (64.5 + index))
+  function automatic logic [7:0] reciprocal_of(input logic [5:0] index);
+    reciprocal_of = '0;
     for (int i = 0; i < 64; i++) begin
-      reciprocal_table[i] = 8'((65536 + 129 + 2 * i) / (258 + 4 * i));
+      if (index == 6'(i)) begin
+        reciprocal_of = 8'((65536 + 129 + 2 * i) / (258 + 4 * i));
+      end
     end
   endfunction
-
-  localparam logic [63:0][7:0] RECIPROCAL = reciprocal_table();
 
   function automatic logic [4:0] leading_zeros(input logic [16:0] value);
     leading_zeros = 5'd17;
@@ -150,7 +151,7 @@ module dbf_detector #(
   assign peak       = valid2 && !excess[17] && (excess != '0) && !allocated && !allocated_d2;
   assign zeros      = leading_zeros(magnitude2);
   assign normalized = magnitude2 << zeros;
-  assign reciprocal = RECIPROCAL[normalized[15:10]];
+  assign reciprocal = reciprocal_of(normalized[15:10]);
 
   dbf_booth_encoder #(
     .DIGITS (5)

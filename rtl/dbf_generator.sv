@@ -43,8 +43,9 @@ module dbf_generator (
   logic signed [15:0] product_q;
 
   // Count pulse phase
-  // Phase p is cycle p + 2 after allocation. The generator may be allocated again while
-  // phase is 254, because the last tap is already in the pipeline.
+  // Phase p is the cycle p + 2 after the allocation cycle. Phase 254 selects the last tap,
+  // so the allocator may hand the generator out again in that cycle, 256 cycles after the
+  // previous allocation.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;

@@ -14,9 +14,6 @@ module dbf_magnitude (
   logic [16:0] larger_i;
   logic [16:0] larger_q;
   logic [17:0] difference;
-  logic        carry_i;
-  logic        carry_q;
-  logic        carry_order;
 
   // Form ones' complement magnitudes
   // Each absolute value is the inverted sample plus its sign bit. The sign bits enter the
@@ -40,7 +37,7 @@ module dbf_magnitude (
     .b         (((sum_i[0] & sum_i[1]) | (sum_i[0] & sum_i[2]) | (sum_i[1] & sum_i[2])) << 1),
     .carry_in  (sample_i[15]),
     .sum       (larger_i),
-    .carry_out (carry_i)
+    .carry_out ()
   );
 
   dbf_prefix_adder #(
@@ -50,7 +47,7 @@ module dbf_magnitude (
     .b         (((sum_q[0] & sum_q[1]) | (sum_q[0] & sum_q[2]) | (sum_q[1] & sum_q[2])) << 1),
     .carry_in  (sample_q[15]),
     .sum       (larger_q),
-    .carry_out (carry_q)
+    .carry_out ()
   );
 
   // Compare |q| with |i|
@@ -65,7 +62,7 @@ module dbf_magnitude (
     .b         (((order[0] & order[1]) | (order[0] & order[2]) | (order[1] & order[2])) << 1),
     .carry_in  (sample_q[15]),
     .sum       (difference),
-    .carry_out (carry_order)
+    .carry_out ()
   );
 
   assign magnitude = difference[17] ? larger_i : larger_q;

@@ -44,7 +44,6 @@ module dbf_multiplier #(
   logic [MULTIPLICAND:0] multiple [DIGITS];
   logic [WIDTH-1:0]      tree [LEVELS + 1][ROWS];
   logic [WIDTH-1:0]      sum;
-  logic                  carry;
 
   // Select partial products
   // The sign bit of each row is inverted, which together with the constant row stands for
@@ -78,14 +77,18 @@ module dbf_multiplier #(
     end
     tree[0][DIGITS + 1] = correction();
     for (int l = 0; l < LEVELS; l++) begin
-      for (int k = 0; k < reduced(ROWS, l) / 3; k++) begin
-        tree[l + 1][2 * k]     = tree[l][3 * k] ^ tree[l][3 * k + 1] ^ tree[l][3 * k + 2];
-        tree[l + 1][2 * k + 1] = ((tree[l][3 * k] & tree[l][3 * k + 1]) |
-                                  (tree[l][3 * k] & tree[l][3 * k + 2]) |
-                                  (tree[l][3 * k + 1] & tree[l][3 * k + 2])) << 1;
+      for (int k = 0; k < ROWS / 3; k++) begin
+        if (k < reduced(ROWS, l) / 3) begin
+          tree[l + 1][2 * k]     = tree[l][3 * k] ^ tree[l][3 * k + 1] ^ tree[l][3 * k + 2];
+          tree[l + 1][2 * k + 1] = ((tree[l][3 * k] & tree[l][3 * k + 1]) |
+                                    (tree[l][3 * k] & tree[l][3 * k + 2]) |
+                                    (tree[l][3 * k + 1] & tree[l][3 * k + 2])) << 1;
+        end
       end
-      for (int k = 0; k < reduced(ROWS, l) % 3; k++) begin
-        tree[l + 1][2 * (reduced(ROWS, l) / 3) + k] = tree[l][3 * (reduced(ROWS, l) / 3) + k];
+      for (int k = 0; k < 2; k++) begin
+        if (k < reduced(ROWS, l) % 3) begin
+          tree[l + 1][2 * (reduced(ROWS, l) / 3) + k] = tree[l][3 * (reduced(ROWS, l) / 3) + k];
+        end
       end
     end
   end
@@ -98,7 +101,7 @@ module dbf_multiplier #(
     .b         (tree[LEVELS][1]),
     .carry_in  (1'b0),
     .sum       (sum),
-    .carry_out (carry)
+    .carry_out ()
   );
 
   assign product = sum[SHIFT+PRODUCT-1:SHIFT];

@@ -269,10 +269,14 @@ module dbf_pulse_store #(
   // Update held copies
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_words1 <= '{default: '0};
-      head_words2 <= '{default: '0};
-      lobe_taps1  <= '{default: '0};
-      lobe_taps2  <= '{default: '0};
+      for (int k = 0; k < 2; k++) begin
+        head_words1[k] <= '0;
+        head_words2[k] <= '0;
+      end
+      for (int k = 0; k < 6; k++) begin
+        lobe_taps1[k] <= '0;
+        lobe_taps2[k] <= '0;
+      end
     end else begin
       if (update1_stage[2]) begin
         case (item_stage[2])
