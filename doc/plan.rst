@@ -57,7 +57,7 @@ Peak cancellation
 
 Each element passes through two identical iterations. Iteration 1 takes the beamformer
 output and iteration 2 takes iteration 1's output. Each iteration has a threshold T, a
-selected pulse shape p[0..127] and G pulse generators (G = ``GENERATORS`` = 2) shared by
+selected pulse shape p[0..127] and G pulse generators (G = ``GENERATORS`` = 1, see Size) shared by
 the two elements of the partition. The description below is per element, with n the
 element's sample index. Samples with their valid low (gaps) travel as zeros and are
 processed like any other sample, but are never detected as peaks.
@@ -287,3 +287,14 @@ partition could then start inverted and apply one element's weights to the other
 samples. The partition takes its phase from ``beam_valid`` instead. The cycle after a
 registered ``beam_valid`` is element 2k's beamformer cycle and the next is element 2k+1's.
 The phase bit toggles in between and is aligned again by every valid.
+
+Size
+----
+
+``GENERATORS`` may be 1 to 3 and is set in ``dbf_partition`` itself. The first synthesis
+with two generators gave 36,500 cells in the partition without synthesis buffers (record
+in runs/), against a planned 17,000. One generator removes about 7,000 cells, so the
+partition is built with ``GENERATORS`` = 1, the setting nearest the plan. Throughput does
+not change with the setting. Only the number of peaks that can be cancelled within one
+pulse length (128 samples) does: one per iteration for both elements of a partition
+together.

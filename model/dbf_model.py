@@ -169,7 +169,7 @@ class Pulse:
 
 
 class Iteration:
-    def __init__(self, generators=2):
+    def __init__(self, generators=1):
         self.free_from = [None] * generators
         self.recent = [[], []]
         self.last_allocation = [None, None]
@@ -388,7 +388,7 @@ class Output:
 
 
 class Datapath:
-    def __init__(self, generators=2, readings=READINGS, events=None):
+    def __init__(self, generators=1, readings=READINGS, events=None):
         self.readings = readings
         self.iterations = [[Iteration(generators) for _ in range(ITERATIONS)] for _ in range(PARTITIONS)]
         self.slots = {}
@@ -559,7 +559,7 @@ def counter_at(address):
 
 # Whole block
 class Model:
-    def __init__(self, generators=2, readings=READINGS, log=None):
+    def __init__(self, generators=1, readings=READINGS, log=None):
         if not 1 <= generators <= 3:
             raise ValueError("GENERATORS must be 1 to 3")
         self.generators = generators
@@ -994,7 +994,7 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Mountaineer-DBF reference model")
     parser.add_argument("program", help="program.hex of a test case")
     parser.add_argument("-o", "--output", required=True, help="expected.hex to write")
-    parser.add_argument("--generators", type=int, default=2, help="GENERATORS of the partition")
+    parser.add_argument("--generators", type=int, default=1, help="GENERATORS of the partition")
     args = parser.parse_args(argv)
 
     # read and run the program

@@ -1,7 +1,7 @@
 // Element partition
 
 module dbf_partition #(
-  parameter int GENERATORS = 2
+  parameter int GENERATORS = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -27,6 +27,7 @@ GAIN_ONE = 0x400
 PARTITIONS = 4
 ELEMENTS = 8
 BUSY_CYCLES = 256
+GENERATORS = 1
 MIN_RESET_CLK = 44
 MIN_RESET_RING = 8
 
@@ -563,18 +564,18 @@ def predict_peaks(case, taken, threshold, main_lobe, skip_elements=()):
             if m > 2 * threshold - 1500:
                 raise CaseError("%s: peak magnitude %d leaves no room for the main lobe" % (case.name, m))
             if m > threshold:
-                events.append((entry + 2 * (e % 2), e, index, m))
-    free_from = [[-10 ** 9] * 2 for _ in range(PARTITIONS)]
+                events.append((entry + e % 2, e, index, m))
+    free_from = [[-10 ** 9] * GENERATORS for _ in range(PARTITIONS)]
     last_peak = {}
     for decision, e, index, m in sorted(events):
         part = e // 2
         if e in last_peak and index - last_peak[e] < 12:
             raise CaseError("%s: peaks on element %d too close together" % (case.name, e))
         last_peak[e] = index
-        for generator in range(2):
+        for generator in range(GENERATORS):
             if abs(decision - free_from[part][generator]) < 8:
                 raise CaseError("%s: peak at a generator's release" % case.name)
-        free = [g for g in range(2) if decision >= free_from[part][g]]
+        free = [g for g in range(GENERATORS) if decision >= free_from[part][g]]
         if free:
             free_from[part][free[0]] = decision + BUSY_CYCLES
             peaks[e] += 1
@@ -1260,7 +1261,7 @@ def load_model():
 def model_values(module, lines):
     # run the model in this process to fill reads that only it can predict
     commands = module.parse_program(lines) if hasattr(module, "parse_program") else None
-    model = module.Model()
+    model = module.Model(GENERATORS)
     model.run(commands)
     return {frame.line: frame.value for frame in model.frames}
 
