@@ -10,76 +10,159 @@ module dbf_gain (
   output logic [79:0] out_data
 );
 
-  localparam int BEAMS = 4;
+  localparam int BEAMS   = 4;
+  localparam int DIGITS  = 6;
+  localparam int WIDTH   = 23;
+  localparam int ROWS    = 2 * DIGITS + 2;
+  localparam int LEVELS  = 6;
+  localparam int PARTIAL = 2 * (WIDTH - 10) + 1;
 
-  logic                      product_valid;
-  logic signed [16:0]        low_ii [BEAMS];
-  logic signed [16:0]        low_qq [BEAMS];
-  logic signed [16:0]        low_iq [BEAMS];
-  logic signed [16:0]        low_qi [BEAMS];
-  logic signed [15:0]        high_ii [BEAMS];
-  logic signed [15:0]        high_qq [BEAMS];
-  logic signed [15:0]        high_iq [BEAMS];
-  logic signed [15:0]        high_qi [BEAMS];
-  logic signed [22:0]        sum_i [BEAMS];
-  logic signed [22:0]        sum_q [BEAMS];
-  logic signed [9:0]         gained_i [BEAMS];
-  logic signed [9:0]         gained_q [BEAMS];
-
-  // Round half up and saturate to ten bits
-  function automatic logic signed [9:0] round_saturate(input logic signed [22:0] value);
-    logic signed [12:0] shifted;
-    shifted = 13'((value + 23'sd512) >>> 10);
-    if (shifted > 13'sd511) begin
-      return 10'sd511;
-    end else if (shifted < -13'sd512) begin
-      return -10'sd512;
-    end else begin
-      return shifted[9:0];
+  // Rounding half, then the offsets that stand for the sign extension of every row
+  function automatic logic [WIDTH-1:0] correction();
+    correction = WIDTH'(512);
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      correction = correction - (WIDTH'(2) << (10 + 2 * digit));
     end
   endfunction
 
-  // Form the products in coefficient halves
-  // Each coefficient is split into a signed upper six bits and an unsigned lower six bits,
-  // so that each stage holds half a multiplier's depth.
+  localparam logic [WIDTH-1:0] CORRECTION = correction();
+
+  // Recode a coefficient into radix-4 Booth digits
+  function automatic logic [3 * DIGITS - 1:0] booth(input logic [11:0] value);
+    logic [12:0] bits;
+    bits = {value, 1'b0};
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      booth[3 * digit]     = bits[2 * digit + 1] ^ bits[2 * digit];
+      booth[3 * digit + 1] = (bits[2 * digit + 2] && !bits[2 * digit + 1] && !bits[2 * digit]) ||
+                             (!bits[2 * digit + 2] && bits[2 * digit + 1] && bits[2 * digit]);
+      booth[3 * digit + 2] = bits[2 * digit + 2];
+    end
+  endfunction
+
+  // Select one partial product row with its sign bit inverted
+  function automatic logic [10:0] multiple(input logic [9:0] sample, input logic [2:0] digit,
+                                           input logic negate);
+    logic [10:0] selected;
+    if (digit[0]) begin
+      selected = {sample[9], sample};
+    end else if (digit[1]) begin
+      selected = {sample, 1'b0};
+    end else begin
+      selected = 11'd0;
+    end
+    if (digit[2] ^ negate) begin
+      selected = ~selected;
+    end
+    return {~selected[10], selected[9:0]};
+  endfunction
+
+  // Sum x * a + y * b and keep the upper bits as a sum and a carry row
+  // The sum is exact modulo 2^23, which holds every result. Only the carry out of the low
+  // ten bits is kept, because rounding has already been added into them.
+  function automatic logic [PARTIAL-1:0] product_sum(input logic [9:0] x,
+                                                     input logic [3 * DIGITS - 1:0] digits_a,
+                                                     input logic [9:0] y,
+                                                     input logic [3 * DIGITS - 1:0] digits_b,
+                                                     input logic negate);
+    logic [WIDTH-1:0] rows [ROWS];
+    logic [WIDTH-1:0] sum;
+    logic [WIDTH-1:0] carry;
+    logic [10:0]      low;
+    int               count;
+
+    // Place the rows
+    // The +1 of each negated row sits in the free low bits of the next row, and the last
+    // two go in the correction row and a row of their own.
+    for (int digit = 0; digit < DIGITS; digit++) begin
+      rows[digit]          = WIDTH'(multiple(x, digits_a[3 * digit +: 3], 1'b0)) << (2 * digit);
+      rows[DIGITS + digit] = WIDTH'(multiple(y, digits_b[3 * digit +: 3], negate)) << (2 * digit);
+    end
+    for (int digit = 1; digit < DIGITS; digit++) begin
+      rows[digit][2 * digit - 2]          = digits_a[3 * digit - 1];
+      rows[DIGITS + digit][2 * digit - 2] = digits_b[3 * digit - 1] ^ negate;
+    end
+    rows[2 * DIGITS]     = CORRECTION;
+    rows[2 * DIGITS][10] = digits_a[3 * DIGITS - 1];
+    rows[2 * DIGITS + 1] = WIDTH'(digits_b[3 * DIGITS - 1] ^ negate) << 10;
+
+    // Reduce three rows to two until two are left
+    count = ROWS;
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int group = 0; group < count / 3; group++) begin
+        sum   = rows[3 * group] ^ rows[3 * group + 1] ^ rows[3 * group + 2];
+        carry = ((rows[3 * group] & rows[3 * group + 1]) | (rows[3 * group] & rows[3 * group + 2]) |
+                 (rows[3 * group + 1] & rows[3 * group + 2])) << 1;
+        rows[2 * group]     = sum;
+        rows[2 * group + 1] = carry;
+      end
+      for (int rest = 0; rest < count % 3; rest++) begin
+        rows[2 * (count / 3) + rest] = rows[3 * (count / 3) + rest];
+      end
+      count = (count / 3) * 2 + count % 3;
+    end
+
+    // Resolve the low bits
+    low = {1'b0, rows[0][9:0]} + {1'b0, rows[1][9:0]};
+    return {rows[1][WIDTH-1:10], rows[0][WIDTH-1:10], low[10]};
+  endfunction
+
+  logic [3 * DIGITS - 1:0] digits_i [BEAMS];
+  logic [3 * DIGITS - 1:0] digits_q [BEAMS];
+  logic                    product_valid;
+  logic [PARTIAL-1:0]      partial_i [BEAMS];
+  logic [PARTIAL-1:0]      partial_q [BEAMS];
+
+  // Finish the sum and saturate to ten bits
+  function automatic logic [9:0] saturate(input logic [PARTIAL-1:0] partial);
+    logic [12:0] total;
+    total = partial[13:1] + partial[26:14] + 13'(partial[0]);
+    if (!total[12] && total[11:9] != 3'b000) begin
+      return 10'h1FF;
+    end else if (total[12] && total[11:9] != 3'b111) begin
+      return 10'h200;
+    end else begin
+      return total[9:0];
+    end
+  endfunction
+
+  // Recode the coefficients
+  // The digits are registered to keep the recoding off the product path. A coefficient
+  // write therefore acts one cycle later, and the reset value is never used because no
+  // sample is accepted so soon after reset.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int beam = 0; beam < BEAMS; beam++) begin
+        digits_i[beam] <= '0;
+        digits_q[beam] <= '0;
+      end
+    end else begin
+      for (int beam = 0; beam < BEAMS; beam++) begin
+        digits_i[beam] <= booth(coefficients[24 * beam +: 12]);
+        digits_q[beam] <= booth(coefficients[24 * beam + 12 +: 12]);
+      end
+    end
+  end
+
+  // Form both sums of products, I with the Q product negated
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
       for (int beam = 0; beam < BEAMS; beam++) begin
-        low_ii[beam]  <= 17'sd0;
-        low_qq[beam]  <= 17'sd0;
-        low_iq[beam]  <= 17'sd0;
-        low_qi[beam]  <= 17'sd0;
-        high_ii[beam] <= 16'sd0;
-        high_qq[beam] <= 16'sd0;
-        high_iq[beam] <= 16'sd0;
-        high_qi[beam] <= 16'sd0;
+        partial_i[beam] <= '0;
+        partial_q[beam] <= '0;
       end
     end else begin
       product_valid <= in_valid;
       for (int beam = 0; beam < BEAMS; beam++) begin
-        low_ii[beam]  <= $signed(in_data[20 * beam +: 10]) * $signed({1'b0, coefficients[24 * beam +: 6]});
-        low_qq[beam]  <= $signed(in_data[20 * beam + 10 +: 10]) * $signed({1'b0, coefficients[24 * beam + 12 +: 6]});
-        low_iq[beam]  <= $signed(in_data[20 * beam +: 10]) * $signed({1'b0, coefficients[24 * beam + 12 +: 6]});
-        low_qi[beam]  <= $signed(in_data[20 * beam + 10 +: 10]) * $signed({1'b0, coefficients[24 * beam +: 6]});
-        high_ii[beam] <= $signed(in_data[20 * beam +: 10]) * $signed(coefficients[24 * beam + 6 +: 6]);
-        high_qq[beam] <= $signed(in_data[20 * beam + 10 +: 10]) * $signed(coefficients[24 * beam + 18 +: 6]);
-        high_iq[beam] <= $signed(in_data[20 * beam +: 10]) * $signed(coefficients[24 * beam + 18 +: 6]);
-        high_qi[beam] <= $signed(in_data[20 * beam + 10 +: 10]) * $signed(coefficients[24 * beam + 6 +: 6]);
+        partial_i[beam] <= product_sum(in_data[20 * beam +: 10], digits_i[beam],
+                                       in_data[20 * beam + 10 +: 10], digits_q[beam], 1'b1);
+        partial_q[beam] <= product_sum(in_data[20 * beam +: 10], digits_q[beam],
+                                       in_data[20 * beam + 10 +: 10], digits_i[beam], 1'b0);
       end
     end
   end
 
-  // Sum, round and saturate
-  always_comb begin
-    for (int beam = 0; beam < BEAMS; beam++) begin
-      sum_i[beam]    = ((23'(high_ii[beam]) - 23'(high_qq[beam])) <<< 6) + 23'(low_ii[beam]) - 23'(low_qq[beam]);
-      sum_q[beam]    = ((23'(high_iq[beam]) + 23'(high_qi[beam])) <<< 6) + 23'(low_iq[beam]) + 23'(low_qi[beam]);
-      gained_i[beam] = round_saturate(sum_i[beam]);
-      gained_q[beam] = round_saturate(sum_q[beam]);
-    end
-  end
-
+  // Add, round and saturate
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
@@ -87,8 +170,8 @@ module dbf_gain (
     end else begin
       out_valid <= product_valid;
       for (int beam = 0; beam < BEAMS; beam++) begin
-        out_data[20 * beam +: 10]      <= gained_i[beam];
-        out_data[20 * beam + 10 +: 10] <= gained_q[beam];
+        out_data[20 * beam +: 10]      <= saturate(partial_i[beam]);
+        out_data[20 * beam + 10 +: 10] <= saturate(partial_q[beam]);
       end
     end
   end
