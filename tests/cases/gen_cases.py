@@ -715,6 +715,7 @@ def case_dwell(seed):
     case.read(0, 0x81)
     case.write(0, 0x221, 0)
     case.write(0, 0x220, 0)
+    case.wait_ring()
 
     # weight writes to an unused dwell while prefetches run; the model leaves
     # the samples around them uncompared
@@ -866,6 +867,7 @@ def case_slip(seed):
     case.read(0, 0x220)
     case.write(0, 0x220, 0)
     case.read(0, 0x220)
+    case.wait_ring()
 
     # slips and bursts mixed
     for repeat in range(20):
