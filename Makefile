@@ -12,3 +12,96 @@ help:
 model-test:
 	mkdir -p $(BUILD)/model
 	PYTHONPYCACHEPREFIX=$(BUILD)/model/pycache $(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# Physical design flow
+
+FLOW_THREADS ?= 8
+FLOW_RTL ?= $(sort $(wildcard rtl/*.sv))
+FLOW_COMMON := flow/common.tcl flow/kit.tcl flow/rc.tcl
+FLOW_ENV = LEVEL=$* BUILD_DIR=$(BUILD)/$* NUM_CORES=$(FLOW_THREADS)
+PARTITION := $(BUILD)/dbf_partition
+TOP := $(BUILD)/dbf_top
+
+.PHONY: synth-partition floorplan-partition place-partition synth-top floorplan-top place-top
+.PHONY: ci-flow check-floorplan check-floorplan-bad signoff-early-partition
+.NOTINTERMEDIATE: $(BUILD)/%/1_synth.v $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_pdn.odb \
+  $(BUILD)/%/4_place.odb $(BUILD)/%/synth.stamp $(BUILD)/%/floorplan.stamp $(BUILD)/%/pdn.stamp \
+  $(BUILD)/%/place.stamp
+FORCE:
+
+synth-partition: $(PARTITION)/1_synth.v
+floorplan-partition: $(PARTITION)/3_pdn.odb
+place-partition: $(PARTITION)/4_place.odb $(PARTITION)/dbf_partition.lef \
+  $(PARTITION)/dbf_partition_slow.lib $(PARTITION)/dbf_partition_fast.lib
+synth-top: $(TOP)/1_synth.v
+floorplan-top: $(TOP)/3_pdn.odb
+place-top: $(TOP)/4_place.odb
+
+# Stamp a stage's inputs by content, so that it reruns when they change and not when
+# only their dates do
+define stamp
+	@mkdir -p $(@D)/reports
+	@{ sha256sum $(filter-out FORCE,$^); $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# Synthesis
+$(BUILD)/%/synth.stamp: $(FLOW_RTL) flow/synth.tcl flow/kit.tcl flow/abc.script flow/settings/%.tcl FORCE
+	$(call stamp,yosys -V)
+$(BUILD)/%/1_synth.v: $(BUILD)/%/synth.stamp
+	$(FLOW_ENV) RTL_FILES="$(FLOW_RTL)" TMPDIR=/tmp yosys -c flow/synth.tcl > $(@D)/synth.log
+
+# Floorplan, macros, keep-out and scan flops
+$(BUILD)/%/floorplan.stamp: $(BUILD)/%/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) flow/settings/%.tcl sdc/%.func.sdc sdc/%.shift.sdc sdc/%.ports.sdc FORCE
+	$(call stamp,openroad -version)
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/floorplan.stamp
+	$(FLOW_ENV) openroad -no_init -exit flow/floorplan.tcl > $(@D)/floorplan.log
+
+# Power grid
+$(BUILD)/%/pdn.stamp: $(BUILD)/%/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON) flow/settings/%.tcl sdc/%.func.sdc sdc/%.shift.sdc sdc/%.ports.sdc FORCE
+	$(call stamp,openroad -version)
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/pdn.stamp
+	$(FLOW_ENV) openroad -no_init -exit flow/pdn.tcl > $(@D)/pdn.log
+
+# Global placement and repair
+$(BUILD)/%/place.stamp: $(BUILD)/%/3_pdn.odb flow/place.tcl $(FLOW_COMMON) flow/settings/%.tcl sdc/%.func.sdc sdc/%.shift.sdc sdc/%.ports.sdc FORCE
+	$(call stamp,openroad -version)
+$(BUILD)/%/4_place.odb: $(BUILD)/%/place.stamp
+	$(FLOW_ENV) openroad -no_init -exit flow/place.tcl > $(@D)/place.log
+
+# Partition views for the top, each corner in a session of its own
+$(PARTITION)/views.stamp: $(PARTITION)/4_place.odb flow/views.tcl $(FLOW_COMMON) \
+  flow/settings/dbf_partition.tcl sdc/dbf_partition.func.sdc sdc/dbf_partition.ports.sdc FORCE
+	$(call stamp,openroad -version)
+$(PARTITION)/dbf_partition.lef: $(PARTITION)/views.stamp
+	LEVEL=dbf_partition BUILD_DIR=$(PARTITION) NUM_CORES=$(FLOW_THREADS) VIEW=lef \
+	  openroad -no_init -exit flow/views.tcl > $(PARTITION)/views_lef.log
+$(PARTITION)/dbf_partition_%.lib: $(PARTITION)/views.stamp
+	LEVEL=dbf_partition BUILD_DIR=$(PARTITION) NUM_CORES=$(FLOW_THREADS) VIEW=$* \
+	  openroad -no_init -exit flow/views.tcl > $(PARTITION)/views_$*.log
+
+# The top places partitions by their abstract and times them by their models
+$(TOP)/floorplan.stamp: $(PARTITION)/dbf_partition.lef
+$(TOP)/place.stamp: $(PARTITION)/dbf_partition_slow.lib $(PARTITION)/dbf_partition_fast.lib
+
+# Continuous integration: the partition through global placement, then its own checks
+ci-flow: place-partition
+	LEVEL=dbf_partition BUILD_DIR=$(PARTITION) NUM_CORES=$(FLOW_THREADS) \
+	  openroad -no_init -exit flow/check.tcl > $(PARTITION)/check.log; status=$$?; \
+	  grep -E '^(PASS|FAIL|CHECK|Scan|  )' $(PARTITION)/check.log; exit $$status
+	$(MAKE) check-floorplan
+
+# Floorplan and scan targets on the placed partition, and on a deliberately bad setting
+check-floorplan: place-partition
+	LEVEL=dbf_partition SETTINGS=flow/settings/dbf_partition.tcl \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(PARTITION)/check_floorplan.log; status=$$?; \
+	  grep -E '^(Checking|PASS|FAIL|FLOORPLAN|  )' $(PARTITION)/check_floorplan.log; exit $$status
+check-floorplan-bad: place-partition
+	LEVEL=dbf_partition SETTINGS=tests/cases/floorplan_bad/settings.tcl \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(PARTITION)/check_floorplan_bad.log; status=$$?; \
+	  grep -E '^(Checking|PASS|FAIL|FLOORPLAN|  )' $(PARTITION)/check_floorplan_bad.log; \
+	  if [ $$status -eq 0 ]; then echo "the bad floorplan settings passed"; exit 1; fi
+
+# Early sign-off of the partition's constraints on its placed database
+signoff-early-partition: place-partition
+	signoff run signoff/dbf_partition.toml --early $(PARTITION)/4_place.odb --out $(BUILD)/signoff_early_partition
