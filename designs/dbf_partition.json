@@ -7,6 +7,9 @@
     "rtl/ring_node.sv",
     "rtl/sram_sp_256x64.sv",
     "rtl/sram_tp_256x32.sv",
+    "rtl/dbf_corrector.sv",
+    "rtl/dbf_magnitude.sv",
+    "rtl/dbf_prefix_adder.sv",
     "rtl/dbf_booth_encoder.sv",
     "rtl/dbf_multiplier.sv",
     "rtl/dbf_partition_regs.sv",
