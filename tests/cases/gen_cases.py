@@ -915,22 +915,39 @@ def case_ring(seed):
     case.read(0, 0)
     case.wait_ring()
 
-    # partition registers and SRAM words, every kind on every node
-    for node in range(1, 5):
+    # partition registers and SRAM words, every kind on every node, in
+    # reverse ring order so that a node that takes frames meant for another
+    # ends with the other's value
+    words = {}
+    for node in range(4, 0, -1):
         sram = (0x00, 0xFF, 0x100, 0x1FF) if node > 1 else (0x00, 0x01, 0x55, 0xFE, 0xFF, 0x100, 0x17F, 0x1FF)
         unlisted = (0x204, 0xFFFF) if node > 1 else (0x204, 0x2FF, 0x300, 0x8000, 0xFFFF)
+        words[node] = sram + (0x200, 0x201, 0x202, 0x203) + unlisted
         for address in sram:
-            case.write(node, address, rng.getrandbits(64))
+            data = rng.getrandbits(64)
+            while address in (0x00, 0x100) and data & 0x7F == case.registers.read(0, address) & 0x7F:
+                data = rng.getrandbits(64)
+            case.write(node, address, data)
         for address in (0x200, 0x201, 0x202, 0x203):
             case.read(node, address)
-        case.write(node, 0x200, 0xFFFF_FFFF_FFF1_2345)
+        case.write(node, 0x200, 0xFFFF_FFFF_FFF1_2345 + node)
         case.write(node, 0x201, 0x0000_0000_0000_0ABC + node)
         case.write(node, 0x202, 0xFFFF_FFFF_FFFF_FFFA)
         case.write(node, 0x203, 0x5 - node)
         for address in unlisted:
             case.write(node, address, 0xFFFF_FFFF_FFFF_FFFF)
-        for address in sram + (0x200, 0x201, 0x202, 0x203) + unlisted:
+
+    # the head's own words, then head writes to the addresses just written
+    case.read(0, 0x00)
+    case.read(0, 0x100)
+    for address, data in ((0x00, 0x3A), (0xFF, 0x0123_4567_89AB_CDEF), (0x100, gain_word(900, -200)),
+                          (0x1FF, 0xFEDC_BA98_7654_3210), (0x201, 0x1_5555)):
+        case.write(0, address, data)
+    for node in range(1, 5):
+        for address in words[node]:
             case.read(node, address)
+    case.read(0, 0x00)
+    case.read(0, 0x100)
     case.wait_ring()
 
     # frames that pass every node, and back-to-back frames to one node
@@ -1100,6 +1117,11 @@ def case_reset_core(seed):
     rng = case.random
     base_config(case, rng, shape_node=2)
     thresholds_for(case, 2)
+
+    # end with a threshold write on every node, which a node that repeated
+    # its last write after the reset would bring back
+    for node in range(1, 5):
+        case.write(node, 0x200, 8000 if node == 2 else 0x1FFFE)
     case.wait_ring()
     case.peaks_possible = True
 
