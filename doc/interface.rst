@@ -125,7 +125,10 @@ two ``ring_clk`` cycles, each partition two, and the return path one, so a byte 
 A frame is 21 bytes with ``ring_in_valid`` high on each. Consecutive frames may follow
 with no gap. A byte with ``ring_in_valid`` low between frames is ignored, and valid low
 inside a frame is not allowed (the frame is then broken off and the node waits for the
-next byte with valid high as the start of a frame).
+next byte with valid high as the start of a frame). ``ring_rst_n`` clears ``ring_out_valid``
+and ``ring_out_data``, and ``ring_out_data`` stays 0 until the first byte after the reset
+leaves the ring. This holds when ``ring_in_data`` is 0 whenever ``ring_in_valid`` is low,
+because the nodes pass the data of idle cycles along unchanged.
 
 =======  =================  ==============================================================
 Byte     Field              Meaning

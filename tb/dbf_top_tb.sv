@@ -119,6 +119,12 @@ module dbf_top_tb;
   int ring_reset_left = 0;
   event ring_reset_start;
 
+  // ring_out_data must be 0 from each ring reset until the first byte leaves.
+  // The initial check starts after two ring_clk edges, because a netlist
+  // starts from a random state.
+  bit ring_out_quiet = 1'b1;
+  real ring_quiet_from_ns = 2.0 * RING_PERIOD_NS;
+
   int input_queue[$];
   int outputs_seen = 0;
   int samples_compared = 0;
@@ -239,6 +245,8 @@ module dbf_top_tb;
       frames_lost += frame_flight.size();
       frame_flight.delete();
       ring_rst_n = 1'b0;
+      ring_out_quiet = 1'b1;
+      ring_quiet_from_ns = $realtime;
       ring_reset_left = ring_reset_length + 1;
     end
   end
@@ -347,6 +355,14 @@ module dbf_top_tb;
     rx_index = 0;
     forever begin
       @(negedge ring_clk);
+
+      // Check the idle output after a ring reset
+      if (ring_out_valid === 1'b1) begin
+        ring_out_quiet = 1'b0;
+      end else if (ring_out_quiet && $realtime > ring_quiet_from_ns && ring_out_data !== 8'h00) begin
+        report_error($sformatf("ring_out_data %02h with ring_out_valid low after a ring reset", ring_out_data));
+      end
+
       if (!ring_rst_n) begin
         rx_index = 0;
       end else if (ring_out_valid === 1'b1) begin
