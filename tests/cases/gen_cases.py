@@ -751,7 +751,7 @@ def case_dwell(seed):
 
 
 def case_peaks(seed):
-    case = Case("peaks", seed, "peaks beyond the free generators, drop counters, and full-scale peaks with sidelobes")
+    case = Case("peaks", seed, "peaks beyond the free generators, drop counters, full-scale peaks with sidelobes, and peaks through every reciprocal index")
     rng = case.random
 
     # even elements listen to beam 0, odd ones to beam 1
@@ -803,11 +803,9 @@ def case_peaks(seed):
             case.registers.counters[0x200 + 2 * e + iteration] = peaks[e]
             case.registers.counters[0x210 + 2 * e + iteration] = drops[e]
         case.notes.append("iteration %d: peaks %s, drops %s" % (iteration + 1, peaks, drops))
-        for e in range(ELEMENTS) if iteration == 0 else ():
-            case.read(0, 0x200 + 2 * e)
-            case.read(0, 0x210 + 2 * e)
-        for address in range(0x200, 0x220) if iteration == 1 else ():
-            case.read(0, address)
+        for e in range(ELEMENTS):
+            case.read(0, 0x200 + 2 * e + iteration)
+            case.read(0, 0x210 + 2 * e + iteration)
 
     # iteration 1 alone, then iteration 2 alone
     counted_phase(0)
@@ -834,9 +832,86 @@ def case_peaks(seed):
         data.extend([background(rng, 40) for _ in range(150)])
     case.stream(data, strobes={0})
     case.gap(400)
-    case.read(0, 0x81)
+    scale_sweep(case, rng)
     case.end()
     return case
+
+
+# Element samples of the plain dwell are 25 times the beam input, so the
+# magnitude is 25a + (25b >> 1) for the larger part a and the smaller part b
+PLAIN_MAGNITUDES = {}
+
+
+def plain_part(rng, low, high, kind):
+    if not PLAIN_MAGNITUDES:
+        for a in range(512):
+            for b in range(a + 1):
+                PLAIN_MAGNITUDES.setdefault(25 * a + ((25 * b) >> 1), []).append((a, b))
+    rules = {
+        "i": lambda a, b: b == 0, "q": lambda a, b: b == 0,
+        "i_near": lambda a, b: 1 <= a - b <= 20, "q_near": lambda a, b: 1 <= a - b <= 20,
+        "equal": lambda a, b: a == b, "any": lambda a, b: True,
+    }
+    options = [pair for m in range(low, high) for pair in PLAIN_MAGNITUDES.get(m, ()) if rules[kind](*pair)]
+    if not options:
+        options = [pair for m in range(low, high) for pair in PLAIN_MAGNITUDES.get(m, ())]
+        kind = "any"
+    a, b = rng.choice(options)
+    larger_q = kind.startswith("q") or (kind in ("any", "equal") and rng.random() < 0.5)
+    i, q = (b, a) if larger_q else (a, b)
+    return rng.choice((-1, 1)) * i, rng.choice((-1, 1)) * q
+
+
+def plain_sample(rng, element, part):
+    beams = [(rng.randint(-40, 40), rng.randint(-40, 40)) for _ in range(4)]
+    beams[element % 2] = part
+    return beam_word(beams)
+
+
+def scale_sweep(case, rng):
+    # Every partition allocates one iteration 1 peak at offset 0 of each
+    # 132-sample window and one iteration 2 peak at offset 66, which iteration 1
+    # drops because its generator is busy. Offsets 64 to 67 lie outside every
+    # iteration 1 pulse, so iteration 2 sees them as sent. The peaks walk through
+    # all 64 reciprocal indices in both iterations, and the samples at 30, 64,
+    # 65 and 100 sit at or just beside a threshold.
+    first = 8000
+    second = 3800
+    for part in range(PARTITIONS):
+        case.write(part + 1, 0x200, first)
+        case.write(part + 1, 0x201, second)
+    case.wait_ring()
+
+    # distinct dwell table entries, written and read back under the traffic
+    values = rng.sample(range(2, 128), 126)
+    for index, value in enumerate(values):
+        case.write(0, index + 2, value)
+    for index in range(128):
+        case.read(0, index)
+
+    kinds = ["i_near", "q_near", "i", "q", "equal", "any"]
+    data = [plain_sample(rng, 0, (0, 0)) for _ in range(20)]
+    data.append(plain_sample(rng, 1, plain_part(rng, 4200, 7600, "any")))
+    data.extend(plain_sample(rng, 0, (0, 0)) for _ in range(65))
+    for window in range(64):
+        element = window % 2
+        block = [plain_sample(rng, element, (0, 0)) for _ in range(132)]
+        index1 = window
+        index2 = (37 * window + 11) % 64
+        block[0] = plain_sample(rng, element, plain_part(rng, 8192 + 128 * index1, 8320 + 128 * index1, kinds[window % 6]))
+        block[30] = plain_sample(rng, 1 - element, plain_part(rng, first, first + 1, kinds[(window + 2) % 6]))
+        block[64] = plain_sample(rng, window // 2 % 2, plain_part(rng, second, second + 1, kinds[(window + 1) % 6]))
+        block[65] = plain_sample(rng, 1 - window // 2 % 2, plain_part(rng, second - 100, second, kinds[(window + 3) % 6]))
+        block[66] = plain_sample(rng, 1 - element, plain_part(rng, 4096 + 64 * index2, 4160 + 64 * index2, kinds[(window + 1) % 6]))
+        block[100] = plain_sample(rng, element, plain_part(rng, first + 1, first + 150, kinds[window % 2]))
+        data.extend(block)
+    data.extend(plain_sample(rng, 0, (0, 0)) for _ in range(140))
+    case.peaks_possible = True
+    case.stream(data, strobes={0})
+    case.gap(400)
+    for address in range(0x200, 0x220):
+        case.read(0, address, from_model=True)
+    case.read(0, 0x81)
 
 
 def case_slip(seed):
