@@ -23,7 +23,7 @@ PARTITION := $(BUILD)/dbf_partition
 TOP := $(BUILD)/dbf_top
 
 .PHONY: synth-partition floorplan-partition place-partition synth-top floorplan-top place-top
-.PHONY: ci-flow check-floorplan check-floorplan-bad signoff-early-partition
+.PHONY: ci-flow check-floorplan check-floorplan-bad signoff-early-partition signoff-early-top layout-images
 .NOTINTERMEDIATE: $(BUILD)/%/1_synth.v $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_pdn.odb \
   $(BUILD)/%/4_place.odb $(BUILD)/%/synth.stamp $(BUILD)/%/floorplan.stamp $(BUILD)/%/pdn.stamp \
   $(BUILD)/%/place.stamp
@@ -32,7 +32,7 @@ FORCE:
 synth-partition: $(PARTITION)/1_synth.v
 floorplan-partition: $(PARTITION)/3_pdn.odb
 place-partition: $(PARTITION)/4_place.odb $(PARTITION)/dbf_partition.lef \
-  $(PARTITION)/dbf_partition_slow.lib $(PARTITION)/dbf_partition_fast.lib
+  $(PARTITION)/dbf_partition_slow.lib $(PARTITION)/dbf_partition_typ.lib $(PARTITION)/dbf_partition_fast.lib
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/3_pdn.odb
 place-top: $(TOP)/4_place.odb
@@ -102,6 +102,20 @@ check-floorplan-bad: place-partition
 	  grep -E '^(Checking|PASS|FAIL|FLOORPLAN|  )' $(PARTITION)/check_floorplan_bad.log; \
 	  if [ $$status -eq 0 ]; then echo "the bad floorplan settings passed"; exit 1; fi
 
+# Pictures of the placed levels
+KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+IMAGE_LEFS := $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+layout-images: $(PARTITION)/4_place.png $(TOP)/4_place.png
+$(PARTITION)/4_place.png: $(PARTITION)/4_place.odb flow/image.py
+	klayout -zz -r flow/image.py -rd def_file=$(PARTITION)/4_place.def -rd out=$@ -rd width=2400 \
+	  -rd lefs="$(IMAGE_LEFS) $(KIT_LEF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	  $(KIT_LEF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"
+$(TOP)/4_place.png: $(TOP)/4_place.odb flow/image.py
+	klayout -zz -r flow/image.py -rd def_file=$(TOP)/4_place.def -rd out=$@ -rd width=2400 \
+	  -rd lefs="$(IMAGE_LEFS) $(abspath $(PARTITION)/dbf_partition.lef)"
+
 # Early sign-off of the partition's constraints on its placed database
 signoff-early-partition: place-partition
 	signoff run signoff/dbf_partition.toml --early $(PARTITION)/4_place.odb --out $(BUILD)/signoff_early_partition
+signoff-early-top: place-top
+	signoff run signoff/dbf_top.toml --early $(TOP)/4_place.odb --out $(BUILD)/signoff_early_top

@@ -133,14 +133,15 @@ if {[info exists macro_order]} {
 }
 
 # Stack the partitions
-# The first two by name stand north and end a channel short of the east edge, the other
+# Each origin sits on the track grid, so the partitions' pins meet the top's tracks. The
+# first two by name stand north and end a channel short of the east edge, the other
 # two start after the west channel and end west of the keep-out
 if {[info exists partition_channel]} {
   set partitions [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $macro_insts]
   set y [expr {$die_height - $north_margin}]
   set index 0
   foreach inst $partitions {
-    set y [snap [expr {$y - $strip_height}] $row_height]
+    set y [snap [expr {$y - $strip_height}] 0.42]
     if {$index < 2} {
       set x [snap [expr {$die_width - $east_channel - $strip_width}] 0.48]
     } else {

@@ -59,3 +59,4 @@ report_stage_timing place
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/place_electrical.txt
 
 write_db $out/4_place.odb
+write_def $out/4_place.def

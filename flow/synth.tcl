@@ -12,7 +12,7 @@ foreach lib $liberty_files {
 
 # Read the RTL
 read_slang --top $design --keep-hierarchy --ignore-assertions \
-  {*}[lmap module $block_modules { list --blackboxed-module $module }] \
+  {*}[join [lmap module $block_modules { list --blackboxed-module $module }]] \
   {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
@@ -44,6 +44,11 @@ abc -script flow/abc.script -liberty $std_lib(slow) {*}[join $dont_use_args] \
 
 splitnets
 opt_clean -purge
+# Drop the hard block's parameter from its instances, since the top sets none and the
+# netlist readers take no parameters on a black box
+foreach module $block_modules {
+  setparam -unset GENERATORS t:$module
+}
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
 insbuf -buf {*}$pass_buffer
 

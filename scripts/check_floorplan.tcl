@@ -92,7 +92,7 @@ foreach {patterns side from to} $pin_sides {
 verdict "settings: layers, outline and pin sides" $problems
 
 # Utilization at the start of placement
-# Cells and macros over the core, without the buffers that placement repair adds (the
+# The partitions start at 53%, and the top's figure is reported only. Cells and macros over the core, without the buffers that placement repair adds (the
 # synthesis buffers were removed at the floorplan)
 set start_area 0.0
 set placed_area 0.0
@@ -107,7 +107,7 @@ set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 set start [expr {100 * $start_area / $core_area}]
 set placed [expr {100 * $placed_area / $core_area}]
 set problems {}
-if {abs($start - $target_utilization) > $utilization_tolerance} {
+if {$level eq "dbf_partition" && abs($start - $target_utilization) > $utilization_tolerance} {
   lappend problems [format "start %.1f%%, target %.0f%% +- %.0f" $start $target_utilization $utilization_tolerance]
 }
 verdict "utilization" $problems [format "(start %.1f%%, placed %.1f%%)" $start $placed]
@@ -230,9 +230,10 @@ if {$scan_chains ne $target_chains} {
 }
 set plain {}
 set registers {}
+set macro_names [lmap inst $macro_insts { $inst getName }]
 foreach cell [all_registers -cells -edge_triggered] {
   set master [get_property [get_lib_cells -of_objects $cell] name]
-  if {[string match RM_IHPSG13_* $master]} continue
+  if {[get_full_name $cell] in $macro_names} continue
   dict set registers [get_full_name $cell] 1
   if {![string match sg13g2_sdf* $master]} {
     lappend plain [get_full_name $cell]
@@ -356,8 +357,10 @@ proc live_reset {cell} {
 }
 set problems {}
 set traced 0
+set srams 0
 foreach inst $macro_insts {
   if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  incr srams
   set pins [get_pins -quiet [list [$inst getName]/A_ADDR* [$inst getName]/A_DIN* [$inst getName]/A_BM* \
     [$inst getName]/B_ADDR* [$inst getName]/B_DIN* [$inst getName]/B_BM*]]
   foreach cell [get_fanin -to $pins -flat -only_cells -startpoints_only] {
@@ -368,10 +371,12 @@ foreach inst $macro_insts {
     }
   }
 }
-if {[llength [lsearch -all -glob [lmap inst $macro_insts { [$inst getMaster] getName }] RM_IHPSG13_*]] && !$traced} {
+if {$srams && !$traced} {
   lappend problems "no register found in front of any SRAM pin"
 }
-verdict "SRAM address, data and mask registers without reset" $problems "($traced registers)"
+if {$srams} {
+  verdict "SRAM address, data and mask registers without reset" $problems "($traced registers)"
+}
 
 if {$failures} {
   puts "FLOORPLAN CHECK FAIL: $failures of $checks"

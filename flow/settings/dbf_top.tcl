@@ -1,0 +1,88 @@
+# dbf_top settings
+
+set design dbf_top
+# The kit SRAMs are read only so that the partition's wrappers elaborate, none is placed here
+set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set block_modules {dbf_partition}
+set block_lefs {build/dbf_partition/dbf_partition.lef}
+set block_libs {}
+set block_libs_by_corner {
+  slow build/dbf_partition/dbf_partition_slow.lib
+  fast build/dbf_partition/dbf_partition_fast.lib
+}
+set sdc_func {sdc/dbf_top.func.sdc sdc/dbf_top.ports.sdc}
+set sdc_shift {sdc/dbf_top.shift.sdc sdc/dbf_top.ports.sdc}
+
+# Synthesis
+set abc_period_ps 7299
+
+# Outline
+# The four partition strips stand one above the other with 29.5 um channels, so that
+# snapping each strip to the 0.42 um track grid keeps every channel within the 30 um
+# allowed for a plain channel, and 40 um at the north and south edges for the ring and scan
+# pins and their buffers. The height is that stack, rounded up to whole rows, and the
+# width twice the height. The strip's size comes from the partition's abstract.
+set partition_channel 29.5
+set north_margin 40.0
+set south_margin 40.0
+set aspect_ratio 2.0
+set core_margin_x 4.8
+set core_margin_y 7.56
+
+# Partitions
+# u_partition0 and u_partition1 end 30 um short of the east edge, a channel for their
+# output buffers and the elem_* pins. u_partition2 and u_partition3 start after an 80 um
+# west channel, which carries the beam broadcast and the scan chains south.
+set east_channel 30.0
+set west_channel 80.0
+set macro_gap 5.0
+set macro_halo 5.0
+
+# Keep-out
+# The clock synthesizer's corner: the east fifth of the width, the south two fifths of
+# the height, as fractions of the outline
+set keepout_fraction {0.8 0.0 1.0 0.4}
+
+# Pins
+# Beams, clk and rst_n enter on the west edge beside the top logic, in the northern half.
+# Elements leave on the east edge above the keep-out. The ring sits on the north edge
+# over the top logic, west of the upper partitions, and scan on the south edge at its
+# west end, at the mouth of the west channel.
+set pin_layers {Metal3 Metal2}
+set pin_sides {
+  {clk rst_n beam_*} west {$die_h / 2} {$die_h - $core_y0}
+  elem_* east {$keepout_top + 20} {$die_h - $core_y0}
+  ring_* north {20} {$upper_west - 20}
+  scan_* south {20} {$west_channel + 400}
+}
+
+# Routing
+# Signals may use TopMetal1, which the partitions leave free between their straps
+set routing_layers {Metal2 TopMetal1}
+
+# Scan
+# The top's own flops form four clk chains and one ring_clk chain
+set scan_max_length 1050
+set scan_chains {clk 4 ring_clk 1}
+
+# Power grid
+# TopMetal1 straps over the top logic and TopMetal2 straps across the die, which also
+# cross every partition's TopMetal1 supply pins. The drop budget between the TopMetal2
+# pins and the partition pins is 1%.
+set supply_pin_layer TopMetal2
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_spacing 4.0
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+set upper_strap_width 5.0
+set upper_strap_spacing 5.0
+set upper_strap_pitch 60.0
+set upper_strap_offset 20.0
+
+# Placement
+set place_density 0.5
+set max_utilization 70
+set pin_spacing 2
+set place_dont_use {sg13g2_*lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn*
+  sg13g2_antennanp sg13g2_dlygate*}

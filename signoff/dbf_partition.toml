@@ -1,0 +1,83 @@
+include = "signoff/dbf_partition.limits.toml"
+design = "designs/dbf_partition.json"
+
+# Placed database for now; routing and the GDS come with the next stages of the flow
+[files]
+synth = "build/dbf_partition/1_synth.v"
+odb = "build/dbf_partition/4_place.odb"
+
+# Port budgets, as derived in the constraints from the floorplan
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+[[timing.port]]
+name = ["beam_*"]
+input_ns = [0.05, 2.0]
+
+[[timing.port]]
+name = ["elem_*"]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = ["tlm_*"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = ["ring_in_*"]
+input_ns = [0.05, 18.0]
+
+[[timing.port]]
+name = ["ring_out_*"]
+output_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "scan_mode"]
+input_ns = [0.05, 2.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 2.0]
+
+[[mode]]
+name = "func"
+sdc = ["sdc/dbf_partition.func.sdc", "sdc/dbf_partition.ports.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/dbf_partition.shift.sdc", "sdc/dbf_partition.ports.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after placement; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode scan_mode bypasses the reset synchronizers and the tester drives both resets directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each raw reset enters its own reset_sync (u_core_reset_sync, u_ring_reset_sync)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.core_up", "u_ring_node.ring_up"]
+reason = "the ring node's four-phase handshake and each side's reset state cross through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.write_hold", "u_ring_node.address_hold", "u_ring_node.wdata_hold", "u_ring_node.rdata_hold"]
+reason = "hold registers stay stable from request to acknowledge, and the other side samples them only after its synchronized request or acknowledge"

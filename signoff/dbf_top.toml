@@ -1,0 +1,92 @@
+include = "signoff/dbf_top.limits.toml"
+design = "designs/dbf_top.json"
+
+# Placed database for now; routing and the GDS come with the next stages of the flow
+[files]
+synth = "build/dbf_top/1_synth.v"
+odb = "build/dbf_top/4_place.odb"
+
+# Drivers, loads and the scan budgets, which the specification leaves to the design
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# The functional budgets stand in shift mode too
+[[timing.port]]
+name = ["beam_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["elem_*"]
+modes = ["shift"]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["ring_in_*"]
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = ["ring_out_*"]
+modes = ["shift"]
+output_ns = [0.0, 18.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "scan_mode"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.5]
+
+[[mode]]
+name = "func"
+sdc = ["sdc/dbf_top.func.sdc", "sdc/dbf_top.ports.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/dbf_top.shift.sdc", "sdc/dbf_top.ports.sdc"]
+
+# The partition's views come from its own build: abstract and timing models from the
+# placed partition for now, the GDS once it is routed
+[[macro]]
+name = "dbf_partition"
+lef = "build/dbf_partition/dbf_partition.lef"
+gds = "build/dbf_partition/dbf_partition.gds"
+lib = { slow = "build/dbf_partition/dbf_partition_slow.lib", typical = "build/dbf_partition/dbf_partition_typ.lib", fast = "build/dbf_partition/dbf_partition_fast.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in at the floorplan and stitched after placement; the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in test mode scan_mode bypasses the reset synchronizers and the tester drives both resets directly"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each raw reset enters the top's own reset_sync (u_core_reset, u_ring_reset) and each partition's, which synchronizes it inside"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_ring_node.acknowledge", "u_ring_node.core_up", "u_ring_node.ring_up"]
+reason = "node 0's four-phase handshake and each side's reset state cross through sync_2ff"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.write_hold", "u_ring_node.address_hold", "u_ring_node.wdata_hold", "u_ring_node.rdata_hold"]
+reason = "hold registers stay stable from request to acknowledge, and the other side samples them only after its synchronized request or acknowledge"

@@ -1,0 +1,82 @@
+# Deliberately bad dbf_partition settings
+# Each change below breaks one floorplan or scan target, so the floorplan check must fail
+
+set design dbf_partition
+set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist}
+set block_modules {}
+set block_lefs {}
+set block_libs {}
+set block_libs_by_corner {slow {} fast {}}
+set sdc_func {sdc/dbf_partition.func.sdc sdc/dbf_partition.ports.sdc}
+set sdc_shift {sdc/dbf_partition.shift.sdc sdc/dbf_partition.ports.sdc}
+
+# Synthesis
+set abc_period_ps 7299
+
+# Outline
+# The strip keeps the plan's 3.1 mm, which holds the SRAM row (2,974.6 um of macros and
+# three 15 um gaps) with 35 um to spare at each end. Its height follows from 53% at the
+# start of placement: the floorplan divides the netlist's cell area (without synthesis
+# buffers, with scan flops) and the SRAMs' 378,894 um2 by 0.53 and by the 3,090.4 um core
+# width, and rounds up to whole 3.78 um rows. Two rows of margin at each edge hold the pins.
+set die_width 3100.0
+set start_utilization 0.53
+set core_margin_x 4.8
+set core_margin_y 7.56
+
+# Macros
+# One row against the north edge, R0, pins facing the logic band below
+# Swap the pulse and first delay SRAMs
+set macro_order {u_weights u_pulses u_delay1 u_delay2}
+set macro_orientation R0
+set macro_gap 15.0
+set macro_halo 4.0
+
+# Pins
+# The west edge of the logic band takes beams, telemetry, ring, scan and rst_n. Elements
+# leave at the east end, in the northern half of the logic band. clk enters at the
+# middle of the south edge, where its tree starts. Each stretch is in um from the edge's
+# south or west end, and logic_top is the lowest SRAM's south edge less its halo.
+set pin_layers {Metal3 Metal2}
+set pin_sides {
+  clk south {$die_w / 2 - 10} {$die_w / 2 + 10}
+  {rst_n beam_* tlm_* ring_* scan_*} west {$core_y0} {$logic_top}
+  elem_* west {$logic_top / 2} {$logic_top}
+}
+
+# Routing
+# Signals stay on Metal2 to Metal5, with Metal1 for the cells' own pins
+# Route signals on TopMetal1, which the partition keeps for its grid
+set routing_layers {Metal2 TopMetal1}
+
+# Scan
+# Four clk chains and one ring_clk chain, none mixing clocks. The first netlist has 4,053
+# clk flops, so four chains need 1,014 each: the limit of 1,050 keeps the count at four.
+set scan_max_length 1050
+# Declare eight clk chains, more than the partition's scan ports carry
+set scan_chains {clk 8 ring_clk 1}
+
+# Power grid
+# TopMetal1 straps at 75.6 um feed the Metal1 rails, whose longest run to a strap is then
+# 38 um (well under 1 mV at the partition's current). Metal5 straps at a 12 um pitch cross
+# each SRAM's Metal4 supply pins at least three times per net in its 38.8 um periphery
+# band and six times over its array.
+set supply_pin_layer TopMetal1
+set rail_width 0.44
+set top_strap_width 2.2
+set top_strap_spacing 4.0
+set top_strap_pitch 75.6
+set top_strap_offset 13.6
+set sram_strap_width 2.0
+set sram_strap_spacing 2.0
+set sram_strap_pitch 12.0
+set sram_strap_offset 2.0
+
+# Placement
+# The logic band holds the cells at about 42%, so a target density of 0.62 leaves room
+# for repair buffers without spreading the pipelines across the strip
+set place_density 0.62
+set max_utilization 70
+set pin_spacing 2
+set place_dont_use {sg13g2_*lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn*
+  sg13g2_antennanp sg13g2_dlygate*}
