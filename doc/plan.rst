@@ -298,3 +298,110 @@ partition is built with ``GENERATORS`` = 1, the setting nearest the plan. Throug
 not change with the setting. Only the number of peaks that can be cancelled within one
 pulse length (128 samples) does: one per iteration for both elements of a partition
 together.
+
+Floorplan
+---------
+
+Each partition is a strip 3,100 um wide. Its four SRAMs stand in one row along the north
+edge in R0, so their pins on the south edge face the logic band below: ``u_weights``,
+``u_delay1``, ``u_pulses``, ``u_delay2``, west to east. The row is 2,974.6 um of macros
+and three 15 um gaps, centred with about 35 um to spare at each end. The gaps are closed
+to cells, since rows there would form channels that no supply strap reaches.
+
+The strip's height follows from 53% utilization (cells and SRAMs over the core) at the
+start of placement. The floorplan stage measures the netlist without its synthesis
+buffers and with scan flops, divides by 0.53 and by the 3,090.4 um core width, and rounds
+up to whole 3.78 um rows, with two rows of margin at the north and south edges. You find
+the figures in ``build/dbf_partition/reports/floorplan_cells.txt``, and the height follows
+the netlist at every floorplan run. The first netlist with ``GENERATORS`` = 1 gave:
+
+==========================================  ===============
+Quantity                                    Value
+==========================================  ===============
+Cells, without synthesis buffers            28,464
+Cell area, with scan flops                  472,998 um2
+SRAM area                                   378,894 um2
+Strip                                       3,100 x 536.76 um
+Utilization at the start of placement       52.8% (53.4% once placement has sized cells)
+Utilization after placement and repair      54.8%
+==========================================  ===============
+
+The strip is therefore 0.54 mm tall, not the 0.47 mm that the plan expected, because the
+partition holds 28,000 cells rather than 17,000.
+
+==========================================================  ======  ====================================
+Partition ports                                             Edge    Stretch
+==========================================================  ======  ====================================
+``clk``                                                     south   the middle 20 um
+``rst_n``, ``beam_*``, ``tlm_*``, ``ring_*``, ``scan_*``    west    the logic band, below the SRAMs
+``elem_*``                                                  east    the northern half of the logic band
+==========================================================  ======  ====================================
+
+The partition routes signals on Metal2 to Metal5 (Metal1 carries only the cells' own
+pins). Its grid is Metal1 rails, TopMetal1 straps 2.2 um wide at a 75.6 um pitch, and
+Metal5 straps 2 um wide at a 12 um pitch over the SRAMs, which cross each SRAM's Metal4
+supply pins at least three times per net. The supply pins are the TopMetal1 straps.
+
+The top stacks the four strips with channels of at most 30 um (29.5 um before the strips
+snap to the 0.42 um track grid) and 40 um at the north and south edges. Its height is that
+stack and its width twice the height:
+
+==========================================  ===================================
+Quantity                                    Value
+==========================================  ===================================
+Die                                         4,634.4 x 2,317.1 um (2:1)
+Keep-out, south-east                        927 x 927 um, closed on every layer
+``u_partition0``, ``u_partition1``          x = 1,504.3 um, 30 um short of the east edge
+``u_partition2``, ``u_partition3``          x = 79.7 um, after the west channel
+Channels between strips                     29.8 um
+Top logic                                   21,614 cells, 351,152 um2
+==========================================  ===================================
+
+The die is larger than the 4.1 mm by 2.05 mm of the plan, since four strips of 0.54 mm
+need 2.32 mm of height at this width. The lower strips end 528 um west of the keep-out.
+
+Beams, ``clk`` and ``rst_n`` enter on the west edge in its northern half, beside the top
+logic. Elements leave on the east edge above the keep-out, the ring sits on the north edge
+west of the upper strips, and scan sits on the south edge at the mouth of the west
+channel. The top routes signals up to TopMetal1. Its grid is TopMetal1 straps over its
+own logic and TopMetal2 straps across the die, which drop onto every partition's TopMetal1
+pins, and its supply pins are on TopMetal2.
+
+``make check-floorplan`` holds a placed partition and its settings to these targets, and
+``make check-floorplan-bad`` shows that a deliberately wrong settings file fails.
+
+Partition budgets
+-----------------
+
+Every partition port is registered inside the partition, so its own share of a path is a
+port buffer, at most 0.5 mm of wire and one register, about 1 ns at slow_1p08V_125C. The
+top's share comes from the floorplan. ``u_partition3`` is furthest from the top's
+registers and pins, so it sets the maximum budgets. ``u_partition0`` and ``u_partition1``
+have ports tens of microns from the top's registers, so they set the minimum (hold)
+budgets. All budgets count from the mean clock arrival at the partition's registers. The
+estimates use 0.6 ns/mm for buffered wire and 0.45 ns (slow) and 0.11 ns (fast) for a
+register's clock-to-output.
+
+=====================  ==========  ==========  ==================================================
+Ports                  Min, ns     Max, ns     Source
+=====================  ==========  ==========  ==================================================
+``beam_*``             0.05        2.0         broadcast register in the west channel, 0.5 mm of
+                                               wire and 0.3 ns of skew need 1.05 ns
+``elem_*``             0.0         3.9         the top's 2.9 ns, plus 1.4 mm from the east end
+                                               of ``u_partition3`` to the pins above the keep-out
+``tlm_*``              0.0         2.0         1.3 mm to the telemetry counters, setup and skew
+                                               need 1.2 ns
+``ring_in_*``          0.05        18.0        two nodes share one 40 ns period
+``ring_out_*``         0.0         18.0        as ``ring_in_*``
+``scan_*``             0.05        2.0         fits the functional period, so one figure serves
+                                               both modes
+=====================  ==========  ==========  ==================================================
+
+The resets are asynchronous and carry a bound instead of a budget: 3.0 ns in ``func``, so
+that with the top's own 3.0 ns every level's synchronizer sees a reset edge within one
+``clk`` period, and 10.0 ns in ``shift``, where they bypass the synchronizers.
+
+Inputs are driven as by an ``sg13g2_buf_4`` and outputs see 20 fF, one buffer input and
+about 100 um of top wire. Crossings between ``clk`` and ``ring_clk`` are bounded to 7.0 ns
+with their hold checks removed, since every one passes a ``sync_2ff`` or is a hold register
+qualified by one.
