@@ -3,10 +3,18 @@
 PYTHON ?= python3
 BUILD ?= build
 
-.PHONY: help model-test
+.PHONY: help model-test ci
 
 help:
-	@echo "make model-test   run the reference model's known-answer tests"
+	@echo "make ci              every check of continuous integration (scripts/ci.sh)"
+	@echo "make model-test      the reference model's known-answer tests"
+	@echo "make place-partition the partition from RTL through global placement"
+	@echo "make place-top       the top level through global placement"
+	@echo "make check-floorplan the floorplan and scan targets on the placed partition"
+
+# Continuous integration
+ci:
+	scripts/ci.sh
 
 # Run the model tests
 model-test:
@@ -23,7 +31,7 @@ PARTITION := $(BUILD)/dbf_partition
 TOP := $(BUILD)/dbf_top
 
 .PHONY: synth-partition floorplan-partition place-partition synth-top floorplan-top place-top
-.PHONY: ci-flow check-floorplan check-floorplan-bad signoff-early-partition signoff-early-top layout-images
+.PHONY: ci-flow check-floorplan check-floorplan-bad signoff-early-partition signoff-early-top signoff-early-top-synth layout-images
 .NOTINTERMEDIATE: $(BUILD)/%/1_synth.v $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_pdn.odb \
   $(BUILD)/%/4_place.odb $(BUILD)/%/synth.stamp $(BUILD)/%/floorplan.stamp $(BUILD)/%/pdn.stamp \
   $(BUILD)/%/place.stamp
@@ -119,3 +127,7 @@ signoff-early-partition: place-partition
 	signoff run signoff/dbf_partition.toml --early $(PARTITION)/4_place.odb --out $(BUILD)/signoff_early_partition
 signoff-early-top: place-top
 	signoff run signoff/dbf_top.toml --early $(TOP)/4_place.odb --out $(BUILD)/signoff_early_top
+
+# Early sign-off of the top's constraints on its synthesized netlist
+signoff-early-top-synth: synth-top
+	signoff run signoff/dbf_top.toml --early $(TOP)/1_synth.v --out $(BUILD)/signoff_early_top_synth

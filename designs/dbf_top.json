@@ -80,7 +80,8 @@
   "model": "model/dbf_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "dbf_partition"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -48,6 +48,12 @@ sdc = ["sdc/dbf_partition.func.sdc", "sdc/dbf_partition.ports.sdc"]
 name = "shift"
 sdc = ["sdc/dbf_partition.shift.sdc", "sdc/dbf_partition.ports.sdc"]
 
+# Release of the partition's reset on either parity of the beam stream
+[[extra_bench]]
+top = "dbf_partition_phase_tb"
+files = ["tb/dbf_partition_phase_tb.sv"]
+plusargs = ["+skew=0", "+skew=1"]
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 

@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one step, log it, and count the result
+step() {
+    local name=$1
+    shift
+    echo "ci: step $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "ci: step $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: step $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+step model make model-test
+step bench-top signoff run signoff/dbf_top.toml --only lock,design,bench,mutants --out build/signoff_ci_top
+step bench-partition signoff run signoff/dbf_partition.toml --only lock,design,bench,mutants --out build/signoff_ci_partition
+step flow-partition make ci-flow
+step floorplan-bad make check-floorplan-bad
+step early-partition make signoff-early-partition
+step early-top make signoff-early-top-synth
+
+if [ "$failed" -gt 0 ]; then
+    echo "ci: failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
