@@ -111,16 +111,9 @@ check-floorplan-bad: place-partition
 	  if [ $$status -eq 0 ]; then echo "the bad floorplan settings passed"; exit 1; fi
 
 # Pictures of the placed levels
-KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-IMAGE_LEFS := $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 layout-images: $(PARTITION)/4_place.png $(TOP)/4_place.png
-$(PARTITION)/4_place.png: $(PARTITION)/4_place.odb flow/image.py
-	klayout -zz -r flow/image.py -rd def_file=$(PARTITION)/4_place.def -rd out=$@ -rd width=2400 \
-	  -rd lefs="$(IMAGE_LEFS) $(KIT_LEF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
-	  $(KIT_LEF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"
-$(TOP)/4_place.png: $(TOP)/4_place.odb flow/image.py
-	klayout -zz -r flow/image.py -rd def_file=$(TOP)/4_place.def -rd out=$@ -rd width=2400 \
-	  -rd lefs="$(IMAGE_LEFS) $(abspath $(PARTITION)/dbf_partition.lef)"
+$(BUILD)/%/4_place.png: $(BUILD)/%/4_place.odb flow/image.tcl
+	IMAGE_ODB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(@D)/image.log 2>&1
 
 # Early sign-off of the partition's constraints on its placed database
 signoff-early-partition: place-partition

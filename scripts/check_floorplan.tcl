@@ -378,6 +378,34 @@ if {$srams} {
   verdict "SRAM address, data and mask registers without reset" $problems "($traced registers)"
 }
 
+# Core reset assertion
+# The clk domain takes rst_n only through flops that sample it, so a reset asserted
+# between clock edges can't clear an SRAM enable inside the macro's hold window. Every
+# register input that rst_n reaches in functional mode must therefore be a data input.
+# Paths that stop at the scan bypass, held by case analysis, end on no register.
+# CORE_RESET_PORT names another port, to show the check failing on an asynchronous one.
+set reset_port rst_n
+if {[info exists ::env(CORE_RESET_PORT)]} {
+  set reset_port $::env(CORE_RESET_PORT)
+}
+set_case_analysis 0 [get_ports scan_mode]
+set problems {}
+set samplers 0
+foreach path [find_timing_paths -from [get_ports $reset_port] -group_path_count 100000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set pin [get_property $path endpoint]
+  set pin_name [get_property $pin lib_pin_name]
+  if {$pin_name eq "D"} {
+    incr samplers
+  } elseif {$pin_name in {RESET_B SET_B}} {
+    lappend problems "$reset_port reaches [get_full_name $pin] without a register"
+  }
+}
+if {!$samplers} {
+  lappend problems "$reset_port reaches no sampling register"
+}
+verdict "$reset_port sampled before it resets the clk domain" $problems "($samplers sampling registers)"
+
 if {$failures} {
   puts "FLOORPLAN CHECK FAIL: $failures of $checks"
   exit 1

@@ -1,0 +1,94 @@
+Run records
+===========
+
+Each row is a run of the flow that decided something. The record beside it gives the
+tool's own lines, the diagnosis and the fix. Slack is at slow_1p08V_125C (hold also at
+fast_1p32V_m40C) with 5% derates and 0.22 ns setup uncertainty, before the clock tree and
+therefore with ideal clocks. Hold before the clock tree is only indicative. Overflow and
+DRC columns stay empty until a run reaches routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold slow/fast (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - p01
+     - tree
+     - partition
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,003,674 with SRAMs
+     - p01_first_synthesis.rst
+   * - p02
+     - tree
+     - partition
+     - global placement
+     - -0.565
+     - 
+     - 
+     - 
+     - 
+     - 
+     - p02_partition_timing.rst
+   * - p03
+     - tree
+     - partition
+     - global placement
+     - -0.398
+     - -10.12
+     - -0.742 / -0.310
+     - 
+     - 
+     - 
+     - p02_partition_timing.rst
+   * - p04
+     - tree
+     - partition
+     - global placement
+     - 0.000
+     - 
+     - 
+     - 
+     - 
+     - 
+     - p02_partition_timing.rst
+   * - p05
+     - 6f43842
+     - partition
+     - global placement
+     - +0.086
+     - 0.000
+     - -0.735 / -0.307
+     - 
+     - 
+     - 472,998 cells
+     - p02_partition_timing.rst
+   * - t01
+     - 6f43842
+     - top
+     - global placement
+     - +0.104
+     - 0.000
+     - +0.429 / +0.145
+     - 
+     - 
+     - 351,152 cells
+     - t01_top_placement.rst
+
+Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
+``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.
+They cannot be repeated from one commit, and their databases were not kept. Runs p05 and
+t01 are repeated from a clean checkout of the commit named in their record.
