@@ -5,8 +5,9 @@ The plan was reviewed before design work by working concrete cases through it, a
 changed architecture was reviewed again the same way. Each row below is a fault that a
 case showed, with the fix as now specified in the plan and the interface document (cited
 by section) and the testbench run or implementation run that covers it. Rows R, L and B
-come from the first review, rows C1 to C3 from the second. No covering run has been made
-yet, so every entry in the last column is planned.
+come from the first review, rows C1 to C3 from the second, and row B5 from the review of
+the floorplan after the first synthesis. The bench runs named in the last column pass on
+the RTL of the commit that the README names. Runs marked planned have not been made.
 
 .. list-table::
    :header-rows: 1
@@ -24,22 +25,22 @@ yet, so every entry in the last column is planned.
      - serious
      - A ring write to a word held in the active, shadow, head or main-lobe registers
        also writes the register (interface, Collisions).
-     - dwell (pending weights written after the prefetch) and peaks (head word of a
-       shape in use), planned
+     - ring (pending dwell's weights after the prefetch, a weight word in use, and a head
+       word of the shape in use, each checked against the model), passes
    * - R2
      - The 32-bit delay word has no room for the valid, so a one-sample gap leaves the
        delay SRAM as ordinary data.
      - minor
      - Each iteration delays the valid beside the SRAM by exactly its delay cycles (plan,
        Latency).
-     - slip, which checks that ``elem_valid`` is low for the gap, planned
+     - slip, which checks that ``elem_valid`` is low for the gap, passes
    * - R3
      - A pulse SRAM write waits for its slot while a second frame to the same node
        overwrites the held data.
      - minor
      - A frame that finds a handshake outstanding is refused with status bit 1
        (interface, Register ring).
-     - ring (back-to-back frames to one node), planned
+     - ring (back-to-back frames to one node), passes
    * - L1
      - ``ring_rst_n`` alone clears a request and hold register that the ``clk`` side has
        already synchronized, and the ``clk`` side writes a word that no frame named.
@@ -49,7 +50,7 @@ yet, so every entry in the last column is planned.
        side is in reset, and both resets last at least one full handshake (interface,
        Register ring and Resets).
      - reset_core, reset_ring and reset_both (each reset in every cycle of a ring write
-       and read) and ring, planned
+       and read) and ring, pass
    * - L2
      - With valids at cycles 0, 2, 4, 7, 9, 11, either every sample after the slip is
        dropped or element 2k moves to odd cycles under running generators. A strobe on a
@@ -58,52 +59,52 @@ yet, so every entry in the last column is planned.
      - The top aligns each accepted sample to its even phase through a one-sample
        register, drops and counts a sample that finds it full, and moves that sample's
        strobe on (interface, Beam input).
-     - slip (phase slip, back-to-back valids, strobe on a dropped sample), planned
+     - slip (phase slip, back-to-back valids, strobe on a dropped sample), passes
    * - L3
      - A sidelobe tap of -0.2 on a sample of 30,000 with a scale near 21,056 gives
        34,211, which a 16-bit adder wraps to -31,325.
      - serious
      - Both paths of each iteration saturate the corrected sample to 16 bits, and the
        magnitude has 17 bits (plan, Peak cancellation).
-     - peaks (full-scale input), planned
+     - peaks (full-scale input with sidelobes), passes
    * - L4
      - ``rst_n`` alone zeroes the active weights and the pulse copies while the SRAMs
        keep their contents, so a static dwell transmits zeros.
      - serious
      - The partitions reload the weights and pulse copies after ``rst_n``, and the top
        ignores samples meanwhile (plan, Clocking and resets).
-     - reset_core (mid-traffic on a static dwell), planned
+     - reset_core (mid-traffic on a static dwell), passes
    * - L5
      - ``rst_n`` asserted 0.3 ns after a write edge clears the SRAM address flops inside
        the macro's hold window.
      - minor
      - Flops that drive SRAM address, data and mask pins have no reset (plan, Clocking
        and resets).
-     - netlist query in the floorplan check script, planned. No simulation covers it
-       because the SRAM model has no hold window.
+     - netlist query in the floorplan check script, passes on run p05 (236 registers).
+       No simulation covers it because the SRAM model has no hold window.
    * - B1
      - A 3.1 mm by 0.42 mm strip leaves 4.4 um2 for each of 13,000 cells and would start
        at 59%, not 53%.
      - serious
      - The strip is about 3.1 mm by 0.47 mm, with its height derived from the first
        synthesis (plan, Floorplan).
-     - first partition placement's run record, utilization from the floorplan check
-       script, planned
+     - run p05: 53.4% at the start of placement, measured by the floorplan check
+       script on a 3.1 mm by 0.54 mm strip (see B5)
    * - B2
      - ``u_partition0`` and ``u_partition1`` reach the east edge and leave no place for
        the top's ``elem_*`` pins and buffers.
      - serious
      - Both strips end about 30 um short of the east edge, and that channel holds the
        output buffers and pins (plan, Floorplan).
-     - top placement and routing run records and the floorplan check script (pin sides,
-       channel widths), planned
+     - run t01 (top placement, 30 um east channel, ``elem_*`` on the east edge above the
+       keep-out); top routing planned
    * - B3
      - A delay of 128 samples an iteration is 256 cycles, and two iterations alone
        exceed the 291-cycle limit.
      - minor
      - The delay SRAM has room for 128 samples an element, of which about 68 are used
        (plan, Latency).
-     - workload (latency figure), planned
+     - workload (latency 286 cycles); 66 of the 128 samples an element are used
    * - B4
      - Minimum budgets taken from ``u_partition3`` leave flat hold misses at
        ``u_partition0`` and ``u_partition1``, whose ports sit next to the top's
@@ -120,8 +121,8 @@ yet, so every entry in the last column is planned.
      - serious
      - The partition takes its interleave phase from every ``beam_valid`` (plan,
        Clocking and resets).
-     - reset_core and slip, planned. In RTL simulation every level leaves reset on the
-       same cycle, so these runs do not produce the skew itself.
+     - partition phase testbench (``+skew=0`` and ``+skew=1``, reset released on either
+       parity of the beam stream), passes; with a free-running phase bit it fails
    * - C2
      - An asynchronous ``rst_n`` that falls just after the clock edge of an SRAM write
        clears the enables inside the macro's hold window and can corrupt the word.
@@ -130,11 +131,22 @@ yet, so every entry in the last column is planned.
        access under way completes, and address and data flops have no reset (interface,
        Resets).
      - reset_core and reset_both (``rst_n`` in every cycle of a ring write, read back
-       afterwards) and the netlist query in the floorplan check script, planned
+       afterwards), pass, and the floorplan check's query that ``rst_n`` reaches the
+       ``clk`` domain only through a sampling register, passes on run p05
    * - C3
      - Strobes on consecutive accepted samples come two cycles apart, before the pending
        dwell's fetch has ended, so the second strobe swaps in a half-fetched shadow set.
      - serious
      - Strobes closer than 4 accepted samples are ignored and counted by the top
        (interface, Dwell strobes).
-     - dwell (strobes 1 to 4 samples apart, early-strobe counter checked), planned
+     - dwell (strobes 1 to 4 samples apart, early-strobe counter checked), passes
+   * - B5
+     - The first synthesis gave 28,464 partition cells with one generator, not 17,000.
+       At 53% a 3.1 mm strip is then 0.54 mm tall, four strips need 2.32 mm of height,
+       and a 4.1 mm by 2.05 mm die cannot hold them. Widening the strips instead runs the
+       lower two into the keep-out.
+     - serious
+     - The die follows from the strips: 4.63 mm by 2.32 mm at 2:1, with the keep-out
+       scaled to a fifth by two fifths (plan, Floorplan). ``GENERATORS`` is 1, the
+       setting nearest the planned size (plan, Size).
+     - runs p01, p05 and t01
