@@ -188,6 +188,9 @@ Reset                     Effect
 both                      both of the above
 ========================  ===============================================================
 
+A partition ignores ``beam_valid`` until its own reload has ended, at most 32 cycles after
+its synchronized reset release.
+
 Register map
 ------------
 

@@ -11,6 +11,12 @@ module dbf_partition_phase_tb;
   // earlier than this, whichever level leaves reset first.
   localparam int FIRST_SAMPLE_AFTER_RELEASE = 71;
 
+  // The partition takes no sample until its reload has ended, and its reset
+  // synchronizer releases two to three cycles after rst_n rises. Samples in
+  // between may or may not be taken.
+  localparam int RELOAD_FIRST_TAKEN = 3;
+  localparam int RELOAD_LAST_IGNORED = 35;
+
   // Samples this close to a fall of rst_n may be cut off in the pipeline
   localparam int LOSS_BEFORE_FALL = 288;
 
@@ -28,6 +34,10 @@ module dbf_partition_phase_tb;
   // Dwell 0 weights, one word for each element
   localparam logic [63:0] WEIGHTS_EVEN = 64'hBEF7_7F1E_0CB9_E92D;
   localparam logic [63:0] WEIGHTS_ODD = 64'h1C4D_FBC0_8013_25CC;
+
+  // Weights of an unused dwell, which must never reach the elements
+  localparam logic [63:0] WEIGHTS_UNUSED_EVEN = 64'h8181_7F7F_8080_7F01;
+  localparam logic [63:0] WEIGHTS_UNUSED_ODD = 64'h7F80_017F_8101_80FF;
 
   // Design ports
   logic clk = 1'b0;
@@ -486,6 +496,22 @@ module dbf_partition_phase_tb;
     @(negedge clk);
   endtask
 
+  // Drive a sample with its dwell strobe
+  task automatic step_strobe(logic [79:0] beams);
+    beam_dwell = 1'b1;
+    step(1'b1, beams);
+    beam_dwell = 1'b0;
+  endtask
+
+  // Drive a sample that the partition must ignore. It is not recorded, so
+  // an element pair that it produced has no beam sample and is reported.
+  task automatic step_ignored(logic [79:0] beams);
+    beam_valid = 1'b1;
+    beam_data = beams;
+    samples_driven++;
+    @(negedge clk);
+  endtask
+
   // Drive no sample until the given cycle. Data still changes, so that a
   // sample taken in the wrong cycle shows.
   task automatic idle_until(int target);
@@ -571,6 +597,29 @@ module dbf_partition_phase_tb;
     $display("cycle %0d: %s done, %0d frames checked", cycle, what, frames_checked);
   endtask
 
+  // Send samples on alternate cycles from the release of rst_n on. Those
+  // before the reset synchronizer can release must be ignored, those after
+  // the longest reload must be taken, and those in between may be taken.
+  task automatic stream_through_reload(int slots);
+    int rise;
+    int offset;
+    rise = core_resets[core_resets.size() - 1].rise;
+    $display("cycle %0d: samples from the release on, ignored before %0d cycles and taken from %0d",
+             cycle, RELOAD_FIRST_TAKEN, RELOAD_LAST_IGNORED + 1);
+    for (int slot = 0; slot < slots; slot++) begin
+      offset = cycle - rise;
+      if (offset < RELOAD_FIRST_TAKEN) begin
+        step_ignored(next_beams());
+      end else begin
+        step(1'b1, next_beams());
+        if (offset <= RELOAD_LAST_IGNORED) begin
+          samples_sent[cycle - 1].optional = 1'b1;
+        end
+      end
+      step(1'b0, next_beams());
+    end
+  endtask
+
   task automatic drain(string what);
     idle_until(cycle + DRAIN_CYCLES);
     $display("cycle %0d: %s drained, %0d element pairs matched", cycle, what, samples_matched);
@@ -622,9 +671,33 @@ module dbf_partition_phase_tb;
     stream_after_release(0, 1, 200, 5);
     drain("fourth stream");
 
+    // Samples that arrive while the partition reloads after a reset
+    core_reset(44, 0, 1'b0);
+    stream_through_reload(60);
+    drain("samples through the reload");
+
+    // Write an unused dwell twice, then strobes that keep dwell 0, which
+    // must swap in the same weights again
+    queue_frame(8'h80, 16'h0010, WEIGHTS_UNUSED_EVEN);
+    queue_frame(8'h80, 16'h0011, WEIGHTS_UNUSED_ODD);
+    queue_frame(8'h80, 16'h0010, WEIGHTS_UNUSED_EVEN);
+    queue_frame(8'h80, 16'h0011, WEIGHTS_UNUSED_ODD);
+    wait_ring("unused dwell writes");
+    for (int slot = 0; slot < 40; slot++) begin
+      if (slot % 8 == 1) begin
+        step_strobe(next_beams());
+      end else begin
+        step(1'b1, next_beams());
+      end
+      step(1'b0, next_beams());
+    end
+    drain("strobes on dwell 0");
+
     // Read the weights back after the resets
     queue_frame(8'h00, 16'h0000, WEIGHTS_EVEN);
     queue_frame(8'h00, 16'h0001, WEIGHTS_ODD);
+    queue_frame(8'h00, 16'h0010, WEIGHTS_UNUSED_EVEN);
+    queue_frame(8'h00, 16'h0011, WEIGHTS_UNUSED_ODD);
     wait_ring("read-back");
 
     foreach (samples_sent[key]) begin
