@@ -833,6 +833,7 @@ def case_peaks(seed):
     case.stream(data, strobes={0})
     case.gap(400)
     scale_sweep(case, rng)
+    random_shape_sweep(case, rng)
     case.end()
     return case
 
@@ -912,6 +913,113 @@ def scale_sweep(case, rng):
     for address in range(0x200, 0x220):
         case.read(0, address, from_model=True)
     case.read(0, 0x81)
+
+
+def random_taps(rng):
+    # full-range taps in which every radix-4 digit takes every 3-bit pattern
+    while True:
+        taps = [signed(rng.getrandbits(16), 16) for _ in range(128)]
+        seen = set()
+        for tap in taps:
+            bits = (tap & 0xFFFF) << 1
+            for digit in range(8):
+                seen.add((digit, (bits >> (2 * digit)) & 7))
+        if len(seen) == 4 + 7 * 8:
+            return taps
+
+
+def lobe_window(rng, model, element, threshold, taps, below, length=140):
+    # A peak at offset 20, then samples 3 to 8 after it whose corrected
+    # magnitude lies within 110 of the threshold, below it or above it. A
+    # wrong main-lobe tap or sum in the detector path moves them across and
+    # changes the drop count, which can only rise below the threshold and
+    # only fall above it.
+    data = [plain_sample(rng, element, (0, 0)) for _ in range(length)]
+    while True:
+        peak = (rng.randint(-511, 511), rng.randint(-511, 511))
+        c = (25 * peak[0], 25 * peak[1])
+        m = model.magnitude(c)
+        if int(1.4 * threshold) <= m <= int(1.8 * threshold):
+            break
+    data[20] = plain_sample(rng, element, peak)
+    s = model.scale(c, model.scale_factor(m, threshold))
+    for offset in range(3, 9):
+        term = model.pulse_term(s, taps[64 + offset])
+        while True:
+            beam = (rng.randint(-511, 511), rng.randint(-511, 511))
+            corrected = (saturate(25 * beam[0] - term[0], 16), saturate(25 * beam[1] - term[1], 16))
+            margin = model.magnitude(corrected) - threshold
+            if (-110 <= margin <= -10) if below else (10 <= margin <= 110):
+                break
+        data[20 + offset] = plain_sample(rng, element, beam)
+    return data
+
+
+def random_shape_sweep(case, rng):
+    # Partition 0 selects a shape of random full-range taps in both iterations.
+    # Peaks in iteration 1 use every digit pattern of the tap multipliers, then
+    # again after new data is written to the five held words. Peaks in
+    # iteration 2 follow, some of them with a write to the iteration 1 shape
+    # register while the iteration 2 generator runs, so that the reload must
+    # keep to the free slots. That write goes in a gap of the traffic, which
+    # keeps the samples of the running pulse out of the model's doubt window.
+    model = load_model()
+    shape = 4
+    taps = random_taps(rng)
+    case.gap(400)
+    write_shape(case, 1, shape, taps)
+    case.write(1, 0x202, shape)
+    case.write(1, 0x203, shape)
+    threshold = 6000
+    for part in range(PARTITIONS):
+        case.write(part + 1, 0x200, threshold)
+        case.write(part + 1, 0x201, THRESHOLD_MAX)
+    case.wait_ring()
+    case.peaks_possible = True
+
+    def windows(count, start=0):
+        data = []
+        for window in range(start, start + count):
+            element = window % 2
+            data.extend(lobe_window(rng, model, element, threshold, taps, below=element == 0))
+        return data
+
+    case.stream(windows(8))
+    case.gap(400)
+
+    # new data in the held words, used from the next pulse on
+    words = pulse_words(taps)
+    for word in (0, 1, 16, 17, 18):
+        fresh = rng.getrandbits(64)
+        while any(((fresh ^ words[word]) >> (16 * i)) & 0xFFFF == 0 for i in range(4)):
+            fresh = rng.getrandbits(64)
+        for i in range(4):
+            taps[4 * word + i] = signed(fresh >> (16 * i), 16)
+        case.write(1, 0x100 + 32 * shape + word, fresh)
+    case.wait_ring()
+    case.stream(windows(8))
+    case.gap(400)
+
+    # iteration 2 alone, with three shape writes in every second pulse
+    for part in range(PARTITIONS):
+        case.write(part + 1, 0x200, THRESHOLD_MAX)
+        case.write(part + 1, 0x201, threshold)
+    case.wait_ring()
+    other = 2
+    for window in range(8):
+        data = windows(1, window)
+        if window % 2 == 0:
+            case.stream(data)
+            continue
+        case.stream(data[:60])
+        for repeat in range(3):
+            case.write(1, 0x202, other)
+            other = shape if other == 2 else 2
+        case.gap(460)
+        case.stream(data[60:])
+    case.gap(400)
+    for address in range(0x200, 0x220):
+        case.read(0, address, from_model=True)
 
 
 def case_slip(seed):
