@@ -66,7 +66,7 @@ DRC columns stay empty until a run reaches routing.
      - 
      - p02_partition_timing.rst
    * - p05
-     - 6f43842
+     - c27d62e
      - partition
      - global placement
      - +0.086
@@ -77,7 +77,7 @@ DRC columns stay empty until a run reaches routing.
      - 472,998 cells
      - p02_partition_timing.rst
    * - t01
-     - 6f43842
+     - c27d62e
      - top
      - global placement
      - +0.104
@@ -91,4 +91,6 @@ DRC columns stay empty until a run reaches routing.
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.
 They cannot be repeated from one commit, and their databases were not kept. Runs p05 and
-t01 are repeated from a clean checkout of the commit named in their record.
+t01 were first made on the working tree with the RTL of 6f43842, and were then repeated
+from a clean checkout of c27d62e (``make ci``, then ``make place-top``) with the same
+figures to the last digit.

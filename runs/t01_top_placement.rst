@@ -25,6 +25,24 @@ Top cells without synthesis buffers          21,614 (plan: 13,000)
 Top cell area                                351,152 um2
 ===========================================  ===================================
 
+The floorplan check on this database
+(``LEVEL=dbf_top SETTINGS=flow/settings/dbf_top.tcl openroad -exit scripts/check_floorplan.tcl``):
+
+.. code-block:: text
+
+    PASS settings: layers, outline and pin sides
+    PASS utilization (start 65.8%, placed 66.1%)
+    PASS pin sides (349 pins)
+    PASS routing layers (signals to TopMetal1, supply pins on TopMetal2)
+    PASS scan configuration (clk 2682 flops, ring_clk 86 flops)
+    PASS keep-out (927 x 927 um, closed on 14 layers)
+    PASS partition channels (u_partition2-u_partition1 29.8, u_partition3-u_partition2 29.8, u_partition1-u_partition0 29.8 um)
+    PASS rst_n sampled before it resets the clk domain (1 sampling registers)
+    FLOORPLAN CHECK PASS: 8 checks
+
+The top's utilization counts the four partitions as macros over its core, so it is
+reported and not held to 53%.
+
 .. image:: images/t01_top_place.png
    :width: 100%
 
