@@ -9,5 +9,10 @@ read_db $::env(IMAGE_ODB)
 gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Nets/Clock" visible false
 
-save_image -width 1600 [file normalize $::env(IMAGE_PNG)]
+# Width in pixels, 1600 unless IMAGE_WIDTH says otherwise
+set width 1600
+if {[info exists ::env(IMAGE_WIDTH)]} {
+  set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width [file normalize $::env(IMAGE_PNG)]
 puts "image: wrote $::env(IMAGE_PNG)"
