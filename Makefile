@@ -124,3 +124,19 @@ signoff-early-top: place-top
 # Early sign-off of the top's constraints on its synthesized netlist
 signoff-early-top-synth: synth-top
 	signoff run signoff/dbf_top.toml --early $(TOP)/1_synth.v --out $(BUILD)/signoff_early_top_synth
+
+# Four-state check: no control output is unknown after reset, in Icarus from X in every flop
+FOURSTATE := $(BUILD)/fourstate
+FOURSTATE_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+FOURSTATE_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+FOURSTATE_MODELS := $(FOURSTATE_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(FOURSTATE_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(FOURSTATE_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(FOURSTATE_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(FOURSTATE_CELLS)/sg13g2_stdcell.v $(FOURSTATE_CELLS)/sg13g2_udp.v
+.PHONY: fourstate
+fourstate:
+	mkdir -p $(FOURSTATE)
+	iverilog -g2012 -DFUNCTIONAL -s dbf_top_fourstate_tb -o $(FOURSTATE)/dbf_top_fourstate.vvp \
+	  tests/fourstate/dbf_top_fourstate_tb.sv $$(jq -r '.files[]' designs/dbf_top.json) $(FOURSTATE_MODELS) \
+	  > $(FOURSTATE)/compile.log 2>&1 || { tail $(FOURSTATE)/compile.log; exit 1; }
+	vvp -n $(FOURSTATE)/dbf_top_fourstate.vvp $(FOURSTATE_ARGS) | tee $(FOURSTATE)/fourstate.log
+	tail -n 1 $(FOURSTATE)/fourstate.log | grep -qx "FOURSTATE PASS"
