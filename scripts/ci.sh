@@ -30,6 +30,7 @@ step flow-partition make ci-flow
 step floorplan-bad make check-floorplan-bad
 step early-partition make signoff-early-partition
 step early-top make signoff-early-top-synth
+step fourstate make fourstate
 
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
