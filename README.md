@@ -55,8 +55,8 @@ Closed in this version:
 - constraints by level and mode, and the flow through global placement at both levels,
   met at 137 MHz at placement;
 - CI (`.ci/run`, `make ci`): `signoff run --only lock,design,bench,mutants` and
-  `--early` at both levels, the partition flow with its checks, and the floorplan check on a
-  bad input.
+  `--early` at both levels, the partition flow with its checks, the floorplan check on a
+  bad input, and the four-state reset simulation.
 
 Open:
 
@@ -83,7 +83,8 @@ The test command, which continuous integration runs, is:
 It runs the reference model's tests, `signoff run --only lock,design,bench,mutants` at
 both levels, the partition flow through global placement with its constraint, macro,
 supply and floorplan checks, the floorplan check on a deliberately bad input (which must
-fail), and `signoff run --early` on both levels. It ends with one line that counts the
+fail), `signoff run --early` on both levels, and a short four-state simulation in Icarus
+in which no control output may be unknown after reset (`make fourstate`). It ends with one line that counts the
 passed and failed steps. `make help` lists the flow targets.
 
 | Folder | Contents |
