@@ -11,6 +11,9 @@ help:
 	@echo "make place-partition the partition from RTL through global placement"
 	@echo "make place-top       the top level through global placement"
 	@echo "make check-floorplan the floorplan and scan targets on the placed partition"
+	@echo "make cts-partition   the partition's clock tree and timing repair"
+	@echo "make route-partition the partition's global and detailed routing"
+	@echo "make finish-partition the partition's fill, final database and GDS"
 
 # Continuous integration
 ci:
@@ -91,6 +94,42 @@ $(PARTITION)/dbf_partition_%.lib: $(PARTITION)/views.stamp
 # The top places partitions by their abstract and times them by their models
 $(TOP)/floorplan.stamp: $(PARTITION)/dbf_partition.lef
 $(TOP)/place.stamp: $(PARTITION)/dbf_partition_slow.lib $(PARTITION)/dbf_partition_fast.lib
+
+# Clock tree, routing and finish of the partition
+.PHONY: cts-partition route-partition finish-partition
+.NOTINTERMEDIATE: $(BUILD)/%/5_cts.odb $(BUILD)/%/6_route.odb $(BUILD)/%/7_final.odb \
+  $(BUILD)/%/cts.stamp $(BUILD)/%/route.stamp $(BUILD)/%/finish.stamp
+cts-partition: $(PARTITION)/5_cts.odb
+route-partition: $(PARTITION)/6_route.odb
+finish-partition: $(PARTITION)/final.gds
+
+# Clock tree and timing repair at both corners
+$(BUILD)/%/cts.stamp: $(BUILD)/%/4_place.odb flow/cts.tcl $(FLOW_COMMON) flow/settings/%.tcl sdc/%.func.sdc sdc/%.shift.sdc sdc/%.ports.sdc FORCE
+	$(call stamp,openroad -version)
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/cts.stamp
+	$(FLOW_ENV) openroad -no_init -exit flow/cts.tcl > $(@D)/cts.log
+
+# Global route, repair, antennas and detailed route
+$(BUILD)/%/route.stamp: $(BUILD)/%/5_cts.odb flow/route.tcl $(FLOW_COMMON) flow/settings/%.tcl sdc/%.func.sdc sdc/%.shift.sdc sdc/%.ports.sdc FORCE
+	$(call stamp,openroad -version)
+$(BUILD)/%/6_route.odb: $(BUILD)/%/route.stamp
+	$(FLOW_ENV) openroad -no_init -exit flow/route.tcl > $(@D)/route.log
+
+# Fill, final database, DEF, netlist and parasitics
+$(BUILD)/%/finish.stamp: $(BUILD)/%/6_route.odb flow/finish.tcl $(FLOW_COMMON) flow/settings/%.tcl sdc/%.func.sdc sdc/%.shift.sdc sdc/%.ports.sdc FORCE
+	$(call stamp,openroad -version)
+$(BUILD)/%/7_final.odb: $(BUILD)/%/finish.stamp
+	$(FLOW_ENV) openroad -no_init -exit flow/finish.tcl > $(@D)/finish.log
+
+# Stream the partition's GDS from its DEF, with the kit's cell and SRAM layouts
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PARTITION_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+PARTITION_GDS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+$(PARTITION)/final.gds: $(PARTITION)/7_final.odb flow/gds.py
+	klayout -zz -r flow/gds.py -rd design=dbf_partition -rd def_file=$(PARTITION)/7_final.def -rd out=$@ \
+	  -rd lefs="$(PARTITION_LEFS)" -rd gds_files="$(PARTITION_GDS)" > $(PARTITION)/gds.log 2>&1 || { tail $(PARTITION)/gds.log; rm -f $@; exit 1; }
 
 # Continuous integration: the partition through global placement, then its own checks
 ci-flow: place-partition

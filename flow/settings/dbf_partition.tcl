@@ -76,3 +76,42 @@ set max_utilization 70
 set pin_spacing 2
 set place_dont_use {sg13g2_*lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn* sg13g2_einvn*
   sg13g2_antennanp sg13g2_dlygate*}
+
+# Clock tree
+# Liberty's fanout limit of 8 binds the tree, so leaf clusters hold 8 sinks within 50 um
+# and the trunk from the south edge gets a buffer every 100 um
+set cts_cluster_size 8
+set cts_cluster_diameter 50
+set cts_buffer_distance 100
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_8
+set cts_sram_buffer sg13g2_buf_8
+set cts_setup_margin 0.0
+set cts_hold_margin 0.1
+set cts_hold_buffer_percent 20
+# Estimated parasitics read the SRAM inputs' hold about 0.25 ns better than extraction,
+# so the flow times the SRAMs' clock pins with 0.3 ns of hold uncertainty (the SDC has 0.05)
+set sram_hold_uncertainty 0.3
+set cts_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+
+# Routing
+# Global routing holds back 65% of Metal2 and 50% of Metal3 for the cells' pin access,
+# and 15% above. Global-route parasitics read setup about 0.4 ns worse than extraction
+# here, so detailed routing starts when setup is within 0.15 ns. Hold keeps a smaller
+# margin than at the tree, since the wires are now known.
+set route_layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_congestion_iterations 50
+set route_setup_margin 0.0
+set route_cap_margin 20
+set route_hold_margin 0.05
+set route_setup_floor -0.15
+set route_end_iteration 64
+set antenna_diode {sg13g2_antennanp A}
+set antenna_iterations 5
+set antenna_margin 10
+set antenna_rounds 3
+
+# Finish
+# Rows are filled with plain fill cells only, and extraction uses the kit's nominal rules
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -1,0 +1,116 @@
+# Clock tree
+source flow/common.tcl
+load_stage 4_place.odb
+set_dont_use $place_dont_use
+
+# Build the tree
+# Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8
+# sinks and the trunk gets a buffer at a fixed distance
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
+  -buf_list $cts_buffers -root_buf $cts_root_buffer -repair_clock_nets
+
+# Clock the SRAMs early
+# The tree builder balances the SRAMs' clock pins against the registers with chains of
+# delay buffers. Without them each SRAM is clocked about 0.5 ns early, which its inputs
+# (over 3 ns of setup slack) can afford. Their hold, about 1 ns at the slow corner, then
+# needs far fewer delay cells, and the read paths gain the same time.
+proc feeds_only_macros {inst} {
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal]} continue
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      set sink [$load getInst]
+      if {[[$sink getMaster] isBlock]} continue
+      if {![string match delaybuf_* [$sink getName]] || ![feeds_only_macros $sink]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+set block [ord::get_db_block]
+set sram_delays {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]] && [feeds_only_macros $inst]} {
+    lappend sram_delays [$inst getName]
+  }
+}
+puts "Removing [llength $sram_delays] delay buffers ahead of the SRAMs"
+if {[llength $sram_delays]} {
+  remove_buffers {*}$sram_delays
+}
+
+# Drive each SRAM's clock pins from a buffer just below them, so that the long wire from
+# the tree does not reach the pins themselves
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pins {}
+  set x 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} continue
+    lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    set net [[$iterm getNet] getName]
+    set x [expr {$x + [[$iterm getBBox] xCenter]}]
+  }
+  if {![llength $pins]} continue
+  set x [expr {$x / [llength $pins] / double($dbu)}]
+  set y [expr {[[$inst getBBox] yMin] / double($dbu) - $macro_halo - 2.0}]
+  set net_option [expr {[llength $pins] > 1 ? [list -net $net] : {}}]
+  insert_buffer -buffer_cell $cts_sram_buffer {*}$net_option -load_pins $pins -location [list $x $y] \
+    -buffer_name clkbuf_[regsub -all {\W} [$inst getName] _]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+report_clock_skew -setup > $out/reports/cts_skew.txt
+report_clock_skew -hold >> $out/reports/cts_skew.txt
+
+# Read the constraints against the tree
+# The port budgets count from the mean clock arrival at the registers, which the SDC
+# measures only once the tree is marked as built
+set ::clock_tree_built 1
+estimate_parasitics -placement
+read_flow_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage_timing cts_built
+
+# Widen the SRAMs' hold uncertainty for repair
+set sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[string match *_CLK [[$iterm getMTerm] getName]]} {
+      lappend sram_clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
+
+# Repair setup, then hold in both corners
+# Setup repair keeps to sizing, swapping and cloning, as at placement. Hold repair may
+# use the delay cells, since each SRAM data input needs about 1 ns at the slow corner.
+repair_design
+repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100 \
+  -max_utilization $max_utilization -skip_buffering
+unset_dont_use $cts_hold_cells
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent $cts_hold_buffer_percent \
+  -max_utilization $max_utilization
+detailed_placement
+check_placement -verbose
+unset_clock_uncertainty -hold $sram_clock_pins
+
+# Connect the supplies of the new cells
+global_connect
+estimate_parasitics -placement
+
+# Report
+report_design_area
+report_stage_timing cts
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/cts_electrical.txt
+
+write_db $out/5_cts.odb

@@ -1,0 +1,106 @@
+# Routing
+source flow/common.tcl
+read_views
+read_db $out/5_cts.odb
+set ::clock_tree_built 1
+read_flow_sdc
+source flow/rc.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $place_dont_use
+unset_dont_use $cts_hold_cells
+set_routing_layers -signal [join $routing_layers -]
+
+# Widen the SRAMs' hold uncertainty for repair
+set sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[string match *_CLK [[$iterm getMTerm] getName]]} {
+      lappend sram_clock_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
+
+# Protect the input ports
+# The partition's abstract carries no antenna figures, so the top cannot see the gates
+# behind these pins. A diode beside each input's first gate covers the top's wire.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster [lindex $antenna_diode 0]]
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "INPUT" || [$port getSigType] ne "SIGNAL"} continue
+  set net [$port getNet]
+  set gate [lindex [$net getITerms] 0]
+  if {$gate eq ""} continue
+  set diode [odb::dbInst_create $block $diode_master diode_[regsub -all {\W} [$port getName] _]]
+  set box [[$gate getInst] getBBox]
+  $diode setLocation [$box xMin] [$box yMin]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm [lindex $antenna_diode 1]] connect $net
+}
+detailed_placement
+global_connect
+
+# Global route
+# Metal2 and Metal3 carry the cells' pin access, so the global router keeps more of their
+# tracks in reserve. That halves detailed routing here, against one flat adjustment.
+foreach {layer adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+pin_access
+global_route -congestion_iterations $route_congestion_iterations \
+  -congestion_report_file $out/reports/route_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage_timing global_route_built
+
+# Repair on global-route parasitics
+# Capacitance keeps a margin, since extraction reads a long net from an SRAM output above
+# the pin's 60 fF limit where global-route parasitics read it below
+repair_design -cap_margin $route_cap_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100 \
+  -max_utilization $max_utilization -skip_buffering
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $cts_hold_buffer_percent \
+  -max_utilization $max_utilization
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/reports/route_congestion_timing.rpt
+
+# Repair antennas on the global routes
+repair_antennas [lindex $antenna_diode 0] -iterations $antenna_iterations -ratio_margin $antenna_margin
+check_placement -verbose
+global_connect
+unset_clock_uncertainty -hold $sram_clock_pins
+estimate_parasitics -global_routing
+report_stage_timing global_route
+write_guides $out/route.guide
+write_db $out/6_global_route.odb
+
+# Start detailed routing only when global routing nearly meets setup
+set worst [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
+if {$worst < $route_setup_floor} {
+  error [format "global route: setup slack %.3f ns is below %.3f ns, detailed routing not started" \
+    $worst $route_setup_floor]
+}
+
+# Detailed route
+detailed_route -output_drc $out/reports/route_drc.rpt -drc_report_iter_step 10 \
+  -droute_end_iter $route_end_iteration -verbose 1
+
+# Repair the antennas that remain, each round with a fresh route of the changed nets
+for {set round 1} {$round <= $antenna_rounds} {incr round} {
+  if {![check_antennas -report_file $out/reports/route_antennas.txt]} break
+  repair_antennas [lindex $antenna_diode 0] -iterations $antenna_iterations -ratio_margin $antenna_margin
+  global_connect
+  detailed_route -output_drc $out/reports/route_drc.rpt -drc_report_iter_step 10 \
+    -droute_end_iter $route_end_iteration -verbose 1
+}
+check_antennas -report_file $out/reports/route_antennas.txt
+check_placement -verbose
+
+# Report
+report_design_area
+write_db $out/6_route.odb
