@@ -91,6 +91,34 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set_clock_uncertainty -hold $sram_hold_uncertainty $sram_clock_pins
 
+# Buffer the SRAM outputs that run far
+# Some read registers sit 300 um from their SRAM. Extraction reads such a wire at about
+# 80 fF against the output pin's 60 fF limit, where estimates give 35 fF, so a buffer
+# beside the pin takes the wire.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach output [$inst getITerms] {
+    set net [$output getNet]
+    if {![$output isOutputSignal] || $net eq "NULL"} continue
+    set x0 [[$output getBBox] xCenter]
+    set x1 $x0
+    set y0 [[$output getBBox] yCenter]
+    set y1 $y0
+    foreach load [$net getITerms] {
+      set box [$load getBBox]
+      set x0 [expr {min($x0, [$box xCenter])}]
+      set x1 [expr {max($x1, [$box xCenter])}]
+      set y0 [expr {min($y0, [$box yCenter])}]
+      set y1 [expr {max($y1, [$box yCenter])}]
+    }
+    if {($x1 - $x0 + $y1 - $y0) / double($dbu) < $sram_output_reach} continue
+    set x [expr {[[$output getBBox] xCenter] / double($dbu)}]
+    set y [expr {[[$inst getBBox] yMin] / double($dbu) - $macro_halo - 2.0}]
+    insert_buffer -buffer_cell $sram_output_buffer -net [$net getName] -location [list $x $y] \
+      -buffer_name sram_output
+  }
+}
+
 # Repair setup, then hold in both corners
 # Setup repair keeps to sizing, swapping and cloning, as at placement. Hold repair may
 # use the delay cells, since each SRAM data input needs about 1 ns at the slow corner.

@@ -93,6 +93,9 @@ set cts_hold_buffer_percent 20
 # so the flow times the SRAMs' clock pins with 0.3 ns of hold uncertainty (the SDC has 0.05)
 set sram_hold_uncertainty 0.3
 set cts_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# An SRAM output whose net spans more than 100 um gets a buffer beside the pin
+set sram_output_reach 100
+set sram_output_buffer sg13g2_buf_4
 
 # Routing
 # Global routing holds back 65% of Metal2 and 50% of Metal3 for the cells' pin access,
