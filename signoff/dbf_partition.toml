@@ -1,10 +1,11 @@
 include = "signoff/dbf_partition.limits.toml"
 design = "designs/dbf_partition.json"
 
-# Placed database for now; routing and the GDS come with the next stages of the flow
+# Routed database and GDS
 [files]
 synth = "build/dbf_partition/1_synth.v"
-odb = "build/dbf_partition/4_place.odb"
+odb = "build/dbf_partition/7_final.odb"
+gds = "build/dbf_partition/final.gds"
 
 # Port budgets, as derived in the constraints from the floorplan
 [[timing.port]]
