@@ -4,8 +4,10 @@ Run records
 Each row is a run of the flow that decided something. The record beside it gives the
 tool's own lines, the diagnosis and the fix. Slack is at slow_1p08V_125C (hold also at
 fast_1p32V_m40C) with 5% derates and 0.22 ns setup uncertainty, before the clock tree and
-therefore with ideal clocks. Hold before the clock tree is only indicative. Overflow and
-DRC columns stay empty until a run reaches routing.
+therefore with ideal clocks, except in p06, whose figures are the sign-off command's on
+the routed database with extracted parasitics. Hold before the clock tree is only
+indicative. Overflow and DRC columns stay empty until a run reaches routing; DRC there is
+the router's count, since the kit's DRC deck has not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -76,6 +78,17 @@ DRC columns stay empty until a run reaches routing.
      - 
      - 472,998 cells
      - p02_partition_timing.rst
+   * - p06
+     - a9ea073
+     - partition
+     - GDS
+     - +0.216
+     - 0.000
+     - +0.258 / +0.047
+     - 0
+     - 0
+     - 535,980 cells
+     - p06_partition_route.rst
    * - t01
      - c27d62e
      - top

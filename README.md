@@ -16,30 +16,35 @@ partition strips, and the keep-out for the clock synthesizer in the south-east c
 
 **Status: not signed off.** This is the trial netlist. Both levels exist at full size as
 RTL, pass the self-checking testbench against the reference model, and are placed at
-137 MHz. Clock trees, routing, GDS and every sign-off check after placement are open.
+137 MHz. The partition has also been routed to a GDS, with its scan chains still open, and
+meets setup and hold there. The top's clock tree and routing, DRC, LVS and the logic checks
+are open.
 
 ## Targets and results
 
-Figures come from the runs in `runs/` and from `signoff run` at commit c27d62e, unless
-the row names another. Placement figures are at slow_1p08V_125C with 5% OCV and 0.22 ns
-uncertainty, before the clock tree, so they are estimates until the routed runs.
+Bench, mutant and placement figures come from `make ci` at commit c27d62e, and the
+routed partition's from run p06 at commit a9ea073. Timing is at slow_1p08V_125C (hold also at
+fast_1p32V_m40C) with 5% OCV and the specified uncertainty. Top-level figures are from
+placement, before the clock tree, with the partition represented by views of its placed
+database, so they are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Element rate | at least 68.5 MS/s per element | 68.503 MS/s | bench, workload run |
 | Latency, beam to element | at most 291 cycles, equal on all eight | 285 or 286, equal on all eight | bench, every run |
-| Core clock, setup at slow corner | 7.299 ns, 5% OCV, 0.22 ns uncertainty | partition +0.086 ns, top +0.104 ns (placement, ideal clocks) | runs p05, t01 |
-| Hold | 0.05 ns uncertainty, slow and fast | open: -0.735 ns before the clock tree (SRAM data inputs) | run p05 |
+| Core clock, setup at slow corner | 7.299 ns, 5% OCV, 0.22 ns uncertainty | partition routed +0.216 ns; top placed +0.104 ns | runs p06, t01 |
+| Hold, slow and fast | 0.05 ns uncertainty | partition routed +0.258 / +0.047 ns; top open | run p06 |
 | Partition utilization at start | 53% | 53.4% | run p05, floorplan check |
 | Outline | about 2:1 | 4,634.4 x 2,317.1 um | run t01 |
 | Keep-out, south-east | a fifth of the width by two fifths of the height, closed on every layer | 927 x 927 um, no cell, strap or pin; blockages on every layer | run t01 |
 | Channels between partitions | at most 30 um | 29.8 um | run t01 |
 | Partition size | about 17,000 cells | 28,464 cells without synthesis buffers | run p01 |
 | Top size | about 13,000 cells | 21,614 cells without synthesis buffers | run t01 |
-| Routing layers | partition Metal1 to Metal5, top to TopMetal1 | set in the flow and checked on the placed partition; not routed yet | floorplan check |
-| Static IR drop | 3% per rail (top 1%, partition 2%) | not run | |
+| Routing layers | partition Metal1 to Metal5, top to TopMetal1 | partition routed on Metal2 to Metal5; top not routed | run p06 |
+| Static IR drop | 3% per rail (top 1%, partition 2%) | partition 0.11%; top not run | run p06 |
+| Partition routing and antennas | no violation | 0 router violations, 0 antenna violations, no global-route overflow | run p06 |
 | Mutants | 26 of 30, 14 of 20 in control logic | top 30 of 30 and 20 of 20, partition 27 of 30 and 19 of 20 | `signoff run --only mutants` |
-| DRC, LVS, antennas, flat timing | clean | not run | |
+| DRC and LVS with the kit's decks, flat timing | clean | not run | |
 
 ## Closed and open
 
@@ -54,16 +59,21 @@ Closed in this version:
   phase bench, all passing; mutants at both levels above the bars;
 - constraints by level and mode, and the flow through global placement at both levels,
   met at 137 MHz at placement;
+- the partition's clock tree, routing, fill and GDS (`make finish-partition`), with setup,
+  hold, clocks, electrical, routing, antenna, grid, power and IR drop passing in
+  `signoff run --only timing,layout` (run p06);
 - CI (`.ci/run`, `make ci`): `signoff run --only lock,design,bench,mutants` and
   `--early` at both levels, the partition flow with its checks, the floorplan check on a
   bad input, and the four-state reset simulation.
 
 Open:
 
-- scan chain stitching (the scan flops are in, the chains are not);
-- clock trees, hold repair, routing, fill, GDS and the hand-off views of both levels;
-- every sign-off check after placement (timing with extracted parasitics, power, IR drop,
-  DRC, LVS, equivalence, crossings, gate-level simulation, coverage in CI);
+- scan chain stitching (the scan flops are in, the chains are not), which leaves 7,248
+  scan pins unconstrained in the partition's sign-off;
+- the top's clock tree, routing and GDS, and hand-off views written from the routed
+  partition;
+- DRC, LVS, equivalence, crossings, gate-level simulation, coverage in CI, and a whole
+  `signoff run` at either level;
 - flat timing across both levels and the one revision of the partition budgets;
 - the partition and the top are each about 1.7 times their planned cell counts, and the die
   is 4.63 mm by 2.32 mm instead of about 4.1 mm by 2.05 mm (`doc/design_review.rst`, B5);
