@@ -164,6 +164,23 @@ signoff-early-top: place-top
 signoff-early-top-synth: synth-top
 	signoff run signoff/dbf_top.toml --early $(TOP)/1_synth.v --out $(BUILD)/signoff_early_top_synth
 
+# Scan chains of the partition, stitched by location on its placed database and then
+# traced from port to port. The clock tree still starts from 4_place.odb, so this stage
+# changes nothing downstream until it is wired in.
+.PHONY: scan-partition
+.NOTINTERMEDIATE: $(PARTITION)/4_scan.odb $(PARTITION)/scan.stamp
+scan-partition: $(PARTITION)/4_scan.odb
+$(PARTITION)/scan.stamp: $(PARTITION)/4_place.odb flow/scan.tcl scripts/check_scan.tcl $(FLOW_COMMON) \
+  flow/settings/dbf_partition.tcl sdc/dbf_partition.func.sdc sdc/dbf_partition.ports.sdc FORCE
+	$(call stamp,openroad -version)
+$(PARTITION)/4_scan.odb: $(PARTITION)/scan.stamp
+	LEVEL=dbf_partition BUILD_DIR=$(PARTITION) NUM_CORES=$(FLOW_THREADS) \
+	  openroad -no_init -exit flow/scan.tcl > $(PARTITION)/scan.log || { tail $(PARTITION)/scan.log; rm -f $@; exit 1; }
+	LEVEL=dbf_partition BUILD_DIR=$(PARTITION) NUM_CORES=$(FLOW_THREADS) \
+	  openroad -no_init -exit scripts/check_scan.tcl > $(PARTITION)/check_scan.log; status=$$?; \
+	  grep -E '^(Chain|PASS|FAIL|SCAN|  )' $(PARTITION)/check_scan.log; \
+	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
+
 # Four-state check: no control output is unknown after reset, in Icarus from X in every flop
 FOURSTATE := $(BUILD)/fourstate
 FOURSTATE_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

@@ -1,0 +1,146 @@
+# Scan chain check
+source flow/common.tcl
+set database [expr {[info exists ::env(SCAN_ODB)] ? $::env(SCAN_ODB) : "$out/4_scan.odb"}]
+puts "Checking scan chains in $database"
+read_views
+read_db $database
+read_flow_sdc
+set block [ord::get_db_block]
+set failures 0
+
+proc verdict {name problems {detail ""}} {
+  global failures
+  if {[llength $problems]} {
+    incr failures
+    puts "FAIL $name"
+    foreach problem [lrange $problems 0 19] {
+      puts "  $problem"
+    }
+  } else {
+    puts "PASS $name $detail"
+  }
+}
+
+# Targets
+# Four clk chains, then one ring_clk chain, by the port table of the plan
+set target_chains {clk 4 ring_clk 1}
+set sync_first_stage {*.stage1_reg*}
+
+# Collect the scan flops by clock and edge
+set clock_of {}
+set edge_of {}
+set flop_count {}
+foreach {clock chains} $target_chains {
+  dict set flop_count $clock 0
+  foreach edge {rise fall} {
+    foreach cell [all_registers -cells -${edge}_clock $clock] {
+      set inst [sta::sta_to_db_inst $cell]
+      if {[[$inst getMaster] isBlock]} continue
+      dict set clock_of [$inst getName] $clock
+      dict set edge_of [$inst getName] $edge
+      dict incr flop_count $clock
+    }
+  }
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+
+# Find the scan enable, through the port buffer if there is one
+set enable_nets [list [[$block findBTerm scan_en] getNet]]
+foreach iterm [[lindex $enable_nets 0] getITerms] {
+  set inst [$iterm getInst]
+  if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+    lappend enable_nets [[$inst findITerm X] getNet]
+  }
+}
+
+# Trace each chain from scan_in to scan_out
+set problems {}
+set lengths {}
+set visited {}
+set index 0
+foreach {clock chains} $target_chains {
+  set total [dict get $flop_count $clock]
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set expected [expr {($chain + 1) * $total / $chains - $chain * $total / $chains}]
+    set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set output [$block findBTerm "scan_out\[$index\]"]
+    set length 0
+    set last ""
+    while {1} {
+      if {$net eq "NULL"} {
+        lappend problems "chain $index breaks after $length flops at an open output"
+        break
+      }
+      set next {}
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          lappend next [$iterm getInst]
+        }
+      }
+      if {[llength $next] == 0} {
+        if {[$output getNet] ne $net} {
+          lappend problems "chain $index breaks after $length flops on net [$net getName]"
+        }
+        break
+      }
+      if {[llength $next] > 1} {
+        lappend problems "chain $index forks into [llength $next] scan inputs on net [$net getName]"
+        break
+      }
+      set inst [lindex $next 0]
+      set name [$inst getName]
+      if {[dict exists $visited $name]} {
+        lappend problems "chain $index reaches $name a second time"
+        break
+      }
+      dict set visited $name $index
+      incr length
+      if {![dict exists $clock_of $name] || [dict get $clock_of $name] ne $clock} {
+        lappend problems "chain $index on $clock holds $name"
+      } elseif {$last ne "" && [dict get $edge_of $name] ne [dict get $edge_of $last]} {
+        lappend problems "chain $index changes clock edge at $name without a lockup latch"
+      }
+      if {[[$inst findITerm SCE] getNet] ni $enable_nets} {
+        lappend problems "$name/SCE is not on scan_en"
+      }
+      set last $name
+      set net [[$inst findITerm Q] getNet]
+    }
+    set drivers 0
+    set scan_out_net [$output getNet]
+    if {$scan_out_net ne "NULL"} {
+      foreach iterm [$scan_out_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          incr drivers
+        }
+      }
+    }
+    if {$drivers != 1} {
+      lappend problems "scan_out\[$index\] has $drivers drivers"
+    }
+    if {$last ne "" && [string match $sync_first_stage $last]} {
+      lappend problems "chain $index ends on synchronizer first stage $last"
+    }
+    if {$length != $expected} {
+      lappend problems "chain $index has $length flops, expected $expected"
+    }
+    puts "Chain $index on $clock: $length flops, expected $expected"
+    lappend lengths $length
+    incr index
+  }
+}
+if {[dict size $visited] != $scan_flops} {
+  lappend problems "chains hold [dict size $visited] of $scan_flops scan flops"
+}
+verdict "scan chains" $problems "([join $lengths {, }] flops)"
+
+if {$failures} {
+  puts "SCAN CHECK FAILED"
+  exit 1
+}
+puts "SCAN CHECK PASSED"
