@@ -68,8 +68,9 @@ Closed in this version:
 
 Open:
 
-- scan chain stitching (the scan flops are in, the chains are not), which leaves 7,248
-  scan pins unconstrained in the partition's sign-off;
+- scan: the partition's stitching stage (`make scan-partition`, five chains checked from
+  port to port) is not yet wired into the clock tree stage, so the routed partition still
+  has 7,248 open scan pins; the top's chains and the scan shift simulation are not written;
 - the top's clock tree, routing and GDS, and hand-off views written from the routed
   partition;
 - DRC, LVS, equivalence, crossings, gate-level simulation, coverage in CI, and a whole
