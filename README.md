@@ -50,11 +50,11 @@ database, so they are estimates.
 
 Closed in this version:
 
-- the specification (`doc/plan.rst`, `doc/interface.rst`), the review table
-  (`doc/design_review.rst`) and the integration notes;
+- the specification (the plan and the interface document), the design review table and
+  the integration notes, all in `doc/`;
 - the reference model and its known-answer tests;
 - the full RTL of both levels, with `GENERATORS` = 1, the setting nearest the planned size
-  (`doc/plan.rst`, Size);
+  (plan, Size);
 - the testbench: eight runs of the top bench against the model and two runs of a partition
   phase bench, all passing; mutants at both levels above the bars;
 - constraints by level and mode, and the flow through global placement at both levels,
@@ -77,8 +77,8 @@ Open:
   `signoff run` at either level;
 - flat timing across both levels and the one revision of the partition budgets;
 - the partition and the top are each about 1.7 times their planned cell counts, and the die
-  is 4.63 mm by 2.32 mm instead of about 4.1 mm by 2.05 mm (`doc/design_review.rst`, B5);
-- the survivors listed in `tb/README.rst`, Mutants.
+  is 4.63 mm by 2.32 mm instead of about 4.1 mm by 2.05 mm (design review, B5);
+- the mutant survivors listed in the testbench notes (`tb/`), section Mutants.
 
 ## Building and testing
 
