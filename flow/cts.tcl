@@ -7,6 +7,12 @@ set_dont_use $place_dont_use
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8
 # sinks and the trunk gets a buffer at a fixed distance
 repair_clock_inverters
+# At the top, the partitions' clock pins leave the tree builder's nets and get a feed of
+# their own after the tree (flow/cts_blocks.tcl)
+if {[llength $block_modules]} {
+  source flow/cts_blocks.tcl
+  set block_clock_pins [detach_block_clocks]
+}
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
   -buf_list $cts_buffers -root_buf $cts_root_buffer -repair_clock_nets
@@ -106,6 +112,10 @@ foreach net [$block getNets] {
     incr group
   }
   puts "Split clock net [$net getName]: [llength $loads] loads into $group groups"
+}
+
+if {[llength $block_modules]} {
+  feed_block_clocks $block_clock_pins
 }
 
 set_propagated_clock [all_clocks]

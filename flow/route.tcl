@@ -103,6 +103,39 @@ repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $cts_hol
 # Repair slew once more after hold repair: run p09's sign-off read 0.626 ns at an SRAM data
 # pin (limit 0.595 ns) behind the delay cells that hold repair had just added
 repair_design -cap_margin $route_cap_margin -slew_margin $route_slew_margin -max_wire_length $max_wire_length
+
+# Drive far SRAM inputs from beside the pin
+# That slew repair left run p10's two SRAM data pins over the limit: each hangs 270 um from
+# the sg13g2_dlygate4sd3_1 that hold repair placed on the register's side, and global-route
+# parasitics read the weak cell's wire under the limit. An input whose driver lies farther
+# than sram_input_reach gets a buffer just below the pin, as the SRAM outputs do at the
+# clock tree. The SRAM inputs' setup has over 3 ns to spare (run p09).
+set dbu [$block getDbUnitsPerMicron]
+set far_inputs 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macros} continue
+  foreach input [$inst getITerms] {
+    set net [$input getNet]
+    if {![$input isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+    set reach [expr {(abs([[$driver getBBox] xCenter] - [[$input getBBox] xCenter]) + \
+      abs([[$driver getBBox] yCenter] - [[$input getBBox] yCenter])) / double($dbu)}]
+    if {$reach < $sram_input_reach} continue
+    set x [expr {[[$input getBBox] xCenter] / double($dbu)}]
+    set y [expr {[[$inst getBBox] yMin] / double($dbu) - $macro_halo - 2.0}]
+    insert_buffer -buffer_cell $sram_input_buffer -net [$net getName] \
+      -load_pins [get_pins [$inst getName]/[[$input getMTerm] getName]] -location [list $x $y] \
+      -buffer_name sram_input
+    incr far_inputs
+  }
+}
+puts "Buffered $far_inputs SRAM inputs driven from over $sram_input_reach um"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/route_congestion_timing.rpt

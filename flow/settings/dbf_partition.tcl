@@ -103,6 +103,9 @@ set cts_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3
 # An SRAM output whose net spans more than 100 um gets a buffer beside the pin
 set sram_output_reach 100
 set sram_output_buffer sg13g2_buf_4
+# SRAM inputs driven from farther than this get a buffer beside the pin after hold repair
+set sram_input_reach 100
+set sram_input_buffer sg13g2_buf_2
 
 # Routing
 # Global routing holds back 65% of Metal2 and 50% of Metal3 for the cells' pin access,

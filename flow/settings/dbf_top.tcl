@@ -109,6 +109,39 @@ set cts_hold_margin 0.1
 set cts_hold_buffer_percent 20
 set cts_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
+# Partition clock feeds (flow/cts_blocks.tcl)
+# Each partition's clk pin sits mid-strip on its south edge, inside a channel that is kept
+# free of placement: u_partition0's and u_partition1's come in from the west end of their
+# channels, u_partition2's from the west channel, u_partition3's along the south margin.
+# The ring_clk pins sit on the strips' west edges. Each path runs from its root beside the
+# clock port, in um, with a sg13g2_buf_8 every 300 um; the buffers inside the channels are
+# fixed on their rows. Pads are sg13g2_buf_2, about 0.08 ns each at the slow corner.
+set block_clock_feeds {
+  clk {
+    root {30 2141}
+    u_partition0/clk {{30 1725} {3040 1725}}
+    u_partition1/clk {{30 1158} {3040 1158}}
+    u_partition2/clk {{30 592} {1695 592}}
+    u_partition3/clk {{30 24} {1695 24}}
+  }
+  ring_clk {
+    root {1484 2296}
+    u_partition0/ring_clk {{1490 2110}}
+    u_partition1/ring_clk {{1490 1543}}
+    u_partition2/ring_clk {{150 2290} {150 976}}
+    u_partition3/ring_clk {{150 2290} {150 410}}
+  }
+}
+set feed_spacing 300
+set feed_buffer sg13g2_buf_8
+set feed_pad_buffer sg13g2_buf_2
+set feed_pad_delay 0.08
+# Half a pad's delay
+set feed_tolerance 0.05
+# No SRAM is placed at the top; the route stage's far-input rule needs its figures all the same
+set sram_input_reach 100
+set sram_input_buffer sg13g2_buf_2
+
 # Routing
 # The top's cells sit in two open regions, so Metal2 and Metal3 keep the partition's
 # reserve for pin access, and TopMetal1 carries the long channel wires
