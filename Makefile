@@ -107,7 +107,7 @@ $(PARTITION)/dbf_partition_%.lib: $(PARTITION)/views.stamp
 $(TOP)/floorplan.stamp: $(PARTITION)/dbf_partition.lef
 $(TOP)/place.stamp: $(PARTITION)/dbf_partition_slow.lib $(PARTITION)/dbf_partition_fast.lib
 # The top feeds the partitions' clock pins by a script of its own
-$(TOP)/cts.stamp: flow/cts_blocks.tcl
+$(TOP)/cts.stamp: flow/cts_top.tcl
 
 # Clock tree, routing and finish of the partition
 .PHONY: cts-partition route-partition finish-partition cts-top route-top finish-top

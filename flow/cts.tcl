@@ -7,15 +7,17 @@ set_dont_use $place_dont_use
 # Liberty's fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8
 # sinks and the trunk gets a buffer at a fixed distance
 repair_clock_inverters
-# At the top, the partitions' clock pins leave the tree builder's nets and get a feed of
-# their own after the tree (flow/cts_blocks.tcl)
 if {[llength $block_modules]} {
-  source flow/cts_blocks.tcl
+  # At the top the project builds the tree and feeds the partitions' clock pins apart
+  # from it (flow/cts_top.tcl): the tree builder gave run t03 1.8 ns of skew
+  source flow/cts_top.tcl
   set block_clock_pins [detach_block_clocks]
+  build_top_clock_trees
+} else {
+  clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
+    -buf_list $cts_buffers -root_buf $cts_root_buffer -repair_clock_nets
 }
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
-  -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
-  -buf_list $cts_buffers -root_buf $cts_root_buffer -repair_clock_nets
 
 # Clock the SRAMs early
 # Only the SRAMs are handled here: a partition at the top is balanced by its view's

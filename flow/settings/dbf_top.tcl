@@ -109,12 +109,22 @@ set cts_hold_margin 0.1
 set cts_hold_buffer_percent 20
 set cts_hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
-# Partition clock feeds (flow/cts_blocks.tcl)
+# Register tree (flow/cts_top.tcl)
+# Leaf groups of at most 8 sinks for Liberty's fanout limit, a sg13g2_buf_8 at each leaf
+# and below each clock gate, a sg13g2_buf_16 at each parent of eight, and a sg13g2_buf_8
+# repeater every 250 um on longer edges
+set tree_leaf_size 8
+set tree_leaf_buffer sg13g2_buf_8
+set tree_node_buffer sg13g2_buf_16
+set tree_repeater sg13g2_buf_8
+set tree_spacing 250
+
+# Partition clock feeds (flow/cts_top.tcl)
 # Each partition's clk pin sits mid-strip on its south edge, inside a channel that is kept
 # free of placement: u_partition0's and u_partition1's come in from the west end of their
 # channels, u_partition2's from the west channel, u_partition3's along the south margin.
 # The ring_clk pins sit on the strips' west edges. Each path runs from its root beside the
-# clock port, in um, with a sg13g2_buf_8 every 300 um; the buffers inside the channels are
+# clock port, in um, with a sg13g2_buf_16 every 400 um; the buffers inside the channels are
 # fixed on their rows. Pads are sg13g2_buf_2, about 0.08 ns each at the slow corner.
 set block_clock_feeds {
   clk {
@@ -132,8 +142,8 @@ set block_clock_feeds {
     u_partition3/ring_clk {{150 2290} {150 410}}
   }
 }
-set feed_spacing 300
-set feed_buffer sg13g2_buf_8
+set feed_spacing 400
+set feed_buffer sg13g2_buf_16
 set feed_pad_buffer sg13g2_buf_2
 set feed_pad_delay 0.08
 # Half a pad's delay
