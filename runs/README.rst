@@ -134,6 +134,17 @@ the router's count, since the kit's DRC deck has not run yet.
      - 
      - 558,080
      - p10_partition_electrical.rst
+   * - p11
+     - 9ec56d5
+     - partition
+     - GDS, whole sign-off: PASS
+     - +0.163
+     - 0.000
+     - +0.311 / +0.105
+     - 0
+     - 0
+     - 558,545
+     - p11_partition_signoff.rst
    * - t01
      - c27d62e
      - top

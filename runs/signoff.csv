@@ -1,16 +1,16 @@
 name,figure,value
 dbf_partition,bench_element_msps,68.503
 dbf_partition,bench_latency_cycles,286
-dbf_partition,cell_area_um2,558122
+dbf_partition,cell_area_um2,558545
 dbf_partition,core_area_um2,1.61199e+06
 dbf_partition,die_area_um2,1.66396e+06
 dbf_partition,excepted_endpoints,9366
 dbf_partition,exceptions,10
-dbf_partition,hold_slack_ns,0.09279
+dbf_partition,hold_slack_ns,0.104826
 dbf_partition,max_delays_ns,20
 dbf_partition,period_ns,7.299
-dbf_partition,power_mw,53.1933
-dbf_partition,setup_slack_ns,0.165304
+dbf_partition,power_mw,53.1955
+dbf_partition,setup_slack_ns,0.163333
 dbf_partition,synth_cells,36613
 dbf_partition,timed_endpoints,21640
-dbf_partition,wire_length_um,1.58813e+06
+dbf_partition,wire_length_um,1.58807e+06
