@@ -81,25 +81,28 @@ the RTL of the commit that the README names. Runs marked planned have not been m
      - Flops that drive SRAM address, data and mask pins have no reset (plan, Clocking
        and resets).
      - netlist query ``scripts/check_sram_resets.py`` (``make own-checks``) on the final
-       netlists of runs p09 and t03: passes, 236 registers with their resets tied off. No
-       simulation covers it because the SRAM model has no hold window.
+       netlists of runs p11 and t04 (and before them p09 and t03): passes, 236 registers
+       with their resets tied off, traced through the buffers that run p11 put beside the
+       far SRAM inputs. No simulation covers it because the SRAM model has no hold window.
    * - B1
      - A 3.1 mm by 0.42 mm strip leaves 4.4 um2 for each of 13,000 cells and would start
        at 59%, not 53%.
      - serious
      - The strip is about 3.1 mm by 0.47 mm, with its height derived from the first
        synthesis (plan, Floorplan).
-     - run p09: 52.7% at the start of placement on the final floorplan, a 3.1 mm by
-       0.54 mm strip (see B5); the floorplan check passes on its placed database
+     - run p11, the partition under the signed-off top: the floorplan check on its placed
+       database passes with 53.3% at the start of placement (54.8% placed) on the final
+       floorplan, a 3.1 mm by 0.54 mm strip (see B5); run p09 read 52.7% from the
+       floorplan report
    * - B2
      - ``u_partition0`` and ``u_partition1`` reach the east edge and leave no place for
        the top's ``elem_*`` pins and buffers.
      - serious
      - Both strips end about 30 um short of the east edge, and that channel holds the
        output buffers and pins (plan, Floorplan).
-     - run t03 (routed top): the floorplan check on its final database passes, with the
-       30 um east channel holding cells, ``elem_*`` on the east edge above the keep-out
-       and no wire in the keep-out
+     - runs t03 and t04 (routed top): the floorplan check on each final database passes,
+       with the 30 um east channel holding cells, ``elem_*`` on the east edge above the
+       keep-out and no wire in the keep-out
    * - B3
      - A delay of 128 samples an iteration is 256 cycles, and two iterations alone
        exceed the 291-cycle limit.
@@ -117,7 +120,12 @@ the RTL of the commit that the README names. Runs marked planned have not been m
      - run f01 (first flat run, both modes at slow and fast, by port group for all four
        instances): the worst port hold is +0.065 ns at ``u_partition0``'s ``elem_*``, and
        setup binds at ``u_partition2`` (beams, -1.449 ns) rather than ``u_partition3``,
-       through the top's clock tree of run t03; budgets not yet revised
+       through the top's clock tree of run t03. Run f02 (the same on p11 and t04, with
+       the project's own top tree): every port group has positive setup and hold slack,
+       the worst port hold +0.008 ns at ``u_partition1``'s ``tlm_*`` (fast) and the worst
+       port setup +1.699 ns at ``u_partition2``'s ``elem_*``; the beams, elements and scan
+       exceed their maximum budgets and ``tlm_*`` its minimum, so the budgets still need
+       their one revision
    * - C1
      - A partition that leaves reset one cycle after the others starts its free-running
        phase bit inverted and applies each element's weights to the other element's

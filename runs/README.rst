@@ -189,6 +189,28 @@ the router's count, since the kit's DRC deck has not run yet.
      - 
      - 
      - f01_flat_timing.rst
+   * - t04
+     - 342c54a
+     - top
+     - GDS, whole sign-off: PASS
+     - +0.450
+     - 0.000
+     - +0.076 / +0.040
+     - 0
+     - 0
+     - 476,897
+     - t04_top_signoff.rst
+   * - f02
+     - 342c54a
+     - both, flat
+     - flat timing of p11 and t04
+     - -0.106
+     - -0.425
+     - -0.023 / -0.029
+     - 
+     - 
+     - 
+     - f02_flat_timing.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.

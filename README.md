@@ -9,43 +9,48 @@ the dwell sequencer, the head of the register ring and the telemetry counters, a
 broadcasts the beams to four instances of the hardened partition `dbf_partition`, each of
 which serves two elements with four SRAMs.
 
-![Top level after routing, run t03](doc/images/top_routed.png)
+![Top level after routing, run t04](doc/images/top_routed.png)
 
-The top level after routing (run t03): the top logic in the north-west and east of the
+The top level after routing (run t04): the top logic in the north-west and east of the
 lower strips, the four partition strips, the 160 um west channel, and the keep-out for the
 clock synthesizer in the south-east corner.
 
-**Status: not signed off.** Both levels have been taken through scan, clock tree, routing
-and GDS, and through a whole `signoff run`. The RTL is frozen at commit 95c5603. The
-partition's run (p09) is open on two electrical items, which stand in `signoff/pending`.
-The top's run (t03) is reported below with its misses.
+**Status: both levels signed off by their last whole runs: `dbf_partition` SIGNOFF PASS
+(run p11) and `dbf_top` SIGNOFF PASS (run t04, on p11's views).** Open items remain at the
+flat level and in the hand-off (see Open).
+Both levels have been taken through scan, clock tree, routing and GDS by `make`, and
+through a whole `signoff run`. The RTL is frozen at commit 95c5603. `make signoff` has not
+been run end to end from a clean checkout (see Open).
 
 ## Targets and results
 
-The partition's figures come from the sign-off command's whole run p09 (commit 411fffa),
-the top's from run t03 (commit 8c10d1b), on the partition views of p09. Timing is
-with extracted parasitics at slow_1p08V_125C and fast_1p32V_m40C, 5% OCV and the specified
-uncertainty. Bench figures are the sign-off command's bench check on the same commits.
+The partition's figures come from the sign-off command's whole run of p11 (built at
+commit 9ec56d5, recorded in `runs/signoff.csv`), the top's from run t04 (built at commit
+342c54a on p11's views). Timing is with extracted parasitics at slow_1p08V_125C and
+fast_1p32V_m40C, 5% OCV and the specified uncertainty. Bench figures are the sign-off
+command's bench check on the same commits; the own checks ran on the same builds.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Element rate | at least 68.5 MS/s per element | 68.503 MS/s | bench, workload run |
 | Latency, beam to element | at most 291 cycles, equal on all eight | 285 or 286, equal on all eight | bench; `make latency` |
-| Core clock, setup, slow | 7.299 ns, 5% OCV, 0.22 ns uncertainty | partition +0.165 ns; top -1.456 ns (43 endpoints, pending) | p09, t03 |
-| Hold, slow and fast | 0.05 ns uncertainty | partition +0.284 / +0.093 ns; top -0.324 / -0.114 ns (6 endpoints, pending) | p09, t03 |
-| Partition utilization at start | 53% | 52.7% | p09 floorplan report |
-| Outline | about 2:1 | 4,634.4 x 2,317.1 um | t03 |
-| Keep-out, south-east | a fifth of the width by two fifths of the height, closed | 927 x 927 um, no cell, wire or pin | t03, floorplan check |
-| Channels between partitions | at most 30 um | 29.8 um | t03, floorplan check |
-| Partition size | about 17,000 cells | 28,523 logic cells | p09 |
-| Top size | about 13,000 cells | 22,261 logic cells | t03 |
-| Routing layers | partition Metal1 to Metal5, top to TopMetal1 | as specified | p09, t03 |
-| Static IR drop | 3% per rail, shared | partition 0.11%; top 0.99%; sum per rail 1.10% (VDD) and 0.92% (VSS), within 3% | p09, t03; `scripts/check_ir_levels.py` |
-| DRC and LVS, kit decks | clean | partition 0 markers, LVS clean; top 0 markers, LVS clean | p09, t03 |
+| Core clock, setup, slow | 7.299 ns, 5% OCV, 0.22 ns uncertainty | partition +0.163 ns; top +0.450 ns | p11, t04 |
+| Hold, slow and fast | 0.05 ns uncertainty | partition +0.311 / +0.105 ns; top +0.076 / +0.040 ns | p11, t04 |
+| Clock tree | fanout 8; clock-pin slew 150 ps typical; port registers within 0.5 ns of the mean | partition 125 ps, port skew 0.123 ns; top 109 ps, port skew 0.176 ns, latency 4.17 ns | p11, t04 |
+| Partition utilization at start | 53% | 53.3% (54.8% placed) | p11, floorplan check |
+| Outline | about 2:1 | 4,634.4 x 2,317.1 um | t04 |
+| Keep-out, south-east | a fifth of the width by two fifths of the height, closed | 927 x 927 um, no cell, wire or pin | t04, floorplan check |
+| Channels between partitions | at most 30 um | 29.8 um | t04, floorplan check |
+| Partition size | about 17,000 cells | 28,523 logic cells | p11 |
+| Top size | about 13,000 cells | 22,261 logic cells | t04 |
+| Routing layers | partition Metal1 to Metal5, top to TopMetal1 | as specified | p11, t04 |
+| Static IR drop | 3% per rail, shared | partition 0.12%; top 0.15%; sum per rail 0.27% (VDD) and 0.23% (VSS) | p11, t04; `scripts/check_ir_levels.py` |
+| Power, workload | reported | 243.6 mW for both levels (each partition 53.2 mW) | t04 |
+| DRC and LVS, kit decks | clean | partition 0 markers, LVS clean; top 0 markers, LVS clean | p11, t04 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 in control logic | top 30 of 30 and 20 of 20, partition 27 of 30 and 19 of 20 | sign-off mutants check |
-| Scan | every flop on a chain, chains intact | partition 5 chains of 876 to 877 and 117 flops, shift simulation passes; top all 25 chains through the four partitions and the top (804 x 4 and 86 flops) pass | `make scan-shift-partition`, `scan-shift-top` |
-| Flat timing across both levels | reported by port group | runs; beams -1.449 ns at u_partition2 and scan -1.389 ns at u_partition1 (slow), worst port hold +0.065 ns; budgets not yet revised | `make flat-timing`, run f01 |
+| Scan | every flop on a chain, chains intact | partition 5 chains, top 25 chains through the four partitions and the top; both shift simulations pass | `make scan-shift-partition`, `scan-shift-top` on p11 and t04 |
+| Flat timing across both levels | reported by port group | every port group of all four instances positive at both corners (worst port hold +0.008 ns); whole design -0.106 ns setup and -0.029 ns hold on two paths that pass at each level alone; budgets exceeded, not yet revised | `make flat-timing`, run f02 |
 
 ## Closed and open
 
@@ -63,26 +68,33 @@ Closed:
 - both levels to GDS by `make`, with the partition's hand-off views (abstract, a timing
   model for each corner written in a session of its own, netlist, parasitics, the
   committed constraints) written from its routed database;
-- the partition in sign-off: every check passes except two electrical items (run p09);
+- the partition: SIGNOFF PASS (run p11), after the route stage began buffering SRAM
+  inputs driven from over 100 um and the tree stage splits clock nets over eight loads;
+- the top's clock trees, built by the flow's own script (`flow/cts_top.tcl`): a
+  bisection register tree and a buffered feed to each partition clock pin, balanced to
+  the partitions' insertion delay. Against t03, setup went from -1.456 to +0.450 ns, the
+  clock-pin slew from 314 to 109 ps and port skew from 0.87 to 0.18 ns, and the antenna
+  misses are gone (run t04);
+- the own checks (`make own-checks`) on p11 and t04: all pass;
 - CI (`.ci/run`, `make ci`): 8 passed, 0 failed from a clean clone with an empty HOME at
   cc0f124, in about 9 minutes.
 
 Open:
 
-- partition electrical: two SRAM data pins at 0.626 and 0.600 ns slew against 0.595 ns,
-  behind delay cells that hold repair placed far from the pin, and one gated-clock buffer
-  with 16 loads (cured by the flow's clock-net split in trial run p10, not yet in the
-  partition under the top);
-- the top's clock tree (run t03): 5.9 ns of latency, 1.8 ns of skew and 314 ps leaf slews,
-  with hold delay cells on the broadcast paths that then miss setup by up to 1.46 ns, hold
-  misses on six scan shift paths, one port register 0.87 ns from the mean arrival, and two
-  gated-clock nets at antenna ratio 216 (limit 200); the record gives the next steps;
-- `runs/signoff.csv` has no row for the top yet;
-- flat timing (run f01) fails on the same beam and scan paths, and the partition budgets
-  have not been revised against it;
 - `make signoff` from a clean checkout has not been run end to end. The partition under
-  the top (p09) was made at commit 411fffa; later flow commits change the stamps of its
-  stages, so `make` at HEAD rebuilds it;
+  the top (p11) was built at 9ec56d5 and the top at 342c54a; commit 342c54a changes
+  `flow/cts.tcl` in the top's branch only, but the stamps hash whole files, so `make` at
+  HEAD rebuilds the partition from its clock tree on;
+- flat timing (run f02): two whole-design paths miss by small amounts (setup -0.106 ns
+  inside `u_partition0`'s beamformer at slow, hold -0.029 ns from the top's `scan_in[20]`
+  at fast) although each level passes alone, not yet analysed; and the flat port figures
+  exceed the plan's budgets for beams, elements, scan, `ring_in_*` and `tlm_*`, whose one
+  revision has not been made;
+- the top's tree uses 754 `sg13g2_buf_2` pads to balance its subtrees (record t04,
+  Weaknesses);
+- the nets that enter the partitions' inputs carry no antenna diode at the top; the
+  sign-off antenna check notes that it cannot judge them for want of gate areas in the
+  partition's abstract, and the stricter antenna deck has not been run;
 - the partition and the top are each about 1.7 times their planned cell counts (design
   review, B5), and the locked cells limits are twice the planned sizes (listed in
   `signoff/pending` as misstated);
