@@ -60,6 +60,10 @@ Findings
   -0.029 ns at fast from the top's ``scan_in[20]`` port to
   ``u_beam_input.input_data[70]_reg``. The partition alone has +0.163 ns of setup (p11) and
   the top alone +0.040 ns of hold (t04). Why flat timing differs on these two paths was not
-  analysed in this session; the partition's path depends on its clock pin's slew and
-  latency, which the top's feed sets, and the port's on the input delay, which counts from
-  a mean clock arrival that flat timing takes over both levels.
+  analysed in this session. Read from the flat reports only: on the setup path the launch
+  register's clock arrives at 4.141 ns and the capture register's at 3.694 ns, with
+  0.348 ns of reconvergence credit and a 0.442 ns library setup time; on the hold path the
+  port's input delay counts from the SDC's mean clock arrival, which sign-off put at
+  1.744 ns for the top alone at the fast corner and the flat session's report at 1.736 ns
+  for the top's registers. The partition's own report of the same setup path was not
+  compared.

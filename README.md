@@ -77,7 +77,8 @@ Closed:
   misses are gone (run t04);
 - the own checks (`make own-checks`) on p11 and t04: all pass;
 - CI (`.ci/run`, `make ci`): 8 passed, 0 failed from a clean clone with an empty HOME at
-  cc0f124, in about 9 minutes.
+  f9b3d88, in about 12 minutes at two flow threads (later commits change only records,
+  docs and the pending list).
 
 Open:
 
