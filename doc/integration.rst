@@ -12,6 +12,12 @@ Drive ``clk`` at 137 MHz from the clock synthesizer that sits in the reserved co
 south-east of the block. ``ring_clk`` runs at 25 MHz and has no phase relation to
 ``clk``. In scan shift both clocks run at 25 MHz.
 
+The block's clock trees are deep. In run t04 the top's ``clk`` registers are clocked
+4.17 ns after the ``clk`` pin at slow_1p08V_125C and 1.74 ns at fast_1p32V_m40C (mean
+arrival, from the sign-off run), and ``ring_clk``'s 2.78 and 1.17 ns. The block's input and
+output delays count from that mean arrival, so the chip's timing must see the block's
+propagated tree or a timing model that carries it, not an ideal clock at the pin.
+
 Hold ``rst_n`` and ``ring_rst_n`` low for at least 8 ``ring_clk`` cycles (320 ns). The
 resets may be asserted and released independently. After ``rst_n`` is released, the block
 ignores beam samples for 64 ``clk`` cycles while the partitions reload their register
