@@ -135,3 +135,9 @@ Weaknesses
 - The feed paths are written in micrometres in the top's settings; a floorplan change
   that moves a partition pin needs them rewritten. The script stops if a path ends more
   than a quarter of the spacing from its pin.
+- Nets into the partitions' inputs have no diode at the top. A stricter copy of the kit's
+  antenna deck (a diode counts only on the gate's own net segment; ``klayout -b -r`` on
+  ``final.gds``, 20 minutes) reports two gates, both at a cumulative ratio of 207.3 against
+  200 (Metal4 136.5, Metal3 65.6), just inside ``u_partition3``'s west edge at
+  (169.6, 328.2) and (169.6, 330.2) um. The kit's own deck, which sign-off runs, passes
+  them. A diode beside each partition input pin before global routing has not been tried.

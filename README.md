@@ -93,9 +93,13 @@ Open:
   revision has not been made;
 - the top's tree uses 754 `sg13g2_buf_2` pads to balance its subtrees (record t04,
   Weaknesses);
-- the nets that enter the partitions' inputs carry no antenna diode at the top; the
+- the nets that enter the partitions' inputs carry no antenna diode at the top, and the
   sign-off antenna check notes that it cannot judge them for want of gate areas in the
-  partition's abstract, and the stricter antenna deck has not been run;
+  partition's abstract. A stricter copy of the kit's antenna deck (diodes counted only on
+  the gate's own net segment) run on t04's GDS finds two gates at a cumulative ratio of
+  207.3 against 200, side by side just inside `u_partition3`'s west edge at
+  (169.6, 328.2) and (169.6, 330.2) um, with Metal4 carrying 136.5 of it. The kit
+  deck itself passes them (sign-off DRC clean);
 - the partition and the top are each about 1.7 times their planned cell counts (design
   review, B5), and the locked cells limits are twice the planned sizes (listed in
   `signoff/pending` as misstated);
