@@ -82,10 +82,14 @@ Closed:
 
 Open:
 
-- `make signoff` from a clean checkout has not been run end to end. The partition under
-  the top (p11) was built at 9ec56d5 and the top at 342c54a; commit 342c54a changes
-  `flow/cts.tcl` in the top's branch only, but the stamps hash whole files, so `make` at
-  HEAD rebuilds the partition from its clock tree on;
+- `make signoff` from a clean checkout has not been run end to end. Its build half was:
+  from a clean clone of 0f9e30d, `make finish-partition views-partition` and then
+  `make finish-top` (eight threads, 47 minutes) gave the partition's netlist, LEF and
+  three timing models, and the top's netlist and DEF, byte for byte equal to those of
+  runs p11 and t04, with equal stage timing reports; the top's GDS is as long but differs
+  in 2,034 bytes, the first of them in the library header's date fields (not checked
+  further). The sign-off command was not run on that rebuild. p11 was built at 9ec56d5 and
+  t04 at 342c54a, whose `flow/cts.tcl` change touches only the top's branch;
 - flat timing (run f02): two whole-design paths miss by small amounts (setup -0.106 ns
   inside `u_partition0`'s beamformer at slow, hold -0.029 ns from the top's `scan_in[20]`
   at fast) although each level passes alone, not yet analysed; and the flat port figures
