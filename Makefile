@@ -352,6 +352,10 @@ flat-timing-bad:
 	mkdir -p $(FLAT_BAD)
 	$(PYTHON) scripts/flat_report.py --plan doc/plan.rst --out $(FLAT_BAD)/session.rst $(FLAT_BAD_CASES)/session \
 	  > $(FLAT_BAD)/session.log && { echo "the cut report passed"; exit 1; }; tail -n 1 $(FLAT_BAD)/session.log
+	$(PYTHON) scripts/flat_report.py --plan doc/plan.rst --out $(FLAT_BAD)/over_budget.rst $(FLAT_BAD_CASES)/over_budget \
+	  > $(FLAT_BAD)/over_budget.log && { echo "the session over budget passed"; exit 1; }; tail -n 1 $(FLAT_BAD)/over_budget.log
+	grep -q "^Budget exceeded: beam_\* max 2.600 ns over 2.50" $(FLAT_BAD)/over_budget.log
+	grep -q "^Violation in the whole design: func slow hold -0.010 ns" $(FLAT_BAD)/over_budget.log
 	sed -f $(FLAT_BAD_CASES)/rename_module.sed $(FLAT_PARTITION_NETLIST) > $(FLAT_BAD)/renamed.v
 	awk -f $(FLAT_BAD_CASES)/drop_net.awk $(FLAT_PARTITION_SPEF_slow) > $(FLAT_BAD)/dropped.spef
 	$(call flat_session,func,slow,$(FLAT_BAD)/renamed,$(FLAT_BAD)/renamed.v,$(FLAT_PARTITION_SPEF_slow)) \

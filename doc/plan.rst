@@ -308,12 +308,15 @@ edge in R0, so their pins on the south edge face the logic band below: ``u_weigh
 and three 15 um gaps, centred with about 35 um to spare at each end. The gaps are closed
 to cells, since rows there would form channels that no supply strap reaches.
 
-The strip's height follows from 53% utilization (cells and SRAMs over the core) at the
-start of placement. The floorplan stage measures the netlist without its synthesis
-buffers and with scan flops, divides by 0.53 and by the 3,090.4 um core width, and rounds
-up to whole 3.78 um rows, with two rows of margin at the north and south edges. You find
-the figures in ``build/dbf_partition/reports/floorplan_cells.txt``, and the height follows
-the netlist at every floorplan run. The first netlist with ``GENERATORS`` = 1 gave:
+The strip's height was derived once, from 53% utilization (cells and SRAMs over the
+core) at the start of placement for the first netlist with ``GENERATORS`` = 1. That
+netlist without its synthesis buffers and with scan flops, divided by 0.53 and by the
+3,090.4 um core width and rounded up to whole 3.78 um rows, with two rows of margin at the
+north and south edges, gives 536.76 um. The outline is fixed at 3,100 by 536.76 um
+(1,663,956 um2) in the partition's settings, so that a reclose moves neither the strip nor
+the top's die and pins. The floorplan stage stops when a netlist starts outside 50% to
+56%. You find the figures of each run in ``build/dbf_partition/reports/floorplan_cells.txt``.
+The first netlist with ``GENERATORS`` = 1 gave:
 
 ==========================================  ===============
 Quantity                                    Value
@@ -344,7 +347,9 @@ supply pins at least three times per net. The supply pins are the TopMetal1 stra
 
 The top stacks the four strips with channels of at most 30 um (29.5 um before the strips
 snap to the 0.42 um track grid) and 40 um at the north and south edges. Its height is that
-stack and its width twice the height:
+stack rounded up to whole rows (2,317.14 um) and its width twice the height, rounded up to
+the 0.48 um grid (4,634.40 um). Both are fixed in the top's settings (10,738,477 um2), and
+the floorplan stage stops if the partition's abstract no longer fits the stack:
 
 ==========================================  ===================================
 Quantity                                    Value
@@ -377,27 +382,51 @@ Partition budgets
 
 Every partition port is registered inside the partition, so its own share of a path is a
 port buffer, at most 0.5 mm of wire and one register, about 1 ns at slow_1p08V_125C. The
-top's share comes from the floorplan. ``u_partition3`` is furthest from the top's
-registers and pins, so it sets the maximum budgets. ``u_partition0`` and ``u_partition1``
-have ports tens of microns from the top's registers, so they set the minimum (hold)
-budgets. All budgets count from the mean clock arrival at the partition's registers. The
-estimates use 0.6 ns/mm for buffered wire and 0.45 ns (slow) and 0.11 ns (fast) for a
-register's clock-to-output.
+top's share comes from the layout. All budgets count from the mean clock arrival at the
+partition's registers, and one set holds for all four instances. They were estimated from
+the floorplan first, and revised once from flat timing of the signed-off layouts of both
+levels (run f03, partition p11 and top t04). Each maximum is the latest figure of any
+instance plus about 0.3 ns for the top's reclose, and each minimum the earliest figure
+less at least 0.04 ns. The constraint set is frozen at this revision.
 
 =====================  ==========  ==========  ==================================================
-Ports                  Min, ns     Max, ns     Source
+Ports                  Min, ns     Max, ns     Binding instance in run f03
 =====================  ==========  ==========  ==================================================
-``beam_*``             0.05        2.0         broadcast register in the west channel, 0.5 mm of
-                                               wire and 0.3 ns of skew need 1.05 ns
-``elem_*``             0.0         3.9         the top's 2.9 ns, plus 1.4 mm from the east end
-                                               of ``u_partition3`` to the pins above the keep-out
-``tlm_*``              0.0         2.0         1.3 mm to the telemetry counters, setup and skew
-                                               need 1.2 ns
-``ring_in_*``          0.05        18.0        two nodes share one 40 ns period
-``ring_out_*``         0.0         18.0        as ``ring_in_*``
-``scan_*``             0.05        2.0         fits the functional period, so one figure serves
-                                               both modes
+``beam_*``             0.0         2.5         ``u_partition3`` max, ``u_partition0`` min
+``elem_*``             0.0         4.4         ``u_partition3`` max, ``u_partition1`` min
+``tlm_*``              -0.2        2.0         ``u_partition3`` max, ``u_partition1`` min
+``ring_in_*``          0.0         18.0        ``u_partition2`` max, ``u_partition0`` min
+``ring_out_*``         0.0         18.0        ``u_partition1`` max, ``u_partition3`` min
+``scan_in*``           0.0         3.5         ``u_partition1`` max, ``u_partition3`` min
+``scan_out*``          0.0         3.2         ``u_partition1`` max, ``u_partition1`` min
+``scan_en``            0.05        6.0         ``u_partition1`` max, shift mode only
+``scan_mode``          0.05        2.0         held constant in every mode, no path
 =====================  ==========  ==========  ==================================================
+
+The revision, group by group, with the flat figure that drove it (worst over the four
+instances, both modes and both corners):
+
+=============  ==============  ==============  =========================  ============================================
+Ports          Before, ns      After, ns       Run f03, ns                Margin kept
+=============  ==============  ==============  =========================  ============================================
+``beam_*``     0.05 to 2.0     0.0 to 2.5      0.054 to 2.174             0.33 late for the top's reclose, 0.054 early
+``elem_*``     0.0 to 3.9      0.0 to 4.4      0.115 to 4.121             0.28 late, 0.115 early
+``tlm_*``      0.0 to 2.0      -0.2 to 2.0     -0.120 to 1.445            0.08 early, since the top's counters are
+                                                                          clocked up to 0.23 ns after the partitions
+``ring_in_*``  0.05 to 18.0    0.0 to 18.0     0.038 to 3.450             0.038 early, the ring period leaves 14 ns late
+``ring_out_*`` 0.0 to 18.0     unchanged       0.335 to 3.631             inside the budget
+``scan_in*``   0.05 to 2.0     0.0 to 3.5      0.098 to 3.213             0.29 late, 0.098 early
+``scan_out*``  0.0 to 2.0      0.0 to 3.2      0.121 to 2.857             0.34 late, 0.121 early
+``scan_en``    0.05 to 2.0     0.05 to 6.0     0.308 to 5.534             0.47 late against the 40 ns shift period
+``scan_mode``  0.05 to 2.0     unchanged       no path                    constant in every mode
+reset bound    3.0 and 10.0    unchanged       2.221 (top's share)        0.28 ns of setup slack to the synchronizer
+=============  ==============  ==============  =========================  ============================================
+
+For an output, the flat figure is the time that the top needs after the partition's
+mean clock edge, so a negative minimum (``tlm_*``) means that the top needs the output held
+past the edge. ``scan_en`` is held low in ``func`` and timed only in ``shift``. Its f03
+figure came from a top-level tree that no mode timed, because the partition's timing
+models had no ``scan_en`` arcs, and the models now carry them.
 
 The resets are asynchronous and carry a bound instead of a budget: 3.0 ns in ``func``, so
 that with the top's own 3.0 ns every level's synchronizer sees a reset edge within one

@@ -32,10 +32,9 @@ proc load_stage {checkpoint} {
 
 # Read the functional constraints with scan_en left free, so that shift paths get
 # repaired too. scan_mode stays off: its reset bypass would otherwise be held to the
-# functional reset bound, which no mode has. scan_en itself is constant in both sign-off
-# modes. Its budget counts from clk's mean arrival, which reaches 5 ns at the top and
-# would meet the 7 ns crossing bound into ring_clk registers, so the flow anchors it to
-# the ideal clock edge instead.
+# functional reset bound, which no mode has. scan_en is timed in the shift mode only,
+# whose budget counts from clk's mean arrival (5 ns at the top) against a 40 ns period.
+# At the functional period the flow anchors it to the ideal clock edge instead.
 proc read_flow_sdc {} {
   global sdc_func
   foreach file $sdc_func {

@@ -41,26 +41,32 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# A partition's height follows from its start utilization over the fixed strip width, in
-# whole rows. The top stacks its four partitions and keeps the outline at 2:1.
+# Both outlines are fixed in the settings. A partition's netlist must start placement
+# inside its utilization window, and the top's stack of strips must fit its height.
 set row_height 3.78
 proc snap {value grid} {
   expr {int(floor($value / $grid + 1e-9)) * $grid}
 }
-proc snap_up {value grid} {
-  expr {int(ceil($value / $grid - 1e-9)) * $grid}
+set start_utilization [expr {100 * ($cell_area + $macro_area) / \
+  (($die_width - 2 * $core_margin_x) * ($die_height - 2 * $core_margin_y))}]
+if {[info exists utilization_window]} {
+  lassign $utilization_window lowest highest
+  if {$start_utilization < $lowest || $start_utilization > $highest} {
+    puts [format "Error: the netlist starts at %.1f%% utilization, outside %s%% to %s%%" \
+      $start_utilization $lowest $highest]
+    exit 1
+  }
 }
-if {[info exists start_utilization]} {
-  set core_width [expr {$die_width - 2 * $core_margin_x}]
-  set core_height [expr {($cell_area + $macro_area) / $start_utilization / $core_width}]
-  set die_height [expr {[snap_up $core_height $row_height] + 2 * $core_margin_y}]
-} else {
+if {[llength $block_modules]} {
   set strip [[lindex $macro_insts 0] getMaster]
   set strip_width [expr {[$strip getWidth] / double($dbu)}]
   set strip_height [expr {[$strip getHeight] / double($dbu)}]
   set stack [expr {4 * $strip_height + 3 * $partition_channel + $north_margin + $south_margin}]
-  set die_height [snap_up $stack $row_height]
-  set die_width [snap_up [expr {$aspect_ratio * $die_height}] 0.48]
+  if {$stack > $die_height + 1e-6} {
+    puts [format "Error: four strips of %.2f um with their channels need %.2f um, the die is %.2f um" \
+      $strip_height $stack $die_height]
+    exit 1
+  }
 }
 set core_area [list $core_margin_x $core_margin_y \
   [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]

@@ -6,6 +6,15 @@ set std_lib(slow) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set std_lib(fast) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set std_lib(typ) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
+# Sign-off's cell views
+# The sign-off command reads the OpenROAD flow's copy of the cell library, revision
+# 0.1.3, while the flow implements against the kit's 0.1.4, whose input capacitance
+# ranges make the same paths about 4% slower. The partition's timing models and flat
+# timing use sign-off's copy, so that they time each level as its sign-off does.
+foreach {signoff_corner signoff_suffix} {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} {
+  set signoff_std_lib($signoff_corner) $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$signoff_suffix.lib
+}
+
 # The SRAMs are characterized at -55 C for the fast corner, the cells at -40 C
 set macro_suffix(slow) slow_1p08V_125C
 set macro_suffix(fast) fast_1p32V_m55C

@@ -15,14 +15,34 @@ if {$::env(VIEW) eq "lef"} {
 
 # Timing model at one corner
 # Only this corner's Liberty is loaded, since with several the fast model takes the slow
-# corner's clock-to-output. The parasitics are the finish stage's extraction with the
-# kit's nominal rules, at every corner.
+# corner's clock-to-output. The cells are timed with sign-off's views.
 set corner $::env(VIEW)
-read_liberty $std_lib($corner)
+read_liberty $signoff_std_lib($corner)
 foreach lib [macro_libs $corner] {
   read_liberty $lib
 }
 read_db $out/7_final.odb
+
+# Scale the extracted capacitance to the corner
+# Sign-off spreads the nominal extraction by corner, at 1.12 times the capacitance for
+# slow and 0.88 for fast, with resistance unchanged
+set spread [dict get {slow 1.12 typ 1 fast 0.88} $corner]
+set nominal [open $out/7_final.spef]
+set scaled [open $out/7_final_$corner.spef w]
+while {[gets $nominal line] >= 0} {
+  if {[regexp {^\*C_UNIT 1 PF$} $line]} {
+    set line "*C_UNIT $spread PF"
+    set spread_written 1
+  }
+  puts $scaled $line
+}
+close $nominal
+close $scaled
+if {![info exists spread_written]} {
+  puts "Error: $out/7_final.spef has no *C_UNIT 1 PF line to scale"
+  exit 1
+}
+read_spef $out/7_final_$corner.spef
 
 # Read the constraints without input drivers, which the model would add to every arc
 rename set_driving_cell set_driving_cell_unused
@@ -32,5 +52,7 @@ foreach file $sdc_func {
   read_sdc $file
 }
 set_propagated_clock [all_clocks]
-read_spef $out/7_final.spef
+
+# Free scan_en, as the flow's repair does, so that the model carries its arcs
+unset_case_analysis [get_ports scan_en]
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib

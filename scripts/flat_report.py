@@ -6,8 +6,9 @@ import re
 import sys
 from pathlib import Path
 
-GROUPS = ["beam_*", "elem_*", "tlm_*", "ring_in_*", "ring_out_*", "scan_*", "reset", "clock"]
-BUDGET_GROUPS = GROUPS[:6]
+GROUPS = ["beam_*", "elem_*", "tlm_*", "ring_in_*", "ring_out_*", "scan_in*", "scan_out*", "scan_en",
+          "scan_mode", "reset", "clock"]
+BUDGET_GROUPS = GROUPS[:9]
 INSTANCES = ["u_partition0", "u_partition1", "u_partition2", "u_partition3"]
 SUMMARY_KEYS = {
     "MODE", "CORNER", "TOP_PARASITICS", "TOP_NETLIST", "TOP_SPEF", "PARTITION_NETLIST",
@@ -235,16 +236,35 @@ def main():
             pair = worst(figures[group][key], min)
             if pair is not None and pair[0] < 0:
                 failures.append(f"{group} {kind} {pair[0]:.3f} ns ({pair[1]})")
+    over_budget = []
+    for group in BUDGET_GROUPS:
+        low, high = budgets[group]
+        late = worst(figures[group]["late"], max)
+        early = worst(figures[group]["early"], min)
+        if late is not None and late[0] > high:
+            over_budget.append(f"{group} max {late[0]:.3f} ns over {high:.2f} ({late[1]})")
+        if early is not None and early[0] < low:
+            over_budget.append(f"{group} min {early[0]:.3f} ns under {low:.2f} ({early[1]})")
+    whole = []
+    for name, summary, _ in sessions:
+        for key in ("SETUP_WORST", "HOLD_WORST"):
+            if float(summary[key]) < 0:
+                whole.append(f"{name} {key.split('_')[0].lower()} {float(summary[key]):.3f} ns")
     for name, summary, _ in sessions:
         print(f"{name}: setup worst {summary['SETUP_WORST']} ns, TNS {summary['SETUP_TNS']} ns, "
               f"hold worst {summary['HOLD_WORST']} ns, {summary['RUNTIME_S']} s, {summary['PEAK_MEMORY_MB']} MB")
     for failure in failures:
         print(f"Violation at the partition ports: {failure}")
+    for failure in over_budget:
+        print(f"Budget exceeded: {failure}")
+    for failure in whole:
+        print(f"Violation in the whole design: {failure}")
     if development:
         print(f"FLAT NOT JUDGED: the top's parasitics were {' and '.join(development)}")
         return 1
-    if failures:
-        print(f"FLAT FAIL: {len(failures)} port groups violate")
+    if failures or over_budget or whole:
+        print(f"FLAT FAIL: {len(failures)} port groups violate, {len(over_budget)} budgets are exceeded, "
+              f"{len(whole)} sessions miss in the whole design")
         return 1
     print("FLAT PASS")
     return 0

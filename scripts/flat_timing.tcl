@@ -54,11 +54,11 @@ if {$top_parasitics ne "extracted"} {
 # Kit views and the mode's constraints
 source flow/settings/dbf_top.tcl
 source flow/kit.tcl
-if {$mode ni {func shift} || ![info exists std_lib($corner)] || $corner eq "typ"} {
+if {$mode ni {func shift} || ![info exists signoff_std_lib($corner)] || $corner eq "typ"} {
   stop "no mode $mode or corner $corner"
 }
 set sdc_files [expr {$mode eq "func" ? $sdc_func : $sdc_shift}]
-set libraries [list $std_lib($corner) {*}[macro_libs $corner]]
+set libraries [list $signoff_std_lib($corner) {*}[macro_libs $corner]]
 
 # Check the inputs
 foreach path $libraries {
@@ -176,6 +176,21 @@ if {$top_parasitics ne "skipped" && [dict get $unannotated top]} {
 # partitions' reset pins names hierarchical pins, which a flat netlist has no paths to.
 set ::clock_tree_built 1
 set sdc_warnings {}
+
+# Hide the partitions' registers while the constraints are read
+# The top's port delays count from the mean clock arrival at the top's own registers, as
+# in the top's sign-off, where the partitions are macros. Over every register of the flat
+# design that mean was 0.045 ns earlier at the fast corner (run f02).
+rename sta::all_registers sta::all_registers_flat
+proc sta::all_registers {args} {
+  set registers {}
+  foreach object [sta::all_registers_flat {*}$args] {
+    if {![regexp {^u_partition\d+/} [get_full_name $object]]} {
+      lappend registers $object
+    }
+  }
+  return $registers
+}
 foreach path $sdc_files {
   puts "Reading $path"
   sta::redirect_string_begin
@@ -194,6 +209,8 @@ foreach path $sdc_files {
     }
   }
 }
+rename sta::all_registers {}
+rename sta::all_registers_flat sta::all_registers
 set_propagated_clock [all_clocks]
 if {![info exists reset_bound]} {
   stop "the constraints set no reset_bound"
@@ -248,7 +265,8 @@ foreach level [concat dbf_top $instances] {
 proc port_group {port} {
   foreach {pattern group} {
     {^beam_} beam_* {^elem_} elem_* {^tlm_} tlm_* {^ring_in_} ring_in_* {^ring_out_} ring_out_*
-    {^scan_} scan_* {^(rst_n|ring_rst_n)$} reset {^(clk|ring_clk)$} clock
+    {^scan_in} scan_in* {^scan_out} scan_out* {^scan_en$} scan_en {^scan_mode$} scan_mode
+    {^(rst_n|ring_rst_n)$} reset {^(clk|ring_clk)$} clock
   } {
     if {[regexp $pattern $port]} {
       return $group

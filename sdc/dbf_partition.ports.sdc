@@ -11,61 +11,73 @@ set_load 0.020 [all_outputs]
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
-# Budgets, all counted from the mean clock arrival at this partition's registers. The
-# maximum budgets are set by u_partition3, the furthest instance, and the minimum budgets
-# by u_partition0 and u_partition1, whose ports lie tens of microns from the top's
-# registers. Every port is registered inside the partition, so its own share is one
-# port buffer, at most 0.5 mm of wire and one register (about 1 ns at slow_1p08V_125C).
+# Budgets, all counted from the mean clock arrival at this partition's registers. They
+# were revised once from flat timing of runs p11 and t04 (run f03): each maximum is the
+# latest figure of the four instances plus about 0.3 ns for the top's reclose, and each
+# minimum the earliest less at least 0.04 ns. The plan (section Partition budgets) gives
+# the figures before and after.
 
 # Beams
-# The last broadcast register of u_broadcast3 sits in the 80 um west channel. Its
-# clock-to-output (0.45 ns) and up to 0.5 mm of buffered wire (0.6 ns/mm) need 0.75 ns,
-# plus 0.3 ns of clock skew between the top's register and this partition: 1.05 ns,
-# budgeted at 2.0 ns. Minimum: a fast clock-to-output of 0.11 ns less 0.06 ns of skew.
+# u_partition3 binds the maximum (2.174 ns at slow) and u_partition0 the minimum
+# (0.054 ns at fast)
 set beam_ports [get_ports {beam_valid beam_data[*] beam_dwell beam_dwell_next[*]}]
-set_input_delay {*}$core -max 2.0 $beam_ports
-set_input_delay {*}$core -min 0.05 $beam_ports
+set_input_delay {*}$core -max 2.5 $beam_ports
+set_input_delay {*}$core -min 0.0 $beam_ports
 
 # Elements
-# The top has only buffers between these ports and its own elem_* ports (2.9 ns). From the
-# east end of u_partition3 to the east edge above the keep-out is about 1.4 mm, 0.85 ns,
-# plus a 0.15 ns port buffer: 2.9 + 1.0 = 3.9 ns.
+# u_partition3 binds the maximum (4.121 ns at slow). The earliest that the top needs is
+# 0.115 ns (u_partition1 at fast), so the minimum of 0.0 stands.
 set element_ports [get_ports {elem_valid elem_data[*]}]
-set_output_delay {*}$core -max 3.9 $element_ports
+set_output_delay {*}$core -max 4.4 $element_ports
 set_output_delay {*}$core -min 0.0 $element_ports
 
 # Telemetry
-# From the west end of u_partition3 to the telemetry counters in the top's north-west
-# block is about 1.3 mm: 0.8 ns, a 0.1 ns setup and 0.3 ns of skew, budgeted at 2.0 ns.
+# The top's counters are clocked up to 0.23 ns after this partition's registers at slow,
+# so u_partition1 needs its outputs held 0.120 ns past the edge. The maximum (1.445 ns,
+# u_partition3) stays inside the first 2.0 ns.
 set telemetry_ports [get_ports {tlm_peak[*] tlm_drop[*]}]
 set_output_delay {*}$core -max 2.0 $telemetry_ports
-set_output_delay {*}$core -min 0.0 $telemetry_ports
+set_output_delay {*}$core -min -0.2 $telemetry_ports
 
 # Ring
 # Neighbouring ring nodes split one 40 ns period: 18 ns on each side leaves 3.8 ns for the
 # link between them and the uncertainty, as at the top's ring ports.
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+# u_partition0 binds the minimum (0.038 ns at fast)
 set_input_delay {*}$ring -max 18.0 $ring_inputs
-set_input_delay {*}$ring -min 0.05 $ring_inputs
+set_input_delay {*}$ring -min 0.0 $ring_inputs
 set_output_delay {*}$ring -max 18.0 $ring_outputs
 set_output_delay {*}$ring -min 0.0 $ring_outputs
 
 # Scan
-# Chains 0 to 3 run on clk and chain 4 on ring_clk. The budgets fit the functional period
-# too, so the same figures serve both modes.
+# Chains 0 to 3 run on clk and chain 4 on ring_clk. u_partition1 binds the maxima (3.213 ns
+# in and 2.857 ns out, at slow) and u_partition3 the input minimum (0.098 ns at fast). The
+# budgets fit the functional period too, so the same figures serve both modes.
 set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay {*}$core -max 2.0 $scan_core_inputs
-set_input_delay {*}$core -min 0.05 $scan_core_inputs
-set_output_delay {*}$core -max 2.0 $scan_core_outputs
+set_input_delay {*}$core -max 3.5 $scan_core_inputs
+set_input_delay {*}$core -min 0.0 $scan_core_inputs
+set_output_delay {*}$core -max 3.2 $scan_core_outputs
 set_output_delay {*}$core -min 0.0 $scan_core_outputs
-set_input_delay {*}$ring -max 2.0 [get_ports {scan_in[4]}]
-set_input_delay {*}$ring -min 0.05 [get_ports {scan_in[4]}]
-set_output_delay {*}$ring -max 2.0 [get_ports {scan_out[4]}]
+set_input_delay {*}$ring -max 3.5 [get_ports {scan_in[4]}]
+set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[4]}]
+set_output_delay {*}$ring -max 3.2 [get_ports {scan_out[4]}]
 set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[4]}]
-set_input_delay {*}$core -max 2.0 [get_ports {scan_en scan_mode}]
-set_input_delay {*}$core -min 0.05 [get_ports {scan_en scan_mode}]
+
+# Scan controls
+# scan_en is held low in function and timed only in shift, against the 40 ns shift
+# period. u_partition1 binds its maximum (5.534 ns at slow). scan_mode is constant in
+# every mode and keeps the plan's figures.
+set_input_delay {*}$core -max 6.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.05 [get_ports scan_en]
+set_input_delay {*}$core -max 2.0 [get_ports scan_mode]
+set_input_delay {*}$core -min 0.05 [get_ports scan_mode]
+# scan_en also reaches the ring_clk chain. The tester changes it only with both clocks
+# stopped for one shift period, so that crossing is bounded to one shift period less the
+# setup uncertainty instead of the 7.0 ns of a functional crossing.
+set_max_delay 39.78 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] \
+  -to [get_clocks ring_clk]
 
 # Resets
 # rst_n and ring_rst_n are asynchronous. Each is anchored to its clock's ideal edge only

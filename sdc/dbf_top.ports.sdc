@@ -43,6 +43,11 @@ for {set bit 0} {$bit < 25} {incr bit} {
 }
 set_input_delay {*}$core -max 0.5 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_mode}]
+# scan_en also reaches the ring_clk chains. The tester changes it only with both clocks
+# stopped for one shift period, so that crossing is bounded to one shift period less the
+# setup uncertainty instead of the 7.0 ns of a functional crossing.
+set_max_delay 39.78 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] \
+  -to [get_clocks ring_clk]
 
 # Resets
 # rst_n and ring_rst_n are asynchronous. Each is anchored to its clock's ideal edge only

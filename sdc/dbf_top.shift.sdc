@@ -12,9 +12,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Hold scan shift on so that every chain is timed from scan_in to scan_out
-set_case_analysis 1 [get_ports scan_en]
-# Hold test mode on, so the resets come from the ports around their synchronizers
+# Test mode
+# scan_mode is held on, so the resets come from the ports around their synchronizers.
+# scan_en is left free and timed as an input, so that both the shift paths and the
+# capture edge at the shift clock are checked, with the scan enable tree to every flop.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Reset bound

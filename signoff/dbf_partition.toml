@@ -15,31 +15,39 @@ load_ff = 20
 
 [[timing.port]]
 name = ["beam_*"]
-input_ns = [0.05, 2.0]
+input_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = ["elem_*"]
-output_ns = [0.0, 3.9]
+output_ns = [0.0, 4.4]
 
 [[timing.port]]
 name = ["tlm_*"]
-output_ns = [0.0, 2.0]
+output_ns = [-0.2, 2.0]
 
 [[timing.port]]
 name = ["ring_in_*"]
-input_ns = [0.05, 18.0]
+input_ns = [0.0, 18.0]
 
 [[timing.port]]
 name = ["ring_out_*"]
 output_ns = [0.0, 18.0]
 
 [[timing.port]]
-name = ["scan_in*", "scan_en", "scan_mode"]
+name = ["scan_in*"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["scan_en"]
+input_ns = [0.05, 6.0]
+
+[[timing.port]]
+name = ["scan_mode"]
 input_ns = [0.05, 2.0]
 
 [[timing.port]]
 name = ["scan_out*"]
-output_ns = [0.0, 2.0]
+output_ns = [0.0, 3.2]
 
 # The kit's extra DRC rules are left out, as at a release of over 10,000 cells
 [decks]

@@ -1,7 +1,7 @@
 # dbf_top limits
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 26000   # twice the planned 13,000
+cells = 26000   # ceiling: the statement of work plans 13,000; about 22,300 as synthesized
 
 [limits]
 ir_drop_pct = 1.0   # top share of the 3% static drop
@@ -55,3 +55,8 @@ min = 68.5
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 291
+
+# Outline at RTL freeze: four stacked strips, 2:1, keep-out in the south-east
+[[goal]]
+figure = "die_area_um2"
+max = 10740000

@@ -15,12 +15,13 @@ set synth_keep_modules {}
 
 # Outline
 # The strip keeps the plan's 3.1 mm, which holds the SRAM row (2,974.6 um of macros and
-# three 15 um gaps) with 35 um to spare at each end. Its height follows from 53% at the
-# start of placement: the floorplan divides the netlist's cell area (without synthesis
-# buffers, with scan flops) and the SRAMs' 378,894 um2 by 0.53 and by the 3,090.4 um core
-# width, and rounds up to whole 3.78 um rows. Two rows of margin at each edge hold the pins.
+# three 15 um gaps) with 35 um to spare at each end. Its height was set once from 53% at
+# the start of placement, for the netlist at RTL freeze (plan, section Floorplan). The
+# floorplan stops if a netlist starts outside 50% to 56%. Two rows of margin at each edge
+# hold the pins.
 set die_width 3100.0
-set start_utilization 0.53
+set die_height 536.76
+set utilization_window {50 56}
 set core_margin_x 4.8
 set core_margin_y 7.56
 

@@ -22,12 +22,14 @@ set synth_keep_modules {dbf_broadcast}
 # The four partition strips stand one above the other with 29.5 um channels, so that
 # snapping each strip to the 0.42 um track grid keeps every channel within the 30 um
 # allowed for a plain channel, and 40 um at the north and south edges for the ring and scan
-# pins and their buffers. The height is that stack, rounded up to whole rows, and the
-# width twice the height. The strip's size comes from the partition's abstract.
+# pins and their buffers. The die was set once from that stack, rounded up to whole rows,
+# and twice its height in width (plan, section Floorplan). The floorplan stops if the
+# partition's abstract no longer fits.
+set die_width 4634.40
+set die_height 2317.14
 set partition_channel 29.5
 set north_margin 40.0
 set south_margin 40.0
-set aspect_ratio 2.0
 set core_margin_x 4.8
 set core_margin_y 7.56
 
