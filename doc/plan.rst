@@ -299,6 +299,38 @@ not change with the setting. Only the number of peaks that can be cancelled with
 pulse length (128 samples) does: one per iteration for both elements of a partition
 together.
 
+The planned sizes are therefore the synthesized ones with ``GENERATORS`` = 1 (plan review
+row B5): about 28,500 cells a partition and 22,300 at the top. The floorplan stage counts
+them without synthesis buffers and with scan flops, in run p12 for the partition and run
+t05 for the top:
+
+==========================================  ============  ============
+Quantity                                    Partition     Top
+==========================================  ============  ============
+Cells, without synthesis buffers            28,525        22,263
+Flip-flops                                  3,624         3,302
+Cell area                                   470,782 um2   385,905 um2
+==========================================  ============  ============
+
+The flat netlist keeps no module boundaries, so the split of the partition comes from a
+synthesis of the same RTL with its hierarchy kept (each module mapped alone, 36,141 cells
+with the pass buffers that synthesis adds between modules). The generators and the
+detectors of both iterations take more than half:
+
+==========================================  ============  ============
+Partition unit, hierarchical synthesis      Cells         Flip-flops
+==========================================  ============  ============
+Beamformer                                  8,956         594
+Generators, both iterations                 10,148        536
+Detectors, both iterations                  9,916         424
+Rest of the peak cancellation               3,187         1,164
+Weight fetch                                1,890         463
+Ring node, registers, element output, rest  2,044         474
+Total                                       36,141        3,655
+==========================================  ============  ============
+
+The locked ``cells`` limits (34,000 and 26,000) are the ceilings over these sizes.
+
 Floorplan
 ---------
 
