@@ -41,8 +41,8 @@ Diagnosis
   failures repeat (see p07).
 - A metal-only electrical repair on the extracted database was tried on a copy of this
   run's routed database and stopped in detailed routing (``DRT-1010 Unsupported
-  non-orthogonal wire``) on a net that the repair had not touched. It was dropped for this
-  milestone.
+  non-orthogonal wire``) on a net that the repair had not touched. It was not tried
+  again.
 
 Fixes for the next run (p09)
 ----------------------------

@@ -69,7 +69,7 @@ the long latency and the slow leaves.
 Next
 ----
 
-Not tried in this milestone:
+Not tried before run t04:
 
 - build the top's trunk with ``sg13g2_buf_16`` at a shorter distance and a non-default
   rule on TopMetal1 and Metal5, and smaller leaf clusters, to bring the top's latency and
