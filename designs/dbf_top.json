@@ -74,7 +74,10 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_both",
-      "+test=reset_scan +scan_mode=1"
+      "+test=reset_scan +scan_mode=1",
+      "+test=reset_first +initial_reset=44 +initial_ring_reset=8 +verilator+rand+reset+2",
+      "+test=reset_sweep",
+      "+test=loop"
     ]
   },
   "spec": "doc/plan.rst",

@@ -191,6 +191,41 @@ both                      both of the above
 A partition ignores ``beam_valid`` until its own reload has ended, at most 32 cycles after
 its synchronized reset release.
 
+First transfer after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Count the rising edges of a reset's own clock from its release, with edge 1 the first
+rising edge after the reset pin rises. A port takes a byte or a sample at edge k when it
+captures the value driven in the cycle that ends with edge k. The counts below hold when
+the pin rises at least a setup time before edge 1, for example with the falling edge of
+the clock. A release closer to edge 1 may be seen one edge later, and every count then
+moves by one edge.
+
+==============  =================  =====================  =====================  ==============
+Reset released  Port               Ignored up to edge     First taken at edge    ``scan_mode``
+==============  =================  =====================  =====================  ==============
+``ring_rst_n``  ``ring_in_*``      2                      3                      1
+``rst_n``       ``beam_*``         66                     67                     65
+==============  =================  =====================  =====================  ==============
+
+The ring synchronizer takes the released pin at edge 1 and passes it on at edge 2, so the
+nodes leave reset after edge 2 and the head takes its first byte at edge 3. Every level
+releases its nodes at the same edge, so a partition never sees a byte that the head did
+not take. A frame whose first byte is driven for edge 2 loses that byte. The head then
+takes the command byte as the hop of a frame one byte short, so a command byte of 5 or
+more passes every node unexecuted.
+
+The ``rst_n`` synchronizer releases the ``clk`` domain after edge 2. The top then ignores
+samples at the 64 edges 3 to 66 while the partitions reload, and takes the sample driven
+for edge 67. With ``scan_mode`` high both synchronizers are bypassed, so the nodes take a
+byte from edge 1 and the top ignores the samples of edges 1 to 64.
+
+After ``rst_n`` rises, a node executes frames for its ``clk`` side again once it sees that
+side out of reset. It sees this at the second rising edge of ``ring_clk`` after ``clk``
+edge 3. A frame whose byte 1 the node takes at that ``ring_clk`` edge or later is executed,
+and a frame whose byte 1 it takes earlier is refused. Node h takes byte 1 at 2h + 1
+``ring_clk`` edges after byte 0 is taken at ``ring_in_*``.
+
 Register map
 ------------
 

@@ -23,6 +23,7 @@ module dbf_partition_phase_tb;
   localparam int DRAIN_CYCLES = 300;
   localparam int FRAME_BYTES = 21;
   localparam int RING_RESET_CYCLES = 12;
+  localparam int RING_RESET_MIN_CYCLES = 8;
   localparam int MAX_ERRORS = 30;
   localparam real RING_PERIOD_NS = 40.0;
   localparam real RING_OFFSET_NS = 1.733;
@@ -121,6 +122,7 @@ module dbf_partition_phase_tb;
     logic [7:0] command;
     logic [15:0] address;
     logic [63:0] data;
+    bit early;
     int start_ring_cycle;
   } frame_t;
 
@@ -319,13 +321,17 @@ module dbf_partition_phase_tb;
     forever begin
       @(negedge ring_clk);
 
-      // Release the ring reset, then wait out its synchronizer
+      // Release the ring reset, then wait out its synchronizer. A frame marked
+      // early starts one cycle sooner, so its first byte meets the node in reset.
       if (ring_reset_left > 0) begin
         ring_rst_n = 1'b0;
         byte_index = -1;
         ring_reset_left--;
         hold = 2;
       end else begin
+        if (!ring_rst_n && frames_waiting.size() > 0 && frames_waiting[0].early) begin
+          hold--;
+        end
         ring_rst_n = 1'b1;
       end
 
@@ -357,6 +363,11 @@ module dbf_partition_phase_tb;
           byte_index++;
           if (byte_index == FRAME_BYTES) begin
             byte_index = -1;
+
+            // Leave a gap after an early frame, which the node sees one byte short
+            if (current.early) begin
+              hold = 1;
+            end
           end
         end else begin
           ring_in_valid = 1'b0;
@@ -398,28 +409,63 @@ module dbf_partition_phase_tb;
     frames_checked++;
   endfunction
 
+  // Check a frame whose first byte met the node in reset. The node takes the
+  // command byte as the hop of a frame one byte short.
+  function automatic void check_early_frame(frame_t sent, logic [7:0] received [FRAME_BYTES]);
+    logic [7:0] expected [FRAME_BYTES - 1];
+    expected[0] = sent.command - 8'd1;
+    expected[1] = sent.address[15:8];
+    expected[2] = sent.address[7:0];
+    for (int i = 0; i < 8; i++) begin
+      expected[3 + i] = sent.command[7] ? sent.data[8 * i +: 8] : 8'h00;
+      expected[11 + i] = READ_FILL[8 * i +: 8];
+    end
+    expected[19] = 8'h00;
+    for (int i = 0; i < FRAME_BYTES - 1; i++) begin
+      if (received[i] !== expected[i]) begin
+        report_error($sformatf("early frame (command %02h): byte %0d out is %02h, expected %02h (the first byte must be lost)",
+                               sent.command, i, received[i], expected[i]));
+      end
+    end
+    frames_checked++;
+  endfunction
+
   // Ring receiver, sampling on the falling edge
   initial begin
     logic [7:0] received [FRAME_BYTES];
     int receive_index;
+    int receive_length;
+    int latency;
+    frame_t sent;
     receive_index = 0;
     forever begin
       @(negedge ring_clk);
       if (!ring_rst_n) begin
         receive_index = 0;
       end else if (ring_out_valid === 1'b1) begin
-        if (receive_index == 0 && frames_in_flight.size() > 0 && ring_cycle != frames_in_flight[0].start_ring_cycle + RING_LATENCY) begin
+        receive_length = FRAME_BYTES;
+        latency = RING_LATENCY;
+        if (frames_in_flight.size() > 0 && frames_in_flight[0].early) begin
+          receive_length = FRAME_BYTES - 1;
+          latency = RING_LATENCY + 1;
+        end
+        if (receive_index == 0 && frames_in_flight.size() > 0 && ring_cycle != frames_in_flight[0].start_ring_cycle + latency) begin
           report_error($sformatf("frame came out %0d ring cycles after it went in, expected %0d",
-                                 ring_cycle - frames_in_flight[0].start_ring_cycle, RING_LATENCY));
+                                 ring_cycle - frames_in_flight[0].start_ring_cycle, latency));
         end
         received[receive_index] = ring_out_data;
         receive_index++;
-        if (receive_index == FRAME_BYTES) begin
+        if (receive_index == receive_length) begin
           receive_index = 0;
           if (frames_in_flight.size() == 0) begin
             report_error("a frame came back that was never sent");
           end else begin
-            check_frame(frames_in_flight.pop_front(), received);
+            sent = frames_in_flight.pop_front();
+            if (sent.early) begin
+              check_early_frame(sent, received);
+            end else begin
+              check_frame(sent, received);
+            end
           end
         end
       end else if (receive_index != 0) begin
@@ -578,9 +624,24 @@ module dbf_partition_phase_tb;
     send_stream(parity, slots, gap_one_in);
   endtask
 
-  function automatic void queue_frame(logic [7:0] command, logic [15:0] address, logic [63:0] data);
-    frames_waiting.push_back('{command: command, address: address, data: data, start_ring_cycle: 0});
+  function automatic void queue_frame(logic [7:0] command, logic [15:0] address, logic [63:0] data, bit early = 1'b0);
+    frames_waiting.push_back('{command: command, address: address, data: data, early: early, start_ring_cycle: 0});
   endfunction
+
+  // Hold ring_rst_n low for the minimum length with frames queued for its release.
+  // An early frame's command byte 0x45 passes the node as the hop of a frame one
+  // byte short, while the frame taken whole would be executed.
+  task automatic ring_reset_with_frames(bit early);
+    $display("cycle %0d: ring_rst_n alone, next frame %0s", cycle,
+             choose(early, "one cycle before the first that takes a byte", "in the first cycle that takes a byte"));
+    ring_reset_left = RING_RESET_MIN_CYCLES;
+    if (early) begin
+      queue_frame(8'h45, 16'h0000, 64'h0, 1'b1);
+    end
+    queue_frame(8'h00, 16'h0000, WEIGHTS_EVEN);
+    queue_frame(8'h00, 16'h0001, WEIGHTS_ODD);
+    wait_ring("frames after ring_rst_n");
+  endtask
 
   // Wait until every frame is back
   task automatic wait_ring(string what);
@@ -652,6 +713,10 @@ module dbf_partition_phase_tb;
     queue_frame(8'h00, 16'h0200, 64'h1FFFF);
     queue_frame(8'h00, 16'h0201, 64'h1FFFF);
     wait_ring("configuration");
+
+    // Frames around the release of ring_rst_n alone
+    ring_reset_with_frames(1'b1);
+    ring_reset_with_frames(1'b0);
 
     // Stream on even cycles long after the initial release
     stream_after_release(0, 0, 300, 8);

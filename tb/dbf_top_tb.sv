@@ -28,6 +28,10 @@ module dbf_top_tb;
   localparam int RESET_IGNORE_AFTER_SCAN = 65;
   localparam int RING_RESUME_CYCLES = 2;
 
+  // A peak decision's cancellation reaches the decision on the same
+  // element's third sample after it, six cycles later
+  localparam int LOOP_CYCLES = 6;
+
   // Read data field sent in every frame, returned unchanged by writes and
   // by reads that are not executed
   localparam logic [63:0] READ_FILL = 64'hC3A5_96F0_0F69_5A3C;
@@ -88,6 +92,9 @@ module dbf_top_tb;
   longint watchdog_ns;
   int reset_ignore_after = RESET_IGNORE_AFTER;
   int ring_resume_cycles = RING_RESUME_CYCLES;
+  int initial_reset_cycles = INITIAL_RESET_CYCLES;
+  int initial_ring_reset_cycles = INITIAL_RING_RESET_CYCLES;
+  int loop_cycles = LOOP_CYCLES;
 
   logic [127:0] program_memory [PROGRAM_DEPTH];
   logic [195:0] expected_memory [EXPECTED_DEPTH];
@@ -107,6 +114,10 @@ module dbf_top_tb;
     logic [63:0] data;
     logic [7:0] status_expected;
     bit compare;
+    bit early;
+    bit either;
+    bit loop_check;
+    int loop_expected;
     int start_ring_cycle;
   } frame_t;
 
@@ -119,6 +130,7 @@ module dbf_top_tb;
   typedef struct {
     int fall;
     int rise;
+    int ignore_after;
   } reset_window_t;
 
   reset_window_t core_resets[$];
@@ -126,6 +138,7 @@ module dbf_top_tb;
   int ring_reset_length = 0;
   int ring_reset_left = 0;
   event ring_reset_start;
+  bit ring_released = 1'b0;
 
   // ring_out_data must be 0 from each ring reset until the first byte leaves.
   // The initial check starts after two ring_clk edges, because a netlist
@@ -146,6 +159,21 @@ module dbf_top_tb;
   int previous_output_cycle = -10;
   logic [191:0] previous_elem_data;
   bit hold_check_armed = 1'b0;
+
+  // Samples that a reset must keep out, by beam cycle
+  bit must_ignore [int];
+
+  // Last value read from each word, by hop and address, for reads after an open write
+  logic [63:0] last_read [int];
+  int open_writes_kept = 0;
+  int open_writes_done = 0;
+
+  // Cancellation loop probes, counted per block of probes
+  int loop_peak_cycle = -1000;
+  int loop_probes = 0;
+  int loop_probes_open = 0;
+  bit loop_block_closed = 1'b0;
+  int loop_checks = 0;
 
   int window_start = -1;
   int window_end = -1;
@@ -176,6 +204,12 @@ module dbf_top_tb;
              outputs_seen, samples_compared, samples_skipped, drops_seen,
              outputs_seen > 0 ? latency_min : 0, latency_max);
     $display("summary: %0d frames issued, %0d checked, %0d lost to ring resets", frames_issued, frames_checked, frames_lost);
+    if (open_writes_done + open_writes_kept > 0) begin
+      $display("summary: %0d writes cut by a reset were performed, %0d left their word as it was", open_writes_done, open_writes_kept);
+    end
+    if (loop_checks > 0) begin
+      $display("summary: %0d cancellation loop checks, loop taken as %0d cycles", loop_checks, loop_cycles);
+    end
     if (reason != "") begin
       $display("BENCH FAIL: %s", reason);
     end else if (errors > 0) begin
@@ -189,7 +223,7 @@ module dbf_top_tb;
   // Whether an input sample lies where a core reset may lose it
   function automatic bit near_core_reset(int input_cycle);
     foreach (core_resets[i]) begin
-      if (input_cycle >= core_resets[i].fall - RESET_LOSS_BEFORE && input_cycle < core_resets[i].rise + reset_ignore_after) begin
+      if (input_cycle >= core_resets[i].fall - RESET_LOSS_BEFORE && input_cycle < core_resets[i].rise + core_resets[i].ignore_after) begin
         return 1'b1;
       end
     end
@@ -214,6 +248,13 @@ module dbf_top_tb;
       reset_ignore_after = RESET_IGNORE_AFTER_SCAN;
       ring_resume_cycles = 0;
     end
+  end
+
+  // Shorten the initial resets, and move the expected loop cycle
+  initial begin
+    void'($value$plusargs("initial_reset=%d", initial_reset_cycles));
+    void'($value$plusargs("initial_ring_reset=%d", initial_ring_reset_cycles));
+    void'($value$plusargs("loop_cycles=%d", loop_cycles));
   end
 
   // Clocks
@@ -278,7 +319,7 @@ module dbf_top_tb;
     byte_index = -1;
     hold = 0;
     ring_rst_n = 1'b0;
-    ring_reset_left = INITIAL_RING_RESET_CYCLES;
+    ring_reset_left = initial_ring_reset_cycles;
     forever begin
       @(posedge ring_clk);
       ring_cycle++;
@@ -290,6 +331,13 @@ module dbf_top_tb;
         if (ring_reset_left == 0) begin
           ring_rst_n = 1'b1;
           hold = ring_resume_cycles;
+          ring_released = 1'b1;
+
+          // A frame marked early starts one cycle sooner, so its first byte
+          // meets the ring still in reset
+          if (frame_queue.size() > 0 && frame_queue[0].early) begin
+            hold--;
+          end
         end
       end
 
@@ -304,6 +352,10 @@ module dbf_top_tb;
       end else begin
         if (byte_index < 0 && frame_queue.size() > 0) begin
           current = frame_queue.pop_front();
+          if (current.early && !ring_released) begin
+            finish_run($sformatf("frame %0d is marked early but does not follow a ring reset", current.number));
+          end
+          ring_released = 1'b0;
           current.start_ring_cycle = ring_cycle;
           frame_flight.push_back(current);
           frame_bytes[0] = current.hop;
@@ -323,10 +375,16 @@ module dbf_top_tb;
           byte_index++;
           if (byte_index == FRAME_BYTES) begin
             byte_index = -1;
+
+            // Leave a gap after an early frame, which the ring sees one byte short
+            if (current.early) begin
+              hold = 1;
+            end
           end
         end else begin
           ring_in_valid = 1'b0;
           ring_in_data = '0;
+          ring_released = 1'b0;
         end
       end
     end
@@ -359,8 +417,58 @@ module dbf_top_tb;
     if (!sent.command[7] && sent.compare && read_data !== sent.data) begin
       report_error($sformatf("%s: read %016h, expected %016h", name, read_data, sent.data));
     end
+
+    // After a write whose outcome is open, the word holds its old value or the new one
+    if (!sent.command[7] && sent.either) begin
+      if (!last_read.exists({sent.hop, sent.address})) begin
+        report_error($sformatf("%s: no earlier read gives the old value", name));
+      end else if (read_data === sent.data) begin
+        open_writes_done++;
+        $display("ring cycle %0d: %s: the write cut by the reset was performed", ring_cycle, name);
+      end else if (read_data === last_read[{sent.hop, sent.address}]) begin
+        open_writes_kept++;
+        $display("ring cycle %0d: %s: the word kept its value through the reset", ring_cycle, name);
+      end else begin
+        report_error($sformatf("%s: read %016h, expected the old %016h or the written %016h",
+                               name, read_data, last_read[{sent.hop, sent.address}], sent.data));
+      end
+    end
+    if (!sent.command[7] && received[20] === 8'h01 && (sent.compare || sent.either)) begin
+      last_read[{sent.hop, sent.address}] = read_data;
+    end
     if (sent.status_expected != 8'hFF && received[20] !== sent.status_expected) begin
       report_error($sformatf("%s: status %02h, expected %02h", name, received[20], sent.status_expected));
+    end
+
+    // Check the cancellation loop on a drop counter read after a block of probes
+    if (sent.loop_check) begin
+      loop_checks++;
+      assert (received[20] === 8'h01 && read_data === 64'(sent.loop_expected))
+      else report_error($sformatf("%s: cancellation loop: %0d probe samples taken as peaks, expected %0d with the cancellation %0d cycles after the decision",
+                                  name, read_data, sent.loop_expected, loop_cycles));
+    end
+    frames_checked++;
+  endfunction
+
+  // Check a frame whose first byte met the ring in reset. The ring takes its
+  // command byte as the hop of a frame one byte short, which passes every node.
+  function automatic void check_early_frame(frame_t sent, logic [7:0] received [FRAME_BYTES]);
+    logic [7:0] expected [FRAME_BYTES - 1];
+    string name;
+    name = $sformatf("early frame %0d (command %02h, address %04h)", sent.number, sent.command, sent.address);
+    expected[0] = sent.command - 8'd5;
+    expected[1] = sent.address[15:8];
+    expected[2] = sent.address[7:0];
+    for (int i = 0; i < 8; i++) begin
+      expected[3 + i] = sent.command[7] ? sent.data[8 * i +: 8] : 8'h00;
+      expected[11 + i] = READ_FILL[8 * i +: 8];
+    end
+    expected[19] = 8'h00;
+    for (int i = 0; i < FRAME_BYTES - 1; i++) begin
+      if (received[i] !== expected[i]) begin
+        report_error($sformatf("%s: byte %0d out is %02h, expected %02h (the first byte must be lost)",
+                               name, i, received[i], expected[i]));
+      end
     end
     frames_checked++;
   endfunction
@@ -369,6 +477,8 @@ module dbf_top_tb;
   initial begin
     logic [7:0] received [FRAME_BYTES];
     int rx_index;
+    int rx_length;
+    int latency;
     frame_t expected_frame;
     rx_index = 0;
     forever begin
@@ -384,21 +494,31 @@ module dbf_top_tb;
       if (!ring_rst_n) begin
         rx_index = 0;
       end else if (ring_out_valid === 1'b1) begin
+        rx_length = FRAME_BYTES;
+        latency = RING_LATENCY;
+        if (frame_flight.size() > 0 && frame_flight[0].early) begin
+          rx_length = FRAME_BYTES - 1;
+          latency = RING_LATENCY + 1;
+        end
         if (rx_index == 0) begin
           if (frame_flight.size() == 0) begin
             report_error($sformatf("ring byte %02h out with no frame in flight", ring_out_data));
-          end else if (ring_cycle != frame_flight[0].start_ring_cycle + RING_LATENCY) begin
+          end else if (ring_cycle != frame_flight[0].start_ring_cycle + latency) begin
             report_error($sformatf("frame %0d came out %0d ring cycles after it went in, expected %0d",
-                                   frame_flight[0].number, ring_cycle - frame_flight[0].start_ring_cycle, RING_LATENCY));
+                                   frame_flight[0].number, ring_cycle - frame_flight[0].start_ring_cycle, latency));
           end
         end
         received[rx_index] = ring_out_data;
         rx_index++;
-        if (rx_index == FRAME_BYTES) begin
+        if (rx_index == rx_length) begin
           rx_index = 0;
           if (frame_flight.size() > 0) begin
             expected_frame = frame_flight.pop_front();
-            check_frame(expected_frame, received);
+            if (expected_frame.early) begin
+              check_early_frame(expected_frame, received);
+            end else begin
+              check_frame(expected_frame, received);
+            end
           end
         end
       end else begin
@@ -456,6 +576,9 @@ module dbf_top_tb;
         end
         break;
       end
+    end
+    if (input_cycle >= 0 && must_ignore.exists(input_cycle)) begin
+      report_error($sformatf("beam sample of cycle %0d came out, but a reset must have kept it out", input_cycle));
     end
     if (input_cycle < 0) begin
       report_error($sformatf("element sample with no beam sample 285 or 286 cycles before it (next waiting beam sample: cycle %0d, last matched: cycle %0d)",
@@ -530,7 +653,7 @@ module dbf_top_tb;
 
   // Drive one clk cycle of the beam ports and advance. Inputs change on the
   // falling edge, so that no gated clock in the design can race them.
-  task automatic step(logic valid, logic dwell, logic [79:0] data);
+  task automatic step(logic valid, logic dwell, logic [79:0] data, logic [2:0] marks = 3'b000);
     rst_n = core_reset_left == 0;
     if (core_reset_left > 0) begin
       core_reset_left--;
@@ -540,11 +663,42 @@ module dbf_top_tb;
     beam_data = data;
     if (valid) begin
       input_queue.push_back(cycle);
+      if (marks[0]) begin
+        must_ignore[cycle] = 1'b1;
+      end
+      if (marks[1]) begin
+        mark_loop_peak();
+      end
+      if (marks[2]) begin
+        mark_loop_probe();
+      end
     end
     @(posedge clk);
     cycle++;
     @(negedge clk);
   endtask
+
+  // Start a block of loop probes at its first peak
+  function automatic void mark_loop_peak();
+    if (loop_block_closed) begin
+      loop_probes = 0;
+      loop_probes_open = 0;
+      loop_block_closed = 1'b0;
+    end
+    loop_peak_cycle = cycle;
+  endfunction
+
+  // Count a probe sample, which the program places six cycles after its peak.
+  // It stays a peak unless the cancellation arrives in that cycle.
+  function automatic void mark_loop_probe();
+    if (cycle - loop_peak_cycle != LOOP_CYCLES) begin
+      report_error($sformatf("loop probe at cycle %0d is %0d cycles after its peak, not %0d", cycle, cycle - loop_peak_cycle, LOOP_CYCLES));
+    end
+    loop_probes++;
+    if (cycle - loop_peak_cycle != loop_cycles) begin
+      loop_probes_open++;
+    end
+  endfunction
 
   // Hold the program until every frame is back
   task automatic wait_ring(int limit_cycles, string what);
@@ -595,8 +749,9 @@ module dbf_top_tb;
     end
 
     // Initial reset of both domains
+    $display("initial resets: rst_n low for %0d cycles, ring_rst_n for %0d ring cycles", initial_reset_cycles, initial_ring_reset_cycles);
     rst_n = 1'b0;
-    core_reset_left = INITIAL_RESET_CYCLES;
+    core_reset_left = initial_reset_cycles;
     while (cycle < PROGRAM_START_CYCLE) begin
       step(1'b0, 1'b0, '0);
     end
@@ -609,7 +764,7 @@ module dbf_top_tb;
       pc++;
       case (opcode)
         OP_CYCLE: begin
-          step(word[80], word[81], word[79:0]);
+          step(word[80], word[81], word[79:0], word[84:82]);
         end
 
         OP_FRAME: begin
@@ -620,7 +775,21 @@ module dbf_top_tb;
           frame.data = word[63:0];
           frame.status_expected = word[103:96];
           frame.compare = word[104];
+          frame.early = word[105];
+          frame.loop_check = word[106];
+          frame.either = word[107];
+          frame.loop_expected = 0;
           frame.start_ring_cycle = 0;
+          if (frame.early && ring_resume_cycles == 0) begin
+            finish_run("an early frame needs the ring reset synchronizer, which scan mode bypasses");
+          end
+          if (frame.loop_check) begin
+            if (loop_probes == 0) begin
+              finish_run($sformatf("loop check at program word %0d follows no probe", pc - 1));
+            end
+            frame.loop_expected = loop_probes_open;
+            loop_block_closed = 1'b1;
+          end
           frames_issued++;
           frame_queue.push_back(frame);
         end
@@ -632,7 +801,8 @@ module dbf_top_tb;
         end
 
         OP_CORE_RESET: begin
-          core_resets.push_back('{fall: cycle, rise: cycle + int'(word[15:0])});
+          core_resets.push_back('{fall: cycle, rise: cycle + int'(word[15:0]),
+                                  ignore_after: word[31:16] != 0 ? int'(word[31:16]) : reset_ignore_after});
           core_reset_left = int'(word[15:0]);
           output_parity_known = 1'b0;
           $display("cycle %0d: rst_n low for %0d cycles", cycle, word[15:0]);

@@ -44,6 +44,23 @@ SCAN_IGNORE_AFTER = 65
 SCAN_GUARD_AFTER = 62
 SCAN_RING_RESUME = 0
 
+# With rst_n rising on a falling edge of clk, the top takes its first sample 66 cycles
+# later: two synchronizer cycles, then 64 ignored ones. Runs that probe that cycle
+# give the model its two synchronizer cycles and write the cycle into each reset.
+EXACT_SYNC = 2
+EXACT_IGNORE_AFTER = 66
+
+# A drop counter read after loop probes, and the cycles from a peak to its probe
+LOOP_CYCLES = 6
+
+# Program word flags beside the fields that the model reads
+MARK_IGNORED = 1 << 82
+MARK_LOOP_PEAK = 1 << 83
+MARK_LOOP_PROBE = 1 << 84
+FRAME_EARLY = 1 << 105
+FRAME_LOOP = 1 << 106
+FRAME_EITHER = 1 << 107
+
 OP_CYCLE = 0x01
 OP_FRAME = 0x02
 OP_WAIT_RING = 0x03
@@ -148,6 +165,7 @@ class Registers:
         self.counters = {}
         self.weights = [[None] * 256 for _ in range(PARTITIONS)]
         self.pulses = [[None] * 256 for _ in range(PARTITIONS)]
+        self.open_words = set()
         self.reset()
 
     def reset(self):
@@ -157,6 +175,8 @@ class Registers:
         self.counters = {address: 0 for address in list(range(0x200, 0x220)) + [0x220, 0x221]}
         self.thresholds = [[THRESHOLD_MAX, THRESHOLD_MAX] for _ in range(PARTITIONS)]
         self.shapes = [[0, 0] for _ in range(PARTITIONS)]
+        self.open_words = {(node, address) for node, address in getattr(self, "open_words", ())
+                           if node > 0 and address < 0x200}
 
     def read(self, node, address, position=0):
         if node == 0:
@@ -183,6 +203,7 @@ class Registers:
         return 0
 
     def write(self, node, address, data):
+        self.open_words.discard((node, address))
         if node == 0:
             if address < 0x80:
                 self.table[address] = data & 0x7F
@@ -271,12 +292,15 @@ class Frame:
 
 # One bench run
 class Case:
-    def __init__(self, name, seed, title, scan_mode=False):
+    def __init__(self, name, seed, title, scan_mode=False, exact_release=False):
         self.name = name
         self.title = title
         self.scan_mode = scan_mode
+        self.exact_release = exact_release
         self.ignore_after = SCAN_IGNORE_AFTER if scan_mode else RESET_IGNORE_AFTER
         self.guard_after = SCAN_GUARD_AFTER if scan_mode else RESET_GUARD_AFTER
+        if exact_release:
+            self.ignore_after = self.guard_after = EXACT_IGNORE_AFTER
         self.ring_resume = SCAN_RING_RESUME if scan_mode else RING_RESUME
         self.core_sync = 0 if scan_mode else 2
         self.random = random.Random(seed)
@@ -342,11 +366,13 @@ class Case:
     def emit(self, opcode, payload=0):
         self.words.append((opcode << 120) | payload)
 
-    def sample(self, data, strobe=False):
+    def sample(self, data, strobe=False, marks=0):
         guard = self.in_guard(self.cycle)
         if guard in ("before", "after"):
             raise CaseError("%s: sample at cycle %d in the guard %s a core reset" % (self.name, self.cycle, guard))
-        self.emit(OP_CYCLE, (int(strobe) << 81) | (1 << 80) | data)
+        if marks & MARK_IGNORED and guard != "ignored":
+            raise CaseError("%s: sample at cycle %d is marked ignored outside a reset" % (self.name, self.cycle))
+        self.emit(OP_CYCLE, marks | (int(strobe) << 81) | (1 << 80) | data)
         if guard is None:
             gains = tuple(self.registers.gains)
             weights = tuple(tuple(self.registers.weights[p]) for p in range(PARTITIONS))
@@ -392,7 +418,7 @@ class Case:
         for cycle in range(max(0, self.cycle - RESET_LOSS_BEFORE), self.cycle - RESET_GUARD_BEFORE + 1):
             if any(alignment.taken and alignment.taken[-1][5] == cycle for alignment in self.epoch):
                 raise CaseError("%s: sample at cycle %d in the guard before a core reset" % (self.name, cycle))
-        self.emit(OP_CORE_RESET, cycles)
+        self.emit(OP_CORE_RESET, (EXACT_IGNORE_AFTER << 16 if self.exact_release else 0) | cycles)
         self.close_epoch()
         self.core_resets.append((self.cycle, self.cycle + cycles))
         self.registers.reset()
@@ -422,16 +448,19 @@ class Case:
         self.close_epoch()
 
     # ring frames
-    def frame(self, node, address, write=False, data=0, intent="exec", compare=True, hop=None, from_model=False):
+    def frame(self, node, address, write=False, data=0, intent="exec", compare=True, hop=None, from_model=False,
+              flags=0, command_low=0):
         hop = node if hop is None else hop
         issue = self.now()
         start_low = max(issue, self.ring_low)
         start_high = max(issue + RING_NS, self.ring_high)
         self.ring_low = start_low + FRAME_BYTES * RING_NS
         self.ring_high = start_high + FRAME_BYTES * RING_NS
+        if flags & FRAME_EARLY:
+            self.ring_high += RING_NS
         executed_by = start_high + (13 + 2 * min(hop, 4) + 6) * RING_NS + HANDSHAKE_CLK * CLK_NS
         expected = data
-        status = {"exec": 0x01, "refuse": 0x02, "any": 0xFF}[intent]
+        status = {"exec": 0x01, "refuse": 0x02, "any": 0xFF, "either": 0xFF if write else 0x01}[intent]
         if node == 0 and hop == 0 and address in (0x81, 0x220, 0x221):
             self.close_epoch()
         if hop >= 5:
@@ -446,9 +475,19 @@ class Case:
             elif intent == "any" and self.registers.changes(node, address, data):
                 raise CaseError("%s: a write whose outcome is open must not change its word (node %d 0x%04x)"
                                 % (self.name, node, address))
+            elif intent == "either":
+                self.registers.open_words.add((node, address))
+                intent = "any"
         else:
+            if (node, address) in self.registers.open_words and intent != "either":
+                raise CaseError("%s: read of node %d 0x%04x after an open write" % (self.name, node, address))
             if intent == "refuse":
                 expected = READ_FILL
+            elif intent == "either":
+                # the word holds what the last executed read returned, or the open write's data
+                flags |= FRAME_EITHER
+                intent = "exec"
+                compare = False
             elif intent == "any":
                 compare = False
             elif node == 0 and address == 0x81:
@@ -462,7 +501,8 @@ class Case:
                 compare = False
         frame = Frame(index=len(self.words), node=node, hop=hop, address=address, write=write, data=expected,
                       status=status, compare=compare, intent=intent, issue=issue, start_low=start_low,
-                      start_high=start_high, cycle=self.cycle, from_model=from_model)
+                      start_high=start_high, cycle=self.cycle, from_model=from_model, flags=flags,
+                      command_low=command_low)
         self.frames.append(frame)
         self.words.append(None)
         return frame
@@ -474,8 +514,8 @@ class Case:
         return self.frame(node, address, False, 0, intent, compare, from_model=from_model)
 
     def frame_word(self, frame):
-        command = 0x80 if frame.write else 0x00
-        payload = ((int(frame.compare) << 104) | (frame.status << 96) | ((frame.hop & 0xFF) << 88)
+        command = (0x80 if frame.write else 0x00) | frame.command_low
+        payload = (frame.flags | (int(frame.compare) << 104) | (frame.status << 96) | ((frame.hop & 0xFF) << 88)
                    | (command << 80) | ((frame.address & 0xFFFF) << 64) | (frame.data & ((1 << 64) - 1)))
         return (OP_FRAME << 120) | payload
 
@@ -1526,6 +1566,218 @@ def case_reset_scan(seed):
     return case
 
 
+# First cycles after each reset
+def early_frame(case):
+    # Its first byte meets the ring in the cycle before the first that takes a byte, so
+    # the ring sees the command byte 0x45 as the hop of a frame that passes every node.
+    # Taken whole, the frame would pass every node with its own hop of 0x80.
+    return case.frame(0, 0x0300, hop=0x80, flags=FRAME_EARLY, command_low=0x45)
+
+
+def first_samples(case, rng):
+    # a sample in the last ignored cycle after rst_n rises, then one in the first taken cycle
+    fall, rise = case.core_resets[-1]
+    case.gap(rise + EXACT_IGNORE_AFTER - 1 - case.cycle)
+    case.sample(background(rng, 200), marks=MARK_IGNORED)
+    case.sample(background(rng, 200))
+    case.gap(1)
+
+
+def first_pulse_words(case, rng):
+    # the words that a read-back takes from each pulse SRAM, since this run starts from a
+    # random state
+    for node in range(1, 5):
+        case.write(node, 0x100, rng.getrandbits(64))
+
+
+def case_reset_first(seed):
+    case = Case("reset_first", seed, "the last cycle that ignores and the first that takes a ring byte or a beam sample "
+                "after each reset, with minimum-length resets", exact_release=True)
+    rng = case.random
+    base_config(case, rng)
+    first_pulse_words(case, rng)
+    case.wait_ring()
+
+    # ring_rst_n alone: a frame one cycle early, then one in the first cycle
+    for node in (0, 2, 4):
+        address = frame_node_address(rng, node)
+        case.stream([background(rng, 200) for _ in range(40)])
+        case.ring_reset(MIN_RESET_RING + node)
+        early_frame(case)
+        case.read(node, address)
+        case.stream([background(rng, 200) for _ in range(60)])
+        case.gap(300)
+        case.wait_ring()
+        case.stream([background(rng, 200) for _ in range(40)])
+        case.ring_reset(MIN_RESET_RING)
+        case.read(node, address)
+        case.stream([background(rng, 200) for _ in range(60)])
+        case.gap(300)
+        case.wait_ring()
+
+    # rst_n alone in mid-traffic, released on either parity
+    for repeat in range(4):
+        traffic_to(case, rng, case.cycle + 360)
+        case.core_reset(MIN_RESET_CLK + repeat)
+        first_samples(case, rng)
+        traffic(case, rng, 100)
+        case.gap(300)
+    readback(case, rng, nodes=[0, 1], words=1)
+    case.wait_ring()
+
+    # both resets together, with an early frame and the first samples
+    for repeat in range(2):
+        traffic_to(case, rng, case.cycle + 360)
+        case.core_reset(MIN_RESET_CLK + repeat)
+        case.ring_reset(MIN_RESET_RING)
+        early_frame(case)
+        case.frame(0, 0x0300, hop=5 + repeat)
+        first_samples(case, rng)
+        traffic(case, rng, 100)
+        case.gap(300)
+        case.wait_ring()
+    readback(case, rng, words=1)
+    case.end()
+    return case
+
+
+def open_write_point(case, rng, node, address, reset, offset):
+    # Read the word, write a new value whose outcome the reset leaves open, and read it
+    # back as either value with a neighbour that must keep its own
+    neighbour = address ^ 1
+    case.read(node, address)
+    case.read(node, neighbour)
+    case.wait_ring()
+    fresh = rng.getrandbits(64)
+    start = case.cycle
+    case.write(node, address, fresh, intent="either")
+    case.gap(offset)
+    reset()
+    case.gap(max(0, start + 180 - case.cycle))
+    if case.core_resets and case.core_resets[-1][0] >= start:
+        case.gap(max(0, case.core_resets[-1][1] + 40 - case.cycle))
+    trial = copy.deepcopy(case.registers)
+    trial.write(node, address, fresh)
+    case.frame(node, address, data=trial.read(node, address), intent="either")
+    case.read(node, neighbour)
+    case.write(node, address, rng.getrandbits(64))
+    case.wait_ring()
+
+
+def case_reset_sweep(seed):
+    case = Case("reset_sweep", seed, "each reset at its minimum length in every cycle of a ring write's handshake",
+                exact_release=True)
+    rng = case.random
+    base_config(case, rng)
+    first_pulse_words(case, rng)
+    case.wait_ring()
+
+    # rst_n in every clk cycle from byte 12 of a write to node 2 until its handshake is over
+    for offset in range(80, 137):
+        open_write_point(case, rng, 2, rng.randint(0xFC, 0xFF), lambda: case.core_reset(MIN_RESET_CLK), offset)
+
+    # ring_rst_n in every ring_clk cycle from byte 8 of a write to the head to its status
+    # byte, on a word that rst_n would clear
+    for cycle in range(8, 29):
+        offset = int(round(cycle * RING_NS / CLK_NS))
+        open_write_point(case, rng, 0, rng.randint(0x60, 0x6F), lambda: case.ring_reset(MIN_RESET_RING), offset)
+
+    # both together in every ring_clk cycle from byte 8 of a write to node 4 to its status byte
+    def both():
+        case.core_reset(MIN_RESET_CLK)
+        case.ring_reset(MIN_RESET_RING)
+
+    for cycle in range(8, 33):
+        offset = int(round(cycle * RING_NS / CLK_NS))
+        open_write_point(case, rng, 4, rng.randint(0xFC, 0xFF), both, offset)
+    readback(case, rng, words=2)
+    case.end()
+    return case
+
+
+# Cancellation loop
+LOOP_SHAPE = 3
+
+
+def loop_taps():
+    # the centre tap and tap 67 alone, so that only a cancellation aligned on the third
+    # sample after the peak brings that sample below the threshold
+    taps = [0] * 128
+    taps[64] = 24000
+    taps[64 + 3] = 16384
+    return taps
+
+
+def loop_window(rng, model, element, threshold, taps, length=140):
+    # A peak at offset 20 and, three samples later, a sample above the threshold that
+    # tap 67 of the peak's pulse brings below it by a margin
+    data = [plain_sample(rng, element, (0, 0)) for _ in range(length)]
+    while True:
+        peak = (rng.randint(-511, 511), rng.randint(-511, 511))
+        c = (25 * peak[0], 25 * peak[1])
+        m = model.magnitude(c)
+        if int(1.5 * threshold) <= m <= int(1.8 * threshold):
+            break
+    s = model.scale(c, model.scale_factor(m, threshold))
+    term = model.pulse_term(s, taps[64 + 3])
+    while True:
+        beam = (rng.randint(-511, 511), rng.randint(-511, 511))
+        x = (25 * beam[0], 25 * beam[1])
+        corrected = (saturate(x[0] - term[0], 16), saturate(x[1] - term[1], 16))
+        if 150 <= model.magnitude(x) - threshold <= 500 and model.magnitude(corrected) <= threshold - 300:
+            break
+    data[20] = plain_sample(rng, element, peak)
+    data[23] = plain_sample(rng, element, beam)
+    return data, {20: MARK_LOOP_PEAK, 23: MARK_LOOP_PROBE}
+
+
+def case_loop(seed):
+    case = Case("loop", seed, "the cancellation loop: probe samples six cycles after a peak, taken as peaks unless "
+                "the cancellation reaches them")
+    rng = case.random
+    model = load_model()
+    threshold = 6000
+    probes = 4
+
+    # even elements listen to beam 0, odd ones to beam 1
+    plain = [weight_word([(100, 0), (0, 0), (0, 0), (0, 0)]) if e % 2 == 0 else
+             weight_word([(0, 0), (100, 0), (0, 0), (0, 0)]) for e in range(ELEMENTS)]
+    write_weights(case, 0, plain)
+    taps = loop_taps()
+    for part in range(PARTITIONS):
+        write_shape(case, part + 1, LOOP_SHAPE, taps)
+        case.write(part + 1, 0x202, LOOP_SHAPE)
+        case.write(part + 1, 0x203, LOOP_SHAPE)
+    case.wait_ring()
+
+    for iteration in (0, 1):
+        for part in range(PARTITIONS):
+            case.write(part + 1, 0x200 + iteration, threshold)
+            case.write(part + 1, 0x201 - iteration, THRESHOLD_MAX)
+        for parity in (0, 1):
+            elements = range(parity, ELEMENTS, 2)
+            for e in elements:
+                case.write(0, 0x200 + 2 * e + iteration, 0)
+                case.write(0, 0x210 + 2 * e + iteration, 0)
+            case.wait_ring()
+            case.peaks_possible = True
+            for probe in range(probes):
+                data, marks = loop_window(rng, model, parity, threshold, taps)
+                for index, word in enumerate(data):
+                    case.sample(word, marks=marks.get(index, 0))
+                    case.gap(1)
+            case.gap(400)
+            case.close_epoch()
+            for e in elements:
+                case.registers.counters[0x200 + 2 * e + iteration] = probes
+                case.registers.counters[0x210 + 2 * e + iteration] = 0
+                case.frame(0, 0x210 + 2 * e + iteration, flags=FRAME_LOOP)
+                case.read(0, 0x200 + 2 * e + iteration)
+            case.wait_ring()
+    case.end()
+    return case
+
+
 RUNS = {
     "workload": case_workload,
     "dwell": case_dwell,
@@ -1536,6 +1788,9 @@ RUNS = {
     "reset_ring": case_reset_ring,
     "reset_both": case_reset_both,
     "reset_scan": case_reset_scan,
+    "reset_first": case_reset_first,
+    "reset_sweep": case_reset_sweep,
+    "loop": case_loop,
 }
 
 
@@ -1548,9 +1803,12 @@ def load_model():
 
 def model_readings(module, case):
     # The model's own readings assume synchronized resets, so a scan mode run removes
-    # the synchronizer's cycles.
+    # the synchronizer's cycles. A run that probes the first cycle after a reset gives
+    # the exact two cycles of a release on a falling edge of clk.
     if case.scan_mode:
         return module.Readings(reset_sync_cycles=0)
+    if case.exact_release:
+        return module.Readings(reset_sync_cycles=EXACT_SYNC)
     return module.READINGS
 
 
@@ -1597,7 +1855,7 @@ def generate(name, seed, use_model, folder):
                      % (name, case.title[0].upper() + case.title[1:], COMMAND, name))
     if use_model:
         expected = os.path.join(folder, "expected.hex")
-        if case.scan_mode:
+        if case.scan_mode or case.exact_release:
             output, returncode = run_model(case, program, expected)
         else:
             done = subprocess.run([sys.executable, MODEL, program, "-o", expected], cwd=ROOT,
