@@ -1,44 +1,183 @@
 Mountaineer-DBF integration notes
 =================================
 
-These notes are for you if you place ``dbf_top`` in the beamforming ASIC. The ports,
-registers and ring protocol are in the interface document, and the numerical processing
-and the floorplan are in the plan.
+``dbf_top`` is the transmit beamformer of one eight-element subarray. It takes four beams
+of 10-bit I/Q samples at 68.5 MS/s on its west edge and delivers 12-bit I/Q samples for
+eight elements on its east edge, with a core clock of 137 MHz. You place it in the
+beamforming ASIC as one hard block. It contains four instances of the hardened partition
+``dbf_partition`` (``u_partition0`` to ``u_partition3``) and the top's own logic. The
+ports, registers and ring protocol are specified in the Mountaineer-DBF interface
+document, and the processing and floorplan in the Mountaineer-DBF plan.
 
-Clocks and resets
------------------
+Every figure here names the run that made it. Runs t05 (top), p12 (partition) and f04
+(flat timing across both levels) are the closing runs of the layout that you receive. A
+cell that reads ``TBD`` with one of these names has not been measured yet and will be
+taken from that run.
 
-Drive ``clk`` at 137 MHz from the clock synthesizer that sits in the reserved corner
-south-east of the block. ``ring_clk`` runs at 25 MHz and has no phase relation to
-``clk``. In scan shift both clocks run at 25 MHz.
+Outline and pins
+----------------
 
-The block's clock trees are deep. In run t04 the top's ``clk`` registers are clocked
-4.17 ns after the ``clk`` pin at slow_1p08V_125C and 1.74 ns at fast_1p32V_m40C (mean
-arrival, from the sign-off run), and ``ring_clk``'s 2.78 and 1.17 ns. The block's input and
-output delays count from that mean arrival, so the chip's timing must see the block's
-propagated tree or a timing model that carries it, not an ideal clock at the pin.
+The block is a rectangle of 4,634.40 um by 2,317.14 um (about 10.74 mm2, 2:1), with its
+origin at the south-west corner. The outline is fixed in the top's settings and does not
+move when either level is built again. The south-east corner, a fifth of the width by two
+fifths of the height, is kept free for the ASIC's clock synthesizer. The block places no
+cell there and has no wire, via or pin shape in it on any layer, so the corner is
+entirely yours.
 
-Hold ``rst_n`` and ``ring_rst_n`` low for at least 8 ``ring_clk`` cycles (320 ns). The
-resets may be asserted and released independently. After ``rst_n`` is released, the block
-ignores beam samples for 64 ``clk`` cycles while the partitions reload their register
-copies of the SRAM words, so start the beam stream after that.
+=====================  ===============================================================
+Quantity               Value
+=====================  ===============================================================
+Outline                4,634.40 x 2,317.14 um
+Keep-out, x            3,707.52 to 4,634.40 um
+Keep-out, y            0 to 926.86 um
+Keep-out, layers       placement and every layer from Metal1 to TopMetal2 with its vias
+Signal routing         Metal2 to TopMetal1
+Supply pins            ``VDD`` and ``VSS`` on TopMetal2
+=====================  ===============================================================
 
-Start-up sequence
------------------
+The signal pins sit on the four edges as the data flows. Positions are pin centres in
+the routed layout of run t04, and the placement of run t05 has every pin in the same
+place. Pins on the west and east edges are 0.72 um by 0.2 um shapes on Metal3, and pins
+on the north and south edges are 0.2 um by 0.72 um shapes on Metal2. Within a group the
+order of the bits is the pin placer's, so take each pin's exact place from the block's
+abstract.
 
-The SRAM contents are not defined after power-up, and the registers come up at their reset
+=====  ========================================================  =======  ==========================
+Edge   Ports                                                     Layer    Position, um
+=====  ========================================================  =======  ==========================
+west   ``clk``                                                   Metal3   y = 2,141.2
+west   ``rst_n``                                                 Metal3   y = 1,973.2
+west   ``beam_valid``, ``beam_dwell``, ``beam_data[79:0]``       Metal3   y = 1,265.0 to 1,830.4
+east   ``elem_valid``, ``elem_data[191:0]``                      Metal3   y = 947.5 to 2,117.6
+north  ``ring_out_valid``, ``ring_out_data[7:0]``                Metal2   x = 136.3 to 171.8
+north  ``ring_in_valid``, ``ring_in_data[7:0]``                  Metal2   x = 855.4 to 902.4
+north  ``ring_rst_n``, ``ring_clk``                              Metal2   x = 1,483.2 and 1,484.2
+south  ``scan_in`` and ``scan_out`` bits 20 to 24 (the top's)    Metal2   x = 20.2 to 30.7
+south  ``scan_in`` and ``scan_out`` bits 10 to 19                Metal2   x = 150.7 to 169.0
+south  ``scan_en``, ``scan_mode``                                Metal2   x = 212.2 and 213.1
+south  ``scan_in`` and ``scan_out`` bits 0 to 9                  Metal2   x = 541.4 to 559.7
+=====  ========================================================  =======  ==========================
+
+Note that ``clk`` enters on the west edge beside the top logic, not next to the keep-out.
+The clock route from the synthesizer therefore leaves the keep-out and runs around the
+block, about 5.8 mm at the shortest along the south and west edges.
+
+The supply pins are horizontal TopMetal2 straps 5 um wide, 40 for each net, at a 60 um
+pitch except for a few over the channels between partitions. ``VSS`` straps are centred
+at y = 27.56 um plus multiples of 60 um and ``VDD`` straps 10 um above them. The straps
+south of the keep-out's top edge end at x = 3,705.52 um, 2 um short of it, and the others
+run to x = 4,629.6 um. TopMetal2 carries power only, and your grid joins the block
+there.
+
+Clocks
+------
+
+========================  ===================  ============  ================================
+Clock and port            ``func``             ``shift``     Relation
+========================  ===================  ============  ================================
+``clk``                   7.299 ns (137 MHz)   40 ns         none
+``ring_clk``              40 ns (25 MHz)       40 ns         asynchronous to ``clk``
+========================  ===================  ============  ================================
+
+The block was closed with the following assumptions about what your clock synthesizer
+delivers at each clock pin. They hold for both clocks in both modes. The jitter of the
+synthesizer and of your clock route must stay within the uncertainty.
+
+=================================  ================================================
+Assumption                         Value
+=================================  ================================================
+Waveform                           rising edge at 0, 50% duty cycle
+Setup uncertainty                  0.22 ns
+Hold uncertainty                   0.05 ns
+Driver at the pin                  ``sg13g2_buf_4`` with an ideal input edge
+On-chip variation                  5% derate, early and late, on cells and nets
+=================================  ================================================
+
+The block's clock trees are deep. Every port budget below counts from the mean arrival of
+the clock at the top's registers, not from the clock pin, so your timing must see the
+block's propagated trees, or a timing model of the block that carries them, and never an
+ideal clock at the pin. The top's trees are built so that its registers are clocked one
+partition insertion delay after the partitions' clock pins.
+
+=====================  ====================  ===============  ====================  ===============
+Corner (run t05)       ``clk`` insertion,    ``clk`` skew,    ``ring_clk``          ``ring_clk``
+                       ns                    ns               insertion, ns         skew, ns
+=====================  ====================  ===============  ====================  ===============
+slow_1p08V_125C        TBD t05               TBD t05          TBD t05               TBD t05
+typ_1p20V_25C          TBD t05               TBD t05          TBD t05               TBD t05
+fast_1p32V_m40C        TBD t05               TBD t05          TBD t05               TBD t05
+=====================  ====================  ===============  ====================  ===============
+
+Insertion is the mean arrival at the top's registers after the clock pin. For the previous
+layout of the top (run t04) the sign-off run gave 4.17 ns for ``clk`` at slow_1p08V_125C,
+and the flat timing of that layout with partition p11 (run f03) gave 4.16 ns for ``clk``
+and 2.69 ns for ``ring_clk`` at slow_1p08V_125C, and 1.74 ns and 1.13 ns at
+fast_1p32V_m40C. Expect figures of that size.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain. Both are
+active low and asynchronous at the pins. In ``func`` mode every level synchronizes both
+resets itself, so you need not time them against either clock. You may assert and release
+the two resets independently.
+
+Hold each reset low for at least 8 ``ring_clk`` cycles (320 ns, 44 ``clk`` cycles). This
+covers a full handshake between the domains on the slower clock. ``rst_n`` is synchronized
+in both edges, so the ``clk`` domain enters reset two to three cycles after ``rst_n``
+falls and leaves it two to three cycles after it rises. This lets an SRAM access that is
+under way complete. ``ring_rst_n`` is asserted at once and released through two
+``ring_clk`` flops.
+
+=======================  ===================================================================
+Reset                    Effect
+=======================  ===================================================================
+``rst_n`` alone          The ``clk`` domain is cleared, its registers go to their reset
+                         values and ``elem_valid`` is low. SRAM contents are kept. The ring
+                         runs on, and every node refuses frames for its ``clk`` side. After
+                         the release the partitions reload their register copies of the
+                         weights, pulse head words and main-lobe taps from the SRAMs, and
+                         the top ignores beam samples for 64 cycles.
+``ring_rst_n`` alone     The ring nodes are cleared and a frame in flight is lost. A write
+                         that the ``clk`` side has already taken completes, and none is half
+                         done. The ``clk`` domain and the beam traffic are not affected.
+both                     Both of the above.
+=======================  ===================================================================
+
+The first transfer that a port takes after a release is counted in rising edges of the
+reset's own clock, with edge 1 the first one after the pin rises, and the pin rising at
+least a setup time before edge 1. The Mountaineer-DBF interface document, section
+Resets, gives the full rule.
+
+===================  =================  ====================  ======================  =========================
+Reset released       Port               Ignored up to edge    First taken at edge     With ``scan_mode`` high
+===================  =================  ====================  ======================  =========================
+``ring_rst_n``       ``ring_in_*``      2                     3                       taken from edge 1
+``rst_n``            ``beam_*``         66                    67                      taken from edge 65
+===================  =================  ====================  ======================  =========================
+
+After ``rst_n`` rises, a node executes frames for its ``clk`` side again once it sees that
+side out of reset, at the second ``ring_clk`` edge after ``clk`` edge 3. Earlier frames
+come back refused.
+
+Start-up
+--------
+
+The SRAM contents are not defined after power-up. The registers come up at their reset
 values, which leave peak cancellation off and every gain at 1 + 0j. A typical start-up is:
 
-#. Release both resets and wait 64 ``clk`` cycles.
+#. Release both resets. The ring takes bytes from the third ``ring_clk`` edge, and the
+   block takes beam samples from the 67th ``clk`` edge after ``rst_n`` rises.
 #. Over the ring, write the weights of every dwell that you will use into each partition
    (nodes 1 to 4), and the pulse shapes into each partition's pulse SRAM.
-#. Write the pulse shape and threshold of each iteration in each partition. Write the shape
-   before the beam stream starts, because a shape write blanks allocation for 64 cycles.
+#. Write the pulse shape and threshold of each iteration in each partition. Write the
+   shape before the beam stream starts, because a shape write blanks allocation for 64
+   cycles.
 #. Write the dwell table and its last index in node 0, and the beam gains.
 #. Start the beam stream. The first dwell strobe moves the sequencer to table entry 1.
 
-Read the status byte of every frame that you send. A frame that comes back with status bit
-1 was refused and must be sent again.
+Read the status byte of every frame that you send. A frame that comes back with status
+bit 1 was refused and must be sent again.
 
 After ``rst_n`` alone, repeat steps 3 and 4, because the registers are back at their reset
 values. The weights and pulse shapes survive in the SRAMs.
@@ -46,26 +185,222 @@ values. The weights and pulse shapes survive in the SRAMs.
 Beam stream
 -----------
 
-Send one sample every second cycle. The block accepts a phase slip without loss, and drops
-and counts a sample only when two arrive on consecutive cycles while its alignment
-register is full. Keep dwell strobes at least 4 samples apart. Element samples appear on
-``elem_data`` 285 or 286 cycles after their beam sample, on all eight elements at once.
+Send one sample every second cycle. The block accepts a phase slip without loss. It drops
+and counts a sample only when one arrives while its alignment register is full and not
+being emptied, which happens when samples arrive on consecutive cycles. Keep dwell strobes
+at least 4 samples apart. Element samples appear on ``elem_data`` 285 or 286 cycles after
+their beam sample, on all eight elements at once.
 
-Physical integration
---------------------
+Timing at the ports
+-------------------
 
-The block is a rectangle of about 2:1 whose south-east corner, a fifth of the width by two
-fifths of the height, is kept free of cells and routing on every layer for the clock
-synthesizer. Beam pins are on the west edge, element outputs on the east edge above the
-corner, ring pins on the north edge and scan pins on the south edge. Connect power to the
-TopMetal2 supply pins. The top level routes signals up to TopMetal1.
+The top's constraints give every port a budget against its clock. An input's maximum is
+the latest time at which the signal may reach the pin, and its minimum the earliest time
+at which it may change, both counted from the mean clock arrival at the top's registers.
+An output's maximum is the time that your receiving logic needs ahead of the next edge,
+and its minimum the time for which it needs the data held after the edge, from the same
+reference. The functional budgets also stand in ``shift`` mode.
 
-Scan
-----
+===================================================  =====  ============  ========  ========
+Ports                                                Dir    Clock         Min, ns   Max, ns
+===================================================  =====  ============  ========  ========
+``beam_valid``, ``beam_data``, ``beam_dwell``        in     ``clk``       0.0       4.0
+``elem_valid``, ``elem_data``                        out    ``clk``       0.0       2.9
+``ring_in_valid``, ``ring_in_data``                  in     ``ring_clk``  0.0       18.0
+``ring_out_valid``, ``ring_out_data``                out    ``ring_clk``  0.0       18.0
+``scan_in`` bits other than 4, 9, 14, 19 and 24      in     ``clk``       0.0       0.5
+``scan_in`` bits 4, 9, 14, 19 and 24                 in     ``ring_clk``  0.0       0.5
+``scan_out`` bits other than 4, 9, 14, 19 and 24     out    ``clk``       0.0       0.5
+``scan_out`` bits 4, 9, 14, 19 and 24                out    ``ring_clk``  0.0       0.5
+``scan_en``                                          in     ``clk``       0.0       0.5
+``scan_mode``                                        in     ``clk``       0.0       0.5
+===================================================  =====  ============  ========  ========
 
-``scan_in`` and ``scan_out`` are 25 bits wide: five chains for each partition and five for
-the top. ``scan_mode`` high bypasses the reset synchronizers, so the resets are then
-controlled from the ports. ``scan_en`` high shifts the chains and opens every clock gate.
+Every input is driven as by an ``sg13g2_buf_4`` (the clock pins too), and every output
+sees 20 fF. If your driver is weaker or your load larger, time the block with your own
+figures.
 
-The chains are not stitched yet in this version of the block, and every ``scan_out`` bit
-is driven low.
+``scan_en`` is held low in ``func`` and timed only in ``shift``, where it also reaches the
+``ring_clk`` chains. The constraints bound that path to 39.78 ns, one shift period less the
+setup uncertainty, since the tester changes ``scan_en`` only with both clocks stopped for
+one shift period. ``scan_mode`` is constant in both modes and is never timed.
+
+The resets carry a bound instead of a budget. Their paths inside the block, from the pin
+to every level's synchronizer, are bounded to 3.0 ns in ``func``, so that all levels leave
+reset within one ``clk`` cycle of each other, and to 10.0 ns in ``shift``, where they
+bypass the synchronizers. Crossings between ``clk`` and ``ring_clk`` inside the block are
+bounded to 7.0 ns. Each passes a two-flop synchronizer or is a hold register that a
+synchronized request or acknowledge qualifies.
+
+Partition budgets
+-----------------
+
+The partition is closed against one constraint set, which holds for all four instances.
+Its budgets count from the mean clock arrival at the partition's registers. They were
+estimated from the floorplan first and revised once from flat timing of the signed-off
+layouts of both levels (run f03, partition p11 and top t04). Each maximum is the latest
+figure of any instance plus about 0.3 ns for the top's reclose, and each minimum the
+earliest figure less at least 0.04 ns. The partition constraint set is frozen at this
+revision, and runs p12 and t05 are built against it.
+
+==============  ==============  ==============  =========================  ============================================
+Ports           Before, ns      After, ns       Run f03, ns                Margin kept
+==============  ==============  ==============  =========================  ============================================
+``beam_*``      0.05 to 2.0     0.0 to 2.5      0.054 to 2.174             0.33 late for the top's reclose, 0.054 early
+``elem_*``      0.0 to 3.9      0.0 to 4.4      0.115 to 4.121             0.28 late, 0.115 early
+``tlm_*``       0.0 to 2.0      -0.2 to 2.0     -0.120 to 1.445            0.08 early, since the top's counters are
+                                                                           clocked up to 0.23 ns after the partitions
+``ring_in_*``   0.05 to 18.0    0.0 to 18.0     0.038 to 3.450             0.038 early, the ring period leaves 14 ns late
+``ring_out_*``  0.0 to 18.0     unchanged       0.335 to 3.631             inside the budget
+``scan_in*``    0.05 to 2.0     0.0 to 3.5      0.098 to 3.213             0.29 late, 0.098 early
+``scan_out*``   0.0 to 2.0      0.0 to 3.2      0.121 to 2.857             0.34 late, 0.121 early
+``scan_en``     0.05 to 2.0     0.05 to 6.0     0.308 to 5.534             0.47 late against the 40 ns shift period
+``scan_mode``   0.05 to 2.0     unchanged       no path                    constant in every mode
+reset bound     3.0 and 10.0    unchanged       2.221 (top's share)        0.28 ns of setup slack to the synchronizer
+==============  ==============  ==============  =========================  ============================================
+
+``beam_*`` includes ``beam_dwell_next``. The run f03 column is the worst figure over the
+four instances, both modes and both corners. For an output it is the time that the top
+needs after the partition's mean clock edge, so a negative minimum (``tlm_*``) means that
+the top needs the output held past the edge. ``scan_en`` is timed only in ``shift``. Its
+f03 figure came from a top-level tree that no mode timed, because the partition's timing
+models then had no ``scan_en`` arcs, and the models now carry them. The reset bound is
+3.0 ns in ``func`` and 10.0 ns in ``shift``.
+
+The instances that bind each figure in run f03:
+
+==============  ===================  ===================
+Ports           Maximum              Minimum
+==============  ===================  ===================
+``beam_*``      ``u_partition3``     ``u_partition0``
+``elem_*``      ``u_partition3``     ``u_partition1``
+``tlm_*``       ``u_partition3``     ``u_partition1``
+``ring_in_*``   ``u_partition2``     ``u_partition0``
+``ring_out_*``  ``u_partition1``     ``u_partition3``
+``scan_in*``    ``u_partition0``     ``u_partition3``
+``scan_out*``   ``u_partition1``     ``u_partition3``
+``scan_en``     ``u_partition1``     ``u_partition3``
+reset bound     ``u_partition3``
+==============  ===================  ===================
+
+Flat timing of the closing layouts against the frozen set:
+
+=================  ================  ===============  ================================
+Mode and corner    Setup worst, ns   Hold worst, ns   Worst slack at a partition port
+=================  ================  ===============  ================================
+func slow          TBD f04           TBD f04          TBD f04
+func fast          TBD f04           TBD f04          TBD f04
+shift slow         TBD f04           TBD f04          TBD f04
+shift fast         TBD f04           TBD f04          TBD f04
+=================  ================  ===============  ================================
+
+Power and IR drop
+-----------------
+
+The static IR-drop limit of 3% a rail is shared between the levels, since their drops
+add. The top takes 1.0% from its TopMetal2 pins to the partitions' TopMetal1 supply pins,
+and the partition takes 2.0% from those pins to its cells. The figures are static and take
+the supply as ideal on every pin shape, so connect your grid to all of the block's
+straps.
+
+=====================  ========  ==================  ==================
+Level                  Share     ``VDD`` drop        ``VSS`` drop
+=====================  ========  ==================  ==================
+top                    1.0%      TBD t05             TBD t05
+partition              2.0%      TBD p12             TBD p12
+both, summed           3.0%      TBD t05             TBD t05
+=====================  ========  ==================  ==================
+
+The power is that of the testbench's sustained workload run, at the full input rate.
+
+=====================================  ==================
+Figure                                 Value
+=====================================  ==================
+Both levels                            TBD t05
+Each partition                         TBD p12
+The top's clock trees                  TBD t05
+=====================================  ==================
+
+Antennas
+--------
+
+The partition's abstract carries no antenna figures, so neither your router nor your
+antenna check can see the gates behind the partitions' pins. The block protects them
+itself when it is routed. Every level puts an ``sg13g2_antennanp`` diode beside the first
+gate of each input pin, and the top also puts one beside each gate that a partition
+output drives. After that the router repairs the remaining antenna violations on its
+global routes and in up to three rounds after detailed routing.
+
+Sign-off's antenna check, OpenROAD's check_antennas by the technology LEF's rules, finds
+no net over the limit in the partition of run p12 and the top of run t04 (TBD t05 for the
+top). At the top it notes that it cannot judge the partitions' inputs, for want of gate
+areas in the abstract. The kit's KLayout antenna deck is not part of sign-off's DRC.
+
+Test modes and scan
+-------------------
+
+=========  ===============  ===============================================================
+Mode       ``scan_mode``    ``scan_en``
+=========  ===============  ===============================================================
+``func``   low              low
+``shift``  high             high to shift, low to capture, both clocks at 40 ns
+=========  ===============  ===============================================================
+
+In ``func`` mode, tie or drive ``scan_mode`` and ``scan_en`` low, since the constraints
+hold both at 0. ``scan_mode`` high bypasses the reset synchronizers, so the resets are
+then controlled from the pins, and the tester must hold them steady while it clocks.
+``scan_en`` high shifts the chains and opens every clock gate. Change ``scan_en`` only
+with both clocks stopped for one shift period, as the constraints assume.
+
+No SRAM enable is held off by ``scan_mode`` or ``scan_en``, so a scan test can write SRAM
+words. Write the weights and pulse shapes again after a scan test.
+
+The block has 25 chains. Each chain starts at its ``scan_in`` bit and ends at the
+``scan_out`` bit with the same index, and each runs on one clock and one edge. Bits
+5k to 5k + 4 belong to ``u_partition<k>`` and bits 20 to 24 to the top's own flops. No
+chain mixes ``clk`` and ``ring_clk`` flops, and none ends on a synchronizer's first stage.
+The lengths are from the scan check of runs p12 and t05, and are the same as in runs p11
+and t04.
+
+===============================  ==================================  ============  ======================
+``scan_in`` and ``scan_out``     Flops                               Clock         Flops per chain
+===============================  ==================================  ============  ======================
+5k, 5k + 1, 5k + 2, 5k + 3       ``u_partition<k>``, k = 0 to 3      ``clk``       876, 877, 877, 877
+5k + 4                           ``u_partition<k>``, k = 0 to 3      ``ring_clk``  117
+20, 21, 22, 23                   top                                 ``clk``       804 each
+24                               top                                 ``ring_clk``  86
+===============================  ==================================  ============  ======================
+
+The chains hold 17,798 flops in all. The longest has 877 flops, so a full load takes 877
+shift cycles (35.08 us at 40 ns). A shift simulation of the routed netlists of runs t04
+and p11 passed a pattern through all 25 chains with no wrong or unknown bit. For the
+netlists of runs t05 and p12 it is TBD t05.
+
+Not run or not checked
+----------------------
+
+- The figures marked ``TBD`` have not been measured on the closing layouts.
+- No single ``make signoff`` from a clean checkout has been recorded for these layouts.
+- Only two modes are timed: ``func`` with ``scan_mode`` low, and ``shift`` at 40 ns.
+  Capture at the functional clock with ``scan_mode`` high is not timed.
+- No test patterns or fault coverage are produced. The scan chains are checked by
+  tracing them in the database and by the shift simulation only.
+- Sign-off's equivalence check compares the levels with ``scan_en`` low and leaves the
+  ``scan_out`` bits out, and its crossing check does not search along the scan chains.
+- A stricter copy of the kit's antenna deck, in which a diode counts only on the gate's
+  own net segment, was run once on the GDS of run t04. It found two gates just inside
+  ``u_partition3``'s west edge at a ratio of 207.3 against 200. Run record t04 states that
+  the kit's own deck passes them, but no log of that run is kept, and neither deck has
+  been run on t05.
+- The IR drop is static with ideal supplies at the pins. Dynamic drop was not analysed.
+- The power comes from activity of a simulation without cell delays, so glitch power is
+  left out.
+- DRC leaves out the kit's extra rules, as for a design of over 10,000 cells, and does not
+  check density. DRC and LVS treat the SRAMs as black boxes.
+- Sign-off reads the OpenROAD flow's copy of the kit's cell library (revision 0.1.3),
+  while the flow implements against the kit's own (revision 0.1.4), which makes the flow's
+  paths about 4% slower. The partition's timing models are written with sign-off's cell
+  views.
+- The kit's fast view of the SRAMs is characterized at 1.32 V and -55 C, while the cells'
+  fast corner is at 1.32 V and -40 C. The flow and the partition's fast timing model
+  pair the two as one fast corner.
