@@ -118,6 +118,7 @@ foreach net [$block getNets] {
 
 if {[llength $block_modules]} {
   feed_block_clocks $block_clock_pins
+  align_port_registers
 }
 
 set_propagated_clock [all_clocks]

@@ -612,3 +612,61 @@ proc feed_block_clocks {detached} {
     }
   }
 }
+
+# Pad the leaves of early port registers
+# Sign-off holds the registers on port paths within 0.5 ns of the clock's mean arrival.
+# A subtree is balanced on its mean, so an ungated register beside a large gated group
+# can come early: in run t05 u_beam_input.overrun_reg came 0.63 ns before the mean.
+# Each leaf that clocks a port register more than port_register_window early is padded
+# to the mean.
+proc align_port_registers {} {
+  global port_register_window feed_pad_buffer feed_pad_delay
+  set block [ord::get_db_block]
+  update_arrivals
+  set inputs {}
+  foreach port [all_inputs -no_clocks] {
+    if {[get_name $port] ni {rst_n ring_rst_n}} {
+      lappend inputs $port
+    }
+  }
+  set port_cells [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+    [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]]
+  foreach clock [all_clocks] {
+    set clock_name [get_name $clock]
+    set times {}
+    foreach pin [get_pins -quiet [all_registers -clock $clock_name -clock_pins]] {
+      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+      dict set times [get_full_name $pin] [arrival_ns [get_full_name $pin]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[dict values $times]] / [dict size $times]}]
+    set early {}
+    set late 0
+    foreach cell [get_cells -quiet $port_cells] {
+      foreach pin [get_pins -quiet -of_objects $cell] {
+        set name [get_full_name $pin]
+        if {![dict exists $times $name]} continue
+        set offset [expr {[dict get $times $name] - $mean}]
+        if {$offset > $port_register_window} {
+          incr late
+        }
+        if {$offset >= -$port_register_window} continue
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+          error "port register $name: its clock driver takes no pad"
+        }
+        set leaf [$driver getInst]
+        if {![dict exists $early $leaf] || $offset < [dict get $early $leaf]} {
+          dict set early $leaf $offset
+        }
+      }
+    }
+    set pads 0
+    dict for {leaf offset} $early {
+      set count [expr {max(1, int(floor(-$offset / $feed_pad_delay + 0.5)))}]
+      pad_ahead $leaf $count $feed_pad_buffer tree_$clock_name
+      incr pads $count
+    }
+    puts [format "Clock %s: mean %.3f ns, %d port register leaves padded with %d pads, %d port registers late" \
+      $clock_name $mean [dict size $early] $pads $late]
+  }
+}

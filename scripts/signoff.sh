@@ -28,15 +28,21 @@ if ! make finish-partition views-partition FLOW_THREADS="$threads"; then
     echo "signoff: dbf_partition build FAILED"
     exit 1
 fi
-signoff run signoff/dbf_partition.toml 2>&1 | tee build/signoff_dbf_partition.log
-verdict dbf_partition build/signoff_dbf_partition.log
+# Judge the partition while the top is built on its views
+echo "signoff: judging dbf_partition in the background, log in build/signoff_dbf_partition.log"
+signoff run signoff/dbf_partition.toml -j "${SIGNOFF_JOBS:-4}" > build/signoff_dbf_partition.log 2>&1 &
+partition_run=$!
 
 # Build and judge the top on the partition's views
 echo "signoff: building dbf_top to GDS"
 if ! make finish-top FLOW_THREADS="$threads"; then
     echo "signoff: dbf_top build FAILED"
+    wait $partition_run
     exit 1
 fi
+wait $partition_run
+tail -n 3 build/signoff_dbf_partition.log
+verdict dbf_partition build/signoff_dbf_partition.log
 signoff run signoff/dbf_top.toml 2>&1 | tee build/signoff_dbf_top.log
 verdict dbf_top build/signoff_dbf_top.log
 

@@ -150,6 +150,10 @@ set feed_pad_buffer sg13g2_buf_2
 set feed_pad_delay 0.08
 # Half a pad's delay
 set feed_tolerance 0.05
+# Leaves of port registers more than this far ahead of the clock's mean arrival are padded,
+# against sign-off's 0.5 ns, which leaves room for the step from placement estimates to
+# extraction
+set port_register_window 0.3
 # No SRAM is placed at the top; the route stage's far-input rule needs its figures all the same
 set sram_input_reach 100
 set sram_input_buffer sg13g2_buf_2
