@@ -17,6 +17,7 @@ help:
 	@echo "make views-partition the partition's abstract and timing models for the top"
 	@echo "make finish-top      the top level through routing to its GDS"
 	@echo "make signoff         both levels to GDS, the sign-off command and the own checks"
+	@echo "make handoff         the checked hand-off views for chip integration (after make signoff)"
 
 # Continuous integration
 ci:
@@ -369,3 +370,91 @@ flat-timing-bad:
 	grep -qx "FLAT ERROR: partition parasitics $(FLAT_BAD_CASES)/absent.spef is missing" $(FLAT_BAD)/missing/flat.log
 	grep -q "^FLAT ERROR: .*/ports.txt: cannot read 'PORT u_partition0 beam_data\[0\]" $(FLAT_BAD)/session.log
 	@echo "FLAT BAD INPUTS REJECTED"
+
+# Hand-off views for chip integration
+# The views are built from the final databases, the partition's views, both sign-off runs
+# and the flat timing run, which must all be in place: the target has no prerequisite, so
+# that it never rebuilds a flow stage. HANDOFF_REPEAT names a second folder that is built
+# again and compared with the first, file for file.
+.PHONY: handoff handoff-bad
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_REPEAT ?=
+HANDOFF_BUDGETS ?= doc/integration.rst
+HANDOFF_THREADS ?= 4
+HANDOFF_RUN = BUILD=$(BUILD) FLAT=$(FLAT) HANDOFF_BUDGETS=$(HANDOFF_BUDGETS) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+  PYTHON=$(PYTHON) scripts/handoff.sh
+handoff:
+	HANDOFF=$(HANDOFF) $(HANDOFF_RUN)
+	$(if $(HANDOFF_REPEAT),HANDOFF=$(HANDOFF_REPEAT) $(HANDOFF_RUN))
+	$(if $(HANDOFF_REPEAT),$(PYTHON) scripts/check_handoff.py compare $(HANDOFF) $(HANDOFF_REPEAT))
+
+# Each hand-off check on bad inputs made from a built hand-off folder, where the target
+# passes only if every check fails with its own message
+HANDOFF_BAD := $(HANDOFF)_bad
+HANDOFF_WORK := $(HANDOFF)_work
+HANDOFF_BAD_CASES := tests/cases/handoff_bad
+HANDOFF_LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+HANDOFF_SLOW := slow_1p08V_125C
+handoff-bad:
+	test -s $(HANDOFF)/SHA256SUMS || { echo "no hand-off folder $(HANDOFF): run make handoff first"; exit 1; }
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	sed -f $(HANDOFF_BAD_CASES)/abstract.sed $(HANDOFF)/dbf_partition/dbf_partition.lef > $(HANDOFF_BAD)/dbf_partition.lef
+	$(PYTHON_EXE) scripts/check_abstract.py --lef $(HANDOFF_BAD)/dbf_partition.lef \
+	  --facts $(HANDOFF_WORK)/facts/dbf_partition.txt > $(HANDOFF_BAD)/abstract.log \
+	  && { echo "the broken abstract passed"; exit 1; }; tail -n 1 $(HANDOFF_BAD)/abstract.log
+	awk -f $(HANDOFF_BAD_CASES)/model.awk $(HANDOFF)/dbf_partition/dbf_partition_$(HANDOFF_SLOW).lib > $(HANDOFF_BAD)/model.lib
+	$(PYTHON) scripts/check_model.py --model $(HANDOFF_BAD)/model.lib --arcs $(HANDOFF_WORK)/arcs/dbf_partition_slow.txt \
+	  --tolerance-ps 2 > $(HANDOFF_BAD)/model.log && { echo "the shifted model passed"; exit 1; }; \
+	  tail -n 1 $(HANDOFF_BAD)/model.log
+	$(PYTHON) scripts/check_model.py --model $(HANDOFF)/dbf_partition/dbf_partition_fast_1p32V_m40C.lib \
+	  --arcs $(HANDOFF_WORK)/arcs/dbf_partition_slow.txt --tolerance-ps 2 > $(HANDOFF_BAD)/corner.log \
+	  && { echo "the fast model passed at the slow corner"; exit 1; }; tail -n 1 $(HANDOFF_BAD)/corner.log
+	$(PYTHON_EXE) $(HANDOFF_BAD_CASES)/break_gds.py $(HANDOFF)/dbf_partition/dbf_partition.gds $(HANDOFF_BAD)/dbf_partition.gds
+	$(PYTHON_EXE) scripts/check_gds.py --gds $(HANDOFF_BAD)/dbf_partition.gds --facts $(HANDOFF_WORK)/facts/dbf_partition.txt \
+	  --map $(HANDOFF_LAYER_MAP) > $(HANDOFF_BAD)/gds.log && { echo "the broken GDS passed"; exit 1; }; \
+	  tail -n 1 $(HANDOFF_BAD)/gds.log
+	$(PYTHON_EXE) scripts/check_gds.py --gds $(HANDOFF)/dbf_top/dbf_top.gds --facts $(HANDOFF_WORK)/facts/dbf_top.txt \
+	  --map $(HANDOFF_LAYER_MAP) --cell dbf_partition=$(HANDOFF_BAD)/dbf_partition.gds > $(HANDOFF_BAD)/top_gds.log \
+	  && { echo "the top passed against the broken partition"; exit 1; }; tail -n 1 $(HANDOFF_BAD)/top_gds.log
+	$(PYTHON) scripts/check_handoff.py spef $(HANDOFF)/dbf_partition/dbf_partition_fast_1p32V_m40C.spef \
+	  $(BUILD)/signoff/dbf_partition/parasitics/$(HANDOFF_SLOW).spef 1.12 > $(HANDOFF_BAD)/corner_spef.log \
+	  && { echo "the fast parasitics passed as the slow"; exit 1; }; tail -n 1 $(HANDOFF_BAD)/corner_spef.log
+	awk -f tests/cases/flat_bad/drop_net.awk $(HANDOFF)/dbf_partition/dbf_partition_$(HANDOFF_SLOW).spef > $(HANDOFF_BAD)/dropped.spef
+	$(PYTHON) scripts/check_handoff.py spef $(HANDOFF_BAD)/dropped.spef \
+	  $(BUILD)/signoff/dbf_partition/parasitics/$(HANDOFF_SLOW).spef 1.12 > $(HANDOFF_BAD)/dropped_spef.log \
+	  && { echo "the parasitics with a net dropped passed"; exit 1; }; tail -n 1 $(HANDOFF_BAD)/dropped_spef.log
+	$(PYTHON) scripts/check_handoff.py budgets $(HANDOFF_BAD_CASES)/integration.rst $(HANDOFF_BAD)/budgets.rst \
+	  > $(HANDOFF_BAD)/budgets.log && { echo "the notes without the revision passed"; exit 1; }; \
+	  tail -n 1 $(HANDOFF_BAD)/budgets.log
+	cp -r $(HANDOFF)/flat $(HANDOFF_BAD)/flat
+	sed -i 's/^TOP_PARASITICS extracted$$/TOP_PARASITICS estimated/' $(HANDOFF_BAD)/flat/func_fast/summary.txt
+	$(PYTHON) scripts/check_handoff.py flat $(HANDOFF_BAD)/flat > $(HANDOFF_BAD)/flat.log \
+	  && { echo "the flat run on estimated parasitics passed"; exit 1; }; tail -n 1 $(HANDOFF_BAD)/flat.log
+	mkdir -p $(HANDOFF_BAD)/first $(HANDOFF_BAD)/second
+	cp $(HANDOFF)/SHA256SUMS $(HANDOFF_BAD)/first/SHA256SUMS
+	sed '1s/^./x/' $(HANDOFF)/SHA256SUMS > $(HANDOFF_BAD)/second/SHA256SUMS
+	$(PYTHON) scripts/check_handoff.py compare $(HANDOFF_BAD)/first $(HANDOFF_BAD)/second > $(HANDOFF_BAD)/compare.log \
+	  && { echo "two different listings compared equal"; exit 1; }; tail -n 1 $(HANDOFF_BAD)/compare.log
+	DATABASE=$(HANDOFF_BAD)/absent.odb FACTS=$(HANDOFF_BAD)/absent_facts.txt \
+	  openroad -no_init -exit scripts/check_layout_facts.tcl > $(HANDOFF_BAD)/facts.log \
+	  && { echo "the facts of a missing database were written"; exit 1; }; tail -n 1 $(HANDOFF_BAD)/facts.log
+	LEVEL=dbf_partition CORNER=slow DATABASE=$(BUILD)/dbf_partition/7_final.odb SPEF=$(HANDOFF_BAD)/absent.spef \
+	  ARCS=$(HANDOFF_BAD)/absent_arcs.txt openroad -no_init -exit scripts/check_model_arcs.tcl > $(HANDOFF_BAD)/arcs.log \
+	  && { echo "arcs were timed without parasitics"; exit 1; }; tail -n 1 $(HANDOFF_BAD)/arcs.log
+	grep -q "pin beam_data\[0\] has rectangles" $(HANDOFF_BAD)/abstract.log
+	grep -q "TopMetal1 holds shapes in the database but has no obstruction" $(HANDOFF_BAD)/abstract.log
+	grep -q "beam_data\[0\] setup_rising to clk (rise): model .* +5.0 ps" $(HANDOFF_BAD)/model.log
+	grep -q "ring_in_valid hold_rising to ring_clk (rise): the level times it, the model has no such arc" $(HANDOFF_BAD)/model.log
+	grep -q "^MODEL FAIL" $(HANDOFF_BAD)/corner.log
+	grep -q "pin beam_data\[0\] has no label" $(HANDOFF_BAD)/gds.log
+	grep -q "is in the database only" $(HANDOFF_BAD)/gds.log
+	grep -q "cell dbf_partition differs from the top cell of" $(HANDOFF_BAD)/top_gds.log
+	grep -q "has '\*C_UNIT 0.88 PF', not '\*C_UNIT 1.12 PF'" $(HANDOFF_BAD)/corner_spef.log
+	grep -q "dropped.spef differs from .* at line" $(HANDOFF_BAD)/dropped_spef.log
+	grep -q "has no section on budgets with a table of old and new budgets" $(HANDOFF_BAD)/budgets.log
+	grep -q "func_fast/summary.txt gives TOP_PARASITICS estimated, not extracted" $(HANDOFF_BAD)/flat.log
+	grep -q "1 of .* files differ" $(HANDOFF_BAD)/compare.log
+	grep -qx "FACTS ERROR: database $(HANDOFF_BAD)/absent.odb is missing" $(HANDOFF_BAD)/facts.log
+	grep -qx "ARCS ERROR: $(HANDOFF_BAD)/absent.spef is missing" $(HANDOFF_BAD)/arcs.log
+	@echo "HANDOFF BAD INPUTS REJECTED"
