@@ -380,7 +380,7 @@ supply pins at least three times per net. The supply pins are the TopMetal1 stra
 The top stacks the four strips with channels of at most 30 um (29.5 um before the strips
 snap to the 0.42 um track grid) and 40 um at the north and south edges. Its height is that
 stack rounded up to whole rows (2,317.14 um) and its width twice the height, rounded up to
-the 0.48 um grid (4,634.40 um). Both are fixed in the top's settings (10,738,477 um2), and
+the 0.48 um grid (4,634.40 um). Both are fixed in the top's settings (10,738,554 um2), and
 the floorplan stage stops if the partition's abstract no longer fits the stack:
 
 ==========================================  ===================================
@@ -429,8 +429,8 @@ Ports                  Min, ns     Max, ns     Binding instance in run f03
 ``tlm_*``              -0.2        2.0         ``u_partition3`` max, ``u_partition1`` min
 ``ring_in_*``          0.0         18.0        ``u_partition2`` max, ``u_partition0`` min
 ``ring_out_*``         0.0         18.0        ``u_partition1`` max, ``u_partition3`` min
-``scan_in*``           0.0         3.5         ``u_partition1`` max, ``u_partition3`` min
-``scan_out*``          0.0         3.2         ``u_partition1`` max, ``u_partition1`` min
+``scan_in*``           0.0         3.5         ``u_partition0`` max, ``u_partition3`` min
+``scan_out*``          0.0         3.2         ``u_partition1`` max, ``u_partition3`` min
 ``scan_en``            0.05        6.0         ``u_partition1`` max, shift mode only
 ``scan_mode``          0.05        2.0         held constant in every mode, no path
 =====================  ==========  ==========  ==================================================
@@ -438,21 +438,21 @@ Ports                  Min, ns     Max, ns     Binding instance in run f03
 The revision, group by group, with the flat figure that drove it (worst over the four
 instances, both modes and both corners):
 
-=============  ==============  ==============  =========================  ============================================
-Ports          Before, ns      After, ns       Run f03, ns                Margin kept
-=============  ==============  ==============  =========================  ============================================
-``beam_*``     0.05 to 2.0     0.0 to 2.5      0.054 to 2.174             0.33 late for the top's reclose, 0.054 early
-``elem_*``     0.0 to 3.9      0.0 to 4.4      0.115 to 4.121             0.28 late, 0.115 early
-``tlm_*``      0.0 to 2.0      -0.2 to 2.0     -0.120 to 1.445            0.08 early, since the top's counters are
-                                                                          clocked up to 0.23 ns after the partitions
-``ring_in_*``  0.05 to 18.0    0.0 to 18.0     0.038 to 3.450             0.038 early, the ring period leaves 14 ns late
-``ring_out_*`` 0.0 to 18.0     unchanged       0.335 to 3.631             inside the budget
-``scan_in*``   0.05 to 2.0     0.0 to 3.5      0.098 to 3.213             0.29 late, 0.098 early
-``scan_out*``  0.0 to 2.0      0.0 to 3.2      0.121 to 2.857             0.34 late, 0.121 early
-``scan_en``    0.05 to 2.0     0.05 to 6.0     0.308 to 5.534             0.47 late against the 40 ns shift period
-``scan_mode``  0.05 to 2.0     unchanged       no path                    constant in every mode
-reset bound    3.0 and 10.0    unchanged       2.221 (top's share)        0.28 ns of setup slack to the synchronizer
-=============  ==============  ==============  =========================  ============================================
+==============  ==============  ==============  =========================  ============================================
+Ports           Before, ns      After, ns       Run f03, ns                Margin kept
+==============  ==============  ==============  =========================  ============================================
+``beam_*``      0.05 to 2.0     0.0 to 2.5      0.054 to 2.174             0.33 late for the top's reclose, 0.054 early
+``elem_*``      0.0 to 3.9      0.0 to 4.4      0.115 to 4.121             0.28 late, 0.115 early
+``tlm_*``       0.0 to 2.0      -0.2 to 2.0     -0.120 to 1.445            0.08 early, the top's counters being clocked
+                                                                           up to 0.23 ns after the partitions
+``ring_in_*``   0.05 to 18.0    0.0 to 18.0     0.038 to 3.450             0.038 early, the ring period leaves 14 ns late
+``ring_out_*``  0.0 to 18.0     unchanged       0.335 to 3.631             inside the budget
+``scan_in*``    0.05 to 2.0     0.0 to 3.5      0.098 to 3.213             0.29 late, 0.098 early
+``scan_out*``   0.0 to 2.0      0.0 to 3.2      0.121 to 2.857             0.34 late, 0.121 early
+``scan_en``     0.05 to 2.0     0.05 to 6.0     0.308 to 5.534             0.47 late against the 40 ns shift period
+``scan_mode``   0.05 to 2.0     unchanged       no path                    constant in every mode
+reset bound     3.0 and 10.0    unchanged       2.221 (top's share)        0.28 ns of setup slack to the synchronizer
+==============  ==============  ==============  =========================  ============================================
 
 For an output, the flat figure is the time that the top needs after the partition's
 mean clock edge, so a negative minimum (``tlm_*``) means that the top needs the output held

@@ -1,5 +1,5 @@
 f03: flat timing of runs p11 and t04, the two flat-only misses at their cause
-============================================================================
+=============================================================================
 
 Run f02 found two whole-design misses where each level alone passes sign-off: setup
 -0.106 ns inside ``u_partition0`` (``u_beamformer.beams_held[43]_reg`` to

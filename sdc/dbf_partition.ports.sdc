@@ -51,8 +51,9 @@ set_output_delay {*}$ring -max 18.0 $ring_outputs
 set_output_delay {*}$ring -min 0.0 $ring_outputs
 
 # Scan
-# Chains 0 to 3 run on clk and chain 4 on ring_clk. u_partition1 binds the maxima (3.213 ns
-# in and 2.857 ns out, at slow) and u_partition3 the input minimum (0.098 ns at fast). The
+# Chains 0 to 3 run on clk and chain 4 on ring_clk. u_partition0 binds the input maximum
+# (3.213 ns at slow), u_partition1 the output maximum (2.857 ns) and u_partition3 the
+# input minimum (0.098 ns at fast). The
 # budgets fit the functional period too, so the same figures serve both modes.
 set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
