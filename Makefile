@@ -226,7 +226,22 @@ own-checks:
 	MAKE="$(MAKE)" BUILD=$(BUILD) scripts/own_checks.sh
 
 # Each own check on a bad input, where every target passes only if its check fails
-own-checks-bad: latency-bad ir-levels-bad sram-resets-bad floorplan-top-bad
+own-checks-bad: latency-bad ir-levels-bad sram-resets-bad floorplan-top-bad bench-bad
+
+# Bench checks on bad inputs: the loop run with the wrong spacing and both benches with the
+# ring reset synchronizer's mutant, each of which must fail
+BENCH_BAD := $(BUILD)/bench_bad
+BENCH_BAD_MODELS := $(FOURSTATE_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(FOURSTATE_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(FOURSTATE_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v $(FOURSTATE_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+.PHONY: bench-bad ring-taken-proof
+bench-bad:
+	mkdir -p $(BENCH_BAD)
+	cat $(BENCH_BAD_MODELS) tests/bench_bad/clock_gate_model.sv > $(BENCH_BAD)/models.sv
+	MODELS=$(BENCH_BAD)/models.sv tests/bench_bad/run.sh $(BENCH_BAD)
+
+# The ring node's frame flag survivor, proved harmless under the specified answer time
+ring-taken-proof:
+	tests/ring_taken/prove.sh $(abspath $(BUILD))/ring_taken
 
 # Latency from beam input to every element, and the dwell switch, in Icarus
 LATENCY := $(BUILD)/latency

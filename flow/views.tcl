@@ -23,9 +23,20 @@ foreach lib [macro_libs $corner] {
 }
 read_db $out/7_final.odb
 
+# Read the constraints without input drivers, which the model would add to every arc
+rename set_driving_cell set_driving_cell_unused
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+foreach file $sdc_func {
+  read_sdc $file
+}
+set_propagated_clock [all_clocks]
+
 # Scale the extracted capacitance to the corner
 # Sign-off spreads the nominal extraction by corner, at 1.12 times the capacitance for
-# slow and 0.88 for fast, with resistance unchanged
+# slow and 0.88 for fast, with resistance unchanged. The parasitics are read after the
+# constraints, since a load set after them is timed wrongly until they are read again
+# (92 ps late on every output arc at slow).
 set spread [dict get {slow 1.12 typ 1 fast 0.88} $corner]
 set nominal [open $out/7_final.spef]
 set scaled [open $out/7_final_$corner.spef w]
@@ -43,15 +54,6 @@ if {![info exists spread_written]} {
   exit 1
 }
 read_spef $out/7_final_$corner.spef
-
-# Read the constraints without input drivers, which the model would add to every arc
-rename set_driving_cell set_driving_cell_unused
-proc set_driving_cell {args} {}
-set ::clock_tree_built 1
-foreach file $sdc_func {
-  read_sdc $file
-}
-set_propagated_clock [all_clocks]
 
 # Free scan_en, as the flow's repair does, so that the model carries its arcs
 unset_case_analysis [get_ports scan_en]
