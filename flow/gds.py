@@ -57,6 +57,9 @@ if vias == 0:
     print("gds: ERROR no via cells, so the LEF vias were not read")
     errors += 1
 
-final.write(out)
+# Write without dates, so that a rebuild gives the same bytes
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+final.write(out, save_options)
 print("gds: wrote", out, "with", final.cells(), "cells,", vias, "vias and", errors, "errors")
 sys.exit(1 if errors else 0)
