@@ -192,15 +192,6 @@ proc medoid {items} {
   return $best
 }
 
-# The point of least greatest distance to a list {name x y}, in the L1 metric
-proc center {items} {
-  set us [lmap item $items { expr {[lindex $item 1] + [lindex $item 2]} }]
-  set vs [lmap item $items { expr {[lindex $item 1] - [lindex $item 2]} }]
-  set u [expr {([tcl::mathfunc::min {*}$us] + [tcl::mathfunc::max {*}$us]) / 2.0}]
-  set v [expr {([tcl::mathfunc::min {*}$vs] + [tcl::mathfunc::max {*}$vs]) / 2.0}]
-  return [list [expr {($u + $v) / 2.0}] [expr {($u - $v) / 2.0}]]
-}
-
 # How many points of a list fall on a partition
 proc points_on_blocks {points} {
   set block [ord::get_db_block]
@@ -359,10 +350,8 @@ proc build_register_tree {clock port} {
         lappend next {}
         continue
       }
-      # A parent stands where its farthest child is nearest. At the medoid, children in the
-      # west channel hung 1.3 mm from their parent and set every subtree's padding.
       incr tree_index
-      set point [center $children]
+      set point [medoid $children]
       set buffer [add_feed_buffer tree_${clock}_node$tree_index $tree_node_buffer $source {*}$point]
       set net [[$buffer findITerm X] getNet]
       set registers {}
@@ -621,7 +610,6 @@ proc feed_block_clocks {detached} {
 # to the mean.
 proc align_port_registers {} {
   global port_register_window feed_pad_buffer feed_pad_delay
-  set block [ord::get_db_block]
   update_arrivals
   set inputs {}
   foreach port [all_inputs -no_clocks] {
