@@ -211,6 +211,61 @@ the router's count, since the kit's DRC deck has not run yet.
      - 
      - 
      - f02_flat_timing.rst
+   * - f03
+     - 2b3ad6a
+     - both, flat
+     - flat timing of p11 and t04, sign-off cell views: PASS
+     - +0.163
+     - 0.000
+     - +0.127 / +0.040
+     - 
+     - 
+     - 
+     - f03_flat_timing.rst
+   * - p12
+     - 2b3ad6a
+     - partition
+     - GDS, whole sign-off: PASS
+     - +0.272
+     - 0.000
+     - +0.310 / +0.099
+     - 0
+     - 0
+     - 560,171
+     - p12_partition_signoff.rst
+   * - t05
+     - 942c9a4
+     - top
+     - GDS, whole sign-off: FAIL (port skew 0.627 ns)
+     - +0.440
+     - 0.000
+     - +0.179 / +0.010
+     - 0
+     - 0
+     - 468,505
+     - t05_top_signoff.rst
+   * - t05m
+     - 2b3ad6a
+     - top
+     - GDS, clocks, slack and power only
+     - +0.343
+     - 0.000
+     - +0.193 / +0.058
+     - 0
+     - 0
+     - 
+     - t05_top_signoff.rst
+   * - t06
+     - 4b0226a
+     - top
+     - stopped in routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - t05_top_signoff.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.
