@@ -124,7 +124,10 @@ copy_flat() {
             copy "$flat/$session/$name" "$out/flat/$session/$name" || return 1
         done
     done
-    $python scripts/check_handoff.py flat "$out/flat"
+    $python scripts/check_handoff.py flat "$out/flat" || return 1
+    # Judge the copied sessions again, against the plan's budgets
+    $python scripts/flat_report.py --plan doc/plan.rst --out "$work/flat_verdict.rst" \
+      "$out/flat/func_slow" "$out/flat/func_fast" "$out/flat/shift_slow" "$out/flat/shift_fast"
 }
 step flat copy_flat
 
