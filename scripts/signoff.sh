@@ -29,8 +29,10 @@ if ! make finish-partition views-partition FLOW_THREADS="$threads"; then
     exit 1
 fi
 # Judge the partition while the top is built on its views
+# Both verdicts write their figures to runs/signoff.csv, which is committed with the run's
+# record, so that later runs of the same build compare against them.
 echo "signoff: judging dbf_partition in the background, log in build/signoff_dbf_partition.log"
-signoff run signoff/dbf_partition.toml -j "${SIGNOFF_JOBS:-4}" > build/signoff_dbf_partition.log 2>&1 &
+signoff run signoff/dbf_partition.toml --record -j "${SIGNOFF_JOBS:-4}" > build/signoff_dbf_partition.log 2>&1 &
 partition_run=$!
 
 # Build and judge the top on the partition's views
@@ -43,7 +45,7 @@ fi
 wait $partition_run
 tail -n 3 build/signoff_dbf_partition.log
 verdict dbf_partition build/signoff_dbf_partition.log
-signoff run signoff/dbf_top.toml 2>&1 | tee build/signoff_dbf_top.log
+signoff run signoff/dbf_top.toml --record 2>&1 | tee build/signoff_dbf_top.log
 verdict dbf_top build/signoff_dbf_top.log
 
 # Run the project's own checks
