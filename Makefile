@@ -113,7 +113,7 @@ $(TOP)/cts.stamp: flow/cts_top.tcl
 # Clock tree, routing and finish of the partition
 .PHONY: cts-partition route-partition finish-partition cts-top route-top finish-top
 .NOTINTERMEDIATE: $(BUILD)/%/5_cts.odb $(BUILD)/%/6_route.odb $(BUILD)/%/7_final.odb \
-  $(BUILD)/%/cts.stamp $(BUILD)/%/route.stamp $(BUILD)/%/finish.stamp
+  $(BUILD)/%/cts.stamp $(BUILD)/%/route.stamp $(BUILD)/%/finish.stamp $(BUILD)/%/6_eco.odb $(BUILD)/%/eco.stamp
 cts-partition: $(PARTITION)/5_cts.odb
 route-partition: $(PARTITION)/6_route.odb
 finish-partition: $(PARTITION)/final.gds
@@ -133,8 +133,15 @@ $(BUILD)/%/route.stamp: $(BUILD)/%/5_cts.odb flow/route.tcl $(FLOW_COMMON) flow/
 $(BUILD)/%/6_route.odb: $(BUILD)/%/route.stamp
 	$(FLOW_ENV) openroad -no_init -exit flow/route.tcl > $(@D)/route.log
 
+# Engineering change on the routed database: a buffer beside each gate that still breaks
+# an antenna rule
+$(BUILD)/%/eco.stamp: $(BUILD)/%/6_route.odb flow/eco.tcl $(FLOW_COMMON) flow/settings/%.tcl sdc/%.func.sdc sdc/%.shift.sdc sdc/%.ports.sdc FORCE
+	$(call stamp,openroad -version)
+$(BUILD)/%/6_eco.odb: $(BUILD)/%/eco.stamp
+	$(FLOW_ENV) openroad -no_init -exit flow/eco.tcl > $(@D)/eco.log
+
 # Fill, final database, DEF, netlist and parasitics
-$(BUILD)/%/finish.stamp: $(BUILD)/%/6_route.odb flow/finish.tcl $(FLOW_COMMON) flow/settings/%.tcl sdc/%.func.sdc sdc/%.shift.sdc sdc/%.ports.sdc FORCE
+$(BUILD)/%/finish.stamp: $(BUILD)/%/6_eco.odb flow/finish.tcl $(FLOW_COMMON) flow/settings/%.tcl sdc/%.func.sdc sdc/%.shift.sdc sdc/%.ports.sdc FORCE
 	$(call stamp,openroad -version)
 $(BUILD)/%/7_final.odb: $(BUILD)/%/finish.stamp
 	$(FLOW_ENV) openroad -no_init -exit flow/finish.tcl > $(@D)/finish.log

@@ -1,7 +1,7 @@
 # Fill and final views
 source flow/common.tcl
 read_views
-read_db $out/6_route.odb
+read_db $out/6_eco.odb
 set ::clock_tree_built 1
 read_flow_sdc
 source flow/rc.tcl
