@@ -266,6 +266,50 @@ the router's count, since the kit's DRC deck has not run yet.
      - 
      - 
      - t05_top_signoff.rst
+   * - t07
+     - a19db8b
+     - top
+     - GDS at six threads, sign-off FAIL (antenna, 1 net)
+     - +0.157
+     - 0.000
+     - +0.090 / +0.051
+     - 0
+     - 0
+     - 470,176
+     - t08_clean_signoff.rst
+   * - p13
+     - a19db8b
+     - partition
+     - clean checkout, equal to p12; sign-off FAIL (record only)
+     - +0.272
+     - 0.000
+     - +0.310 / +0.099
+     - 0
+     - 0
+     - 560,171
+     - t08_clean_signoff.rst
+   * - t08
+     - a19db8b
+     - top
+     - clean checkout, GDS; sign-off FAIL (antenna 1 net, record)
+     - +0.157
+     - 0.000
+     - +0.090 / +0.051
+     - 0
+     - 0
+     - 470,176
+     - t08_clean_signoff.rst
+   * - f04
+     - a19db8b
+     - both, flat
+     - flat timing of p13 and t08: FAIL (3 output minimum budgets)
+     - +0.157
+     - 0.000
+     - +0.107 / +0.051
+     - 
+     - 
+     - 
+     - t08_clean_signoff.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.
