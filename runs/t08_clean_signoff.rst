@@ -91,14 +91,19 @@ partitions' outputs therefore need them held up to 0.458 ns past the partitions'
 The partition's outputs hold that long in fact (port hold slack +0.066 ns and more), but
 the partition was closed against the frozen budgets, which promise less.
 
-The cause is the target of the top's tree. It puts the top's registers one insertion delay
-after the partitions' pins, and takes that delay from the partition model's
-``max_clock_tree_path`` (2.237 ns at slow), the latest register of the partition, where
-the partition's mean latency is 2.109 ns (p12's sign-off). It also takes the latest of
-the four pins' arrivals, and balances on placement estimates at the slow corner only. The
-fix belongs in the top: aim the register tree at the partitions' mean latency, from the
-partition's own sign-off, and judge the gap at both corners after extraction. It was not
-made in this session.
+The cause is the target of the top's tree, which balances on placement estimates at the
+slow corner. Its log reads partition pins at 2.384 to 2.514 ns plus 2.237 ns of insertion,
+and the top's registers at 4.703 ns. After extraction the pins come at about 1.75 to
+1.86 ns (the partitions' means less p12's mean latency of 2.109 ns) and the registers at
+4.426 ns: the estimate makes the long feeds 0.6 ns slow and the register tree 0.28 ns
+slow. The insertion delay is also the model's ``max_clock_tree_path``, the partition's
+latest register, 0.13 ns after its mean. The gap is smaller at fast (0.17 ns), since the
+top's tree carries 470 ``sg13g2_buf_2`` pads, whose delay grows more from fast to slow
+than the partitions' ``sg13g2_buf_8`` tree. A uniform shift of the feeds cannot close both
+corners: 0.4 ns more on the feeds would bring ``tlm_*`` inside its budget at slow but put
+``beam_*`` (0.038 ns at fast) under its minimum. The next step is to balance on extracted
+arrivals at both corners, aim at the partitions' mean latency, and pad with the
+partitions' buffer. It was not made in this session.
 
 .. image:: images/t08_top_routed.png
    :width: 100%
