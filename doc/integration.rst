@@ -9,10 +9,9 @@ beamforming ASIC as one hard block. It contains four instances of the hardened p
 ports, registers and ring protocol are specified in the Mountaineer-DBF interface
 document, and the processing and floorplan in the Mountaineer-DBF plan.
 
-Every figure here names the run that made it. Runs t05 (top), p12 (partition) and f04
-(flat timing across both levels) are the closing runs of the layout that you receive. A
-cell that reads ``TBD`` with one of these names has not been measured yet and will be
-taken from that run.
+Every figure here names the run that made it. Runs t08 (top), p13 (partition, equal to
+p12) and f04 (flat timing across both levels) come from one ``make signoff`` of a clean
+checkout. The block is not yet signed off (see Not run or not checked).
 
 Outline and pins
 ----------------
@@ -36,8 +35,7 @@ Supply pins            ``VDD`` and ``VSS`` on TopMetal2
 =====================  ===============================================================
 
 The signal pins sit on the four edges as the data flows. Positions are pin centres in
-the routed layout of run t04, and the placement of run t05 has every pin in the same
-place. Pins on the west and east edges are 0.72 um by 0.2 um shapes on Metal3, and pins
+the routed layout of run t04, and runs t05 and t08 have every pin in the same place. Pins on the west and east edges are 0.72 um by 0.2 um shapes on Metal3, and pins
 on the north and south edges are 0.2 um by 0.72 um shapes on Metal2. Within a group the
 order of the bits is the pin placer's, so take each pin's exact place from the block's
 abstract.
@@ -100,19 +98,19 @@ ideal clock at the pin. The top's trees are built so that its registers are cloc
 partition insertion delay after the partitions' clock pins.
 
 =====================  ====================  ===============  ====================  ===============
-Corner (run t05)       ``clk`` insertion,    ``clk`` skew,    ``ring_clk``          ``ring_clk``
+Corner (run t08)       ``clk`` insertion,    ``clk`` skew,    ``ring_clk``          ``ring_clk``
                        ns                    ns               insertion, ns         skew, ns
 =====================  ====================  ===============  ====================  ===============
-slow_1p08V_125C        TBD t05               TBD t05          TBD t05               TBD t05
-typ_1p20V_25C          TBD t05               TBD t05          TBD t05               TBD t05
-fast_1p32V_m40C        TBD t05               TBD t05          TBD t05               TBD t05
+slow_1p08V_125C        4.333                 1.153            2.758                 not reported
+typ_1p20V_25C          2.697                 not reported     1.716                 not reported
+fast_1p32V_m40C        1.817                 not reported     1.159                 not reported
 =====================  ====================  ===============  ====================  ===============
 
-Insertion is the mean arrival at the top's registers after the clock pin. For the previous
-layout of the top (run t04) the sign-off run gave 4.17 ns for ``clk`` at slow_1p08V_125C,
-and the flat timing of that layout with partition p11 (run f03) gave 4.16 ns for ``clk``
-and 2.69 ns for ``ring_clk`` at slow_1p08V_125C, and 1.74 ns and 1.13 ns at
-fast_1p32V_m40C. Expect figures of that size.
+Insertion is the mean arrival at the top's registers after the clock pin, from the
+top's sign-off run t08. Skew is the sign-off figure at the slow corner, the spread of the
+registers' arrivals, which the clock-gated groups widen. Flat timing of t08 with its
+partitions (run f04) puts the top's registers 0.55 ns after the partitions' at
+slow_1p08V_125C and 0.17 ns after at fast_1p32V_m40C.
 
 Resets
 ------
@@ -241,7 +239,7 @@ estimated from the floorplan first and revised once from flat timing of the sign
 layouts of both levels (run f03, partition p11 and top t04). Each maximum is the latest
 figure of any instance plus about 0.3 ns for the top's reclose, and each minimum the
 earliest figure less at least 0.04 ns. The partition constraint set is frozen at this
-revision, and runs p12 and t05 are built against it.
+revision, and runs p12, t05 and t08 are built against it.
 
 ==============  ==============  ==============  =========================  ============================================
 Ports           Before, ns      After, ns       Run f03, ns                Margin kept
@@ -283,15 +281,15 @@ Ports           Maximum              Minimum
 reset bound     ``u_partition3``
 ==============  ===================  ===================
 
-Flat timing of the closing layouts against the frozen set:
+Flat timing of runs t08 and p13 against the frozen set (run f04):
 
 =================  ================  ===============  ================================
 Mode and corner    Setup worst, ns   Hold worst, ns   Worst slack at a partition port
 =================  ================  ===============  ================================
-func slow          TBD f04           TBD f04          TBD f04
-func fast          TBD f04           TBD f04          TBD f04
-shift slow         TBD f04           TBD f04          TBD f04
-shift fast         TBD f04           TBD f04          TBD f04
+func slow          +0.157            +0.107           setup +0.265, hold +0.107
+func fast          +1.938            +0.051           setup +1.954, hold +0.066
+shift slow         +2.270            +0.107           setup +4.367, hold +0.107
+shift fast         +5.263            +0.060           setup +7.856, hold +0.066
 =================  ================  ===============  ================================
 
 Power and IR drop
@@ -306,9 +304,9 @@ straps.
 =====================  ========  ==================  ==================
 Level                  Share     ``VDD`` drop        ``VSS`` drop
 =====================  ========  ==================  ==================
-top                    1.0%      TBD t05             TBD t05
-partition              2.0%      TBD p12             TBD p12
-both, summed           3.0%      TBD t05             TBD t05
+top                    1.0%      0.116% (t08)        0.126% (t08)
+partition              2.0%      0.088% (p13)        0.077% (p13)
+both, summed           3.0%      0.204%              0.202%
 =====================  ========  ==================  ==================
 
 The power is that of the testbench's sustained workload run, at the full input rate.
@@ -316,9 +314,9 @@ The power is that of the testbench's sustained workload run, at the full input r
 =====================================  ==================
 Figure                                 Value
 =====================================  ==================
-Both levels                            TBD t05
-Each partition                         TBD p12
-The top's clock trees                  TBD t05
+Both levels                            242.4 mW (t08)
+Each partition                         53.2 mW (p13)
+The top's clock trees                  15.0 mW (t08)
 =====================================  ==================
 
 Antennas
@@ -332,8 +330,9 @@ output drives. After that the router repairs the remaining antenna violations on
 global routes and in up to three rounds after detailed routing.
 
 Sign-off's antenna check, OpenROAD's check_antennas by the technology LEF's rules, finds
-no net over the limit in the partition of run p12 and the top of run t04 (TBD t05 for the
-top). At the top it notes that it cannot judge the partitions' inputs, for want of gate
+no net over the limit in the partition of run p13. In the top of run t08 it finds one
+(``net2952``, ratio 221.39 on Metal2 against 200), which the flow's ECO stage mends with a
+buffer beside the gate. At the top it notes that it cannot judge the partitions' inputs, for want of gate
 areas in the abstract. The kit's KLayout antenna deck is not part of sign-off's DRC.
 
 Test modes and scan
@@ -359,8 +358,8 @@ The block has 25 chains. Each chain starts at its ``scan_in`` bit and ends at th
 ``scan_out`` bit with the same index, and each runs on one clock and one edge. Bits
 5k to 5k + 4 belong to ``u_partition<k>`` and bits 20 to 24 to the top's own flops. No
 chain mixes ``clk`` and ``ring_clk`` flops, and none ends on a synchronizer's first stage.
-The lengths are from the scan check of runs p12 and t05, and are the same as in runs p11
-and t04.
+The lengths are from the scan check of runs p12 and t05, and are the same as in runs p11,
+t04, p13 and t08.
 
 ===============================  ==================================  ============  ======================
 ``scan_in`` and ``scan_out``     Flops                               Clock         Flops per chain
@@ -374,13 +373,16 @@ and t04.
 The chains hold 17,798 flops in all. The longest has 877 flops, so a full load takes 877
 shift cycles (35.08 us at 40 ns). A shift simulation of the routed netlists of runs t04
 and p11 passed a pattern through all 25 chains with no wrong or unknown bit. For the
-netlists of runs t05 and p12 it is TBD t05.
+netlists of runs t08 and p13 it passed as well.
 
 Not run or not checked
 ----------------------
 
-- The figures marked ``TBD`` have not been measured on the closing layouts.
-- No single ``make signoff`` from a clean checkout has been recorded for these layouts.
+- The top after its ECO stage has not been through a whole sign-off run from a fresh
+  checkout. The figures above are run t08, before the ECO stage.
+- Three output minimums exceed the frozen budgets in flat timing (run f04): ``elem_*``
+  -0.089 ns, ``tlm_*`` -0.458 ns and ``scan_out*`` -0.088 ns, all at slow. Slack is
+  positive at every port.
 - Only two modes are timed: ``func`` with ``scan_mode`` low, and ``shift`` at 40 ns.
   Capture at the functional clock with ``scan_mode`` high is not timed.
 - No test patterns or fault coverage are produced. The scan chains are checked by
@@ -391,7 +393,7 @@ Not run or not checked
   own net segment, was run once on the GDS of run t04. It found two gates just inside
   ``u_partition3``'s west edge at a ratio of 207.3 against 200. Run record t04 states that
   the kit's own deck passes them, but no log of that run is kept, and neither deck has
-  been run on t05.
+  been run on t08.
 - The IR drop is static with ideal supplies at the pins. Dynamic drop was not analysed.
 - The power comes from activity of a simulation without cell delays, so glitch power is
   left out.
