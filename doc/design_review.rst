@@ -81,28 +81,28 @@ the RTL of the commit that the README names. Runs marked planned have not been m
      - Flops that drive SRAM address, data and mask pins have no reset (plan, Clocking
        and resets).
      - netlist query ``scripts/check_sram_resets.py`` (``make own-checks``) on the final
-       netlists of runs p11 and t04 (and before them p09 and t03): passes, 236 registers
-       with their resets tied off, traced through the buffers that run p11 put beside the
-       far SRAM inputs. No simulation covers it because the SRAM model has no hold window.
+       netlists of runs p13 and t08 (the clean-checkout ``make signoff``): passes, 236
+       registers with their resets tied off, traced through the buffers beside the far SRAM
+       inputs. No simulation covers it because the SRAM model has no hold window.
    * - B1
      - A 3.1 mm by 0.42 mm strip leaves 4.4 um2 for each of 13,000 cells and would start
        at 59%, not 53%.
      - serious
      - The strip is about 3.1 mm by 0.47 mm, with its height derived from the first
        synthesis (plan, Floorplan).
-     - run p11, the partition under the signed-off top: the floorplan check on its placed
-       database passes with 53.3% at the start of placement (54.8% placed) on the final
-       floorplan, a 3.1 mm by 0.54 mm strip (see B5); run p09 read 52.7% from the
-       floorplan report
+     - run p13 (the clean-checkout ``make signoff``, equal to p12): the floorplan check on
+       its placed database passes with 53.3% at the start of placement (54.8% placed) on
+       the fixed 3,100 by 536.76 um strip (see B5), and the floorplan stage reads 52.7%
+       inside its 50% to 56% window
    * - B2
      - ``u_partition0`` and ``u_partition1`` reach the east edge and leave no place for
        the top's ``elem_*`` pins and buffers.
      - serious
      - Both strips end about 30 um short of the east edge, and that channel holds the
        output buffers and pins (plan, Floorplan).
-     - runs t03 and t04 (routed top): the floorplan check on each final database passes,
-       with the 30 um east channel holding cells, ``elem_*`` on the east edge above the
-       keep-out and no wire in the keep-out
+     - run t08 (routed top, clean-checkout ``make signoff``): the floorplan check on its
+       final database passes, with the 30 um east channel holding cells, ``elem_*`` on the
+       east edge above the keep-out and no wire in the keep-out
    * - B3
      - A delay of 128 samples an iteration is 256 cycles, and two iterations alone
        exceed the 291-cycle limit.
@@ -117,15 +117,15 @@ the RTL of the commit that the README names. Runs marked planned have not been m
      - minor
      - ``u_partition3`` sets the maximum budgets, ``u_partition0`` and ``u_partition1``
        the minimum (plan, Partition budgets).
-     - run f01 (first flat run, both modes at slow and fast, by port group for all four
-       instances): the worst port hold is +0.065 ns at ``u_partition0``'s ``elem_*``, and
-       setup binds at ``u_partition2`` (beams, -1.449 ns) rather than ``u_partition3``,
-       through the top's clock tree of run t03. Run f02 (the same on p11 and t04, with
-       the project's own top tree): every port group has positive setup and hold slack,
-       the worst port hold +0.008 ns at ``u_partition1``'s ``tlm_*`` (fast) and the worst
-       port setup +1.699 ns at ``u_partition2``'s ``elem_*``; the beams, elements and scan
-       exceed their maximum budgets and ``tlm_*`` its minimum, so the budgets still need
-       their one revision
+     - run f04 (flat timing of p13 and t08 after the budget revision, both modes at slow
+       and fast): every port group of ``u_partition0`` and ``u_partition1`` holds. Their
+       worst port hold is +0.066 ns (``u_partition1``, ``elem_*``, fast) and +0.107 ns at
+       slow; by group at fast, ``u_partition0`` / ``u_partition1``: beams +0.478 / +0.606,
+       elements +0.075 / +0.066, telemetry +0.216 / +0.148, ``ring_in_*`` +0.293 / +0.704,
+       ``ring_out_*`` +0.704 / +0.963, ``scan_in*`` +0.837 / +0.677, ``scan_out*``
+       +0.934 / +0.816 ns. The output minimums of ``elem_*``, ``tlm_*`` and ``scan_out*``
+       exceed the revised budgets at slow (-0.089, -0.458 and -0.088 ns), which stays open
+       (run record t08). Runs f01 to f03 came before the revision
    * - C1
      - A partition that leaves reset one cycle after the others starts its free-running
        phase bit inverted and applies each element's weights to the other element's
@@ -161,4 +161,5 @@ the RTL of the commit that the README names. Runs marked planned have not been m
      - The die follows from the strips: 4.63 mm by 2.32 mm at 2:1, with the keep-out
        scaled to a fifth by two fifths (plan, Floorplan). ``GENERATORS`` is 1, the
        setting nearest the planned size (plan, Size).
-     - runs p01, p05 and t01
+     - runs p01, p05 and t01; the synthesized sizes, 28,523 and 22,261 logic cells, are
+       the planned sizes since run p13 and t08 (plan, Size)
