@@ -310,6 +310,28 @@ the router's count, since the kit's DRC deck has not run yet.
      - 
      - 
      - t08_clean_signoff.rst
+   * - p14
+     - 409d4c0
+     - partition
+     - ECO stage (no change), whole sign-off: PASS
+     - +0.272
+     - 0.000
+     - +0.310 / +0.099
+     - 0
+     - 0
+     - 560,171
+     - t08_clean_signoff.rst
+   * - t09
+     - 409d4c0
+     - top
+     - ECO stage (1 antenna buffer), whole sign-off: PASS
+     - +0.157
+     - 0.000
+     - +0.090 / +0.051
+     - 0
+     - 0
+     - 470,222
+     - t08_clean_signoff.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.

@@ -1,5 +1,5 @@
-t08 and f04: make signoff from a clean checkout, and the ECO stage
-==================================================================
+t08, t09 and f04: make signoff from a clean checkout, and the ECO stage
+=======================================================================
 
 ``make signoff`` ran once from a fresh clone of a19db8b with build/ empty, at eight
 threads, in 64 minutes (3,822 s): the partition to GDS and its views, the partition's
@@ -43,7 +43,7 @@ that still break an antenna rule, puts an ``sg13g2_buf_16`` beside each (gate ar
 if any antenna net remains. On t08's routed database it took 8 minutes and left 0 router
 violations and 0 antenna nets. ``make signoff`` was then run again in the same checkout,
 pulled to 409d4c0: by content, only the ECO stage, finish, views and GDS of each level
-reran before the sign-off runs (run t09, record to follow).
+reran before the sign-off runs (runs p14 and t09, below).
 
 Top t08 against t04
 -------------------
@@ -104,6 +104,26 @@ corners: 0.4 ns more on the feeds would bring ``tlm_*`` inside its budget at slo
 ``beam_*`` (0.038 ns at fast) under its minimum. The next step is to balance on extracted
 arrivals at both corners, aim at the partitions' mean latency, and pad with the
 partitions' buffer. It was not made in this session.
+
+Runs p14 and t09: the same checkout at 409d4c0
+-----------------------------------------------
+
+``make signoff`` in the checkout of a19db8b, pulled to 409d4c0, reran only the ECO stage,
+finish, views and GDS of both levels (the partition's ECO stage found no antenna net and
+changed nothing), then both sign-off runs with ``--record``:
+
+.. code-block:: text
+
+    ECO: 1 gates break an antenna rule
+    ECO: eco_antenna_113518 (sg13g2_buf_16) drives wire13432/A, which net net2952 reached
+    PASS  antenna      1 of 1 items passed, 58 s
+    SIGNOFF PASS dbf_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS dbf_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Every figure of t09 equals t08's but the placed cells (29,075, one more) and the cell
+area (470,222 um2). A fresh clone of 2d4c6e0, which already had the recording change but
+not the ECO stage, gave ``SIGNOFF PASS dbf_partition`` as well before it was stopped in
+the top's routing, since its top would have repeated t08's antenna net.
 
 .. image:: images/t08_top_routed.png
    :width: 100%
