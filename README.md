@@ -15,18 +15,20 @@ The top level after routing (run t08): the top logic in the north-west and east 
 lower strips, the four partition strips, the 160 um west channel, and the keep-out for the
 clock synthesizer in the south-east corner.
 
-**Status: not signed off.** `make signoff` from a clean checkout of a19db8b (runs p13,
-t08 and f04, 64 minutes) failed on three counts: the committed sign-off record was stale
-at that commit, one antenna net at the top, and three output-minimum budgets in flat
-timing. The first two are fixed (2d4c6e0, 409d4c0); the budget miss is open (see Open).
-Every other sign-off check and every own check passed in that run. The RTL is frozen at
-95c5603.
+**Status: both levels pass sign-off, but the design is not signed off**, because flat
+timing fails on three output-minimum budgets (see Open). `make signoff` from a clean
+checkout of a19db8b (runs p13, t08 and f04, 64 minutes) failed on a stale sign-off record,
+one antenna net at the top and those budgets. After the fixes (2d4c6e0, 409d4c0) the same
+checkout, brought to 409d4c0 by `make`, which reran only the new ECO stage, finish, views
+and GDS, gave `SIGNOFF PASS` for `dbf_partition` (run p14) and `dbf_top` (run t09), and a
+fresh clone of 2d4c6e0 gave `SIGNOFF PASS` for the partition. No fresh clone of the final
+commit has been run through `make signoff`. The RTL is frozen at 95c5603.
 
 ## Targets and results
 
-The partition's figures are run p13, the clean-checkout rebuild at a19db8b, which is byte
-for byte equal to run p12 (netlists and timing models). The top's figures are run t08 from
-the same `make signoff`, and flat timing is run f04 on both. Timing is with extracted
+The partition's figures are run p14 (equal to p13, the clean-checkout rebuild at a19db8b,
+and to run p12). The top's figures are run t09, which is t08 from the same `make signoff`
+with one antenna buffer added by the ECO stage, and flat timing is run f04 on p13 and t08. Timing is with extracted
 parasitics at slow_1p08V_125C and fast_1p32V_m40C, 5% OCV and the specified uncertainty.
 
 | Target | Specification | Measured | Source |
@@ -34,10 +36,10 @@ parasitics at slow_1p08V_125C and fast_1p32V_m40C, 5% OCV and the specified unce
 | Element rate | at least 68.5 MS/s per element | 68.503 MS/s | bench, workload run |
 | Latency, beam to element | at most 291 cycles, equal on all eight | 285 or 286, equal on all eight | bench; `make latency` |
 | Cancellation loop | visible at the same element's third sample, six cycles later | checked by assertion in the loop run | bench, loop run |
-| Core clock, setup, slow | 7.299 ns, 5% OCV, 0.22 ns uncertainty | partition +0.272 ns; top +0.157 ns; flat +0.157 ns | p13, t08, f04 |
-| Hold, slow and fast | 0.05 ns uncertainty | partition +0.310 / +0.099 ns; top +0.090 / +0.051 ns; flat +0.107 / +0.051 ns | p13, t08, f04 |
-| Scan shift, 25 MHz | timed with scan_en free | partition setup +2.270 ns; top +4.840 ns | p13, t08 |
-| Clock tree | fanout 8; clock-pin slew 150 ps typical; port registers near the mean | partition 129 ps; top 57 ps, latency 4.33 ns, clocks check passes | p13, t08 |
+| Core clock, setup, slow | 7.299 ns, 5% OCV, 0.22 ns uncertainty | partition +0.272 ns; top +0.157 ns; flat +0.157 ns | p14, t09, f04 |
+| Hold, slow and fast | 0.05 ns uncertainty | partition +0.310 / +0.099 ns; top +0.090 / +0.051 ns; flat +0.107 / +0.051 ns | p14, t09, f04 |
+| Scan shift, 25 MHz | timed with scan_en free | partition setup +2.270 ns; top +4.840 ns | p14, t09 |
+| Clock tree | fanout 8; clock-pin slew 150 ps typical; port registers near the mean | partition 129 ps; top 57 ps, latency 4.33 ns, clocks check passes | p14, t09 |
 | Partition utilization at start | 53% | 52.7% at the floorplan, 53.3% in the floorplan check | p13 |
 | Outline | about 2:1, die area goals 1,665,000 and 10,740,000 um2 | partition 3,100 x 536.76 um (1,663,956 um2); top 4,634.40 x 2,317.14 um (10,738,554 um2) | p13, t08 |
 | Keep-out, south-east | a fifth of the width by two fifths of the height, closed | 927 x 927 um, no cell, wire or pin | t08, floorplan check |
@@ -45,10 +47,10 @@ parasitics at slow_1p08V_125C and fast_1p32V_m40C, 5% OCV and the specified unce
 | Partition size | about 28,500 cells (ceiling 34,000) | 28,523 logic cells | p13 |
 | Top size | about 22,300 cells (ceiling 26,000) | 22,261 logic cells | t08 |
 | Routing layers | partition Metal1 to Metal5, top to TopMetal1 | as specified | p13, t08 |
-| Static IR drop | 3% per rail, shared | partition 0.088%; top 0.126% | p13, t08 |
-| Power, workload | reported | 242.4 mW for both levels (each partition 53.2 mW) | t08 |
-| DRC and LVS, kit decks | clean | 0 markers and LVS clean at both levels | p13, t08 |
-| Antennas | no net over the rule | partition 0; top 1 net at ratio 221.39 (t08), 0 after the ECO stage | p13, t08, ECO test |
+| Static IR drop | 3% per rail, shared | partition 0.088%; top 0.126%; summed per rail 0.204% (VDD) and 0.202% (VSS) | p14, t09; `scripts/check_ir_levels.py` |
+| Power, workload | reported | 242.4 mW for both levels (each partition 53.2 mW) | t09 |
+| DRC and LVS, kit decks | clean | 0 markers and LVS clean at both levels | p14, t09 |
+| Antennas | no net over the rule | partition 0; top 0 after the ECO stage (t08 had 1 net at ratio 221.39) | p14, t09 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 in control logic | top 30 of 30 and 20 of 20, partition 28 of 30 and 19 of 20 | sign-off mutants check (tb/README.rst) |
 | Scan | every flop on a chain, chains intact | partition 5 chains, top 25 chains; both shift simulations pass | own checks of the clean run |
@@ -74,7 +76,7 @@ parasitics at slow_1p08V_125C and fast_1p32V_m40C, 5% OCV and the specified unce
 | Known risk: beam broadcast and ring across the top | per-partition broadcast registers beside each strip; ring ports on the north edge | t08, f04 |
 | Known risk: the six-cycle loop beside the macros and the shared pulse SRAM | SRAM row on the north edge facing the logic band; partition setup +0.272 ns | p13 |
 | Acceptance: top GDS, partition GDS and abstract, constraints, budget table, flat reports | built by `make handoff`, not yet run on the final databases | `scripts/handoff.sh` |
-| Acceptance: both levels signed off, no flat violation at any partition port | open | see Open |
+| Acceptance: both levels signed off, no flat violation at any partition port | both levels pass; flat slack holds at every port, budgets do not | p14, t09, f04 |
 | Deliverable: repository, docs, runs, Makefile with hand-off views | done | this repository |
 
 ## Closed and open
@@ -96,7 +98,8 @@ Closed this round:
 - the bench: a test for the ring reset synchronizer survivor, a proof for the ring node's
   frame flag survivor, the loop assertion, and reset runs from a random state and in
   every cycle of a ring write (tb/README.rst);
-- an ECO stage for the antenna nets that the route stage leaves, tested on t08;
+- an ECO stage for the antenna nets that the route stage leaves: both levels SIGNOFF PASS
+  after it (runs p14 and t09);
 - GDS written without dates, so that a rebuild gives the same bytes.
 
 Open:
@@ -107,10 +110,9 @@ Open:
   and 0.17 ns at fast (record t08). Slack is positive. The top's tree balances on
   placement estimates, which make the long feeds 0.6 ns slow, and its `sg13g2_buf_2` pads
   scale differently from the partitions' tree between corners;
-- the top after the ECO stage (run t09) and the partition's sign-off with the new record
-  were still running when this README was written;
-- `make signoff` from a fresh clone at the final commit, the hand-off build on the final
-  databases, and the release run;
+- `make signoff` from a fresh clone at the final commit (the closing figures come from a
+  clean checkout brought forward by `make`), the hand-off build on the final databases,
+  and the release run;
 - the top's balancing pads: 470 `sg13g2_buf_2` in t08 against 754 in t04, at subtree roots,
   but the count follows the placement (record t05).
 
