@@ -332,6 +332,17 @@ the router's count, since the kit's DRC deck has not run yet.
      - 0
      - 470,222
      - t08_clean_signoff.rst
+   * - f05
+     - 409d4c0
+     - both, flat
+     - flat timing of p14 and t09: FAIL (3 output minimum budgets, as f04)
+     - +0.157
+     - 0.000
+     - +0.107 / +0.051
+     - 
+     - 
+     - 
+     - t08_clean_signoff.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.

@@ -121,7 +121,9 @@ changed nothing), then both sign-off runs with ``--record``:
     SIGNOFF PASS dbf_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
 Every figure of t09 equals t08's but the placed cells (29,075, one more) and the cell
-area (470,222 um2). A fresh clone of 2d4c6e0, which already had the recording change but
+area (470,222 um2). The own checks then passed again except flat timing (run f05), which
+repeats f04's figures to the last digit, with the same three output minimums over budget.
+``make signoff`` exited with 2 after 2,557 s. A fresh clone of 2d4c6e0, which already had the recording change but
 not the ECO stage, gave ``SIGNOFF PASS dbf_partition`` as well before it was stopped in
 the top's routing, since its top would have repeated t08's antenna net.
 
