@@ -343,6 +343,17 @@ the router's count, since the kit's DRC deck has not run yet.
      - 
      - 
      - t08_clean_signoff.rst
+   * - h01
+     - b5b31b9
+     - both
+     - hand-off views of p14 and t09: 46 of 47 steps, flat verdict fails
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - h01_handoff.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.

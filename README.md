@@ -75,7 +75,7 @@ parasitics at slow_1p08V_125C and fast_1p32V_m40C, 5% OCV and the specified unce
 | Known risk: longer beam bus for one instance | `u_partition2` and `u_partition3` take the beams through the 160 um west channel; beams arrive at most 1.716 ns after the partitions' edge | f04 |
 | Known risk: beam broadcast and ring across the top | per-partition broadcast registers beside each strip; ring ports on the north edge | t08, f04 |
 | Known risk: the six-cycle loop beside the macros and the shared pulse SRAM | SRAM row on the north edge facing the logic band; partition setup +0.272 ns | p13 |
-| Acceptance: top GDS, partition GDS and abstract, constraints, budget table, flat reports | built by `make handoff`, not yet run on the final databases | `scripts/handoff.sh` |
+| Acceptance: top GDS, partition GDS and abstract, constraints, budget table, flat reports | built by `make handoff` on p14 and t09; every view check passes, the flat verdict fails | run h01 |
 | Acceptance: both levels signed off, no flat violation at any partition port | both levels pass; flat slack holds at every port, budgets do not | p14, t09, f04 |
 | Deliverable: repository, docs, runs, Makefile with hand-off views | done | this repository |
 
@@ -111,8 +111,8 @@ Open:
   placement estimates, which make the long feeds 0.6 ns slow, and its `sg13g2_buf_2` pads
   scale differently from the partitions' tree between corners;
 - `make signoff` from a fresh clone at the final commit (the closing figures come from a
-  clean checkout brought forward by `make`), the hand-off build on the final databases,
-  and the release run;
+  clean checkout brought forward by `make`), and the release run. The hand-off build
+  (run h01) passes every view check but stops on the flat verdict;
 - the top's balancing pads: 470 `sg13g2_buf_2` in t08 against 754 in t04, at subtree roots,
   but the count follows the placement (record t05).
 
