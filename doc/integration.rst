@@ -394,6 +394,13 @@ Not run or not checked
   ``u_partition3``'s west edge at a ratio of 207.3 against 200. Run record t04 states that
   the kit's own deck passes them, but no log of that run is kept, and neither deck has
   been run on t08.
+- The timing models carry no on-chip variation. Sign-off derates cells and nets by 5%,
+  which adds 0.1 to 0.23 ns to the partition's setup and hold arcs and 0.14 to 0.41 ns to
+  the top's, and your timer derates a model's delay arcs but not its check arcs. Keep that
+  margin at the block's inputs.
+- The constraint files source the sign-off command's helper for the mean clock arrival
+  (``/opt/signoff/sdc.tcl``). Without it, take the resolved constraints that the sign-off
+  runs write for each mode and corner.
 - The IR drop is static with ideal supplies at the pins. Dynamic drop was not analysed.
 - The power comes from activity of a simulation without cell delays, so glitch power is
   left out.

@@ -98,7 +98,9 @@ Delayed path. The iteration's output is
   round(s_g * p[64 + n - n_g], 15), 16), for I and Q separately.
 
 So each pulse starts 64 samples before its peak and ends 63 after it, and a generator
-applies all 128 taps. Saturation is applied to the corrected sample on both paths before
+applies all 128 taps. A peak decided at sample n is first subtracted on the detector path
+at sample n + 3 of the same element, six cycles later, since the element's samples come
+every second cycle. Saturation is applied to the corrected sample on both paths before
 it is registered, compared or written to the next delay line.
 
 Element output
