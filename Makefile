@@ -104,6 +104,15 @@ $(PARTITION)/dbf_partition_%.lib: $(PARTITION)/views.stamp
 	LEVEL=dbf_partition BUILD_DIR=$(PARTITION) NUM_CORES=$(FLOW_THREADS) VIEW=$* \
 	  openroad -no_init -exit flow/views.tcl > $(PARTITION)/views_$*.log
 
+# The partition's mean register latency at each corner, in a session a corner, for the
+# top's clock alignment (flow/latency.tcl)
+$(PARTITION)/latency.stamp: $(PARTITION)/7_final.odb flow/latency.tcl $(FLOW_COMMON) \
+  flow/settings/dbf_partition.tcl sdc/dbf_partition.func.sdc sdc/dbf_partition.ports.sdc FORCE
+	$(call stamp,openroad -version)
+$(PARTITION)/dbf_partition_%.latency: $(PARTITION)/latency.stamp
+	LEVEL=dbf_partition BUILD_DIR=$(PARTITION) NUM_CORES=$(FLOW_THREADS) VIEW=$* \
+	  openroad -no_init -exit flow/latency.tcl > $(PARTITION)/latency_$*.log
+
 # The top places partitions by their abstract and times them by their models
 $(TOP)/floorplan.stamp: $(PARTITION)/dbf_partition.lef
 $(TOP)/place.stamp: $(PARTITION)/dbf_partition_slow.lib $(PARTITION)/dbf_partition_fast.lib
@@ -138,7 +147,20 @@ $(BUILD)/%/6_route.odb: $(BUILD)/%/route.stamp
 $(BUILD)/%/eco.stamp: $(BUILD)/%/6_route.odb flow/eco.tcl $(FLOW_COMMON) flow/settings/%.tcl sdc/%.func.sdc sdc/%.shift.sdc sdc/%.ports.sdc FORCE
 	$(call stamp,openroad -version)
 $(BUILD)/%/6_eco.odb: $(BUILD)/%/eco.stamp
-	$(FLOW_ENV) openroad -no_init -exit flow/eco.tcl > $(@D)/eco.log
+	$(ECO_FIRST)
+	$(FLOW_ENV) ECO_INPUT=$(ECO_INPUT) openroad -no_init -exit flow/eco.tcl > $(@D)/eco.log
+ECO_INPUT = 6_route.odb
+ECO_FIRST =
+
+# At the top the change starts with the clock alignment: the routed database is extracted
+# in a session of its own, and the top's register tree and the partitions' feeds are
+# padded against the partitions' mean register latency (flow/clock_align.tcl)
+$(TOP)/eco.stamp: flow/extract.tcl flow/clock_align.tcl flow/cts_top.tcl flow/settings/dbf_top.align.tcl \
+  $(PARTITION)/dbf_partition_slow.latency $(PARTITION)/dbf_partition_fast.latency
+$(TOP)/6_eco.odb: ECO_INPUT = 6_clock.odb
+$(TOP)/6_eco.odb: ECO_FIRST = $(FLOW_ENV) EXTRACT_INPUT=6_route.odb EXTRACT_OUTPUT=6_route.spef \
+  openroad -no_init -exit flow/extract.tcl > $(@D)/extract.log && \
+  $(FLOW_ENV) openroad -no_init -exit flow/clock_align.tcl > $(@D)/clock_align.log
 
 # Fill, final database, DEF, netlist and parasitics
 $(BUILD)/%/finish.stamp: $(BUILD)/%/6_eco.odb flow/finish.tcl $(FLOW_COMMON) flow/settings/%.tcl sdc/%.func.sdc sdc/%.shift.sdc sdc/%.ports.sdc FORCE
@@ -199,6 +221,7 @@ signoff-early-top-synth: synth-top
 # port. The clock tree starts from the stitched database.
 .PHONY: scan-partition scan-top
 .NOTINTERMEDIATE: $(BUILD)/%/4_scan.odb $(BUILD)/%/scan.stamp
+.NOTINTERMEDIATE: $(PARTITION)/dbf_partition_slow.latency $(PARTITION)/dbf_partition_fast.latency $(PARTITION)/latency.stamp
 scan-partition: $(PARTITION)/4_scan.odb
 scan-top: $(TOP)/4_scan.odb
 $(BUILD)/%/scan.stamp: $(BUILD)/%/4_place.odb flow/scan.tcl scripts/check_scan.tcl $(FLOW_COMMON) \

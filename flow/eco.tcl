@@ -1,7 +1,8 @@
 # Engineering change on the routed database
 source flow/common.tcl
 read_views
-read_db $out/6_route.odb
+# The routed database, or at the top the clock alignment's (flow/clock_align.tcl)
+read_db $out/$::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_flow_sdc
 source flow/rc.tcl
