@@ -17,9 +17,12 @@
 #   1. the feeds of early partitions are padded to the latest partition's mean;
 #   2. the pads between the clock port and the register tree are removed or added until
 #      the top's mean comes align_offset after the partitions' mean at slow;
-#   3. the leaves of top registers that face a partition port and come more than
+#   3. the leaves of top registers that launch into a partition input and come more than
 #      align_window before the top's mean are padded to the mean, as far as the hold slack
-#      of their inputs and the setup slack of their outputs allow.
+#      of their inputs and the setup slack of their outputs allow;
+#   4. the feed of a partition whose capturing registers still come more than
+#      align_capture_late after its mean at slow is padded, as far as its launching
+#      registers stay align_launch_early after its mean at fast.
 # The changed nets are routed again. Figures before and the expected figures after are
 # written to reports/clock_align.txt; the finish stage and sign-off measure the result.
 source flow/common.tcl
@@ -119,9 +122,10 @@ proc top_registers {clock} {
   return $result
 }
 
-# Top registers that launch into or capture from a partition's ports
+# Top registers that launch into a partition's inputs or capture its outputs:
+# {launch {register {instances}} capture {register {instances}}}
 proc facing_registers {clock registers} {
-  set facing {}
+  set facing {launch {} capture {}}
   foreach inst [block_instances] {
     set name [$inst getName]
     set inputs {}
@@ -137,14 +141,16 @@ proc facing_registers {clock registers} {
         lappend outputs $pin
       }
     }
-    set cells [concat [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
-      [get_fanout -from $outputs -endpoints_only -only_cells -flat]]
-    foreach cell $cells {
-      set db_inst [sta::sta_to_db_inst $cell]
-      if {$db_inst eq "NULL"} continue
-      set cell_name [$db_inst getName]
-      if {[dict exists $registers $cell_name]} {
-        dict lappend facing $cell_name $name
+    foreach role {launch capture} cells [list [get_fanin -to $inputs -startpoints_only -only_cells -flat] \
+      [get_fanout -from $outputs -endpoints_only -only_cells -flat]] {
+      foreach cell $cells {
+        set db_inst [sta::sta_to_db_inst $cell]
+        if {$db_inst eq "NULL"} continue
+        set cell_name [$db_inst getName]
+        if {[dict exists $registers $cell_name]} {
+          dict set facing $role $cell_name [concat [expr {[dict exists $facing $role $cell_name] ? \
+            [dict get $facing $role $cell_name] : {}}] $name]
+        }
       }
     }
   }
@@ -243,17 +249,25 @@ proc report_clock {clock title partition_means top_arrivals facing} {
     note [format "  %s: top registers' mean %.3f ns" $corner $top_mean]
     dict for {key mean} [dict get $partition_means $corner] {
       set instance [lindex [split $key /] 0]
-      set offsets {}
-      dict for {register instances} $facing {
-        if {$instance in $instances} {
-          lappend offsets [expr {[dict get $top_arrivals $corner $register] - $mean}]
-        }
+      set line [format "    %-14s mean %.3f ns, top's mean %+.3f ns after it" $instance $mean [expr {$top_mean - $mean}]]
+      foreach role {launch capture} {
+        set offsets [lsort -real [facing_offsets $facing $role $instance $top_arrivals $corner $mean]]
+        append line [format ", %d %s %+.3f to %+.3f ns" [llength $offsets] $role [lindex $offsets 0] [lindex $offsets end]]
       }
-      set offsets [lsort -real $offsets]
-      note [format "    %-14s mean %.3f ns, top's mean %+.3f ns after it, %3d facing registers %+.3f to %+.3f ns" \
-        $instance $mean [expr {$top_mean - $mean}] [llength $offsets] [lindex $offsets 0] [lindex $offsets end]]
+      note $line
     }
   }
+}
+
+# Offsets of one partition's facing registers of one role from its mean
+proc facing_offsets {facing role instance top_arrivals corner mean} {
+  set offsets {}
+  dict for {register instances} [dict get $facing $role] {
+    if {$instance in $instances} {
+      lappend offsets [expr {[dict get $top_arrivals $corner $register] - $mean}]
+    }
+  }
+  return $offsets
 }
 
 # Slack first, with the constraints' derates; then nominal delay for the arrivals
@@ -356,10 +370,10 @@ foreach clock $align_clocks {
   }
   note [format "Step 2: the top's mean moves %+.3f ns at slow" [expr {$sign * $count * [dict get $pad slow]}]]
 
-  # 3. Pad the leaves of early facing registers to the top's mean
+  # 3. Pad the leaves of early launching registers to the top's mean
   set top_mean [expr {[tcl::mathop::+ {*}[dict values [dict get $top_arrivals slow]]] / [dict size $registers]}]
   set leaves {}
-  dict for {register instances} $facing {
+  dict for {register instances} [dict get $facing launch] {
     set early [expr {$top_mean - [dict get $top_arrivals slow $register]}]
     if {$early <= $align_window} continue
     set clock_iterm [sta::sta_to_db_pin [get_pins [dict get $registers $register]]]
@@ -411,7 +425,28 @@ foreach clock $align_clocks {
       }
     }
   }
-  note "Step 3: [dict size $leaves] leaves of facing registers early, $padded pads"
+  note "Step 3: [dict size $leaves] leaves of launching registers early, $padded pads"
+
+  # 4. Pad the feeds of partitions whose capturing registers come late
+  # as far as the earliest launching register at fast allows
+  foreach key $keys {
+    set instance [lindex [split $key /] 0]
+    set late [tcl::mathfunc::max {*}[facing_offsets $facing capture $instance $top_arrivals slow [dict get $means slow $key]]]
+    set early [tcl::mathfunc::min {*}[facing_offsets $facing launch $instance $top_arrivals fast [dict get $means fast $key]]]
+    set wanted [expr {int(ceil(($late - $align_capture_late) / [dict get $pad slow]))}]
+    if {$wanted <= 0} continue
+    set allowed [expr {min($wanted, int(floor(($early - $align_launch_early) / [dict get $pad fast])))}]
+    note [format "Step 4, %s: capture up to %+.3f ns at slow, launch from %+.3f ns at fast: %d pads wanted, %d allowed" \
+      $key $late $early $wanted $allowed]
+    if {$allowed <= 0} continue
+    set iterm [[$block findInst $instance] findITerm [lindex [split $key /] 1]]
+    set last [[[$iterm getNet] getFirstOutput] getInst]
+    lappend touched [[[$last findITerm A] getNet] getName]
+    pad_ahead $last $allowed $align_pad_buffer align_${clock}_feed
+    foreach corner {slow fast} {
+      dict set means $corner $key [expr {[dict get $means $corner $key] + $allowed * [dict get $pad $corner]}]
+    }
+  }
   report_clock $clock "Clock $clock after alignment, expected" $means $top_arrivals $facing
 }
 close $report

@@ -243,20 +243,27 @@ foreach clock {clk ring_clk} {
 # The port budgets count from this mean, the middle of early and late arrival at every
 # register except the SRAMs, as the constraints' own reference does.
 puts "Timing the design"
+# A register's time is its latency: a falling edge's arrival counts from the clock's fall.
+# In runs f01 to f05 each level's figure was one register's, the last read, not the mean.
 foreach clock {clk ring_clk} {
+  set clock_object [lindex [get_clocks $clock] 0]
   foreach edge {rise fall} {
+    set edge_time [expr {$edge eq "fall" ? [lindex [$clock_object waveform] 1] * 1e9 : 0.0}]
     foreach pin [all_registers -clock_pins -${edge}_clock $clock] {
       if {[get_property [get_cells -of_objects $pin] ref_name] in $macros} continue
       set name [get_full_name $pin]
       set level [expr {[regexp {^(u_partition\d+)/} $name -> instance] ? $instance : "dbf_top"}]
-      set time [expr {([get_property $pin arrival_min_$edge] + [get_property $pin arrival_max_$edge]) / 2}]
-      dict lappend arrivals $level $clock $time
+      set time [expr {([get_property $pin arrival_min_$edge] + [get_property $pin arrival_max_$edge]) / 2 - $edge_time}]
+      dict lappend arrivals [list $level $clock] $time
     }
   }
 }
 foreach level [concat dbf_top $instances] {
   foreach clock {clk ring_clk} {
-    set times [dict get [dict get $arrivals $level] $clock]
+    if {![dict exists $arrivals [list $level $clock]]} {
+      stop "$level has no register on $clock"
+    }
+    set times [dict get $arrivals [list $level $clock]]
     dict set mean_arrival $level $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   }
 }

@@ -21,8 +21,18 @@ set align_pad_buffer sg13g2_buf_2
 # and 0.25 ns at slow leaves about 0.05 ns at fast.
 set align_offset 0.25
 
-# Facing registers more than this before the top's mean are padded to it
+# Launching registers more than this before the top's mean are padded to it
 set align_window 0.1
+
+# A partition whose capturing registers come later than align_capture_late after its mean
+# at slow gets feed pads, as long as its earliest launching register stays at least
+# align_launch_early after its mean at fast. In run f06 the telemetry minimum of
+# u_partition1 read -0.269 ns against -0.2 ns with its latest capturing register about
+# 0.33 ns after the partition's mean: the figure moves one for one with that register.
+# Its beam minimum read 0.085 ns at fast with the earliest launching register about
+# 0.03 ns after the mean.
+set align_capture_late 0.22
+set align_launch_early -0.02
 
 # A leaf's pads stop where a register on it would keep less hold slack at fast, or less
 # setup slack at slow on the paths that it launches
