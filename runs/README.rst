@@ -354,6 +354,50 @@ the router's count, since the kit's DRC deck has not run yet.
      - 
      - 
      - h01_handoff.rst
+   * - t10
+     - 2a063cf
+     - top
+     - clock alignment after routing (leaves of all facing registers), sign-off: PASS
+     - +0.162
+     - 0.000
+     - +0.154 / +0.024
+     - 0
+     - 0
+     - 470,570
+     - t10_clock_alignment.rst
+   * - f06
+     - 2a063cf
+     - both, flat
+     - flat timing of p14 and t10, mean reference fixed: FAIL (tlm_* min -0.269)
+     - +0.162
+     - 0.000
+     - +0.154 / +0.024
+     - 
+     - 
+     - 
+     - t10_clock_alignment.rst
+   * - t11
+     - 92cefbe
+     - top
+     - clock alignment (launching leaves, late capture feeds), sign-off: PASS
+     - +0.163
+     - 0.000
+     - +0.154 / +0.024
+     - 0
+     - 0
+     - 470,539
+     - t10_clock_alignment.rst
+   * - f07
+     - 92cefbe
+     - both, flat
+     - flat timing of p14 and t11: PASS
+     - +0.163
+     - 0.000
+     - +0.154 / +0.024
+     - 
+     - 
+     - 
+     - t10_clock_alignment.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.
