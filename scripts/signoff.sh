@@ -17,7 +17,11 @@ verdict() {
     fi
     echo "signoff: $name: $last"
     results+=("$name: $last")
-    [ "$last" = "SIGNOFF PASS" ] || status=1
+    # The verdict line goes on after the word PASS with the level's name and counts
+    case "$last" in
+        "SIGNOFF PASS"|"SIGNOFF PASS "*) ;;
+        *) status=1 ;;
+    esac
 }
 
 mkdir -p build
