@@ -81,7 +81,7 @@ the RTL of the commit that the README names. Runs marked planned have not been m
      - Flops that drive SRAM address, data and mask pins have no reset (plan, Clocking
        and resets).
      - netlist query ``scripts/check_sram_resets.py`` (``make own-checks``) on the final
-       netlists of runs p13 and t08 (the clean-checkout ``make signoff``): passes, 236
+       netlists of runs p15 and t12 (the fresh-clone ``make signoff``): passes, 236
        registers with their resets tied off, traced through the buffers beside the far SRAM
        inputs. No simulation covers it because the SRAM model has no hold window.
    * - B1
@@ -90,7 +90,7 @@ the RTL of the commit that the README names. Runs marked planned have not been m
      - serious
      - The strip is about 3.1 mm by 0.47 mm, with its height derived from the first
        synthesis (plan, Floorplan).
-     - run p13 (the clean-checkout ``make signoff``, equal to p12): the floorplan check on
+     - run p15 (the fresh-clone ``make signoff``, equal to p12 to p14): the floorplan check on
        its placed database passes with 53.3% at the start of placement (54.8% placed) on
        the fixed 3,100 by 536.76 um strip (see B5), and the floorplan stage reads 52.7%
        inside its 50% to 56% window
@@ -100,7 +100,7 @@ the RTL of the commit that the README names. Runs marked planned have not been m
      - serious
      - Both strips end about 30 um short of the east edge, and that channel holds the
        output buffers and pins (plan, Floorplan).
-     - run t08 (routed top, clean-checkout ``make signoff``): the floorplan check on its
+     - run t12 (routed top, fresh-clone ``make signoff``): the floorplan check on its
        final database passes, with the 30 um east channel holding cells, ``elem_*`` on the
        east edge above the keep-out and no wire in the keep-out
    * - B3
@@ -117,15 +117,18 @@ the RTL of the commit that the README names. Runs marked planned have not been m
      - minor
      - ``u_partition3`` sets the maximum budgets, ``u_partition0`` and ``u_partition1``
        the minimum (plan, Partition budgets).
-     - run f04 (flat timing of p13 and t08 after the budget revision, both modes at slow
-       and fast): every port group of ``u_partition0`` and ``u_partition1`` holds. Their
-       worst port hold is +0.066 ns (``u_partition1``, ``elem_*``, fast) and +0.107 ns at
-       slow; by group at fast, ``u_partition0`` / ``u_partition1``: beams +0.478 / +0.606,
-       elements +0.075 / +0.066, telemetry +0.216 / +0.148, ``ring_in_*`` +0.293 / +0.704,
-       ``ring_out_*`` +0.704 / +0.963, ``scan_in*`` +0.837 / +0.677, ``scan_out*``
-       +0.934 / +0.816 ns. The output minimums of ``elem_*``, ``tlm_*`` and ``scan_out*``
-       exceed the revised budgets at slow (-0.089, -0.458 and -0.088 ns), which stays open
-       (run record t08). Runs f01 to f03 came before the revision
+     - run f08 (flat timing of p15 and t12, the fresh-clone ``make signoff`` at the release
+       commit, both modes at slow and fast, after the top's clock alignment): every port
+       group of ``u_partition0`` and ``u_partition1`` holds, and so does every budget. Their
+       worst port hold is +0.182 ns (``u_partition1``, ``elem_*``, fast) and +0.378 ns at
+       slow; by group at fast, ``u_partition0`` / ``u_partition1``: beams +0.336 / +0.345,
+       elements +0.192 / +0.182, telemetry +0.338 / +0.270, ``ring_in_*`` +0.293 / +0.704,
+       ``ring_out_*`` +0.704 / +0.966, ``scan_in*`` +0.739 / +0.677, ``scan_out*``
+       +1.050 / +0.932 ns. The binding minimums are ``tlm_*`` of ``u_partition1`` at slow
+       (-0.173 ns against -0.2) and ``beam_*`` of ``u_partition1`` at fast (0.044 ns
+       against 0.0) (run record t10). Runs f01 to f05 counted each level's figures from
+       one register's clock arrival instead of the mean (a fault of the flat timing
+       script, fixed for f06)
    * - C1
      - A partition that leaves reset one cycle after the others starts its free-running
        phase bit inverted and applies each element's weights to the other element's
@@ -162,4 +165,5 @@ the RTL of the commit that the README names. Runs marked planned have not been m
        scaled to a fifth by two fifths (plan, Floorplan). ``GENERATORS`` is 1, the
        setting nearest the planned size (plan, Size).
      - runs p01, p05 and t01; the synthesized sizes, 28,523 and 22,261 logic cells, are
-       the planned sizes since run p13 and t08 (plan, Size)
+       the planned sizes since runs p13 and t08, and are the same in p15 and t12 (plan,
+       Size)

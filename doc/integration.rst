@@ -9,9 +9,10 @@ beamforming ASIC as one hard block. It contains four instances of the hardened p
 ports, registers and ring protocol are specified in the Mountaineer-DBF interface
 document, and the processing and floorplan in the Mountaineer-DBF plan.
 
-Every figure here names the run that made it. Runs t08 (top), p13 (partition, equal to
-p12) and f04 (flat timing across both levels) come from one ``make signoff`` of a clean
-checkout. The block is not yet signed off (see Not run or not checked).
+Every figure here names the run that made it. Runs t12 (top), p15 (partition, equal to
+p12 to p14) and f08 (flat timing across both levels) come from one ``make signoff`` of a
+fresh clone of the release commit, which signed off both levels and passed every own
+check.
 
 Outline and pins
 ----------------
@@ -35,7 +36,7 @@ Supply pins            ``VDD`` and ``VSS`` on TopMetal2
 =====================  ===============================================================
 
 The signal pins sit on the four edges as the data flows. Positions are pin centres in
-the routed layout of run t04, and runs t05 and t08 have every pin in the same place. Pins on the west and east edges are 0.72 um by 0.2 um shapes on Metal3, and pins
+the routed layout of run t04, and runs t05, t08 and t12 have every pin in the same place. Pins on the west and east edges are 0.72 um by 0.2 um shapes on Metal3, and pins
 on the north and south edges are 0.2 um by 0.72 um shapes on Metal2. Within a group the
 order of the bits is the pin placer's, so take each pin's exact place from the block's
 abstract.
@@ -95,22 +96,25 @@ The block's clock trees are deep. Every port budget below counts from the mean a
 the clock at the top's registers, not from the clock pin, so your timing must see the
 block's propagated trees, or a timing model of the block that carries them, and never an
 ideal clock at the pin. The top's trees are built so that its registers are clocked one
-partition insertion delay after the partitions' clock pins.
+partition insertion delay after the partitions' clock pins, and a stage after routing
+aligns them on the extracted layout, at both corners, to the partitions' mean register
+arrival (``flow/clock_align.tcl``).
 
 =====================  ====================  ===============  ====================  ===============
-Corner (run t08)       ``clk`` insertion,    ``clk`` skew,    ``ring_clk``          ``ring_clk``
+Corner (run t12)       ``clk`` insertion,    ``clk`` skew,    ``ring_clk``          ``ring_clk``
                        ns                    ns               insertion, ns         skew, ns
 =====================  ====================  ===============  ====================  ===============
-slow_1p08V_125C        4.333                 1.153            2.758                 not reported
-typ_1p20V_25C          2.697                 not reported     1.716                 not reported
-fast_1p32V_m40C        1.817                 not reported     1.159                 not reported
+slow_1p08V_125C        4.234                 1.157            2.758                 not reported
+typ_1p20V_25C          2.636                 not reported     1.716                 not reported
+fast_1p32V_m40C        1.775                 not reported     1.159                 not reported
 =====================  ====================  ===============  ====================  ===============
 
 Insertion is the mean arrival at the top's registers after the clock pin, from the
-top's sign-off run t08. Skew is the sign-off figure at the slow corner, the spread of the
-registers' arrivals, which the clock-gated groups widen. Flat timing of t08 with its
-partitions (run f04) puts the top's registers 0.55 ns after the partitions' at
-slow_1p08V_125C and 0.17 ns after at fast_1p32V_m40C.
+top's sign-off run t12. Skew is the sign-off figure at the slow corner, the spread of the
+registers' arrivals, which the clock-gated groups widen. Flat timing of t12 with its
+partitions (run f08) puts the top's mean 0.17 to 0.29 ns after the partitions' means at
+slow_1p08V_125C and 0.01 to 0.06 ns after at fast_1p32V_m40C (4.234 ns against 3.944 to
+4.063 ns, and 1.775 ns against 1.717 to 1.766 ns).
 
 Resets
 ------
@@ -239,7 +243,10 @@ estimated from the floorplan first and revised once from flat timing of the sign
 layouts of both levels (run f03, partition p11 and top t04). Each maximum is the latest
 figure of any instance plus about 0.3 ns for the top's reclose, and each minimum the
 earliest figure less at least 0.04 ns. The partition constraint set is frozen at this
-revision, and runs p12, t05 and t08 are built against it.
+revision, and runs p12, t05 and t08 onwards are built against it. The run f03 figures
+below count, for each level, from one register's clock arrival, the last that the flat
+timing script read, not from the mean: a fault of that script, found and fixed after run
+f05 (run record t10). The budgets were not revised again.
 
 ==============  ==============  ==============  =========================  ============================================
 Ports           Before, ns      After, ns       Run f03, ns                Margin kept
@@ -281,15 +288,18 @@ Ports           Maximum              Minimum
 reset bound     ``u_partition3``
 ==============  ===================  ===================
 
-Flat timing of runs t08 and p13 against the frozen set (run f04):
+Flat timing of runs t12 and p15 against the frozen set (run f08) meets every budget at
+every instance, in both modes at both corners. The figures nearest their budgets are the
+telemetry minimum of ``u_partition1`` at slow (-0.173 ns against -0.2 ns) and its beam
+minimum at fast (0.044 ns against 0.0 ns).
 
 =================  ================  ===============  ================================
 Mode and corner    Setup worst, ns   Hold worst, ns   Worst slack at a partition port
 =================  ================  ===============  ================================
-func slow          +0.157            +0.107           setup +0.265, hold +0.107
-func fast          +1.938            +0.051           setup +1.954, hold +0.066
-shift slow         +2.270            +0.107           setup +4.367, hold +0.107
-shift fast         +5.263            +0.060           setup +7.856, hold +0.066
+func slow          +0.163            +0.154           setup +0.265, hold +0.378
+func fast          +1.940            +0.024           setup +1.954, hold +0.182
+shift slow         +2.270            +0.154           setup +4.367, hold +0.378
+shift fast         +5.263            +0.024           setup +7.856, hold +0.182
 =================  ================  ===============  ================================
 
 Power and IR drop
@@ -304,8 +314,8 @@ straps.
 =====================  ========  ==================  ==================
 Level                  Share     ``VDD`` drop        ``VSS`` drop
 =====================  ========  ==================  ==================
-top                    1.0%      0.116% (t08)        0.126% (t08)
-partition              2.0%      0.088% (p13)        0.077% (p13)
+top                    1.0%      0.117% (t12)        0.126% (t12)
+partition              2.0%      0.088% (p15)        0.077% (p15)
 both, summed           3.0%      0.204%              0.202%
 =====================  ========  ==================  ==================
 
@@ -314,9 +324,9 @@ The power is that of the testbench's sustained workload run, at the full input r
 =====================================  ==================
 Figure                                 Value
 =====================================  ==================
-Both levels                            242.4 mW (t08)
-Each partition                         53.2 mW (p13)
-The top's clock trees                  15.0 mW (t08)
+Both levels                            242.5 mW (t12)
+Each partition                         53.2 mW (p15)
+The top's clock trees                  15.1 mW (t12)
 =====================================  ==================
 
 Antennas
@@ -330,9 +340,10 @@ output drives. After that the router repairs the remaining antenna violations on
 global routes and in up to three rounds after detailed routing.
 
 Sign-off's antenna check, OpenROAD's check_antennas by the technology LEF's rules, finds
-no net over the limit in the partition of run p13. In the top of run t08 it finds one
-(``net2952``, ratio 221.39 on Metal2 against 200), which the flow's ECO stage mends with a
-buffer beside the gate. At the top it notes that it cannot judge the partitions' inputs, for want of gate
+no net over the limit in the partition of run p15 or in the top of run t12. In the top
+the router leaves two gates over the limit after its repair (``wire13432/A`` on the
+``scan_en`` tree, and a clock pad of the alignment stage), and the flow's ECO stage mends
+each with a buffer beside the gate (run record t10). At the top it notes that it cannot judge the partitions' inputs, for want of gate
 areas in the abstract. The kit's KLayout antenna deck is not part of sign-off's DRC.
 
 Test modes and scan
@@ -359,7 +370,7 @@ The block has 25 chains. Each chain starts at its ``scan_in`` bit and ends at th
 5k to 5k + 4 belong to ``u_partition<k>`` and bits 20 to 24 to the top's own flops. No
 chain mixes ``clk`` and ``ring_clk`` flops, and none ends on a synchronizer's first stage.
 The lengths are from the scan check of runs p12 and t05, and are the same as in runs p11,
-t04, p13 and t08.
+t04, p13, t08, p15 and t12.
 
 ===============================  ==================================  ============  ======================
 ``scan_in`` and ``scan_out``     Flops                               Clock         Flops per chain
@@ -373,16 +384,19 @@ t04, p13 and t08.
 The chains hold 17,798 flops in all. The longest has 877 flops, so a full load takes 877
 shift cycles (35.08 us at 40 ns). A shift simulation of the routed netlists of runs t04
 and p11 passed a pattern through all 25 chains with no wrong or unknown bit. For the
-netlists of runs t08 and p13 it passed as well.
+netlists of runs t08 and p13, and of the release build's t12 and p15, it passed as well.
 
 Not run or not checked
 ----------------------
 
-- The top after its ECO stage has not been through a whole sign-off run from a fresh
-  checkout. The figures above are run t08, before the ECO stage.
-- Three output minimums exceed the frozen budgets in flat timing (run f04): ``elem_*``
-  -0.089 ns, ``tlm_*`` -0.458 ns and ``scan_out*`` -0.088 ns, all at slow. Slack is
-  positive at every port.
+- The flat budgets hold with thin margins: 0.027 ns on the telemetry minimum at slow and
+  0.044 ns on the beam minimum at fast (run f08). They move in opposite directions with
+  the offset between the top's clock and the partitions', and the top's pads scale by
+  0.42 from slow to fast where the partitions' trees and feeds scale by about 0.44, so a
+  rebuild of the top must repeat the clock alignment stage and flat timing.
+- The top's clock tree stage balances on placement estimates; the alignment after
+  routing corrects it with pads only, and its thresholds come from runs f05 and f06
+  rather than from the budgets in closed form. ``ring_clk`` is not aligned.
 - Only two modes are timed: ``func`` with ``scan_mode`` low, and ``shift`` at 40 ns.
   Capture at the functional clock with ``scan_mode`` high is not timed.
 - No test patterns or fault coverage are produced. The scan chains are checked by
@@ -393,7 +407,7 @@ Not run or not checked
   own net segment, was run once on the GDS of run t04. It found two gates just inside
   ``u_partition3``'s west edge at a ratio of 207.3 against 200. Run record t04 states that
   the kit's own deck passes them, but no log of that run is kept, and neither deck has
-  been run on t08.
+  been run on t12.
 - The timing models carry no on-chip variation. Sign-off derates cells and nets by 5%,
   which adds 0.1 to 0.23 ns to the partition's setup and hold arcs and 0.14 to 0.41 ns to
   the top's, and your timer derates a model's delay arcs but not its check arcs. Keep that

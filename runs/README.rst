@@ -398,6 +398,39 @@ the router's count, since the kit's DRC deck has not run yet.
      - 
      - 
      - t10_clock_alignment.rst
+   * - p15
+     - 92cefbe
+     - partition
+     - fresh-clone make signoff, equal to p14 byte for byte: PASS
+     - +0.272
+     - 0.000
+     - +0.310 / +0.099
+     - 0
+     - 0
+     - 560,171
+     - p15_release_build.rst
+   * - t12
+     - 92cefbe
+     - top
+     - fresh-clone make signoff, equal to t11 byte for byte: PASS
+     - +0.163
+     - 0.000
+     - +0.154 / +0.024
+     - 0
+     - 0
+     - 470,539
+     - p15_release_build.rst
+   * - f08
+     - 92cefbe
+     - both, flat
+     - flat timing of p15 and t12 (own checks of the release build): PASS
+     - +0.163
+     - 0.000
+     - +0.154 / +0.024
+     - 
+     - 
+     - 
+     - p15_release_build.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.

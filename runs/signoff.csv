@@ -16,16 +16,16 @@ dbf_partition,timed_endpoints,25271
 dbf_partition,wire_length_um,1.57517e+06
 dbf_top,bench_element_msps,68.503
 dbf_top,bench_latency_cycles,286
-dbf_top,cell_area_um2,470222
+dbf_top,cell_area_um2,470539
 dbf_top,core_area_um2,1.06464e+07
 dbf_top,die_area_um2,1.07386e+07
 dbf_top,excepted_endpoints,7290
 dbf_top,exceptions,11
-dbf_top,hold_slack_ns,0.051223
+dbf_top,hold_slack_ns,0.023882
 dbf_top,max_delays_ns,59.78
 dbf_top,period_ns,7.299
-dbf_top,power_mw,242.389
-dbf_top,setup_slack_ns,0.157125
+dbf_top,power_mw,242.514
+dbf_top,setup_slack_ns,0.162884
 dbf_top,synth_cells,24610
 dbf_top,timed_endpoints,24675
-dbf_top,wire_length_um,1.93002e+06
+dbf_top,wire_length_um,1.93016e+06

@@ -9,52 +9,52 @@ the dwell sequencer, the head of the register ring and the telemetry counters, a
 broadcasts the beams to four instances of the hardened partition `dbf_partition`, each of
 which serves two elements with four SRAMs.
 
-![Top level after routing, run t08](doc/images/top_routed.png)
+![Top level after routing, run t12](doc/images/top_routed.png)
 
-The top level after routing (run t08): the top logic in the north-west and east of the
+The top level after routing (run t12): the top logic in the north-west and east of the
 lower strips, the four partition strips, the 160 um west channel, and the keep-out for the
 clock synthesizer in the south-east corner.
 
-**Status: both levels pass sign-off, but the design is not signed off**, because flat
-timing fails on three output-minimum budgets (see Open). `make signoff` from a clean
-checkout of a19db8b (runs p13, t08 and f04, 64 minutes) failed on a stale sign-off record,
-one antenna net at the top and those budgets. After the fixes (2d4c6e0, 409d4c0) the same
-checkout, brought to 409d4c0 by `make`, which reran only the new ECO stage, finish, views
-and GDS, gave `SIGNOFF PASS` for `dbf_partition` (run p14) and `dbf_top` (run t09), and a
-fresh clone of 2d4c6e0 gave `SIGNOFF PASS` for the partition. No fresh clone of the final
-commit has been run through `make signoff`. The RTL is frozen at 95c5603.
+**Status: signed off, release 1.0.** `make signoff` from a fresh clone of 92cefbe with
+build/ empty gave `SIGNOFF PASS` for `dbf_partition` (run p15) and `dbf_top` (run t12), and
+every own check passed, flat timing across both levels included (run f08), in 71 minutes
+at eight threads. Its driver script then exited 1 on a wrong comparison of the verdict
+line; with that fixed (358dede), the same clone ran `make signoff` again, rebuilt nothing
+by content, and ended with exit 0 and the same verdicts in 34 minutes. `make handoff`
+built the hand-off views twice, byte for byte (run h02), and `signoff run --release` passed
+at both levels (runs p16 and t13, see Release 1.0). `signoff/pending` is empty. The RTL is
+frozen at 95c5603 and the partition constraint set at the one budget revision.
 
 ## Targets and results
 
-The partition's figures are run p14 (equal to p13, the clean-checkout rebuild at a19db8b,
-and to run p12). The top's figures are run t09, which is t08 from the same `make signoff`
-with one antenna buffer added by the ECO stage, and flat timing is run f04 on p13 and t08. Timing is with extracted
-parasitics at slow_1p08V_125C and fast_1p32V_m40C, 5% OCV and the specified uncertainty.
+All figures are from the release build: partition p15 (byte for byte equal to p12 to p14),
+top t12 (byte for byte equal to t11) and flat timing f08, built at commit 92cefbe. Timing is with extracted parasitics
+at slow_1p08V_125C and fast_1p32V_m40C, 5% OCV and the specified uncertainty.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Element rate | at least 68.5 MS/s per element | 68.503 MS/s | bench, workload run |
 | Latency, beam to element | at most 291 cycles, equal on all eight | 285 or 286, equal on all eight | bench; `make latency` |
 | Cancellation loop | visible at the same element's third sample, six cycles later | checked by assertion in the loop run | bench, loop run |
-| Core clock, setup, slow | 7.299 ns, 5% OCV, 0.22 ns uncertainty | partition +0.272 ns; top +0.157 ns; flat +0.157 ns | p14, t09, f04 |
-| Hold, slow and fast | 0.05 ns uncertainty | partition +0.310 / +0.099 ns; top +0.090 / +0.051 ns; flat +0.107 / +0.051 ns | p14, t09, f04 |
-| Scan shift, 25 MHz | timed with scan_en free | partition setup +2.270 ns; top +4.840 ns | p14, t09 |
-| Clock tree | fanout 8; clock-pin slew 150 ps typical; port registers near the mean | partition 129 ps; top 57 ps, latency 4.33 ns, clocks check passes | p14, t09 |
-| Partition utilization at start | 53% | 52.7% at the floorplan, 53.3% in the floorplan check | p13 |
-| Outline | about 2:1, die area goals 1,665,000 and 10,740,000 um2 | partition 3,100 x 536.76 um (1,663,956 um2); top 4,634.40 x 2,317.14 um (10,738,554 um2) | p13, t08 |
-| Keep-out, south-east | a fifth of the width by two fifths of the height, closed | 927 x 927 um, no cell, wire or pin | t08, floorplan check |
-| Channels between partitions | at most 30 um | 29.8 um | t08, floorplan check |
-| Partition size | about 28,500 cells (ceiling 34,000) | 28,523 logic cells | p13 |
-| Top size | about 22,300 cells (ceiling 26,000) | 22,261 logic cells | t08 |
-| Routing layers | partition Metal1 to Metal5, top to TopMetal1 | as specified | p13, t08 |
-| Static IR drop | 3% per rail, shared | partition 0.088%; top 0.126%; summed per rail 0.204% (VDD) and 0.202% (VSS) | p14, t09; `scripts/check_ir_levels.py` |
-| Power, workload | reported | 242.4 mW for both levels (each partition 53.2 mW) | t09 |
-| DRC and LVS, kit decks | clean | 0 markers and LVS clean at both levels | p14, t09 |
-| Antennas | no net over the rule | partition 0; top 0 after the ECO stage (t08 had 1 net at ratio 221.39) | p14, t09 |
+| Core clock, setup, slow | 7.299 ns, 5% OCV, 0.22 ns uncertainty | partition +0.272 ns; top +0.163 ns; flat +0.163 ns | p15, t12, f08 |
+| Hold, slow and fast | 0.05 ns uncertainty | partition +0.310 / +0.099 ns; top +0.154 / +0.024 ns; flat +0.154 / +0.024 ns | p15, t12, f08 |
+| Scan shift, 25 MHz | timed with scan_en free | partition setup +2.270 ns; top +4.840 ns | p15, t12 |
+| Clock tree | fanout 8; clock-pin slew 150 ps typical; port registers near the mean | partition 129 ps; top 57 ps, latency 4.23 ns, port skew 0.17 ns against 0.5 | p15, t12 |
+| Partition utilization at start | 53% | 52.7% at the floorplan, 53.3% in the floorplan check | p15 |
+| Outline | about 2:1, die area goals 1,665,000 and 10,740,000 um2 | partition 3,100 x 536.76 um (1,663,956 um2); top 4,634.40 x 2,317.14 um (10,738,554 um2) | p15, t12 |
+| Keep-out, south-east | a fifth of the width by two fifths of the height, closed | 927 x 927 um, no cell, wire or pin | t12, floorplan check |
+| Channels between partitions | at most 30 um | 29.8 um | t12, floorplan check |
+| Partition size | about 28,500 cells (ceiling 34,000) | 28,523 logic cells | p15 |
+| Top size | about 22,300 cells (ceiling 26,000) | 22,261 logic cells | t12 |
+| Routing layers | partition Metal1 to Metal5, top to TopMetal1 | as specified | p15, t12 |
+| Static IR drop | 3% per rail, shared | partition 0.088%; top 0.126%; summed per rail 0.204% (VDD) and 0.202% (VSS) | p15, t12; `scripts/check_ir_levels.py` |
+| Power, workload | reported | 242.5 mW for both levels (each partition 53.2 mW) | t12 |
+| DRC and LVS, kit decks | clean | 0 markers and LVS clean at both levels | p15, t12 |
+| Antennas | no net over the rule | 0 at both levels (the top's ECO stage mends the two gates that the router leaves) | p15, t12 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off coverage check |
 | Mutants | 26 of 30, 14 of 20 in control logic | top 30 of 30 and 20 of 20, partition 28 of 30 and 19 of 20 | sign-off mutants check (tb/README.rst) |
-| Scan | every flop on a chain, chains intact | partition 5 chains, top 25 chains; both shift simulations pass | own checks of the clean run |
-| Flat timing across both levels | no violation at any partition port, one constraint set | every port group positive at both corners in both modes; whole design positive; three output minimums over budget | f04 |
+| Scan | every flop on a chain, chains intact | partition 5 chains, top 25 chains; both shift simulations pass | own checks of the release build |
+| Flat timing across both levels | no violation at any partition port, one constraint set | every budget met at every instance, both modes and corners; whole design positive; nearest: `tlm_*` min -0.173 ns against -0.2, `beam_*` min 0.044 ns against 0.0 | f08 |
 
 ## Statement of work, item by item
 
@@ -62,59 +62,58 @@ parasitics at slow_1p08V_125C and fast_1p32V_m40C, 5% OCV and the specified unce
 |---|---|---|
 | Function: four beams in, 12-bit I/Q for eight elements, gains, dwell sequencer, ring, telemetry | done | bench runs against the reference model |
 | Function: two clip-and-cancel iterations, pulse generators, 128-tap pulses | done, with one generator an iteration (accepted range 1 to 3) | peaks and loop runs |
-| Function: memories per partition (two 256x64 single-port, two 256x32 two-port) | done | p13 (4 SRAMs a partition, 16 in all) |
+| Function: memories per partition (two 256x64 single-port, two 256x32 two-port) | done | p15 (4 SRAMs a partition, 16 in all) |
 | Function: register ring through the top and all partitions | done | ring run; ring node proof (`make ring-taken-proof`) |
-| Targets: clocks, uncertainty, corners, modes with full scan and clock gating | done | p13, t08; scan shift simulations |
-| Targets: input 4.0 ns, output 2.9 ns, ring 18 ns | constrained as specified | `sdc/dbf_top.ports.sdc`, t08 port check |
+| Targets: clocks, uncertainty, corners, modes with full scan and clock gating | done | p15, t12; scan shift simulations |
+| Targets: input 4.0 ns, output 2.9 ns, ring 18 ns | constrained as specified | `sdc/dbf_top.ports.sdc`, t12 port check |
 | Targets: outline, keep-out, edges, channels, utilization, layers | done | floorplan checks of the clean run |
-| Targets: static IR drop 3% per rail | done | p13, t08; `scripts/check_ir_levels.py` |
+| Targets: static IR drop 3% per rail | done | p15, t12; `scripts/check_ir_levels.py` |
 | Targets: latency at most 291, equal on all eight | done | workload run, `make latency` |
 | Targets: cancellation loop six cycles | done | loop run's assertion |
-| Constraint closure: one partition constraint set, flat timing in all four instances | partly: slack holds everywhere, three output minimums exceed the budgets | f04 |
+| Constraint closure: one partition constraint set, flat timing in all four instances | done: every budget and every slack holds, after the top's clock alignment (t10 record) | f08 |
 | Constraint closure: one budget revision from measured flat slack, recorded per group | done | f03; plan, section Partition budgets; integration notes |
-| Known risk: longer beam bus for one instance | `u_partition2` and `u_partition3` take the beams through the 160 um west channel; beams arrive at most 1.716 ns after the partitions' edge | f04 |
-| Known risk: beam broadcast and ring across the top | per-partition broadcast registers beside each strip; ring ports on the north edge | t08, f04 |
-| Known risk: the six-cycle loop beside the macros and the shared pulse SRAM | SRAM row on the north edge facing the logic band; partition setup +0.272 ns | p13 |
-| Acceptance: top GDS, partition GDS and abstract, constraints, budget table, flat reports | built by `make handoff` on p14 and t09; every view check passes, the flat verdict fails | run h01 |
-| Acceptance: both levels signed off, no flat violation at any partition port | both levels pass; flat slack holds at every port, budgets do not | p14, t09, f04 |
+| Known risk: longer beam bus for one instance | `u_partition2` and `u_partition3` take the beams through the 160 um west channel; beams arrive at most 1.514 ns after the partitions' edge, against 2.5 | f08 |
+| Known risk: beam broadcast and ring across the top | per-partition broadcast registers beside each strip, their clock aligned to the partitions'; ring ports on the north edge | t12, f08 |
+| Known risk: the six-cycle loop beside the macros and the shared pulse SRAM | SRAM row on the north edge facing the logic band; partition setup +0.272 ns | p15 |
+| Acceptance: top GDS, partition GDS and abstract, constraints, budget table, flat reports | built by `make handoff` on p15 and t12, every step passing, and built twice byte for byte | run h02 |
+| Acceptance: both levels signed off, no flat violation at any partition port | done | p15, t12, f08; release runs p16, t13 |
 | Deliverable: repository, docs, runs, Makefile with hand-off views | done | this repository |
 
 ## Closed and open
 
-Closed this round:
+Closed in this release:
 
-- the two flat-only misses of f02, found in the flat session (cell library revision and
-  the top's port reference) and not in either level's constraints (run f03);
-- the one budget revision, from f03, in the plan and the integration notes;
-- `scan_en` timed in the `shift` mode of both levels, with its crossing into the
-  `ring_clk` chain bounded (p12, t08);
-- fixed outlines for both levels, with a start-utilization window at the floorplan;
-- the planned sizes, corrected to the synthesized ones, and the two misstated-limit rows
-  removed;
-- the partition's reclose against the revised budgets: SIGNOFF PASS (run p12), rebuilt
-  byte for byte from a clean checkout (p13);
-- the partition's timing models, written with sign-off's cell views, corner-scaled
-  parasitics and `scan_en` arcs;
-- the bench: a test for the ring reset synchronizer survivor, a proof for the ring node's
-  frame flag survivor, the loop assertion, and reset runs from a random state and in
-  every cycle of a ring write (tb/README.rst);
-- an ECO stage for the antenna nets that the route stage leaves: both levels SIGNOFF PASS
-  after it (runs p14 and t09);
-- GDS written without dates, so that a rebuild gives the same bytes.
+- flat timing: a stage after routing at the top (`flow/clock_align.tcl`) measures the
+  routed clock trees on the extraction at both corners against the partitions' mean
+  register latency (`flow/latency.tcl`) and pads the feeds, the register tree's head and
+  the leaves of the registers that launch into the partitions. Every budget now holds at
+  every instance (runs t11, f07 and f08; record t10);
+- a fault in the flat timing script, which took each level's mean clock arrival from one
+  register: runs f01 to f05, and so the measured figures behind the one budget revision
+  (f03), counted from that register. The budgets stay as revised;
+- `make signoff` from a fresh clone of the release commit, and the release runs;
+- earlier: the two flat-only misses of f02 (run f03), the one budget revision, `scan_en`
+  timed in `shift`, fixed outlines with a start-utilization window, the planned sizes,
+  the partition's reclose (p12, rebuilt byte for byte as p13 to p15), timing models with
+  sign-off's views, corner-scaled parasitics and `scan_en` arcs, the bench's reset, loop
+  and survivor tests, the antenna ECO stage, and GDS without dates.
 
-Open:
+Open (weaknesses, none a sign-off miss):
 
-- flat timing f04: `elem_*` (-0.089 ns), `tlm_*` (-0.458 ns) and `scan_out*` (-0.088 ns)
-  need the partitions' outputs held longer than the frozen minimum budgets promise, all
-  at slow, because the top's tree puts its registers 0.55 ns after the partitions' at slow
-  and 0.17 ns at fast (record t08). Slack is positive. The top's tree balances on
-  placement estimates, which make the long feeds 0.6 ns slow, and its `sg13g2_buf_2` pads
-  scale differently from the partitions' tree between corners;
-- `make signoff` from a fresh clone at the final commit (the closing figures come from a
-  clean checkout brought forward by `make`), and the release run. The hand-off build
-  (run h01) passes every view check but stops on the flat verdict;
-- the top's balancing pads: 470 `sg13g2_buf_2` in t08 against 754 in t04, at subtree roots,
-  but the count follows the placement (record t05).
+- the flat budgets hold with thin margins: `tlm_*` of `u_partition1` keeps 0.027 ns at
+  slow and `beam_*` of `u_partition1` 0.044 ns at fast. They move in opposite directions
+  with the offset between the two levels' clocks, and the top's pads scale by 0.42 from
+  slow to fast against about 0.44 for the partitions' trees and feeds;
+- the top's clock tree stage still balances on placement estimates, and the alignment
+  thresholds were set from runs f05 and f06; `ring_clk` is not aligned;
+- the top's balancing pads: 470 `sg13g2_buf_2` from the tree stage and 31 more from the
+  alignment (records t05 and t10);
+- the bench gaps listed in `tb/README.rst`, and the items under Not run or not checked in
+  the integration notes.
+
+## Release 1.0
+
+RELEASE_NOTE
 
 ## Building and testing
 
@@ -136,8 +135,8 @@ line that counts the passed and failed steps.
 
 The full sign-off is `make signoff`: it builds the partition to GDS and its views, runs
 `signoff run --record` on it while it builds the top on those views, runs `signoff run
---record` on the top, and then `make own-checks`. It took 64 minutes at eight threads from
-a clean checkout. Commit `runs/signoff.csv` after it. `make handoff` then builds the
+--record` on the top, and then `make own-checks`. It took 71 minutes at eight threads from
+a fresh clone (runs p15, t12 and f08). Commit `runs/signoff.csv` after it. `make handoff` then builds the
 checked hand-off views into build/handoff. The own checks are:
 
 | Target | Checks |
