@@ -431,6 +431,39 @@ the router's count, since the kit's DRC deck has not run yet.
      - 
      - 
      - p15_release_build.rst
+   * - h02
+     - 358dede
+     - both
+     - hand-off views of p15 and t12, built twice: 47 of 47 steps, byte for byte equal
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - p15_release_build.rst
+   * - p16
+     - 1de68f4
+     - partition
+     - signoff run --release on p15: PASS
+     - +0.272
+     - 0.000
+     - +0.310 / +0.099
+     - 0
+     - 0
+     - 560,171
+     - p15_release_build.rst
+   * - t13
+     - 1de68f4
+     - top
+     - signoff run --release on t12: PASS
+     - +0.163
+     - 0.000
+     - +0.154 / +0.024
+     - 0
+     - 0
+     - 470,539
+     - p15_release_build.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.

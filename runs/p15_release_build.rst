@@ -81,6 +81,56 @@ Top figures of t12
       period_ns=7.299 setup_slack_ns=0.16288 hold_slack_ns=0.023882 timed_endpoints=24675 exceptions=11
       excepted_endpoints=7290 max_delays_ns=59.78
 
-HANDOFF_SECTION
+Hand-off build h02
+------------------
 
-RELEASE_SECTION
+In the same clone at 358dede, ``make handoff HANDOFF_REPEAT=build/handoff_repeat`` built
+the hand-off folder twice from p15, t12, their sign-off runs and f08, at four threads, and
+compared the two file for file; ``make handoff-bad`` then fed each check its bad input.
+
+.. code-block:: text
+
+    handoff: 47 passed, 0 failed, logs in build/handoff_work/logs
+    HANDOFF PASS build/handoff
+    handoff: 47 passed, 0 failed, logs in build/handoff_repeat_work/logs
+    HANDOFF PASS build/handoff_repeat
+    HANDOFF COMPARE PASS
+    MODEL PASS build/handoff/dbf_partition/dbf_partition_slow_1p08V_125C.lib: 573 arcs within 2 ps
+    MODEL PASS build/handoff/dbf_top/dbf_top_slow_1p08V_125C.lib: 937 arcs within 2 ps
+    ABSTRACT PASS build/handoff/dbf_top/dbf_top.lef
+    GDS PASS build/handoff/dbf_top/dbf_top.gds
+    HANDOFF BAD INPUTS REJECTED
+
+The folder holds 49 files with their checksums (``SHA256SUMS``) and the list of checks
+(``CHECKS``): for each level its GDS, LEF abstract, netlist, and a Liberty model and SPEF
+for each of slow_1p08V_125C, typ_1p20V_25C and fast_1p32V_m40C; the constraints of both
+levels by mode; the budget table before and after the revision (``budgets.rst``); and the
+flat timing report with each session's summary, port figures and worst paths
+(``flat/``). The budget section was taken from the integration notes at 358dede. Its table
+is the same at the release commit; the sentences above the table on run f03's reference
+to one register's clock arrival came later and are not in the folder.
+
+Release runs p16 and t13
+------------------------
+
+The clone was pulled to 1de68f4, which changes only records, documents, the committed
+sign-off record and the pending list (now empty) after 358dede, and ``signoff run
+--release`` ran at both levels side by side, each at six jobs into a folder of its own
+(``--out build/signoff/release_dbf_partition`` and ``release_dbf_top``), on the databases
+of p15 and t12:
+
+.. code-block:: text
+
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_latency_cycles=286 bench_element_msps=68.503 synth_cells=36613 die_area_um2=1.664e+06
+      core_area_um2=1.612e+06 cell_area_um2=5.6017e+05 wire_length_um=1.5752e+06 power_mw=53.202
+      period_ns=7.299 setup_slack_ns=0.27227 hold_slack_ns=0.098927 timed_endpoints=25271 exceptions=10
+      excepted_endpoints=9717 max_delays_ns=59.78
+    SIGNOFF PASS dbf_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... setup_slack_ns=0.16288 hold_slack_ns=0.023882 ...
+    SIGNOFF PASS dbf_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Both reports read ``"release": true`` with nothing left unrun. Each level notes that the
+kit's extra DRC rules were not run, as for a release of over 10,000 cells.

@@ -28,7 +28,8 @@ frozen at 95c5603 and the partition constraint set at the one budget revision.
 ## Targets and results
 
 All figures are from the release build: partition p15 (byte for byte equal to p12 to p14),
-top t12 (byte for byte equal to t11) and flat timing f08, built at commit 92cefbe. Timing is with extracted parasitics
+top t12 (byte for byte equal to t11) and flat timing f08, built at commit 92cefbe; the
+release runs p16 and t13 at 1de68f4 read the same sign-off figures. Timing is with extracted parasitics
 at slow_1p08V_125C and fast_1p32V_m40C, 5% OCV and the specified uncertainty.
 
 | Target | Specification | Measured | Source |
@@ -113,7 +114,22 @@ Open (weaknesses, none a sign-off miss):
 
 ## Release 1.0
 
-RELEASE_NOTE
+- **Release commit:** 1de68f4. The databases were built at 92cefbe by `make signoff` from
+  a fresh clone; every commit after it up to 1de68f4 changes the sign-off driver's verdict
+  comparison (358dede), records, documents, the sign-off record and the pending list, and
+  `make` rebuilt nothing at them by content.
+- **Runs:** partition p15 and top t12 (built and signed off), flat timing f08, hand-off
+  h02, release runs p16 (`dbf_partition`) and t13 (`dbf_top`): both `SIGNOFF PASS` with
+  `--release`. Record `runs/p15_release_build.rst`.
+- **Signed off:** both levels at 137 MHz at the slow, typical and fast corners in the
+  `func` and `shift` modes, with every own check, flat timing across both levels and all
+  four instances against the one partition constraint set.
+- **Pending:** nothing; `signoff/pending` is empty. The weaknesses above are not misses.
+- **Hand-off folder** (`make handoff`, build/handoff, 49 files with `SHA256SUMS` and
+  `CHECKS`): GDS, LEF abstract, netlist, and Liberty and SPEF at each of the three corners
+  for `dbf_top` and for `dbf_partition`; both levels' constraints by mode; the budget
+  table before and after the revision; the flat timing report with each session's port
+  figures and worst paths. Built twice byte for byte in h02.
 
 ## Building and testing
 
@@ -126,7 +142,9 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage`
+At 1de68f4's parent records commit (fc3a84b) it gave 8 passed, 0 failed from a clean clone
+with an empty HOME at two threads, in 609 s; the commits after it change the sign-off
+driver's verdict comparison, records and documents. It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, the partition flow through global placement with its constraint, macro,
 supply and floorplan checks, the floorplan check on a deliberately bad input (which must
 fail), `signoff run --early` on both levels, and a short four-state simulation in Icarus
