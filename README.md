@@ -142,7 +142,7 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-At 1de68f4's parent records commit (fc3a84b) it gave 8 passed, 0 failed from a clean clone
+At fc3a84b it gave 8 passed, 0 failed from a clean clone
 with an empty HOME at two threads, in 609 s; the commits after it change the sign-off
 driver's verdict comparison, records and documents. It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, the partition flow through global placement with its constraint, macro,
