@@ -142,9 +142,8 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-At fc3a84b it gave 8 passed, 0 failed from a clean clone
-with an empty HOME at two threads, in 609 s; the commits after it change the sign-off
-driver's verdict comparison, records and documents. It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage`
+At d331489 it gave 8 passed, 0 failed from a clean clone
+with an empty HOME at two threads, in 582 s. It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage`
 at both levels, the partition flow through global placement with its constraint, macro,
 supply and floorplan checks, the floorplan check on a deliberately bad input (which must
 fail), `signoff run --early` on both levels, and a short four-state simulation in Icarus
