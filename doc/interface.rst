@@ -113,6 +113,42 @@ to its elements on the element ports is 285 cycles for a sample that goes straig
 gain stage, and 286 cycles for one that waits in the alignment register. It is the same
 for all eight elements.
 
+Each partition's output stage takes element 2k's sample one cycle before element 2k+1's
+and holds it. It loads both words of the pair into the output registers at the ``clk``
+edge that takes element 2k+1's sample, and the pair is on ``elem_data`` from that edge on,
+with ``elem_valid`` high until the next edge.
+
+Element mute
+~~~~~~~~~~~~
+
+Bit j of register 0x0204 of node k + 1 mutes element 2k + j. A muted element's word on
+``elem_data`` is zero, I and Q. Nothing else changes: ``elem_valid`` keeps its cadence,
+the latency stays 285 or 286 cycles on all eight elements, and the cancellation
+iterations, their generators, ``tlm_peak``, ``tlm_drop`` and the top's peak and drop
+counters work on the unmuted signal exactly as with the bit clear. A peak of a muted
+element still takes a generator, so a peak of its partner that finds no free generator is
+still dropped.
+
+The mute bits are applied as a pair is loaded into the output registers, so both words of
+a pair see the same value, the one that the register holds in the cycle before the load
+edge. A write to 0x0204 reaches the register as follows:
+
+1. Count ``ring_clk`` edges from the one at which ``ring_in_*`` takes byte 0 of the frame.
+   Node h takes byte 11 at edge 2h + 11 and raises its request at edge 2h + 12.
+2. Count ``clk`` edges from the first rising edge of ``clk`` after that ``ring_clk`` edge,
+   which is ``clk`` edge 1. The request leaves the node's synchronizer at edge 2, the write
+   reaches the partition registers at edge 3, and the mute register takes the new value at
+   edge 4.
+3. The pair loaded at edge 4 still has the old value. Every pair loaded at edge 5 or later
+   has the new one.
+
+A write that sets a bit mutes the element from the first pair loaded after edge 4. A write
+that clears it leaves the pair loaded at edge 4 muted, and the next pair is the first
+unmuted one. If the ``ring_clk`` edge of the request comes less than a setup time before
+``clk`` edge 1, the synchronizer may take it one edge later, and edges 2 to 5 each move by
+one. The register changes two ``clk`` cycles before the node's ``clk`` side raises its
+acknowledge, so every pair loaded after the write's handshake ends has the new value.
+
 Register ring
 -------------
 
@@ -177,14 +213,18 @@ cycles). That covers a full handshake on the slower clock.
 Reset                     Effect
 ========================  ===============================================================
 ``rst_n`` alone           ``clk``-domain registers, counters and pipelines cleared,
-                          registers to their reset values, ``elem_valid`` low. SRAM
-                          contents are kept. Frames for a ``clk`` domain in reset are
-                          refused. After release the partitions reload the active and
-                          pending weights, the pulse head words and the main-lobe taps
-                          from the SRAMs, and beam samples are ignored for 64 cycles.
+                          registers to their reset values, ``elem_valid`` low and
+                          ``elem_data`` zero until the first pair after the reset. The
+                          mute register is cleared, so every element transmits again
+                          until 0x0204 is written. SRAM contents are kept. Frames for a
+                          ``clk`` domain in reset are refused. After release the
+                          partitions reload the active and pending weights, the pulse
+                          head words and the main-lobe taps from the SRAMs, and beam
+                          samples are ignored for 64 cycles.
 ``ring_rst_n`` alone      ring nodes cleared; a frame in flight is lost. A write that the
                           ``clk`` side had already taken completes; none is half done.
-                          ``clk``-domain registers and traffic are not affected.
+                          ``clk``-domain registers (the mute register among them) and
+                          traffic are not affected.
 both                      both of the above
 ========================  ===============================================================
 
@@ -263,6 +303,8 @@ Address         Bits  Reset  Access         Function
 0x0201          17    all 1  read, write    iteration 2 threshold (0x1FFFF)
 0x0202          3     0      read, write    iteration 1 pulse shape
 0x0203          3     0      read, write    iteration 2 pulse shape
+0x0204          2     0      read, write    element mute, bit j mutes element 2k + j
+                                            (see Element mute)
 ==============  ====  =====  =============  ==============================================
 
 A weight word holds beam b's weight in bits 16b+15:16b, with I in the low byte and Q in the
@@ -297,6 +339,10 @@ Collisions
      - Dropped: no pulse, ``tlm_drop`` pulses, and the sample stays as it is.
    * - Write to a pulse shape register
      - The iteration reloads its head and main-lobe registers and allocates no generator for 64 cycles. Peaks in that time are neither allocated nor counted.
+   * - Ring write to the mute register
+     - Performed without waiting. The pair loaded at the edge that writes the register keeps the old value, and every later pair has the new one, in both of its words (see Element mute).
+   * - Mute write during a dwell switch
+     - Both take effect independently. The switch lands on its strobe sample in all eight elements, and the mute applies from its pair as above, whichever of the two comes first.
    * - Frame while the other side is in reset
      - Refused, status bit 1.
    * - Frame while a handshake is outstanding

@@ -50,12 +50,20 @@ THRESHOLD_RESET = 0x1FFFF
 GAIN_RESET = 0x400
 SLOT_TO_OUTPUT = 284
 QUIET_SLOTS = 2 * HALF_WINDOW + 72
+MUTE_ADDRESS = 0x204
 
 # Ring timing estimate, used only for warnings and doubt marks
 RING_PERIOD = 137.0 / 25.0
 FRAME_BYTES = 21
 RING_LOOP = 11
 HANDSHAKE_CYCLES = 32
+
+# A mute write's node raises its request 2h + 12.5 ring periods after the frame's first
+# byte is driven, and the register takes the new value at the third clk edge after the
+# first one that follows the request
+MUTE_REQUEST_PERIODS = 12.5
+MUTE_LOAD_EDGES = 3
+MUTE_MARGIN = 2
 
 OPCODES = {
     0x01: "cycle",
@@ -377,6 +385,7 @@ class Output:
     cycle: int
     elements: tuple
     dont_compare: bool = False
+    mute_open: int = 0
 
     def word(self):
         word = 0
@@ -384,6 +393,7 @@ class Output:
             word |= ((yq & 0xFFF) << 12 | (yi & 0xFFF)) << (24 * e)
         if self.dont_compare:
             word |= 1 << 192
+        word |= self.mute_open << 196
         return word
 
 
@@ -534,12 +544,24 @@ class Frame:
     value: int = None
     counter: tuple = None
     arrival: float = 0.0
+    start: float = 0.0
 
 
 @dataclass
 class DoubtWindow:
     first: int
     last: int
+
+
+# A change of one partition's mute register. Element pairs loaded at cycles after last
+# have the new value, those up to first the old one, and the bench places the change
+# between them.
+@dataclass
+class MuteChange:
+    old: int
+    new: int
+    first: float
+    last: float
 
 
 COUNTER_NAMES = ("peak", "drop", "overrun", "early")
@@ -559,10 +581,15 @@ def counter_at(address):
 
 # Whole block
 class Model:
-    def __init__(self, generators=1, readings=READINGS, log=None):
+    def __init__(self, generators=1, readings=READINGS, log=None, release="1.1"):
         if not 1 <= generators <= 3:
             raise ValueError("GENERATORS must be 1 to 3")
+        if release not in ("1.0", "1.1"):
+            raise ValueError("release must be 1.0 or 1.1")
         self.generators = generators
+        self.mute_register = release != "1.0"
+        self.mute = [0] * PARTITIONS
+        self.mute_changes = [[] for _ in range(PARTITIONS)]
         self.readings = readings
         self.log = log or (lambda text: None)
         self.cycle = 0
@@ -579,7 +606,7 @@ class Model:
         self.reset_start = None
         self.last_accepted = None
         self.weight_warned = set()
-        self.stats = dict(samples_in=0, ignored=0, accepted=0, dropped=0)
+        self.stats = dict(samples_in=0, ignored=0, accepted=0, dropped=0, mute_writes=0, muted=0, mute_open=0)
 
         # assume the core left reset long ago with cycle 0 on the even phase
         self.epochs = []
@@ -733,6 +760,9 @@ class Model:
             self.warn("%d frames sent before the reset at cycle %d may arrive after it (lines %d to %d)"
                       % (len(late), start, late[0], late[-1]))
         self.config = self.config.reset()
+        for partition in range(PARTITIONS):
+            self.mute_changes[partition].append(MuteChange(self.mute[partition], 0, start, start))
+        self.mute = [0] * PARTITIONS
         self.resets.append((start, len(self.frames) - 0.5))
         self.reset_start = start
         self.close_epoch(cut=start)
@@ -752,6 +782,10 @@ class Model:
             window.last = min(window.last, self.cycle)
         for frame in self.frames:
             frame.arrival = min(frame.arrival, self.cycle)
+        for changes in self.mute_changes:
+            for change in changes:
+                change.first = min(change.first, self.cycle)
+                change.last = min(change.last, self.cycle)
         self.idle(self.readings.wait_ring_cycles)
         self.ring_free = float(self.cycle)
         self.start_epoch(assumed=True)
@@ -779,6 +813,7 @@ class Model:
         if frame.node is None:
             return
         frame.arrival = start + (2 + 2 * frame.node) * RING_PERIOD
+        frame.start = start
         settled = start + (FRAME_BYTES + RING_LOOP) * RING_PERIOD + HANDSHAKE_CYCLES
         if self.cycle < self.release <= frame.arrival:
             self.warn("frame on line %d is sent in a reset that may end before it arrives" % command.line)
@@ -837,8 +872,13 @@ class Model:
                 frame.value = part.thresholds[address - 0x200]
             elif address in (0x202, 0x203):
                 frame.value = part.shapes[address - 0x202]
+            elif address == MUTE_ADDRESS and self.mute_register:
+                frame.value = self.mute[partition]
             else:
                 frame.value = 0
+            return
+        if address == MUTE_ADDRESS and self.mute_register:
+            self.mute_write(frame, partition)
             return
         if address < 0x100:
             part = replace(part, weights=replace_item(part.weights, address, frame.data))
@@ -860,6 +900,18 @@ class Model:
             return
         partitions = replace_item(config.partitions, partition, part)
         self.set_config(replace(config, partitions=partitions), frame, settled)
+
+    def mute_write(self, frame, partition):
+        # the frame may start up to one ring period after the estimate
+        request = frame.start + (MUTE_REQUEST_PERIODS + 2 * frame.node) * RING_PERIOD
+        first = request + MUTE_LOAD_EDGES - MUTE_MARGIN
+        last = request + RING_PERIOD + MUTE_LOAD_EDGES + 1 + MUTE_MARGIN
+        changes = self.mute_changes[partition]
+        if changes and changes[-1].last >= first:
+            self.warn("mute writes to partition %d closer together than their uncertainty" % partition)
+        changes.append(MuteChange(self.mute[partition], frame.data & 3, first, last))
+        self.stats["mute_writes"] += 1
+        self.mute[partition] = frame.data & 3
 
     def sram_read(self, words, address, partition, kind):
         if words[address] is None:
@@ -920,6 +972,31 @@ class Model:
             if frame.counter is not None:
                 frame.value = self.counter_value(frame.counter, (frame.cycle, self.frames.index(frame)))
         self.mark_doubts()
+        self.apply_mute()
+
+    def apply_mute(self):
+        # clear each muted element's word, and leave the words next to a change unmuted
+        for output in self.outputs:
+            elements = list(output.elements)
+            for partition, changes in enumerate(self.mute_changes):
+                value = 0
+                open_bits = 0
+                for change in changes:
+                    if output.cycle > change.last:
+                        value = change.new
+                        continue
+                    if output.cycle > change.first:
+                        open_bits = change.old ^ change.new
+                    break
+                for bit in range(2):
+                    element = 2 * partition + bit
+                    if open_bits >> bit & 1:
+                        output.mute_open |= 1 << element
+                        self.stats["mute_open"] += 1
+                    elif value >> bit & 1:
+                        elements[element] = (0, 0)
+                        self.stats["muted"] += 1
+            output.elements = tuple(elements)
 
     def mark_doubts(self):
         margin = self.readings.write_doubt_margin
@@ -965,9 +1042,11 @@ class Model:
 
 
 def write_expected(outputs, path):
+    # the mute flags widen every word of the file by two digits
+    digits = 51 if any(output.mute_open for output in outputs) else 49
     with open(path, "w") as handle:
         for output in outputs:
-            handle.write("%049x\n" % output.word())
+            handle.write("%0*x\n" % (digits, output.word()))
 
 
 def summary(model):
@@ -982,6 +1061,9 @@ def summary(model):
         % (sum(1 for e in model.events if e[0] == "early"), len(model.frames),
            sum(1 for f in model.frames if f.status == 2)),
     ]
+    if stats["mute_writes"]:
+        lines.append("mute writes %d, element words muted %d, left open for the bench %d"
+                     % (stats["mute_writes"], stats["muted"], stats["mute_open"]))
     for iteration in range(ITERATIONS):
         peaks = [telemetry.get(("peak", e, iteration), 0) for e in range(ELEMENTS)]
         drops = [telemetry.get(("drop", e, iteration), 0) for e in range(ELEMENTS)]
@@ -995,6 +1077,8 @@ def main(argv=None):
     parser.add_argument("program", help="program.hex of a test case")
     parser.add_argument("-o", "--output", required=True, help="expected.hex to write")
     parser.add_argument("--generators", type=int, default=1, help="GENERATORS of the partition")
+    parser.add_argument("--release", choices=("1.0", "1.1"), default="1.1",
+                        help="register map: 1.0 has no mute register at 0x0204")
     args = parser.parse_args(argv)
 
     # read and run the program
@@ -1005,7 +1089,7 @@ def main(argv=None):
         print("model: FAIL %s" % error, flush=True)
         return 2
     print("model: %d commands" % len(commands), flush=True)
-    model = Model(args.generators, log=lambda text: print(text, flush=True))
+    model = Model(args.generators, log=lambda text: print(text, flush=True), release=args.release)
     model.run(commands, progress_every=max(1000, len(commands) // 10))
 
     # write expected outputs

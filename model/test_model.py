@@ -417,3 +417,112 @@ def test_unknown_phase_is_checked():
 
     model = run_words(words + ([first, second] + [cycle_word(0)] * 2) * 4 + [END_WORD])
     assert any("unknown phase" in text for text in model.warnings)
+
+
+# Element mute
+def ring_reset_word(cycles):
+    return (0x05 << 120) | cycles
+
+
+def mute_traffic(mute_words, count=60):
+    # weights of 0.5 on beam 0 for every element, and a peak on every element at sample 20
+    words = setup_words({0: 64, 1: 64})
+    for partition in range(dbf.PARTITIONS):
+        words.append(frame_word(partition + 1, 1, 0x0110, 16384))
+        words.append(frame_word(partition + 1, 1, 0x0200, 6000))
+    words += mute_words + [idle_word(3000)]
+    for index in range(count):
+        level = 500 if index == 20 else 100 + index
+        words += [cycle_word(1, ((level, 0),) * 4), cycle_word(0)]
+    return words + [idle_word(1000), END_WORD]
+
+
+def test_mute_register_map():
+    words = setup_words({}) + [idle_word(3000)]
+    words += [frame_word(2, 1, 0x0204, 0xFFFF_FFFF_FFFF_FFFF)]
+    words += [frame_word(2, 0, 0x0204, 3, status=1, compare=1)]
+    words += [frame_word(1, 0, 0x0204, 0, status=1, compare=1)]
+    words += [frame_word(3, 1, 0x0204, 2), frame_word(3, 0, 0x0204, 2, status=1, compare=1)]
+
+    # the ring reset keeps the mute, the core reset clears it
+    words += [idle_word(200), ring_reset_word(8), idle_word(400)]
+    words += [frame_word(2, 0, 0x0204, 3, status=1, compare=1)]
+    words += [reset_word(50), idle_word(200)]
+    words += [frame_word(2, 0, 0x0204, 0, status=1, compare=1)]
+    words += [frame_word(3, 0, 0x0204, 0, status=1, compare=1), END_WORD]
+    assert run_words(words).mismatches() == []
+
+    # in release 1.0 the address is unlisted
+    model = dbf.Model(2, release="1.0")
+    model.run(dbf.parse_program(["%032x" % w for w in words]))
+    assert [f.value for f in model.frames if not f.write and f.address == 0x0204] == [0] * 6
+
+
+def test_mute_clears_its_element_only():
+    plain = run_words(mute_traffic([]))
+    muted = run_words(mute_traffic([frame_word(1, 1, 0x0204, 2), frame_word(4, 1, 0x0204, 1)]))
+    assert len(muted.outputs) == len(plain.outputs) == 60
+    for a, b in zip(plain.outputs, muted.outputs):
+        assert (b.port_cycle, b.cycle, b.mute_open) == (a.port_cycle, a.cycle, 0)
+        for e in range(dbf.ELEMENTS):
+            assert b.elements[e] == ((0, 0) if e in (1, 6) else a.elements[e])
+
+    # the peaks of the muted elements are still detected, cancelled and counted
+    assert muted.events == plain.events
+    assert muted.telemetry()[("peak", 1, 0)] == 1
+    assert plain.outputs[20].elements[1] != (500, 0)
+
+
+def test_mute_change_in_mid_traffic():
+    words = setup_words({0: 64, 1: 64}) + [idle_word(3000)]
+    beams = ((100, 0),) + ((0, 0),) * 3
+    for index in range(300):
+        if index == 100:
+            words.append(frame_word(4, 1, 0x0204, 1))
+        words += [cycle_word(1, beams), cycle_word(0)]
+    words.append(END_WORD)
+    model = run_words(words)
+    assert model.warnings == {}
+
+    # the write is issued at cycle 3300 and node 4 raises the request 20.5 ring periods later
+    request = 3300 + 20.5 * dbf.RING_PERIOD
+    states = []
+    for output in model.outputs:
+        assert output.elements[7] == (100, 0)
+        if output.mute_open:
+            assert output.mute_open == 1 << 6
+            assert output.elements[6] == (100, 0)
+            assert request + 1 < output.cycle <= request + dbf.RING_PERIOD + 6
+            states.append("open")
+        else:
+            states.append("muted" if output.elements[6] == (0, 0) else "plain")
+    first = states.index("open")
+    last = len(states) - 1 - states[::-1].index("open")
+    assert set(states[:first]) == {"plain"}
+    assert set(states[first:last + 1]) == {"open"}
+    assert set(states[last + 1:]) == {"muted"}
+    assert 5 <= last - first + 1 <= 6
+
+
+def test_expected_file_with_open_mute(tmp_path):
+    words = setup_words({0: 64, 1: 32}) + [idle_word(3000)]
+    beams = ((100, -100),) + ((0, 0),) * 3
+    for index in range(200):
+        if index == 150:
+            words.append(frame_word(1, 1, 0x0204, 1))
+        words += [cycle_word(1, beams), cycle_word(0)]
+    program = tmp_path / "program.hex"
+    expected = tmp_path / "expected.hex"
+    program.write_text("".join("%032x\n" % w for w in words + [END_WORD]))
+    assert dbf.main([str(program), "-o", str(expected)]) == 0
+
+    # open words carry element 0 unmuted with bit 196 set, and every line has 51 digits
+    lines = expected.read_text().splitlines()
+    assert len(lines) == 200
+    assert {len(line) for line in lines} == {51}
+    words = [int(line, 16) for line in lines]
+    opened = [w for w in words if w >> 196]
+    assert opened and all(w >> 196 == 1 and w & 0xFFFFFF == (0xF9C << 12) | 0x064 for w in opened)
+    assert words[0] & 0xFFFFFF == (0xF9C << 12) | 0x064
+    assert words[-1] & 0xFFFFFF == 0
+    assert all((w >> 24) & 0xFFFFFF == (0xFCE << 12) | 0x032 for w in words)
