@@ -16,14 +16,24 @@ help:
 	@echo "make finish-partition the partition's fill, final database and GDS"
 	@echo "make views-partition the partition's abstract and timing models for the top"
 	@echo "make finish-top      the top level through routing to its GDS"
-	@echo "make signoff         both levels to GDS, the sign-off command and the own checks"
+	@echo "make signoff         release 1.0 rebuilt and compared, the element mute change at both levels,"
+	@echo "                     the sign-off command on each and the own checks"
 	@echo "make handoff         the checked hand-off views for chip integration (after make signoff)"
+	@echo "make eco-source      the RTL and benches with the patches of eco/ applied, in build/eco/src"
+	@echo "make eco-partition   the changed partition: GDS, views and latency"
+	@echo "make eco-top         the top on the changed partition"
+	@echo "make signoff-eco     the sign-off command on both changed levels"
+	@echo "make own-checks-eco  the own checks on the changed databases and the patched RTL"
+	@echo "make release-1.0     release 1.0 at both levels, compared with its release build"
+	@echo "make signoff-1.0     release 1.0's own sign-off, as at its release"
+	@echo "make handoff-eco     the hand-off views of the change (after make signoff)"
 
 # Continuous integration
 ci:
 	scripts/ci.sh
 
-# Both levels from RTL to GDS, the sign-off command on each, then the project's own checks
+# Release 1.0 rebuilt and held to its release build, then the change at both levels, the
+# sign-off command on each, and the project's own checks on the changed databases
 .PHONY: signoff
 signoff:
 	FLOW_THREADS=$(FLOW_THREADS) scripts/signoff.sh
@@ -234,7 +244,11 @@ $(BUILD)/%/4_scan.odb: $(BUILD)/%/scan.stamp
 	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 
 # Four-state check: no control output is unknown after reset, in Icarus from X in every flop
+# TOP_DESIGN and TOP_TESTS point the four-state and latency benches at another copy of the
+# RTL and of their tests, such as a patched one
 FOURSTATE := $(BUILD)/fourstate
+TOP_DESIGN ?= designs/dbf_top.json
+TOP_TESTS ?= tests
 FOURSTATE_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 FOURSTATE_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 FOURSTATE_MODELS := $(FOURSTATE_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(FOURSTATE_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -244,7 +258,7 @@ FOURSTATE_MODELS := $(FOURSTATE_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(FOURST
 fourstate:
 	mkdir -p $(FOURSTATE)
 	iverilog -g2012 -DFUNCTIONAL -s dbf_top_fourstate_tb -o $(FOURSTATE)/dbf_top_fourstate.vvp \
-	  tests/fourstate/dbf_top_fourstate_tb.sv $$(jq -r '.files[]' designs/dbf_top.json) $(FOURSTATE_MODELS) \
+	  $(TOP_TESTS)/fourstate/dbf_top_fourstate_tb.sv $$(jq -r '.files[]' $(TOP_DESIGN)) $(FOURSTATE_MODELS) \
 	  > $(FOURSTATE)/compile.log 2>&1 || { tail $(FOURSTATE)/compile.log; exit 1; }
 	vvp -n $(FOURSTATE)/dbf_top_fourstate.vvp $(FOURSTATE_ARGS) | tee $(FOURSTATE)/fourstate.log
 	tail -n 1 $(FOURSTATE)/fourstate.log | grep -qx "FOURSTATE PASS"
@@ -275,7 +289,7 @@ ring-taken-proof:
 
 # Latency from beam input to every element, and the dwell switch, in Icarus
 LATENCY := $(BUILD)/latency
-LATENCY_SOURCES = tests/latency/dbf_top_latency_tb.sv $$(jq -r '.files[]' designs/dbf_top.json) $(FOURSTATE_MODELS)
+LATENCY_SOURCES = $(TOP_TESTS)/latency/dbf_top_latency_tb.sv $$(jq -r '.files[]' $(TOP_DESIGN)) $(FOURSTATE_MODELS)
 latency:
 	mkdir -p $(LATENCY)
 	iverilog -g2012 -DFUNCTIONAL -s dbf_top_latency_tb -o $(LATENCY)/dbf_top_latency.vvp $(LATENCY_SOURCES) \
@@ -503,3 +517,6 @@ handoff-bad:
 	grep -qx "FACTS ERROR: database $(HANDOFF_BAD)/absent.odb is missing" $(HANDOFF_BAD)/facts.log
 	grep -qx "ARCS ERROR: $(HANDOFF_BAD)/absent.spef is missing" $(HANDOFF_BAD)/arcs.log
 	@echo "HANDOFF BAD INPUTS REJECTED"
+
+# Release 1.1 targets
+include eco/eco.mk

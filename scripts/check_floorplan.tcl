@@ -99,13 +99,17 @@ verdict "settings: layers, outline and pin sides" $problems
 # Utilization at the start of placement
 # The partitions start at 53%, and the top's figure is reported only. Cells and macros over the core, without the buffers that placement repair adds (the
 # synthesis buffers were removed at the floorplan)
+# Fill and hold repair's delay cells are left out as well, so that a final database gives
+# about the placed figures.
 set start_area 0.0
 set placed_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
   set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
   set placed_area [expr {$placed_area + $area}]
   if {[$inst getSourceType] eq "TIMING" && [string match sg13g2_buf_* [$master getName]]} continue
+  if {[$inst getSourceType] eq "TIMING" && [string match sg13g2_dlygate* [$master getName]]} continue
   set start_area [expr {$start_area + $area}]
 }
 set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]

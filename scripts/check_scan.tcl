@@ -26,6 +26,38 @@ proc verdict {name problems {detail ""}} {
 set target_chains {clk 4 ring_clk 1}
 set sync_first_stage {*.stage1_reg*}
 
+# Cells that a link may pass through
+# The stitched database links flop to flop, with buffers at the scan ports only. Repair,
+# the clock tree and hold repair put buffers and delay cells on links later, so a check of
+# a final database names their masters in SCAN_LINK_CELLS (sg13g2_buf_* sg13g2_dlygate*).
+set link_cells [expr {[info exists ::env(SCAN_LINK_CELLS)] ? $::env(SCAN_LINK_CELLS) : {}}]
+
+# List a net and every net that it reaches through link cells
+proc linked_nets {net} {
+  global link_cells
+  set nets [list $net]
+  for {set i 0} {$i < [llength $nets]} {incr i} {
+    foreach iterm [[lindex $nets $i] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set linked 0
+      foreach pattern $link_cells {
+        if {[string match $pattern $master]} {
+          set linked 1
+        }
+      }
+      if {!$linked} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ni $nets} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
 # Collect the scan flops by clock and edge
 set clock_of {}
 set edge_of {}
@@ -50,7 +82,7 @@ foreach inst [$block getInsts] {
 }
 
 # Find the scan enable, through the port buffer if there is one
-set enable_nets [list [[$block findBTerm scan_en] getNet]]
+set enable_nets [linked_nets [[$block findBTerm scan_en] getNet]]
 foreach iterm [[lindex $enable_nets 0] getITerms] {
   set inst [$iterm getInst]
   if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
@@ -78,7 +110,8 @@ foreach {clock chains} $target_chains {
       }
       set next {}
       set port_buffer ""
-      foreach iterm [$net getITerms] {
+      set reached [linked_nets $net]
+      foreach iterm [concat {*}[lmap reached_net $reached { $reached_net getITerms }]] {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
           lappend next [$iterm getInst]
         } elseif {[string match scan_*_buffer_* [[$iterm getInst] getName]] && [$iterm isInputSignal]} {
@@ -86,12 +119,12 @@ foreach {clock chains} $target_chains {
         }
       }
       # Step through a scan port buffer
-      if {[llength $next] == 0 && $port_buffer ne "" && [$output getNet] ne $net} {
+      if {[llength $next] == 0 && $port_buffer ne "" && [$output getNet] ni $reached} {
         set net [[$port_buffer findITerm X] getNet]
         continue
       }
       if {[llength $next] == 0} {
-        if {[$output getNet] ne $net} {
+        if {[$output getNet] ni $reached} {
           lappend problems "chain $index breaks after $length flops on net [$net getName]"
         }
         break

@@ -32,6 +32,14 @@ step early-partition make signoff-early-partition
 step early-top make signoff-early-top-synth
 step fourstate make fourstate
 
+# Release 1.1: the patched RTL and bench
+# The partition's run uses the top's bench, and the patch leaves the top's own modules as
+# they are, so the top's run of the patched design is left to make signoff, which keeps
+# CI near its 20 minutes on two threads
+step eco-source make eco-source
+step bench-partition-eco signoff run signoff/dbf_partition_eco.toml --only lock,design,bench,mutants,coverage \
+  --out build/signoff_ci_partition_eco
+
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
 fi

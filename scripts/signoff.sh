@@ -3,6 +3,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+# Release 1.1 by default; 1.0 judges release 1.0 itself, as at its release
+release=${1:-1.1}
 threads=${FLOW_THREADS:-8}
 results=()
 status=0
@@ -26,38 +28,87 @@ verdict() {
 
 mkdir -p build
 
-# Build and judge the partition
-echo "signoff: building dbf_partition to GDS and its views"
-if ! make finish-partition views-partition FLOW_THREADS="$threads"; then
-    echo "signoff: dbf_partition build FAILED"
-    exit 1
-fi
-# Judge the partition while the top is built on its views
-# Both verdicts write their figures to runs/signoff.csv, which is committed with the run's
-# record, so that later runs of the same build compare against them.
-echo "signoff: judging dbf_partition in the background, log in build/signoff_dbf_partition.log"
-signoff run signoff/dbf_partition.toml --record -j "${SIGNOFF_JOBS:-4}" > build/signoff_dbf_partition.log 2>&1 &
-partition_run=$!
+if [ "$release" = 1.0 ]; then
+    # Build and judge the partition
+    echo "signoff: building dbf_partition to GDS and its views"
+    if ! make finish-partition views-partition FLOW_THREADS="$threads"; then
+        echo "signoff: dbf_partition build FAILED"
+        exit 1
+    fi
+    # Judge the partition while the top is built on its views
+    # Both verdicts write their figures to runs/signoff.csv, which is committed with the run's
+    # record, so that later runs of the same build compare against them.
+    echo "signoff: judging dbf_partition in the background, log in build/signoff_dbf_partition.log"
+    signoff run signoff/dbf_partition.toml --record -j "${SIGNOFF_JOBS:-4}" > build/signoff_dbf_partition.log 2>&1 &
+    partition_run=$!
 
-# Build and judge the top on the partition's views
-echo "signoff: building dbf_top to GDS"
-if ! make finish-top FLOW_THREADS="$threads"; then
-    echo "signoff: dbf_top build FAILED"
+    # Build and judge the top on the partition's views
+    echo "signoff: building dbf_top to GDS"
+    if ! make finish-top FLOW_THREADS="$threads"; then
+        echo "signoff: dbf_top build FAILED"
+        wait $partition_run
+        exit 1
+    fi
     wait $partition_run
-    exit 1
-fi
-wait $partition_run
-tail -n 3 build/signoff_dbf_partition.log
-verdict dbf_partition build/signoff_dbf_partition.log
-signoff run signoff/dbf_top.toml --record 2>&1 | tee build/signoff_dbf_top.log
-verdict dbf_top build/signoff_dbf_top.log
+    tail -n 3 build/signoff_dbf_partition.log
+    verdict dbf_partition build/signoff_dbf_partition.log
+    signoff run signoff/dbf_top.toml --record 2>&1 | tee build/signoff_dbf_top.log
+    verdict dbf_top build/signoff_dbf_top.log
 
-# Run the project's own checks
-if make own-checks FLOW_THREADS="$threads"; then
-    results+=("own checks: PASS")
+    # Run the project's own checks
+    if make own-checks FLOW_THREADS="$threads"; then
+        results+=("own checks: PASS")
+    else
+        results+=("own checks: FAIL")
+        status=1
+    fi
 else
-    results+=("own checks: FAIL")
-    status=1
+    # Rebuild release 1.0 and compare it with the release build
+    # The change starts from these databases, so a difference is a failure of the release.
+    echo "signoff: building release 1.0 at both levels"
+    if ! make finish-partition views-partition finish-top FLOW_THREADS="$threads"; then
+        echo "signoff: release 1.0 build FAILED"
+        exit 1
+    fi
+    if make release-1.0-check; then
+        results+=("release 1.0 rebuilt byte for byte: PASS")
+    else
+        results+=("release 1.0 rebuilt byte for byte: FAIL")
+        status=1
+    fi
+
+    # Change the partition, and judge it while the top is taken over
+    echo "signoff: changing dbf_partition"
+    if ! make eco-partition FLOW_THREADS="$threads"; then
+        echo "signoff: dbf_partition change FAILED"
+        exit 1
+    fi
+    mkdir -p build/eco
+    echo "signoff: judging the changed dbf_partition in the background, log in build/eco/signoff_dbf_partition.log"
+    signoff run signoff/dbf_partition_eco.toml --record -j "${SIGNOFF_JOBS:-4}" --out build/eco/signoff/dbf_partition \
+      > build/eco/signoff_dbf_partition.log 2>&1 &
+    partition_run=$!
+    echo "signoff: taking over dbf_top"
+    if ! make eco-top FLOW_THREADS="$threads"; then
+        echo "signoff: dbf_top change FAILED"
+        wait $partition_run
+        exit 1
+    fi
+
+    # Judge the top once the partition's verdict is in, since the top reads it
+    wait $partition_run
+    tail -n 3 build/eco/signoff_dbf_partition.log
+    verdict dbf_partition_eco build/eco/signoff_dbf_partition.log
+    signoff run signoff/dbf_top_eco.toml --record --out build/eco/signoff/dbf_top 2>&1 | tee build/eco/signoff_dbf_top.log
+    verdict dbf_top_eco build/eco/signoff_dbf_top.log
+
+    # Run the project's own checks on the changed databases and the patched RTL
+    if make own-checks-eco FLOW_THREADS="$threads"; then
+        results+=("own checks: PASS")
+    else
+        results+=("own checks: FAIL")
+        status=1
+    fi
 fi
 
 echo "signoff: summary"
