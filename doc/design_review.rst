@@ -5,8 +5,9 @@ The plan was reviewed before design work by working concrete cases through it, a
 changed architecture was reviewed again the same way. Each row below is a fault that a
 case showed, with the fix as now specified in the plan and the interface document (cited
 by section) and the testbench run or implementation run that covers it. Rows R, L and B
-come from the first review, rows C1 to C3 from the second, and row B5 from the review of
-the floorplan after the first synthesis. The bench runs named in the last column pass on
+come from the first review, rows C1 to C3 from the second, row B5 from the review of
+the floorplan after the first synthesis, and rows E1 to E5 from the review of the element
+mute of release 1.1 as a change on release 1.0's routed databases. The bench runs named in the last column pass on
 the RTL of the commit that the README names. Runs marked planned have not been made.
 
 .. list-table::
@@ -167,3 +168,52 @@ the RTL of the commit that the README names. Runs marked planned have not been m
      - runs p01, p05 and t01; the synthesized sizes, 28,523 and 22,261 logic cells, are
        the planned sizes since runs p13 and t08, and are the same in p15 and t12 (plan,
        Size)
+   * - E1
+     - The new cells all sit beside ``u_element_out`` at the east end, while the decode of
+       0x0204 starts at the ring node's hold registers and the read-back ends at
+       ``cmd_rdata`` in ``u_regs``, about 3 mm west: some 20 unbuffered 3 mm nets, a mute
+       bit with a fanout of 24 against 8, and no hold repair on the re-stitched scan link.
+     - serious
+     - The mute flops and their decode go to the median of the start nets that their
+       cones read, so only the two mute nets and one scan link each run east; one round
+       of ``repair_design`` and ``repair_timing`` (setup, hold at both corners) runs with
+       every start cell locked and every untouched start net held (``eco/partition.tcl``).
+     - runs p18 and p19 (slack, electrical and the worst paths through the change in the
+       record), pass
+   * - E2
+     - The frozen placement check counts every removed start cell, and the change removes
+       the dead gates of the old output and read-back cones.
+     - minor
+     - The removed gates (``reports/eco_removed.txt`` of the ECO stage) and the two mute
+       flops are listed under the partition's ``except`` with their reason; fill is not
+       counted and is not listed.
+     - ``frozen`` of runs p18 and p19: cells_moved 0, cells_removed 84, pass
+   * - E3
+     - The change moves the partition's latency, flat timing misses on its 0.027 and
+       0.044 ns margins, and a clock alignment rerun changes the top's netlist, placement
+       and clock tree; a rebuilt view would also send the top back through its flow.
+     - serious
+     - The partition's mean register latency must stay within 5 ps of release 1.0's at
+       both corners (``make eco-latency-check``); the ECO top reads release 1.0's final
+       layout on the changed abstract, outside the 1.0 stamp chain, after a byte
+       comparison of the two abstracts.
+     - latency +2.3 ps (slow) and +0.8 ps (fast) in p18 and p19; flat timing f09 and f10
+       pass every budget; the top's ``frozen`` check in t15, pass
+   * - E4
+     - Both mute flops on one chain break the equal share per chain, and the scan checks
+       run as for release 1.0 read ``4_scan.odb``, which the change does not touch.
+     - minor
+     - One flop joins each of the two ``clk`` chains whose share grows (chains 0 and 3),
+       each by re-stitching one link; the scan structure check and the shift simulation
+       run on the ECO's final database and netlist, stepping through repair cells.
+     - own checks of p19 (scan structure and scan shift) and their bad inputs
+       (``make own-checks-eco-bad``), pass
+   * - E5
+     - With the mute in ``rtl/``, every synthesis stamp changes and release 1.0 could no
+       longer be rebuilt.
+     - serious
+     - ``rtl/`` and the release 1.0 sources stay as they were; the RTL and bench changes
+       are patches in ``eco/`` applied to a copy (``make eco-source``), with
+       configurations of their own.
+     - ``make signoff`` from a fresh clone: release 1.0 rebuilt byte for byte
+       (``make release-1.0-check``), then the change, runs p19 and t15

@@ -4,7 +4,7 @@ p15, t12 and f08: make signoff from a fresh clone, the hand-off build h02 and th
 The release build
 -----------------
 
-``make signoff`` ran from a fresh clone of 92cefbe in /work, with build/ a link to an
+``make signoff`` ran from a fresh clone of 92cefbe with build/ a link to an
 empty folder, at eight threads. It built the partition to GDS and its views, judged it
 with ``--record`` while the top was built on those views, judged the top, and ran the own
 checks, in 4,234 s (71 minutes). Both levels came out byte for byte equal to the runs
