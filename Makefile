@@ -22,6 +22,8 @@ help:
 	@echo "make eco-source      the RTL and benches with the patches of eco/ applied, in build/eco/src"
 	@echo "make eco-partition   the changed partition: GDS, views and latency"
 	@echo "make eco-top         the top on the changed partition"
+	@echo "make eco-mutants     every mutant of the mute logic against the patched bench"
+	@echo "make eco-bench-1.0   release 1.0's bench and cases on the patched RTL (only ring may fail)"
 	@echo "make signoff-eco     the sign-off command on both changed levels"
 	@echo "make own-checks-eco  the own checks on the changed databases and the patched RTL"
 	@echo "make release-1.0     release 1.0 at both levels, compared with its release build"

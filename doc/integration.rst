@@ -135,7 +135,8 @@ under way complete. ``ring_rst_n`` is asserted at once and released through two
 Reset                    Effect
 =======================  ===================================================================
 ``rst_n`` alone          The ``clk`` domain is cleared, its registers go to their reset
-                         values and ``elem_valid`` is low. SRAM contents are kept. The ring
+                         values and ``elem_valid`` is low. From release 1.1 the element
+                         mute is cleared too. SRAM contents are kept. The ring
                          runs on, and every node refuses frames for its ``clk`` side. After
                          the release the partitions reload their register copies of the
                          weights, pulse head words and main-lobe taps from the SRAMs, and
@@ -182,7 +183,20 @@ Read the status byte of every frame that you send. A frame that comes back with 
 bit 1 was refused and must be sent again.
 
 After ``rst_n`` alone, repeat steps 3 and 4, because the registers are back at their reset
-values. The weights and pulse shapes survive in the SRAMs.
+values, and write the element mute again if you use it. The weights and pulse shapes
+survive in the SRAMs.
+
+Element mute
+------------
+
+From release 1.1 each partition node has a register at 0x0204 whose bit j mutes element
+2k + j of partition k: the element's word on ``elem_data`` is then zero, while
+``elem_valid``, the latency and the telemetry are as without it. Use it to switch off an
+element whose RF chain is off, or to drive one element at a time during calibration,
+without rewriting the weights. The interface document, section Element mute, gives the
+first muted pair after a write. The mute was made as a change on release 1.0's routed
+databases: the partition's abstract and the top's layout are release 1.0's byte for byte,
+and the partition's GDS, netlist, timing models and parasitics are new.
 
 Beam stream
 -----------

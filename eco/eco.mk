@@ -136,9 +136,13 @@ signoff-eco: eco-partition eco-top
 # The latency of the partition's clock tree is held to release 1.0's last.
 ECO_OWN_CHECKS = BUILD=$(ECO) FLOORPLAN_DATABASE=7_final.odb SCAN_DATABASE=7_final.odb \
   SCAN_LINK_CELLS="sg13g2_buf_* sg13g2_dlygate*" TOP_DESIGN=eco/designs/dbf_top.json TOP_TESTS=$(ECO_SOURCE)/tests
+# The mutants of the mute logic and release 1.0's bench on the patched RTL come last.
 own-checks-eco: eco-source
 	MAKE="$(MAKE)" $(ECO_OWN_CHECKS) scripts/own_checks.sh; status=$$?; \
 	  $(MAKE) --no-print-directory eco-latency-check || status=1; \
+	  $(MAKE) --no-print-directory eco-mutants || status=1; \
+	  $(MAKE) --no-print-directory eco-bench-1.0 || status=1; \
+	  if [ $$status -eq 0 ]; then echo "OWN CHECKS ECO PASS"; else echo "OWN CHECKS ECO FAIL"; fi; \
 	  exit $$status
 
 # The changed partition's mean register latency against release 1.0's, by clock and corner
@@ -216,3 +220,4 @@ handoff-eco:
 	BUILD=$(ECO) FLAT=$(ECO)/flat HANDOFF=$(ECO)/handoff HANDOFF_BUDGETS=$(HANDOFF_BUDGETS) \
 	  HANDOFF_THREADS=$(HANDOFF_THREADS) PYTHON=$(PYTHON) \
 	  SOURCE_DATE_EPOCH=$$(git log -1 --format=%ct -- rtl sdc flow eco) scripts/handoff.sh
+include eco/tests.mk

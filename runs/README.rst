@@ -464,6 +464,50 @@ the router's count, since the kit's DRC deck has not run yet.
      - 0
      - 470,539
      - p15_release_build.rst
+   * - p17
+     - tree
+     - partition
+     - element mute ECO on p15, matches by pattern alone: SIGNOFF FAIL (equiv, rtl, gatesim, frozen, power, ir)
+     - +0.272
+     - 0.000
+     - +0.099 (fast)
+     - 0
+     - 0
+     - 561,200
+     - p17_partition_eco.rst
+   * - p18
+     - tree
+     - partition
+     - element mute ECO on p15, matches proved by SAT: SIGNOFF PASS
+     - +0.272
+     - 0.000
+     - +0.309 / +0.099
+     - 0
+     - 0
+     - 561,355
+     - p17_partition_eco.rst
+   * - t14
+     - tree
+     - top
+     - t12 on p18's views and GDS: all checks pass but frozen (start equal to the final layout)
+     - +0.163
+     - 0.000
+     - +0.154 / +0.024
+     - 0
+     - 0
+     - 470,539
+     - p17_partition_eco.rst
+   * - f09
+     - tree
+     - both
+     - flat timing on p18 and t14: FLAT PASS
+     - +0.163
+     - 0.000
+     - +0.154 / +0.024
+     - 
+     - 
+     - 
+     - p17_partition_eco.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.

@@ -226,6 +226,18 @@ def mute_section(case):
     case.gap(300)
     case.wait_ring()
 
+    # the addresses one bit away from 0x0204 read zero and ignore writes, so no decode may
+    # leave an address bit out. Two of them, 0x0200 and the weight word 0x0004, are listed.
+    neighbours = [MUTE ^ (1 << bit) for bit in range(16) if MUTE ^ (1 << bit) not in (0x0200, 0x0004)]
+    for address in neighbours:
+        case.write(1, address, 0xFFFF_FFFF_FFFF_FFFF)
+    case.read(1, MUTE)
+    set_mute(case, 1, 1)
+    for address in neighbours:
+        case.read(1, address)
+    set_mute(case, 1, 0)
+    case.wait_ring()
+
 
 def case_mute_ring(seed):
     def clear_all(case):
@@ -236,7 +248,8 @@ def case_mute_ring(seed):
 
     return extend(base.case_ring, seed, "mute_ring",
                   "the ring run with 0x0204 as the mute register, then each element muted alone, all eight, "
-                  "set and clear writes on both cycles of a pair and around dwell switches, and each reset alone",
+                  "set and clear writes on both cycles of a pair and around dwell switches, each reset alone, "
+                  "and the unlisted addresses one bit away from 0x0204",
                   before_traffic=clear_all, before_end=mute_section)
 
 
