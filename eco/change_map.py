@@ -10,6 +10,7 @@ import zlib
 BACKGROUND = (0, 0, 0)
 CELL = (70, 70, 70)
 MACRO = (40, 60, 110)
+CHANGED_MACRO = (120, 40, 40)
 REMOVED = (0, 200, 255)
 ADDED = (255, 40, 40)
 REGISTER = (255, 230, 0)
@@ -72,6 +73,8 @@ def main():
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("--area", help="x0,y0,x1,y1 in um")
     parser.add_argument("--mark", action="append", default=[], help="glob of cells drawn large")
+    parser.add_argument("--changed-master", action="append", default=[],
+                        help="a block whose contents changed, drawn in dark red")
     arguments = parser.parse_args()
 
     sizes = read_sizes(arguments.lef)
@@ -108,20 +111,24 @@ def main():
 
     fillers = lambda names: [n for n in names if not n.startswith("FILLER")]
     kept = fillers(name for name in changed if name in start)
-    macros = [name for name in kept if changed[name][0].startswith("RM_")]
-    cells = [name for name in kept if name not in macros]
+    macros = [name for name in kept if changed[name][0].startswith("RM_") or changed[name][0] in sizes
+              and sizes[changed[name][0]][0] > 100]
+    changed_blocks = [name for name in macros if changed[name][0] in arguments.changed_master]
+    macros = [name for name in macros if name not in changed_blocks]
+    cells = [name for name in kept if name not in macros and name not in changed_blocks]
     removed = fillers(name for name in start if name not in changed)
     added = fillers(name for name in changed if name not in start)
     marked = [name for name in added if any(re.fullmatch(pattern.replace("*", ".*"), name.replace("\\", ""))
                                             for pattern in arguments.mark)]
     draw(changed, macros, MACRO)
+    draw(changed, changed_blocks, CHANGED_MACRO)
     draw(changed, cells, CELL)
     draw(start, removed, REMOVED, 3)
     draw(changed, [name for name in added if name not in marked], ADDED, 3)
     draw(changed, marked, REGISTER, 7)
     write_png(arguments.out, width, height, pixels)
     print(f"MAP: {len(added)} added (red, marked in yellow: {len(marked)}), {len(removed)} removed (cyan), "
-          f"{len(cells)} kept cells, {width}x{height} pixels, {arguments.out}")
+          f"{len(cells)} kept cells, {len(changed_blocks)} changed blocks, {width}x{height} pixels, {arguments.out}")
 
 
 if __name__ == "__main__":

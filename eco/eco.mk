@@ -134,7 +134,7 @@ signoff-eco: eco-partition eco-top
 # The build has no placed or stitched database of its own, so the floorplan and the scan
 # chains are checked on the final ones, through the cells that repair put on the links.
 # The latency of the partition's clock tree is held to release 1.0's last.
-ECO_OWN_CHECKS = BUILD=$(ECO) FLOORPLAN_DATABASE=7_final.odb SCAN_DATABASE=7_final.odb \
+ECO_OWN_CHECKS = BUILD=$(ECO) REPORT_SUFFIX=_eco FLOORPLAN_DATABASE=7_final.odb SCAN_DATABASE=7_final.odb \
   SCAN_LINK_CELLS="sg13g2_buf_* sg13g2_dlygate*" TOP_DESIGN=eco/designs/dbf_top.json TOP_TESTS=$(ECO_SOURCE)/tests
 # The mutants of the mute logic and release 1.0's bench on the patched RTL come last.
 own-checks-eco: eco-source

@@ -12,7 +12,7 @@ LIMIT_PCT = 3.0
 ITEM_TEXT = re.compile(r"^\s*([0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?)\s*%")
 
 
-def read_level(level, path, problems):
+def read_level(level, path, problems, name):
     print(f"Reading {level} from {path}")
     try:
         with open(path) as handle:
@@ -25,7 +25,7 @@ def read_level(level, path, problems):
         return {}
 
     # Make sure the report is of this level and judged the drop
-    if report.get("name") != level:
+    if report.get("name") != name:
         problems.append(f"{level}: {path} is the report of {report.get('name')!r}")
     if "ir" in report.get("not_run", []):
         problems.append(f"{level}: the ir check was not run")
@@ -77,11 +77,12 @@ def main():
     parser = argparse.ArgumentParser(description="Sum each rail's static IR drop over both levels")
     parser.add_argument("--partition", default="build/signoff/dbf_partition/report.json")
     parser.add_argument("--top", default="build/signoff/dbf_top/report.json")
+    parser.add_argument("--suffix", default="", help="of the configurations' names, _eco for release 1.1")
     arguments = parser.parse_args()
 
     problems = []
-    partition = read_level("dbf_partition", arguments.partition, problems)
-    top = read_level("dbf_top", arguments.top, problems)
+    partition = read_level("dbf_partition", arguments.partition, problems, "dbf_partition" + arguments.suffix)
+    top = read_level("dbf_top", arguments.top, problems, "dbf_top" + arguments.suffix)
 
     # Sum the rails that both levels report
     rails = sorted(set(partition) | set(top)) if partition and top else []

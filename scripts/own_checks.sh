@@ -69,7 +69,7 @@ run_check fourstate -- "$make_command" -s --no-print-directory fourstate BUILD="
 # Static IR drop of both levels together
 run_check ir-levels "$build/signoff/dbf_partition/report.json" "$build/signoff/dbf_top/report.json" -- \
   python3 scripts/check_ir_levels.py --partition "$build/signoff/dbf_partition/report.json" \
-  --top "$build/signoff/dbf_top/report.json"
+  --top "$build/signoff/dbf_top/report.json" --suffix "${REPORT_SUFFIX:-}"
 
 # Latency of every element in the RTL
 run_check latency -- "$make_command" -s --no-print-directory latency BUILD="$build"
