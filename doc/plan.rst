@@ -107,7 +107,7 @@ Element output
 --------------
 
 The element output is (sat(round(yi, 4), 12), sat(round(yq, 4), 12)) of iteration 2's
-output.
+output. From release 1.1 a muted element's output is zero (see Release 1.1).
 
 Dwell sequencer
 ---------------
@@ -478,3 +478,21 @@ The RTL is frozen at commit 95c5603, the last change that the first full pass ca
 (the pulse store's SRAM write data taken only with a qualified ring write). From then on
 an RTL change needs a reason from a report, a review or a failing test, and its commit
 message names that reason.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the element mute of the interface document, register 0x0204 of each
+partition, as a change on release 1.0's routed databases rather than a new
+implementation. The frozen RTL stays in ``rtl/``; the change is ``eco/mute.patch``, applied
+to a copy with the bench patch. Two flops and their decode sit in ``u_regs``, and the two
+mute bits clear the words on the data side of ``u_element_out``'s output registers, so the
+register-to-port paths that the element budget times are those of release 1.0.
+
+In the layout the mute flops and their decode go beside the ring node and ``u_regs``, and
+only the two mute nets cross the strip to the gating at the east end. The new flops join
+the two ``clk`` scan chains whose equal share grows, on a nearby leaf of the ungated
+``clk`` tree. The partition's abstract must stay release 1.0's, and its mean register
+latency within 5 ps of release 1.0's at both corners, so that the top, whose clock was
+aligned to that latency, keeps its netlist, placement and clock tree. Runs p17 to p19 and
+t14 to t15 record the change.
