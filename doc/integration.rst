@@ -196,7 +196,22 @@ element whose RF chain is off, or to drive one element at a time during calibrat
 without rewriting the weights. The interface document, section Element mute, gives the
 first muted pair after a write. The mute was made as a change on release 1.0's routed
 databases: the partition's abstract and the top's layout are release 1.0's byte for byte,
-and the partition's GDS, netlist, timing models and parasitics are new.
+and the partition's GDS, netlist, timing models and parasitics are new. Release 1.1's
+runs p19 (partition), t15 (top) and f10 (flat timing) give the figures of these notes
+except where the following table gives both.
+
+==================================  ====================  ====================
+Figure                              Release 1.0           Release 1.1
+==================================  ====================  ====================
+Partition cell area                 560,171 um2 (p15)     561,355 um2 (p19)
+Partition hold slack at slow        +0.310 ns (p15)       +0.309 ns (p19)
+Telemetry minimum at slow           -0.173 ns (f08)       -0.171 ns (f10)
+Beam minimum at fast                0.044 ns (f08)        0.043 ns (f10)
+Power of both levels                242.5 mW (t12)        242.4 mW (t15)
+==================================  ====================  ====================
+
+The partition's timing models of release 1.1 match its timing within 2 ps on every arc
+(573 arcs at each corner, run h03).
 
 Beam stream
 -----------

@@ -216,8 +216,12 @@ signoff-1.0:
 # Hand-off views of release 1.1
 # The GDS headers take the date of the last commit that changed the design, its flow or
 # the change.
+# HANDOFF_REPEAT names a second folder that is built again and compared, as for release 1.0.
+HANDOFF_ECO_RUN = BUILD=$(ECO) FLAT=$(ECO)/flat HANDOFF_BUDGETS=$(HANDOFF_BUDGETS) \
+  HANDOFF_THREADS=$(HANDOFF_THREADS) PYTHON=$(PYTHON) \
+  SOURCE_DATE_EPOCH=$$(git log -1 --format=%ct -- rtl sdc flow eco) scripts/handoff.sh
 handoff-eco:
-	BUILD=$(ECO) FLAT=$(ECO)/flat HANDOFF=$(ECO)/handoff HANDOFF_BUDGETS=$(HANDOFF_BUDGETS) \
-	  HANDOFF_THREADS=$(HANDOFF_THREADS) PYTHON=$(PYTHON) \
-	  SOURCE_DATE_EPOCH=$$(git log -1 --format=%ct -- rtl sdc flow eco) scripts/handoff.sh
+	HANDOFF=$(ECO)/handoff $(HANDOFF_ECO_RUN)
+	$(if $(HANDOFF_REPEAT),HANDOFF=$(HANDOFF_REPEAT) $(HANDOFF_ECO_RUN))
+	$(if $(HANDOFF_REPEAT),$(PYTHON) scripts/check_handoff.py compare $(ECO)/handoff $(HANDOFF_REPEAT))
 include eco/tests.mk

@@ -508,6 +508,72 @@ the router's count, since the kit's DRC deck has not run yet.
      - 
      - 
      - p17_partition_eco.rst
+   * - p19
+     - 849c5b1, b0609c5
+     - partition
+     - make signoff from a fresh clone: release 1.0 rebuilt byte for byte, element mute ECO equal to p18: SIGNOFF PASS
+     - +0.272
+     - 0.000
+     - +0.309 / +0.099
+     - 0
+     - 0
+     - 561,355
+     - p19_release_1_1.rst
+   * - t15
+     - b0609c5
+     - top
+     - t12's layout on p19's abstract: SIGNOFF PASS, frozen with no change
+     - +0.163
+     - 0.000
+     - +0.154 / +0.024
+     - 0
+     - 0
+     - 470,539
+     - p19_release_1_1.rst
+   * - f10
+     - b0609c5, 2bf2f6f
+     - both
+     - flat timing on p19 and t15 among the own checks: FLAT PASS (the first run's own checks failed on the IR sum's report names; at 2bf2f6f all pass)
+     - +0.163
+     - 0.000
+     - +0.154 / +0.024
+     - 
+     - 
+     - 
+     - p19_release_1_1.rst
+   * - h03
+     - 2bf2f6f
+     - both
+     - hand-off views of p19 and t15 (make handoff-eco): 47 of 47 steps
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - p19_release_1_1.rst
+   * - p20
+     - 2bf2f6f
+     - partition
+     - signoff run --release on p19: PASS
+     - +0.272
+     - 0.000
+     - +0.309 / +0.099
+     - 0
+     - 0
+     - 561,355
+     - p19_release_1_1.rst
+   * - t16
+     - 2bf2f6f
+     - top
+     - signoff run --release on t15: PASS
+     - +0.163
+     - 0.000
+     - +0.154 / +0.024
+     - 0
+     - 0
+     - 470,539
+     - p19_release_1_1.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.

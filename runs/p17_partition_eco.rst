@@ -108,6 +108,10 @@ with 5% derates (``eco/paths.tcl``):
     PATHS fast hold from the mute flops: slack 0.291 ns, endpoint u_beamformer.pair_i[21]_reg/SCD
     PATHS fast hold into the rewired registers: slack 0.250 ns, endpoint u_element_out.elem_data[41]_reg/D
 
+The path into ``cmd_rdata[1]`` starts at ``u_ring_node.address_hold[5]_reg`` and is timed
+against the 7.0 ns bound of the ring-to-``clk`` crossing; in ``shift`` it is the
+partition's worst path (+0.655 ns, against +2.270 ns for the worst of that mode in p15).
+
 =====================================  ==================  ==================
 Figure                                 p15 (release 1.0)   p18 (ECO)
 =====================================  ==================  ==================

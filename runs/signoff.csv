@@ -14,6 +14,21 @@ dbf_partition,setup_slack_ns,0.27227
 dbf_partition,synth_cells,36613
 dbf_partition,timed_endpoints,25271
 dbf_partition,wire_length_um,1.57517e+06
+dbf_partition_eco,bench_element_msps,68.503
+dbf_partition_eco,bench_latency_cycles,286
+dbf_partition_eco,cell_area_um2,561355
+dbf_partition_eco,core_area_um2,1.61199e+06
+dbf_partition_eco,die_area_um2,1.66396e+06
+dbf_partition_eco,excepted_endpoints,9729
+dbf_partition_eco,exceptions,10
+dbf_partition_eco,hold_slack_ns,0.098694
+dbf_partition_eco,max_delays_ns,59.78
+dbf_partition_eco,period_ns,7.299
+dbf_partition_eco,power_mw,53.2007
+dbf_partition_eco,setup_slack_ns,0.272267
+dbf_partition_eco,synth_cells,36898
+dbf_partition_eco,timed_endpoints,25285
+dbf_partition_eco,wire_length_um,1.59694e+06
 dbf_top,bench_element_msps,68.503
 dbf_top,bench_latency_cycles,286
 dbf_top,cell_area_um2,470539
@@ -29,3 +44,18 @@ dbf_top,setup_slack_ns,0.162884
 dbf_top,synth_cells,24610
 dbf_top,timed_endpoints,24675
 dbf_top,wire_length_um,1.93016e+06
+dbf_top_eco,bench_element_msps,68.503
+dbf_top_eco,bench_latency_cycles,286
+dbf_top_eco,cell_area_um2,470539
+dbf_top_eco,core_area_um2,1.06464e+07
+dbf_top_eco,die_area_um2,1.07386e+07
+dbf_top_eco,excepted_endpoints,7290
+dbf_top_eco,exceptions,11
+dbf_top_eco,hold_slack_ns,0.023882
+dbf_top_eco,max_delays_ns,59.78
+dbf_top_eco,period_ns,7.299
+dbf_top_eco,power_mw,242.404
+dbf_top_eco,setup_slack_ns,0.162884
+dbf_top_eco,synth_cells,24610
+dbf_top_eco,timed_endpoints,24675
+dbf_top_eco,wire_length_um,1.93016e+06

@@ -7,7 +7,9 @@ sum, reduces each element's crest factor with two iterations of peak cancellatio
 delivers 12-bit I/Q samples for eight elements. The top level `dbf_top` holds the gains,
 the dwell sequencer, the head of the register ring and the telemetry counters, and
 broadcasts the beams to four instances of the hardened partition `dbf_partition`, each of
-which serves two elements with four SRAMs.
+which serves two elements with four SRAMs. Release 1.1 adds a mute for each element
+(register 0x0204 of each partition), made as an engineering change on release 1.0's
+routed databases.
 
 ![Top level after routing, run t12](doc/images/top_routed.png)
 
@@ -15,21 +17,25 @@ The top level after routing (run t12): the top logic in the north-west and east 
 lower strips, the four partition strips, the 160 um west channel, and the keep-out for the
 clock synthesizer in the south-east corner.
 
-**Status: signed off, release 1.0.** `make signoff` from a fresh clone of 92cefbe with
-build/ empty gave `SIGNOFF PASS` for `dbf_partition` (run p15) and `dbf_top` (run t12), and
-every own check passed, flat timing across both levels included (run f08), in 71 minutes
-at eight threads. Its driver script then exited 1 on a wrong comparison of the verdict
-line; with that fixed (358dede), the same clone ran `make signoff` again, rebuilt nothing
-by content, and ended with exit 0 and the same verdicts in 34 minutes. `make handoff`
-built the hand-off views twice, byte for byte (run h02), and `signoff run --release` passed
-at both levels (runs p16 and t13, see Release 1.0). `signoff/pending` is empty. The RTL is
-frozen at 95c5603 and the partition constraint set at the one budget revision.
+**Status: signed off, release 1.1.** `make signoff` from a fresh clone with build/ empty
+rebuilt release 1.0 at both levels byte for byte as runs p15 and t12 (`RELEASE 1.0 CHECK
+PASS`, 25 files), made the element mute as an ECO on those databases, and gave `SIGNOFF
+PASS` for `dbf_partition_eco` (run p19) and `dbf_top_eco` (run t15), in 87 minutes at
+eight threads. Of the own checks on the changed databases only the IR sum failed, on the
+ECO reports' names; with the check fixed (2bf2f6f) the same clone ran `make signoff`
+again, rebuilt nothing by content, and ended with exit 0, every own check passing, flat
+timing included (run f10). `signoff run --release` passed at both ECO levels (runs p20 and
+t16), and `make handoff-eco` built the hand-off views of release 1.1 (run h03). See
+Release 1.1. `signoff/pending` is empty. The RTL of release 1.0 is frozen at 95c5603 and
+held by the lock; the mute's RTL and bench changes are the patches in `eco/`.
 
 ## Targets and results
 
-All figures are from the release build: partition p15 (byte for byte equal to p12 to p14),
-top t12 (byte for byte equal to t11) and flat timing f08, built at commit 92cefbe; the
-release runs p16 and t13 at 1de68f4 read the same sign-off figures. Timing is with extracted parasitics
+The figures are from release 1.0's build: partition p15 (byte for byte equal to p12 to
+p14), top t12 (byte for byte equal to t11) and flat timing f08, built at commit 92cefbe;
+the release runs p16 and t13 at 1de68f4 read the same sign-off figures. Release 1.1's
+build (p19, t15 and f10) reads the same figures wherever the table gives them, except the
+few that the Release 1.1 note lists with both values. Timing is with extracted parasitics
 at slow_1p08V_125C and fast_1p32V_m40C, 5% OCV and the specified uncertainty.
 
 | Target | Specification | Measured | Source |
@@ -82,7 +88,21 @@ at slow_1p08V_125C and fast_1p32V_m40C, 5% OCV and the specified uncertainty.
 
 ## Closed and open
 
-Closed in this release:
+Closed in release 1.1:
+
+- the element mute (interface, Element mute): specified, modelled, tested by the bench
+  runs mute_ring and mute_workload with coverage at 100/100, with all 169 mutants of the
+  new lines killed (`make eco-mutants`) and release 1.0's bench run on the patched RTL
+  (only `ring`, which takes 0x0204 as an unlisted address, fails: `make eco-bench-1.0`);
+- the change made as an ECO on release 1.0's routed partition (`eco/cones.py`,
+  `eco/partition.tcl`): 52 changed registers, 208 gates copied with every match to
+  release 1.0's nets proved by SAT, 84 dead gates removed, no start cell moved or sized,
+  the partition's abstract unchanged and its latency within 2.3 ps of release 1.0's;
+- the top on the changed partition with its netlist, placement and clock tree frozen,
+  and flat timing on the changed databases (runs t15 and f10);
+- release 1.0 rebuilt byte for byte by `make signoff` before the change.
+
+Closed in release 1.0:
 
 - flat timing: a stage after routing at the top (`flow/clock_align.tcl`) measures the
   routed clock trees on the extraction at both corners against the partitions' mean
@@ -101,6 +121,17 @@ Closed in this release:
 
 Open (weaknesses, none a sign-off miss):
 
+- release 1.1: the read-back of 0x0204 runs from the ring node's address hold registers
+  through copied gates to `cmd_rdata` with 0.655 ns to spare against the 7.0 ns crossing
+  bound, the partition's nearest path after the functional +0.272 ns; each mute flop's
+  scan link runs across the strip (731 and 1,855 um,
+  buffered), because the chains are cut by x and the two chains whose share grows are
+  the westmost and the eastmost; the change's finder matches functions on random
+  patterns before proving them, so a change that reaches no new register and shows only
+  under a wide decode would be found by sign-off's equivalence check, not by the stage;
+  the ECO sign-off configurations and design files name build/ directly, so the ECO
+  builds only with `BUILD=build`;
+
 - the flat budgets hold with thin margins: `tlm_*` of `u_partition1` keeps 0.027 ns at
   slow and `beam_*` of `u_partition1` 0.044 ns at fast. They move in opposite directions
   with the offset between the two levels' clocks, and the top's pads scale by 0.42 from
@@ -111,6 +142,48 @@ Open (weaknesses, none a sign-off miss):
   alignment (records t05 and t10);
 - the bench gaps listed in `tb/README.rst`, and the items under Not run or not checked in
   the integration notes.
+
+## Release 1.1
+
+- **Release commit:** 2bf2f6f. The databases were built by `make signoff` from a fresh
+  clone of 849c5b1, brought to b0609c5 while release 1.0 was rebuilt; at 2bf2f6f the same
+  clone rebuilt nothing by content and `make signoff` ended with exit 0. The commits after
+  it change records, documents and `runs/signoff.csv`. Record `runs/p19_release_1_1.rst`.
+- **Runs:** release 1.0 rebuilt byte for byte (p15 and t12's 25 files in
+  `eco/release_1.0.sha256`), partition ECO p19, top t15, flat timing f10, hand-off h03,
+  release runs p20 (`dbf_partition_eco`) and t16 (`dbf_top_eco`): both `SIGNOFF PASS` with
+  `--release`.
+- **What the ECO changed** (partition, frozen check of p19 against p15): 236 cells added
+  (208 copied gates, 2 mute flops, 26 repair buffers; the stage also lists 2 antenna
+  diodes that the check does not count), 84 dead gates removed, 0 moved, 0 resized, 641
+  nets rerouted. The abstract is p15's byte for byte. The top's netlist, placement and
+  clock tree are t12's (frozen check of t15: no change), its DEF byte for byte t12's.
+
+| Figure | Release 1.0 (p15, t12, f08) | Release 1.1 (p19, t15, f10) |
+|---|---|---|
+| Partition setup slack, slow | +0.272 ns | +0.272 ns |
+| Partition hold slack, slow / fast | +0.310 / +0.099 ns | +0.309 / +0.099 ns |
+| Partition setup slack in `shift` (worst of the mode) | +2.270 ns | +0.655 ns: the new read-back from the ring node's address hold registers to `cmd_rdata[1]`, against the 7.0 ns crossing bound |
+| Partition logic cells, registers (synthesis) | 28,523, 3,624 | 28,801, 3,626 (patched RTL) |
+| Partition clock skew, port skew, mean latency (sign-off) | 0.285, 0.190, 2.109 ns | 0.297, 0.191, 2.111 ns |
+| Partition cell area | 560,171 um2 | 561,355 um2 |
+| Partition clk mean register latency, slow / fast | 1.9815 / 0.8475 ns | 1.9838 / 0.8483 ns (+2.3 / +0.8 ps, limit 5 ps) |
+| Top setup, hold slow / fast | +0.163, +0.154 / +0.024 ns | +0.163, +0.154 / +0.024 ns |
+| Flat `tlm_*` min (budget -0.2 ns) | -0.173 ns | -0.171 ns |
+| Flat `beam_*` min (budget 0.0 ns) | 0.044 ns | 0.043 ns |
+| Power, workload | 53.2 mW a partition, 242.5 mW in all | 53.2 mW a partition (mute_workload), 242.4 mW in all |
+
+![Partition change, run p19](runs/images/p19_partition_change.png)
+
+The partition after the change (run p19): added cells in red, the two mute flops in
+yellow beside the ring node and `u_regs`, removed dead gates in cyan; the gating sits
+among the output registers at the east end.
+
+- **Open:** the weaknesses listed above; nothing is pending.
+- **Hand-off folder** (`make handoff-eco`, build/eco/handoff): the same 49 files as
+  release 1.0's for the changed databases, with `SHA256SUMS` and `CHECKS`; every step
+  passed, the models match each level's timing within 2 ps (573 and 937 arcs), and a
+  second build was equal file for file (run h03).
 
 ## Release 1.0
 
@@ -142,23 +215,39 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-At d331489 it gave 8 passed, 0 failed from a clean clone
-with an empty HOME at two threads, in 582 s. It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage`
-at both levels, the partition flow through global placement with its constraint, macro,
-supply and floorplan checks, the floorplan check on a deliberately bad input (which must
-fail), `signoff run --early` on both levels, and a short four-state simulation in Icarus
-in which no control output may be unknown after reset (`make fourstate`). It ends with one
-line that counts the passed and failed steps.
+At 2bf2f6f it gave 10 passed, 0 failed from a clean clone with an empty HOME at two
+threads, in 724 s. It runs the reference model's tests, `signoff run --only
+lock,design,bench,mutants,coverage` at both levels of release 1.0 and on the patched
+partition of release 1.1 (after `make eco-source`), the partition flow through global
+placement with its constraint, macro, supply and floorplan checks, the floorplan check on
+a deliberately bad input (which must fail), `signoff run --early` on both levels, and a
+short four-state simulation in Icarus in which no control output may be unknown after
+reset (`make fourstate`). It ends with one line that counts the passed and failed steps.
 
-The full sign-off is `make signoff`: it builds the partition to GDS and its views, runs
-`signoff run --record` on it while it builds the top on those views, runs `signoff run
---record` on the top, and then `make own-checks`. It took 71 minutes at eight threads from
-a fresh clone (runs p15, t12 and f08). Commit `runs/signoff.csv` after it. `make handoff` then builds the
-checked hand-off views into build/handoff. The own checks are:
+The full sign-off is `make signoff`. It rebuilds release 1.0 at both levels to GDS and
+views and compares 25 of its files with the release build's SHA-256 sums
+(`make release-1.0-check`, `eco/release_1.0.sha256`). It then applies the patches in
+`eco/` to a copy of the RTL and bench (`make eco-source`, build/eco/src), synthesises the
+copy, makes the ECO on release 1.0's routed partition (`make eco-partition`), runs
+`signoff run --record` on it while it reads the top's layout on the changed partition
+(`make eco-top`), runs `signoff run --record` on the top, and then the own checks on the
+changed databases (`make own-checks-eco`). It took 87 minutes at eight threads from a
+fresh clone (runs p19, t15 and f10), 46 of them for release 1.0. Commit `runs/signoff.csv` after it. `make
+handoff-eco` then builds the checked hand-off views of release 1.1 into
+build/eco/handoff; with `HANDOFF_REPEAT=FOLDER` it builds them a second time and
+compares the two.
+
+To rebuild release 1.0 alone, run `make release-1.0`: both levels to GDS and views,
+compared byte for byte with runs p15 and t12. `make signoff-1.0` signs release 1.0 off as
+at its release (`make signoff` of 1de68f4), and `make handoff` builds its hand-off views.
+The own checks are:
 
 | Target | Checks |
 |---|---|
-| `make own-checks` | all below, one PASS or FAIL line each |
+| `make own-checks`, `make own-checks-eco` | all below, one PASS or FAIL line each, on release 1.0's databases or on the changed ones with the patched RTL |
+| `make eco-latency-check` | the changed partition's mean register latency within 5 ps of release 1.0's, by clock and corner |
+| `make eco-mutants` | each of 169 mutants of the mute logic fails a bench run |
+| `make eco-bench-1.0` | release 1.0's bench and cases on the patched RTL: every run passes but `ring` |
 | floorplan checks | partition utilization at start, pins, channels, keep-out, rst_n sampling (`scripts/check_floorplan.tcl`) |
 | `make scan-shift-partition`, `make scan-shift-top` | a pattern flushed through every chain of the routed netlists in shift mode at 25 MHz |
 | `make flat-timing` | both levels linked with sign-off's cell views, each instance's parasitics by path, both modes at slow and fast; fails on a miss at any partition port or in the whole design, or a budget exceeded |
@@ -166,7 +255,7 @@ checked hand-off views into build/handoff. The own checks are:
 | `scripts/check_ir_levels.py` | each rail's drop summed over both levels, at most 3% |
 | `scripts/check_sram_resets.py` | no register in front of an SRAM address, data or mask pin has a reset |
 | `make fourstate` | no control output unknown after reset |
-| `make own-checks-bad`, `make scan-shift-bad`, `make flat-timing-bad`, `make bench-bad`, `make handoff-bad` | each check on a bad input, which must fail |
+| `make own-checks-bad`, `make own-checks-eco-bad`, `make scan-shift-bad`, `make flat-timing-bad`, `make bench-bad`, `make handoff-bad`, `make eco-mutants-bad`, `make eco-bench-1.0-bad` | each check on a bad input, which must fail |
 | `make ring-taken-proof` | the ring node's frame flag survivor, proved harmless under the specified answer time |
 
 `make help` lists the flow targets. Each stage reruns when the content of its inputs
@@ -174,7 +263,8 @@ changes.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file |
+| `rtl/` | SystemVerilog, one module per file (release 1.0, frozen) |
+| `eco/` | release 1.1: the RTL and bench patches, the ECO stages, their make rules and design files |
 | `tb/`, `tests/` | testbenches, stimulus programs and expected outputs with their generator, scan, latency and four-state benches, bad inputs for the own checks |
 | `model/` | bit-exact reference model and its tests |
 | `sdc/` | constraints by level and mode |
