@@ -188,7 +188,6 @@ foreach {name cell owner} $new_gates {
 
 # Choose a start net for a pin
 # Of the start nets that carry the pin's function, the one whose driver lies nearest is taken
-set touched {}
 proc resolve {kind names point} {
   global net_of
   if {$kind eq "new"} {
@@ -272,7 +271,6 @@ foreach {inst pin kind names} $connections {
   set point [dict get $position $inst]
   set net [resolve $kind $names $point]
   [$target findITerm $pin] connect $net
-  lappend touched [$net getName]
 }
 
 # Rewire the changed registers' inputs, and keep their old nets for the dead-gate sweep
@@ -285,7 +283,6 @@ foreach {inst pin kind names} $rewires {
   set net [resolve $kind $names [center $register]]
   $iterm connect $net
   lappend old_nets $old
-  lappend touched [$old getName] [$net getName]
 }
 puts "ECO: [expr {[llength $rewires] / 4}] register inputs rewired"
 
@@ -336,7 +333,6 @@ while {[llength $queue]} {
   }
   odb::dbNet_destroy $net
   foreach input $inputs {
-    lappend touched [$input getName]
     lappend queue $input
   }
 }
@@ -435,7 +431,6 @@ foreach {name cell} $new_registers chain $growing {
   [$register findITerm SCD] connect $link_net
   $best connect $q_net
   [$register findITerm SCE] connect [[[$best getInst] findITerm SCE] getNet]
-  lappend touched [$link_net getName] [$q_net getName] [[[$best getInst] findITerm SCE] getNet]
   puts "ECO: $name joins chain $chain before [[$best getInst] getName], [format %.0f [expr {$best_cost / double($dbu)}]] um longer"
 }
 
@@ -484,7 +479,6 @@ foreach {name pin port} $clock_pins {
     error "no ungated clk leaf has room for $name"
   }
   [$register findITerm $pin] connect $best
-  lappend touched [$best getName]
   puts "ECO: $name on clock leaf [$best getName] ([expr {[llength [$best getITerms]] - 2}] sinks before,\
     driver [format %.0f [expr {$best_span / double($dbu)}]] um away)"
 }
@@ -500,21 +494,15 @@ foreach inst [dict values $inst_of] {
 global_connect
 
 # Place the new cells beside their points, with the start cells held
-foreach inst [dict values $inst_of] {
-  set name [$inst getName]
-  foreach key [dict keys $inst_of] {
-    if {[dict get $inst_of $key] eq $inst} {
-      set point [dict get $position $key]
-    }
-  }
+dict for {key inst} $inst_of {
+  set point [dict get $position $key]
   $inst setLocation [lindex $point 0] [lindex $point 1]
   $inst setPlacementStatus PLACED
 }
 detailed_placement
 set moved 0
-foreach inst [dict values $inst_of] {
-  set point [dict get $position [lindex [dict keys [dict filter $inst_of value $inst]] 0]]
-  set moved [expr {max($moved, [distance [center $inst] $point])}]
+dict for {key inst} $inst_of {
+  set moved [expr {max($moved, [distance [center $inst] [dict get $position $key]])}]
 }
 puts "ECO: new cells placed, the farthest [format %.1f [expr {$moved / double($dbu)}]] um from its point"
 check_placement

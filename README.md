@@ -123,17 +123,18 @@ Open (weaknesses, none a sign-off miss):
 
 - release 1.1: the read-back of 0x0204 runs from the ring node's address hold registers
   through copied gates to `cmd_rdata` with 0.655 ns to spare against the 7.0 ns crossing
-  bound, the partition's nearest path after the functional +0.272 ns; each mute flop's
-  scan link runs across the strip (731 and 1,855 um,
+  bound, the partition's nearest path after the functional +0.272 ns;
+- release 1.1: each mute flop's scan link runs across the strip (731 and 1,855 um,
   buffered), because the chains are cut by x and the two chains whose share grows are
-  the westmost and the eastmost; the change's finder matches functions on random
-  patterns before proving them, so a change that reaches no new register and shows only
-  under a wide decode would be found by sign-off's equivalence check, not by the stage;
-  the ECO sign-off configurations and design files name build/ directly, so the ECO
-  builds only with `BUILD=build`;
-
+  the westmost and the eastmost;
+- release 1.1: the change's finder matches functions on random patterns before proving
+  them, so a change that reaches no new register and shows only under a wide decode
+  would be found by sign-off's equivalence check, not by the stage; the ECO sign-off
+  configurations and design files name build/ directly, so the ECO builds only with
+  `BUILD=build`;
 - the flat budgets hold with thin margins: `tlm_*` of `u_partition1` keeps 0.027 ns at
-  slow and `beam_*` of `u_partition1` 0.044 ns at fast. They move in opposite directions
+  slow (0.029 ns in release 1.1) and `beam_*` of `u_partition1` 0.044 ns at fast (0.043
+  ns). They move in opposite directions
   with the offset between the two levels' clocks, and the top's pads scale by 0.42 from
   slow to fast against about 0.44 for the partitions' trees and feeds;
 - the top's clock tree stage still balances on placement estimates, and the alignment
