@@ -149,7 +149,10 @@ Open (weaknesses, none a sign-off miss):
 - **Release commit:** 2bf2f6f. The databases were built by `make signoff` from a fresh
   clone of 849c5b1, brought to b0609c5 while release 1.0 was rebuilt; at 2bf2f6f the same
   clone rebuilt nothing by content and `make signoff` ended with exit 0. The commits after
-  it change records, documents and `runs/signoff.csv`. Record `runs/p19_release_1_1.rst`.
+  it change records, documents and `runs/signoff.csv`, add the repeat option of `make
+  handoff-eco` (6f92518), and drop unused lines from the ECO stage (bc705e9), which rerun
+  at eight threads wrote p19's `6_eco.odb` byte for byte. Record
+  `runs/p19_release_1_1.rst`.
 - **Runs:** release 1.0 rebuilt byte for byte (p15 and t12's 25 files in
   `eco/release_1.0.sha256`), partition ECO p19, top t15, flat timing f10, hand-off h03,
   release runs p20 (`dbf_partition_eco`) and t16 (`dbf_top_eco`): both `SIGNOFF PASS` with
