@@ -174,6 +174,6 @@ low (``SCAN SHIFT BENCH FAIL (1 of 5 chains)``) were each rejected.
 Not run
 -------
 
-``make handoff-bad`` was not run on the release 1.1 folder; its checks are the same scripts
-as release 1.0's (run h02). The ECO sign-off configurations and design files name build/
+``make handoff-bad BUILD=build/eco``, run afterwards in the same clone, rejected every bad
+input made from the release 1.1 folder (``HANDOFF BAD INPUTS REJECTED``). The ECO sign-off configurations and design files name build/
 directly, so the ECO builds only with ``BUILD=build``.
