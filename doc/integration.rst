@@ -426,6 +426,11 @@ Not run or not checked
 - The top's clock tree stage balances on placement estimates; the alignment after
   routing corrects it with pads only, and its thresholds come from runs f05 and f06
   rather than from the budgets in closed form. ``ring_clk`` is not aligned.
+- In release 1.1 the read-back of the element mute, from the ring node's address hold
+  registers to ``cmd_rdata``, keeps 0.655 ns against the 7.0 ns bound of the ring-to-``clk``
+  crossing (run p19), and the two mute flops' scan links cross the partition (731 and
+  1,855 um, buffered). The bench places mute writes at one fixed offset between the two
+  clocks.
 - Only two modes are timed: ``func`` with ``scan_mode`` low, and ``shift`` at 40 ns.
   Capture at the functional clock with ``scan_mode`` high is not timed.
 - No test patterns or fault coverage are produced. The scan chains are checked by
