@@ -219,8 +219,8 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-At 2bf2f6f it gave 10 passed, 0 failed from a clean clone with an empty HOME at two
-threads, in 724 s. It runs the reference model's tests, `signoff run --only
+At ec9fbea it gave 10 passed, 0 failed from a clean clone with an empty HOME at two
+threads, in 752 s (at the release commit 2bf2f6f, the same in 724 s). It runs the reference model's tests, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels of release 1.0 and on the patched
 partition of release 1.1 (after `make eco-source`), the partition flow through global
 placement with its constraint, macro, supply and floorplan checks, the floorplan check on
