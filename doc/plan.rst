@@ -496,3 +496,62 @@ the two ``clk`` scan chains whose equal share grows, on a nearby leaf of the ung
 latency within 5 ps of release 1.0's at both corners, so that the top, whose clock was
 aligned to that latency, keeps its netlist, placement and clock tree. Runs p17 to p19 and
 t14 to t15 record the change.
+
+Release 1.2
+-----------
+
+Release 1.2 adds groups of spare cells to both levels of release 1.1, so that a later fix can
+be made in the metal layers alone. No function changes, and no start cell or start wire of
+release 1.1 moves. The change is a stage on release 1.1's routed databases (``spare/``).
+
+Each group holds 14 cells within a 20 um box of cell centres, named
+``spare_<group>_<kind>``:
+
+============  =====================  ======
+Kind          Cell                   Count
+============  =====================  ======
+inv0, inv1    ``sg13g2_inv_2``       2
+nand0, nand1  ``sg13g2_nand2_1``     2
+nor0, nor1    ``sg13g2_nor2_1``      2
+xor           ``sg13g2_xor2_1``      1
+mux           ``sg13g2_mux2_1``      1
+a21oi         ``sg13g2_a21oi_1``     1
+o21ai         ``sg13g2_o21ai_1``     1
+buf           ``sg13g2_buf_4``       1
+flop          ``sg13g2_sdfrbp_1``    1
+diode0/1      ``sg13g2_antennanp``   2
+============  =====================  ======
+
+Four ``sg13g2_tielo`` cells, ``spare_<group>_tie0`` to ``tie3``, drive the tie nets
+``spare_<group>_low0`` to ``low3``. Every input is tied low through them, the flop's clock
+and reset included, with at most eight loads a tie net, the Liberty fanout limit. Both
+diodes hang on one tie net, since a metal-only change can add no diode of its own. No
+output is connected. The design's own scan flop is ``sg13g2_sdfrbpq_1``. The spare flop is
+``sg13g2_sdfrbp_1``, which has the same inputs and an inverted output besides.
+
+A spare is unused while every input is on a tie net of its own group and no output drives
+a load. A used spare keeps its name. A group is complete when all 14 cells are present and
+unused, and its centre is the mean of their centres. Every check that treats spares uses
+this definition, which ``spare/spares.tcl`` holds.
+
+The groups stand on a regular grid over each region's logic cells, 200 um apart in the
+partition and 250 um at the top, and each moves from its grid point to the nearest place
+with room. The rules are:
+
+* Every logic cell (not fill, tie, antenna or decap) lies within 250 um (partition) or
+  300 um (top), Manhattan, of a complete group's centre. At the top the regions are taken
+  from the floorplan: the north-west block, the west channel, the south margin, the area
+  between ``u_partition3`` and the keep-out, the strip above the keep-out, the east channel
+  and the north margin above ``u_partition0``, which holds ten of the top's cells. The
+  partitions' clock feeds in the closed 29.5 um channels between partitions are left out
+  by name, since no group can stand there.
+* Each group's flop lies within 100 um of an ungated ``clk`` leaf buffer with room under
+  the fanout limit, and of a reset buffer with a free load.
+* A spare stands only where no routed wire or via crosses its shapes, and no Metal2 wire
+  crosses a pin that its tie wiring uses.
+
+The stage removes the fill, places and ties the groups, and routes only the tie nets in a
+scratch session that holds every start net as special wiring. Their wiring is then copied
+into the placed database, and the fill, GDS, views and latency files follow as in release
+1.1. The partition's abstract must stay release 1.0's, and its mean register latency within
+5 ps of release 1.0's.

@@ -1,5 +1,6 @@
 # Scan chain check
 source flow/common.tcl
+source spare/spares.tcl
 set database [expr {[info exists ::env(SCAN_ODB)] ? $::env(SCAN_ODB) : "$out/4_scan.odb"}]
 puts "Checking scan chains in $database"
 read_views
@@ -74,11 +75,26 @@ foreach {clock chains} $target_chains {
     }
   }
 }
-set scan_flops 0
+
+# List the scan flops that the chains must hold
+# An unused spare flop has its clock tied low and stays off the chains. A spare flop that a
+# change has put to use is checked like any other.
+set scan_flops {}
+set unused_spares 0
+set used_spares 0
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
-    incr scan_flops
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    if {[spare_is_unused $inst]} {
+      incr unused_spares
+      continue
+    }
+    incr used_spares
   }
+  lappend scan_flops [$inst getName]
+}
+if {$unused_spares + $used_spares} {
+  puts "Spare flops: $unused_spares unused and left out, $used_spares used and checked"
 }
 
 # Find the scan enable, through the port buffer if there is one
@@ -175,8 +191,13 @@ foreach {clock chains} $target_chains {
     incr index
   }
 }
-if {[dict size $visited] != $scan_flops} {
-  lappend problems "chains hold [dict size $visited] of $scan_flops scan flops"
+if {[dict size $visited] != [llength $scan_flops]} {
+  lappend problems "chains hold [dict size $visited] of [llength $scan_flops] scan flops"
+}
+foreach name $scan_flops {
+  if {![dict exists $visited $name]} {
+    lappend problems "$name is on no chain"
+  }
 }
 verdict "scan chains" $problems "([join $lengths {, }] flops)"
 
