@@ -442,9 +442,30 @@ HANDOFF ?= $(BUILD)/handoff
 HANDOFF_REPEAT ?=
 HANDOFF_BUDGETS ?= doc/integration.rst
 HANDOFF_THREADS ?= 4
-HANDOFF_RUN = BUILD=$(BUILD) FLAT=$(FLAT) HANDOFF_BUDGETS=$(HANDOFF_BUDGETS) HANDOFF_THREADS=$(HANDOFF_THREADS) \
-  PYTHON=$(PYTHON) scripts/handoff.sh
-handoff:
+
+# GDS dates of the released hand-offs
+# Each release keeps the date that its hand-off was built with, so that a later commit
+# under the source folders leaves its bytes as they were. Release 1.0 (h02) has the date of
+# 92cefbe, the last commit under rtl, sdc and flow at 1de68f4. Release 1.1 (h03) has that
+# of 2bf2f6f, the last commit under rtl, sdc, flow and eco at 2bf2f6f.
+HANDOFF_DATE_1.0 := 1798155631
+HANDOFF_DATE_1.1 := 1798187519
+
+# Budget tables of the released hand-offs
+# The integration notes have changed since, so each release reads its budgets from the
+# notes of the commit that its hand-off was built at: 358dede for h02, 2bf2f6f for h03.
+HANDOFF_BUDGETS_1.0 := $(BUILD)/handoff_budgets_1.0.rst
+HANDOFF_BUDGETS_1.1 := $(BUILD)/handoff_budgets_1.1.rst
+$(HANDOFF_BUDGETS_1.0): FORCE
+	@mkdir -p $(@D)
+	git show 358dede:doc/integration.rst > $@
+$(HANDOFF_BUDGETS_1.1): FORCE
+	@mkdir -p $(@D)
+	git show 2bf2f6f:doc/integration.rst > $@
+
+HANDOFF_RUN = BUILD=$(BUILD) FLAT=$(FLAT) HANDOFF_BUDGETS=$(HANDOFF_BUDGETS_1.0) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+  PYTHON=$(PYTHON) SOURCE_DATE_EPOCH=$(HANDOFF_DATE_1.0) scripts/handoff.sh
+handoff: $(HANDOFF_BUDGETS_1.0)
 	HANDOFF=$(HANDOFF) $(HANDOFF_RUN)
 	$(if $(HANDOFF_REPEAT),HANDOFF=$(HANDOFF_REPEAT) $(HANDOFF_RUN))
 	$(if $(HANDOFF_REPEAT),$(PYTHON) scripts/check_handoff.py compare $(HANDOFF) $(HANDOFF_REPEAT))
@@ -522,3 +543,5 @@ handoff-bad:
 
 # Release 1.1 targets
 include eco/eco.mk
+include spare/spare.mk
+include spare/releases.mk

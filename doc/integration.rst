@@ -415,6 +415,112 @@ shift cycles (35.08 us at 40 ns). A shift simulation of the routed netlists of r
 and p11 passed a pattern through all 25 chains with no wrong or unknown bit. For the
 netlists of runs t08 and p13, and of the release build's t12 and p15, it passed as well.
 
+Spare cells and metal-only changes
+----------------------------------
+
+From release 1.2 both levels hold groups of spare cells, so that a later fix can be made
+in the metal layers alone. The groups were added as a change on release 1.1's routed
+databases, with no release 1.1 cell or wire moved and no change of function. Each group
+sits within about 20 um and holds the cells below, where ``<g>`` is the group number.
+Every input is tied low through the group's own tie cells, and no output is connected.
+
+============================================  ====================  ==========================
+Instances                                     Cell                  Use
+============================================  ====================  ==========================
+``spare_<g>_inv0``, ``spare_<g>_inv1``        ``sg13g2_inv_2``      logic
+``spare_<g>_nand0``, ``spare_<g>_nand1``      ``sg13g2_nand2_1``    logic
+``spare_<g>_nor0``, ``spare_<g>_nor1``        ``sg13g2_nor2_1``     logic
+``spare_<g>_xor``                             ``sg13g2_xor2_1``     logic
+``spare_<g>_mux``                             ``sg13g2_mux2_1``     logic
+``spare_<g>_a21oi``                           ``sg13g2_a21oi_1``    logic
+``spare_<g>_o21ai``                           ``sg13g2_o21ai_1``    logic
+``spare_<g>_buf``                             ``sg13g2_buf_4``      logic or a clock branch
+``spare_<g>_flop``                            ``sg13g2_sdfrbp_1``   scan flop with reset
+``spare_<g>_diode0``, ``spare_<g>_diode1``    ``sg13g2_antennanp``  antenna diodes
+``spare_<g>_tie0`` to ``spare_<g>_tie3``      ``sg13g2_tielo``      tie cells
+============================================  ====================  ==========================
+
+Each tie cell drives a net of its own name. A spare is unused while every input is on
+its group's tie nets and no output drives a load. A used spare keeps its name, so look
+at its connections, or at the spare table, to find out whether it is free.
+
+Spare table
+~~~~~~~~~~~
+
+The hand-off folder holds a spare table for each level,
+``dbf_partition/dbf_partition_spares.tsv`` and ``dbf_top/dbf_top_spares.tsv``, written by
+``scripts/spare_table.tcl`` from the level's final database. It is tab-separated, with a
+header line and one row per spare cell, tie cells included. Positions are in um at the
+cell's lower-left corner, as in the DEF, in the level's own coordinates, so place a
+partition's spares through the instance's origin and orientation in the top. Distances
+are Manhattan, between cell centres, in um. The columns from ``clock_leaf`` on are filled
+for flops only and hold ``-`` elsewhere.
+
+===========================================  =====================================================
+Columns                                      Contents
+===========================================  =====================================================
+``instance``, ``cell``, ``group``            the spare, its cell and its group number
+``x_um``, ``y_um``                           the lower-left corner
+``state``                                    ``unused``, ``used``, or ``tie`` for a tie cell
+``clock_leaf``, ``clock_leaf_um``            the nearest ungated ``clk`` leaf buffer with fewer
+                                             than eight loads, or ``none``
+``clock_buffer``, ``clock_buffer_um``        the nearest other ``clk`` tree buffer with fewer
+                                             than eight loads on its output net
+``reset_buffer``, ``reset_buffer_um``        the nearest reset buffer with fewer than eight loads
+``scan_chain``, ``scan_span_um``             the ``scan_in`` bit of the ``clk`` chain whose span
+                                             covers the flop's x, and that span
+``scan_neighbour``, ``scan_neighbour_um``    the flop of that chain nearest the spare flop
+===========================================  =====================================================
+
+A leaf is a buffer of the ``clk`` tree that drives register clock pins and nothing else,
+and it is ungated when no clock gate lies between it and the ``clk`` port. A reset buffer
+drives the ``RESET_B`` pins of registers on those leaves, and only such pins and other
+buffers. A chain's span runs from its westmost to its eastmost flop. The chains are cut
+by x, but in the partition the chains at ``scan_in`` bits 0 and 3 each also hold one of
+release 1.1's mute flops beside ``u_regs``, which stretches their spans. Where two spans
+cover a flop, the table takes the chain with the nearer flop.
+
+Making a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change may alter the routing layers and the vias between them: Metal1 to
+Metal5 in the partition and Metal1 to TopMetal1 at the top. The base layers (Activ,
+GatPoly, Cont, the wells and the implants) stay as they are, and so does every cell in its
+place, fill included. Sign-off's frozen check with ``base_layers`` compares such a change
+with its start. A change inside the partition changes all four instances, since they are
+one design.
+
+To use a spare's input, remove the tie net's wire to that pin and connect the pin to the
+new net. The tie cell stays, with the group's other tied inputs on it. A spare's outputs
+are unconnected, so route them to their new loads.
+
+A spare flop needs its clock, its reset and its place in a scan chain as well as its data
+input:
+
+- Clock. Take ``CLK`` off the tie net and connect it to the output net of the leaf in
+  ``clock_leaf``. In the partition every ungated leaf already drives eight sinks, the
+  fanout limit, so the table gives ``none`` there. Then connect the group's
+  ``spare_<g>_buf`` input to the output net of the buffer in ``clock_buffer``, and its
+  output to ``CLK``. The flop then takes its clock from higher up the tree and through one
+  more buffer than its neighbours, so its clock arrival differs from theirs.
+- Reset. Take ``RESET_B`` off the tie net and connect it to the output net of the buffer in
+  ``reset_buffer``. The flop is then reset with the registers on the same leaves.
+- Scan chain. Insert the flop into the chain in ``scan_chain``, between two adjacent
+  flops near ``scan_neighbour``. Cut the link into the second flop's ``SCD``, which may
+  pass through buffers and delay cells, connect the first flop's link to the spare's
+  ``SCD`` and the spare's ``Q`` to the second flop's ``SCD``, and connect the spare's
+  ``SCE`` to its neighbours' scan enable net. The chain's length grows by one, so the
+  lengths in Test modes and scan and your test program's shift count for that chain
+  change with it.
+
+A metal-only change cannot add a diode, so each group holds two ``sg13g2_antennanp``
+diodes on its tie net. Where a new net breaks an antenna rule, cut a diode's pin from the
+tie net and join it to the new net at the end of the gate that it protects. The diodes
+stay where they are, so use the spares of a group near that gate.
+
+No metal-only change has yet been made with these spares, so these steps have not been
+tried on this block.
+
 Not run or not checked
 ----------------------
 

@@ -214,13 +214,13 @@ signoff-1.0:
 	FLOW_THREADS=$(FLOW_THREADS) scripts/signoff.sh 1.0
 
 # Hand-off views of release 1.1
-# The GDS headers take the date of the last commit that changed the design, its flow or
-# the change.
+# The GDS headers keep release 1.1's date and the budgets come from its notes, so that later
+# commits leave the hand-off as it was built (run h03).
 # HANDOFF_REPEAT names a second folder that is built again and compared, as for release 1.0.
-HANDOFF_ECO_RUN = BUILD=$(ECO) FLAT=$(ECO)/flat HANDOFF_BUDGETS=$(HANDOFF_BUDGETS) \
+HANDOFF_ECO_RUN = BUILD=$(ECO) FLAT=$(ECO)/flat HANDOFF_BUDGETS=$(HANDOFF_BUDGETS_1.1) \
   HANDOFF_THREADS=$(HANDOFF_THREADS) PYTHON=$(PYTHON) \
-  SOURCE_DATE_EPOCH=$$(git log -1 --format=%ct -- rtl sdc flow eco) scripts/handoff.sh
-handoff-eco:
+  SOURCE_DATE_EPOCH=$(HANDOFF_DATE_1.1) scripts/handoff.sh
+handoff-eco: $(HANDOFF_BUDGETS_1.1)
 	HANDOFF=$(ECO)/handoff $(HANDOFF_ECO_RUN)
 	$(if $(HANDOFF_REPEAT),HANDOFF=$(HANDOFF_REPEAT) $(HANDOFF_ECO_RUN))
 	$(if $(HANDOFF_REPEAT),$(PYTHON) scripts/check_handoff.py compare $(ECO)/handoff $(HANDOFF_REPEAT))

@@ -11,9 +11,12 @@ integration=${HANDOFF_BUDGETS:-doc/integration.rst}
 threads=${HANDOFF_THREADS:-4}
 python=${PYTHON:-python3}
 klayout_python=${PYTHON_EXE:?PYTHON_EXE names the Python that has the klayout module}
-# The GDS headers take the date of the last commit that changed the design or its flow, so
-# that records and notes committed later leave the views unchanged
-date=${SOURCE_DATE_EPOCH:-$(git log -1 --format=%ct -- rtl sdc flow)}
+# Each release has a date of its own for the GDS headers, which make passes in
+date=${SOURCE_DATE_EPOCH:?SOURCE_DATE_EPOCH must give the date of the release}
+# Release 1.2 on also writes that date into the parasitics' header, since the flow writes
+# the time of extraction there and a rebuilt level would otherwise change the hand-off
+spef_date=${HANDOFF_SPEF_DATE:-}
+spare_tables=${HANDOFF_SPARE_TABLES:-}
 corners="slow fast typ"
 declare -A corner_name=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m40C [typ]=typ_1p20V_25C)
 # Sign-off extracts once with the kit's nominal rules and scales capacitance by corner
@@ -62,7 +65,12 @@ copy() {
 scale_spef() {
     local source=$1 target=$2 scale=$3
     require "$source" || return 1
-    sed "12s/^\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" "$source" > "$target"
+    local header=""
+    if [ -n "$spef_date" ]; then
+        grep -q '^\*DATE ' <(sed -n 3p "$source") || { echo "$source has no date on line 3"; return 1; }
+        header="3s/^\*DATE .*/*DATE \"$(date -u -d @"$date" '+%H:%M:%S %A %B %-d, %Y')\"/;"
+    fi
+    sed "${header}12s/^\*C_UNIT 1 PF\$/*C_UNIT $scale PF/" "$source" > "$target"
     grep -qx "\*C_UNIT $scale PF" <(sed -n 12p "$target") || { echo "$source has no '*C_UNIT 1 PF' on line 12"; return 1; }
 }
 
@@ -109,6 +117,14 @@ for level in $levels; do
     step $level-gds $python scripts/handoff_gds_dates.py "$build/$level/final.gds" "$out/$level/$level.gds" \
       --epoch "$date"
 done
+
+# Write each level's spare table
+if [ -n "$spare_tables" ]; then
+    for level in $levels; do
+        step $level-spares env LEVEL=$level DATABASE="$build/$level/7_final.odb" \
+          TABLE="$out/$level/${level}_spares.tsv" openroad -no_init -exit scripts/spare_table.tcl
+    done
+fi
 
 # Copy the constraints by mode, the budget table and the flat timing reports
 for level in $levels; do

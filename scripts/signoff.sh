@@ -3,8 +3,12 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Release 1.1 by default; 1.0 judges release 1.0 itself, as at its release
-release=${1:-1.1}
+# Release 1.2 by default. 1.0 and 1.1 judge that release itself, as at its release.
+release=${1:-1.2}
+case "$release" in
+    1.0|1.1|1.2) ;;
+    *) echo "signoff: no release $release, only 1.0, 1.1 or 1.2"; exit 1 ;;
+esac
 threads=${FLOW_THREADS:-8}
 results=()
 status=0
@@ -24,6 +28,22 @@ verdict() {
         "SIGNOFF PASS"|"SIGNOFF PASS "*) ;;
         *) status=1 ;;
     esac
+}
+
+# Rebuild release 1.0 and compare it with the release build
+# Later releases start from these databases, so a difference is a failure of the release.
+rebuild_1_0() {
+    echo "signoff: building release 1.0 at both levels"
+    if ! make finish-partition views-partition finish-top FLOW_THREADS="$threads"; then
+        echo "signoff: release 1.0 build FAILED"
+        exit 1
+    fi
+    if make release-1.0-check; then
+        results+=("release 1.0 rebuilt byte for byte: PASS")
+    else
+        results+=("release 1.0 rebuilt byte for byte: FAIL")
+        status=1
+    fi
 }
 
 mkdir -p build
@@ -62,20 +82,8 @@ if [ "$release" = 1.0 ]; then
         results+=("own checks: FAIL")
         status=1
     fi
-else
-    # Rebuild release 1.0 and compare it with the release build
-    # The change starts from these databases, so a difference is a failure of the release.
-    echo "signoff: building release 1.0 at both levels"
-    if ! make finish-partition views-partition finish-top FLOW_THREADS="$threads"; then
-        echo "signoff: release 1.0 build FAILED"
-        exit 1
-    fi
-    if make release-1.0-check; then
-        results+=("release 1.0 rebuilt byte for byte: PASS")
-    else
-        results+=("release 1.0 rebuilt byte for byte: FAIL")
-        status=1
-    fi
+elif [ "$release" = 1.1 ]; then
+    rebuild_1_0
 
     # Change the partition, and judge it while the top is taken over
     echo "signoff: changing dbf_partition"
@@ -104,6 +112,55 @@ else
 
     # Run the project's own checks on the changed databases and the patched RTL
     if make own-checks-eco FLOW_THREADS="$threads"; then
+        results+=("own checks: PASS")
+    else
+        results+=("own checks: FAIL")
+        status=1
+    fi
+else
+    rebuild_1_0
+
+    # Rebuild release 1.1 and compare it with runs p19 and t15
+    # The spares start from these databases.
+    echo "signoff: building release 1.1 at both levels"
+    if ! make eco-partition eco-top FLOW_THREADS="$threads"; then
+        echo "signoff: release 1.1 build FAILED"
+        exit 1
+    fi
+    if make release-1.1-check; then
+        results+=("release 1.1 rebuilt byte for byte: PASS")
+    else
+        results+=("release 1.1 rebuilt byte for byte: FAIL")
+        status=1
+    fi
+
+    # Add the spares to the partition, and judge it while the top gets its own
+    echo "signoff: adding spares to dbf_partition"
+    if ! make spare-partition FLOW_THREADS="$threads"; then
+        echo "signoff: dbf_partition spares FAILED"
+        exit 1
+    fi
+    mkdir -p build/spare
+    echo "signoff: judging dbf_partition with spares in the background, log in build/spare/signoff_dbf_partition.log"
+    signoff run signoff/dbf_partition_spare.toml --record -j "${SIGNOFF_JOBS:-4}" --out build/spare/signoff/dbf_partition \
+      > build/spare/signoff_dbf_partition.log 2>&1 &
+    partition_run=$!
+    echo "signoff: adding spares to dbf_top"
+    if ! make spare-top FLOW_THREADS="$threads"; then
+        echo "signoff: dbf_top spares FAILED"
+        wait $partition_run
+        exit 1
+    fi
+
+    # Judge the top once the partition's verdict is in, since the top reads it
+    wait $partition_run
+    tail -n 3 build/spare/signoff_dbf_partition.log
+    verdict dbf_partition_spare build/spare/signoff_dbf_partition.log
+    signoff run signoff/dbf_top_spare.toml --record --out build/spare/signoff/dbf_top 2>&1 | tee build/spare/signoff_dbf_top.log
+    verdict dbf_top_spare build/spare/signoff_dbf_top.log
+
+    # Run the project's own checks on the databases with spares
+    if make own-checks-spare FLOW_THREADS="$threads"; then
         results+=("own checks: PASS")
     else
         results+=("own checks: FAIL")
