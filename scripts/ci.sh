@@ -40,6 +40,10 @@ step eco-source make eco-source
 step bench-partition-eco signoff run signoff/dbf_partition_eco.toml --only lock,design,bench,mutants,coverage \
   --out build/signoff_ci_partition_eco
 
+# Release 1.2: the spare configurations read and compared with the lock
+step spare-configs signoff run signoff/dbf_partition_spare.toml --only lock,design --out build/signoff_ci_partition_spare
+step spare-configs-top signoff run signoff/dbf_top_spare.toml --only lock,design --out build/signoff_ci_top_spare
+
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
 fi

@@ -3,8 +3,8 @@
 SPARE := $(BUILD)/spare
 SPARE_PARTITION := $(SPARE)/dbf_partition
 SPARE_TOP := $(SPARE)/dbf_top
-SPARE_SCRIPTS := spare/stage.sh spare/spares.tcl spare/insert.py spare/route.py spare/splice.py spare/rc_check.py \
-  flow/extract.tcl
+SPARE_SCRIPTS := spare/stage.sh spare/spares.tcl spare/insert.py spare/route.py spare/splice.py spare/drc.tcl \
+  spare/verify.py flow/extract.tcl
 
 .PHONY: spare-partition spare-top signoff-spare spare-latency-check own-checks-spare
 

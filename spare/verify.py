@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Spare nets' extracted connectivity
+# Spare nets checked after the splice
 
 import argparse
 import re
@@ -9,6 +9,7 @@ import sys
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("spef")
+    parser.add_argument("--drc", required=True, help="the router's check of the spliced database")
     parser.add_argument("--boxes", required=True, help="group boxes written by spare/insert.py")
     parser.add_argument("--avoid", required=True, help="list of boxes to keep the next placement off")
     args = parser.parse_args()
@@ -63,10 +64,27 @@ def main():
             broken.append(name)
             print(f"open: {name} falls apart into {len(roots)} parts in the extraction")
     print(f"Spares: {len(nets)} spare nets extracted, {len(broken)} open")
+
+    # Find the spare nets in the check's violations
+    violations = 0
+    others = 0
+    with open(args.drc) as report:
+        for line in report:
+            if line.startswith("violation type"):
+                kind = line.split(":", 1)[1].strip()
+            elif line.strip().startswith("srcs:"):
+                spares = [name[4:] for name in line.split()[1:] if name.startswith("net:spare_")]
+                if spares:
+                    violations += 1
+                    broken.extend(spares)
+                    print(f"violation: {kind} at {' '.join(line.split()[1:])}")
+                else:
+                    others += 1
+    print(f"Spares: {violations} routing violations on spare nets, {others} on start nets alone")
     if not broken:
         return
 
-    # Keep the next placement off the groups of the open nets
+    # Keep the next placement off the groups of the open or violating nets
     groups = {re.match(r"spare_(\d+)_", name).group(1) for name in broken}
     with open(args.boxes) as boxes, open(args.avoid, "a") as avoid:
         for line in boxes:
