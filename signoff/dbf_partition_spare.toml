@@ -15,6 +15,10 @@ except = ["spare_*"]
 reason = "the spare groups and their tie nets are added, each input tied and no output connected"
 
 # No start cell moves or goes, and no start net is rerouted
+# The check counts each new tie net as rerouted: run p24 read 132 for the 132 tie nets of
+# 33 groups, and the DEFs of releases 1.1 and 1.2 give every start net the same
+# wiring (spare/start_wiring.py, run by make own-checks-spare). The figure is bounded at
+# the number of tie nets.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -25,7 +29,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 132
 
 [[goal]]
 figure = "cells_added"

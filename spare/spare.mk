@@ -6,7 +6,8 @@ SPARE_TOP := $(SPARE)/dbf_top
 SPARE_SCRIPTS := spare/stage.sh spare/spares.tcl spare/insert.py spare/route.py spare/splice.py spare/drc.tcl \
   spare/verify.py flow/extract.tcl
 
-.PHONY: spare-partition spare-top signoff-spare spare-latency-check own-checks-spare
+.PHONY: spare-partition spare-top signoff-spare spare-latency-check own-checks-spare spare-start-wiring
+.PHONY: spare-start-wiring-bad
 
 # Add the groups to a level
 # Each group is placed and tied on release 1.1's final database, its nets are routed in a
@@ -73,9 +74,28 @@ SPARE_OWN_CHECKS = BUILD=$(SPARE) REPORT_SUFFIX=_spare FLOORPLAN_DATABASE=7_fina
 own-checks-spare: eco-source
 	MAKE="$(MAKE)" $(SPARE_OWN_CHECKS) scripts/own_checks.sh; status=$$?; \
 	  $(MAKE) --no-print-directory spare-latency-check || status=1; \
+	  $(MAKE) --no-print-directory spare-start-wiring || status=1; \
 	  $(MAKE) --no-print-directory spares-spread-partition || status=1; \
 	  $(MAKE) --no-print-directory spares-spread-top || status=1; \
 	  if [ $$status -eq 0 ]; then echo "OWN CHECKS SPARE PASS"; else echo "OWN CHECKS SPARE FAIL"; fi; \
 	  exit $$status
 
 include spare/checks.mk
+
+# Start nets' wiring of release 1.1 against release 1.2, as the DEFs write it
+spare-start-wiring:
+	$(PYTHON) spare/start_wiring.py $(ECO_PARTITION)/7_final.def $(SPARE_PARTITION)/7_final.def
+	$(PYTHON) spare/start_wiring.py $(ECO_TOP)/7_final.def $(SPARE_TOP)/7_final.def
+
+# The same comparison with one start net's first wire segment dropped must fail
+SPARE_WIRING_BAD := $(SPARE)/checks/start_wiring_bad
+spare-start-wiring-bad:
+	mkdir -p $(SPARE_WIRING_BAD)
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  nets = text.index("\nNETS "); match = re.compile(r"\n +NEW Metal[0-9][^\n]*").search(text, nets); \
+	  open(sys.argv[2], "w").write(text[:match.start()] + text[match.end():])' \
+	  $(SPARE_PARTITION)/7_final.def $(SPARE_WIRING_BAD)/cut.def
+	$(PYTHON) spare/start_wiring.py $(ECO_PARTITION)/7_final.def $(SPARE_WIRING_BAD)/cut.def \
+	  > $(SPARE_WIRING_BAD)/check.log; status=$$?; cat $(SPARE_WIRING_BAD)/check.log; \
+	  if [ $$status -eq 0 ]; then echo "the cut wire passed"; exit 1; fi
+	grep -q "^[0-9]* start nets, 1 with changed wiring" $(SPARE_WIRING_BAD)/check.log
