@@ -7,7 +7,7 @@ SPARE_SCRIPTS := spare/stage.sh spare/spares.tcl spare/insert.py spare/route.py 
   spare/verify.py flow/extract.tcl
 
 .PHONY: spare-partition spare-top signoff-spare spare-latency-check own-checks-spare spare-start-wiring
-.PHONY: spare-start-wiring-bad
+.PHONY: spare-start-wiring-bad scan-shift-spare-bad own-checks-spare-bad
 
 # Add the groups to a level
 # Each group is placed and tied on release 1.1's final database, its nets are routed in a
@@ -99,3 +99,20 @@ spare-start-wiring-bad:
 	  > $(SPARE_WIRING_BAD)/check.log; status=$$?; cat $(SPARE_WIRING_BAD)/check.log; \
 	  if [ $$status -eq 0 ]; then echo "the cut wire passed"; exit 1; fi
 	grep -q "^[0-9]* start nets, 1 with changed wiring" $(SPARE_WIRING_BAD)/check.log
+
+# The scan shift bench on the partition's netlist with spare_3_flop's D moved to phase, a
+# used spare flop on no chain, must count it and fail
+SCAN_SHIFT_SPARE_BAD := $(SPARE)/checks/scan_shift_spare_bad
+scan-shift-spare-bad:
+	mkdir -p $(SCAN_SHIFT_SPARE_BAD)
+	sed '/sg13g2_sdfrbp_1 spare_3_flop /,/;/ s/\.D(spare_3_low[0-9]*)/.D(phase)/' $(SPARE_PARTITION)/7_final.v \
+	  > $(SCAN_SHIFT_SPARE_BAD)/used.v
+	! cmp -s $(SPARE_PARTITION)/7_final.v $(SCAN_SHIFT_SPARE_BAD)/used.v
+	$(PYTHON) tests/scan/scan_shift.py --netlist $(SCAN_SHIFT_SPARE_BAD)/used.v --top dbf_partition \
+	  --work $(SCAN_SHIFT_SPARE_BAD)/work > $(SCAN_SHIFT_SPARE_BAD)/check.log; status=$$?; \
+	  grep -E '^(Scan flops|FAIL|SCAN SHIFT)' $(SCAN_SHIFT_SPARE_BAD)/check.log; \
+	  if [ $$status -eq 0 ]; then echo "the used spare flop passed"; exit 1; fi
+	grep -qx "FAIL 1 scan flops are on no traced chain" $(SCAN_SHIFT_SPARE_BAD)/check.log
+
+# Every own check of release 1.2 on its bad inputs
+own-checks-spare-bad: spare-checks-bad spare-start-wiring-bad scan-shift-spare-bad

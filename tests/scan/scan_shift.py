@@ -31,6 +31,8 @@ SCAN_FLOP = re.compile(r"sg13g2_sdf")
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)")
 INVERTER = re.compile(r"sg13g2_inv_")
 CLOCK_GATE = re.compile(r"sg13g2_\w*lgcp")
+SPARE = re.compile(r"spare_(\d+)_")
+TIE = re.compile(r"sg13g2_tie(lo|hi)$")
 
 
 LOG = []
@@ -79,18 +81,44 @@ class Module:
                         self.loads[bit].append((cell_name, pin, index))
         self.chain_cache = {}
         self.flop_total = None
+        self.unused_spares = 0
 
     def is_block(self, cell_name):
         return self.cells[cell_name]["type"] in self.design
 
+    # An unused spare has every input on a tie cell of its own group and no output load.
+    # Its flop stays off the chains; a spare flop in use is counted like any other.
+    def is_unused_spare(self, cell_name):
+        match = SPARE.match(cell_name)
+        if not match:
+            return False
+        cell = self.cells[cell_name]
+        directions = cell.get("port_directions", {})
+        for pin, bits in cell["connections"].items():
+            for bit in bits:
+                if directions.get(pin) == "output":
+                    if not isinstance(bit, str) and self.loads[bit]:
+                        return False
+                    continue
+                driver = None if isinstance(bit, str) else self.driver.get(bit)
+                if driver is None or driver[0] is None:
+                    return False
+                tie = driver[0]
+                if not (tie.startswith(f"spare_{match.group(1)}_tie") and TIE.match(self.cells[tie]["type"])):
+                    return False
+        return True
+
     def scan_flops(self):
         if self.flop_total is None:
             total = 0
-            for cell in self.cells.values():
-                if SCAN_FLOP.match(cell["type"]):
+            for cell_name, cell in self.cells.items():
+                if SCAN_FLOP.match(cell["type"]) and self.is_unused_spare(cell_name):
+                    self.unused_spares += 1
+                elif SCAN_FLOP.match(cell["type"]):
                     total += 1
                 elif cell["type"] in self.design:
                     total += self.design[cell["type"]].scan_flops()
+                    self.unused_spares += self.design[cell["type"]].unused_spares
             self.flop_total = total
         return self.flop_total
 
@@ -293,7 +321,8 @@ def main():
             failures.append(f"chain {index} {problem}")
         on_chains += chain.length
     flop_total = top.scan_flops()
-    log(f"Scan flops: {flop_total}, on traced chains: {on_chains}")
+    log(f"Scan flops: {flop_total}, on traced chains: {on_chains}"
+        + (f", unused spare flops left out: {top.unused_spares}" if top.unused_spares else ""))
     if on_chains != flop_total:
         failures.append(f"{flop_total - on_chains} scan flops are on no traced chain")
 
