@@ -190,7 +190,6 @@ set room_centres [centres $block [dict keys [dict filter $tree script {name load
 # Sort the cells into regions and closed channels
 # Only the partitions' clock feeds and their alignment pads are left out in the channels.
 # Any other cell there counts, as a region of its own.
-set feed_patterns {feed_u_partition*_clk* align_clk_feed_pad*}
 set region_cells {}
 set excluded {}
 set lost {}
@@ -213,7 +212,13 @@ foreach cell $cells {
       break
     }
   }
-  if {$where ne "" && [lsearch -glob $feed_patterns $name] >= 0} {
+  set feed 0
+  foreach pattern $spare_feed_patterns {
+    if {[string match $pattern $name]} {
+      set feed 1
+    }
+  }
+  if {$where ne "" && $feed} {
     lappend excluded [list $name $x $y $where]
   } elseif {$where ne ""} {
     dict lappend region_cells closed_channel $cell

@@ -70,8 +70,9 @@ def inside(point, box):
     return box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
 
 
-# Logic cells outside the closed channels
+# Logic cells, without the partitions' clock feeds in the closed channels
 physical = tcl("set spare_physical_masters").split()
+feeds = tcl("set spare_feed_patterns").split()
 
 
 def is_logic(inst):
@@ -87,10 +88,11 @@ for inst in block.getInsts():
         continue
     box = inst.getBBox()
     centre = ((box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2)
-    if any(inside(centre, channel) for channel in channels):
+    if (any(inside(centre, channel) for channel in channels)
+            and any(fnmatch.fnmatch(inst.getName(), pattern) for pattern in feeds)):
         continue
     logic.append(centre)
-print(f"Spares: {len(logic)} logic cells outside the closed channels")
+print(f"Spares: {len(logic)} logic cells, clock feeds in the closed channels left out")
 
 # Leaves with room and reset buffers with a free load
 leaf_script = """

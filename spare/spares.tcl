@@ -28,6 +28,11 @@ set spare_max_fanout 8
 # Physical cells, ties and macros are left out of the spread rule
 set spare_physical_masters {sg13g2_fill_* sg13g2_decap_* sg13g2_tielo sg13g2_tiehi sg13g2_antennanp}
 
+# Clock feeds of the partitions
+# Where they stand in the closed channels between partitions, they are left out of the
+# spread rule
+set spare_feed_patterns {feed_u_partition*_clk* align_clk_feed_pad*}
+
 proc spare_group {name} {
   if {[regexp {^spare_([0-9]+)_} $name -> group]} {
     return $group
