@@ -6,8 +6,10 @@ changed architecture was reviewed again the same way. Each row below is a fault 
 case showed, with the fix as now specified in the plan and the interface document (cited
 by section) and the testbench run or implementation run that covers it. Rows R, L and B
 come from the first review, rows C1 to C3 from the second, row B5 from the review of
-the floorplan after the first synthesis, and rows E1 to E5 from the review of the element
-mute of release 1.1 as a change on release 1.0's routed databases. The bench runs named in the last column pass on
+the floorplan after the first synthesis, rows E1 to E5 from the review of the element
+mute of release 1.1 as a change on release 1.0's routed databases, and rows S1 to S5 from
+the review of release 1.2's spare cells, added by a change on release 1.1's routed
+databases. The bench runs named in the last column pass on
 the RTL of the commit that the README names. Runs marked planned have not been made.
 
 .. list-table::
@@ -217,3 +219,53 @@ the RTL of the commit that the README names. Runs marked planned have not been m
        configurations of their own.
      - ``make signoff`` from a fresh clone: release 1.0 rebuilt byte for byte
        (``make release-1.0-check``), then the change, runs p19 and t15
+   * - S1
+     - The incremental route moves start wiring, clock trunks included, and with the
+       netlist frozen no hold or antenna fix and no clock realignment could follow.
+     - serious
+     - Only the tie nets are routed, in a scratch session that holds every start net as
+       special wiring, and their wiring is copied into the placed database; spares stand
+       only where no Metal1 via and, over a tied pin, no Metal2 wire of the start lies
+       (plan, Release 1.2). A group whose tie net then fails the router's check of the
+       spliced database, or splits in the extraction, is placed again.
+     - frozen checks of p25 and t18 (no cell moved or removed; the only rerouted nets are
+       the 132 and 232 tie nets), ``spare/start_wiring.py`` on both levels (every start
+       net's DEF wiring unchanged), latency within 3.0 ps of release 1.0 (``make
+       spare-latency-check``) and flat run f11
+   * - S2
+     - The top's clock feeds stand in the closed channels between partitions, far from
+       any open region, so a rule over all of the top's cells fails there or is measured
+       elsewhere.
+     - minor
+     - The top's regions are named from its floorplan, and only the cells named as
+       partition feeds or alignment pads in the closed channels are left out, each listed
+       with its reason; any other cell in a channel counts.
+     - spread check of t18 (every region with its cells and worst distance, 30 feeds left
+       out by name, 2 other channel cells covered at 284.2 um at most)
+   * - S3
+     - A spare flop that no metal change can clock, reset or stitch: leaves are full,
+       resets are far and chains are cut by x.
+     - serious
+     - Each group's flop is placed within 100 um of an ungated ``clk`` leaf with room
+       and a reset buffer with a free load where one exists, and the spare table names
+       the nearest of each, the nearest tree buffer with room and the chain whose span
+       covers the flop.
+     - open: spread checks of p25 and t18 and the spare tables of the hand-off (below
+       and ``signoff/pending``)
+   * - S4
+     - A metal-only change can add no diode, so a long new net to a spare breaks the
+       antenna rule with no fix.
+     - serious
+     - Two ``sg13g2_antennanp`` diodes in every group, on a tie net, ready to be cut
+       over to the new net's gate end.
+     - antenna, DRC and LVS checks of p25 and t18; the spare tables list the diodes
+   * - S5
+     - Rules that find spares by name break at first use: a used spare flop on no chain
+       passes, or a chain is one over its share.
+     - serious
+     - A spare is unused while every input is on its group's tie nets and no output
+       drives a load (``spare/spares.tcl``); the scan check, the scan shift bench and
+       the spread check leave out or count only unused spares.
+     - ``make own-checks-spare-bad``: a used spare flop on no chain fails the scan check
+       and the shift bench, a functional flop cut from its chain fails, and the
+       partition with group 25 removed fails the spread check

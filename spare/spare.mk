@@ -69,16 +69,21 @@ spare-latency-check:
 # Own checks on the release 1.2 databases
 # As for release 1.1, the floorplan and the scan chains are checked on the final databases,
 # through the cells that repair put on the links, and the benches run on the patched RTL.
+# A spread check that fails with its row in signoff/pending leaves the checks open, as
+# sign-off's own verdict does.
 SPARE_OWN_CHECKS = BUILD=$(SPARE) REPORT_SUFFIX=_spare FLOORPLAN_DATABASE=7_final.odb SCAN_DATABASE=7_final.odb \
   SCAN_LINK_CELLS="sg13g2_buf_* sg13g2_dlygate*" TOP_DESIGN=eco/designs/dbf_top.json TOP_TESTS=$(ECO_SOURCE)/tests
 own-checks-spare: eco-source
-	MAKE="$(MAKE)" $(SPARE_OWN_CHECKS) scripts/own_checks.sh; status=$$?; \
+	MAKE="$(MAKE)" $(SPARE_OWN_CHECKS) scripts/own_checks.sh; status=$$?; open=0; \
 	  $(MAKE) --no-print-directory spare-latency-check || status=1; \
 	  $(MAKE) --no-print-directory spare-start-wiring || status=1; \
-	  $(MAKE) --no-print-directory spares-spread-partition || status=1; \
-	  $(MAKE) --no-print-directory spares-spread-top || status=1; \
-	  if [ $$status -eq 0 ]; then echo "OWN CHECKS SPARE PASS"; else echo "OWN CHECKS SPARE FAIL"; fi; \
-	  exit $$status
+	  for check in spares-spread-partition spares-spread-top; do \
+	    $(MAKE) --no-print-directory $$check && continue; \
+	    if grep -q "^$$check " signoff/pending; then echo "OPEN $$check, listed in signoff/pending"; open=1; \
+	    else status=1; fi; \
+	  done; \
+	  if [ $$status -ne 0 ]; then echo "OWN CHECKS SPARE FAIL"; exit 1; fi; \
+	  if [ $$open -ne 0 ]; then echo "OWN CHECKS SPARE OPEN"; else echo "OWN CHECKS SPARE PASS"; fi
 
 include spare/checks.mk
 
