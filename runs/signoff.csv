@@ -29,6 +29,21 @@ dbf_partition_eco,setup_slack_ns,0.272267
 dbf_partition_eco,synth_cells,36898
 dbf_partition_eco,timed_endpoints,25285
 dbf_partition_eco,wire_length_um,1.59694e+06
+dbf_partition_spare,bench_element_msps,68.503
+dbf_partition_spare,bench_latency_cycles,286
+dbf_partition_spare,cell_area_um2,568540
+dbf_partition_spare,core_area_um2,1.61199e+06
+dbf_partition_spare,die_area_um2,1.66396e+06
+dbf_partition_spare,excepted_endpoints,9729
+dbf_partition_spare,exceptions,10
+dbf_partition_spare,hold_slack_ns,0.098328
+dbf_partition_spare,max_delays_ns,59.78
+dbf_partition_spare,period_ns,7.299
+dbf_partition_spare,power_mw,53.2037
+dbf_partition_spare,setup_slack_ns,0.271712
+dbf_partition_spare,synth_cells,36898
+dbf_partition_spare,timed_endpoints,25285
+dbf_partition_spare,wire_length_um,1.60039e+06
 dbf_top,bench_element_msps,68.503
 dbf_top,bench_latency_cycles,286
 dbf_top,cell_area_um2,470539
@@ -59,3 +74,18 @@ dbf_top_eco,setup_slack_ns,0.162884
 dbf_top_eco,synth_cells,24610
 dbf_top_eco,timed_endpoints,24675
 dbf_top_eco,wire_length_um,1.93016e+06
+dbf_top_spare,bench_element_msps,68.503
+dbf_top_spare,bench_latency_cycles,286
+dbf_top_spare,cell_area_um2,483167
+dbf_top_spare,core_area_um2,1.06464e+07
+dbf_top_spare,die_area_um2,1.07386e+07
+dbf_top_spare,excepted_endpoints,7290
+dbf_top_spare,exceptions,11
+dbf_top_spare,hold_slack_ns,0.023884
+dbf_top_spare,max_delays_ns,59.78
+dbf_top_spare,period_ns,7.299
+dbf_top_spare,power_mw,242.418
+dbf_top_spare,setup_slack_ns,0.162875
+dbf_top_spare,synth_cells,24610
+dbf_top_spare,timed_endpoints,24675
+dbf_top_spare,wire_length_um,1.9358e+06
