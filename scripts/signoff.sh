@@ -160,8 +160,13 @@ else
     verdict dbf_top_spare build/spare/signoff_dbf_top.log
 
     # Run the project's own checks on the databases with spares
-    if make own-checks-spare FLOW_THREADS="$threads"; then
-        results+=("own checks: PASS")
+    # A check that fails with its row in signoff/pending leaves them open, not passed
+    if make own-checks-spare FLOW_THREADS="$threads" 2>&1 | tee build/spare/own_checks.log; then
+        if grep -qx "OWN CHECKS SPARE OPEN" build/spare/own_checks.log; then
+            results+=("own checks: OPEN, $(grep -c '^OPEN ' build/spare/own_checks.log) listed in signoff/pending")
+        else
+            results+=("own checks: PASS")
+        fi
     else
         results+=("own checks: FAIL")
         status=1

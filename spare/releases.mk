@@ -51,15 +51,20 @@ signoff-1.1:
 	FLOW_THREADS=$(FLOW_THREADS) scripts/signoff.sh 1.1
 
 # Hand-off views of release 1.2
-# The GDS headers and the parasitics' headers take the date of the last commit under the
-# design, its flow, release 1.1's change and the spares. Each level gains its spare table.
+# The GDS and parasitics headers keep the date of c1359d4, the last commit under the design,
+# its flow, release 1.1's change and the spares when run h04 was built, and the budgets come
+# from the notes of b882ebe, which h04 read. Each level gains its spare table.
 # HANDOFF_REPEAT names a second folder that is built again and compared, as for release 1.1.
-HANDOFF_DATE_1.2 = $$(git log -1 --format=%ct -- rtl sdc flow eco spare)
+HANDOFF_DATE_1.2 := 1798203619
+HANDOFF_BUDGETS_1.2 := $(BUILD)/handoff_budgets_1.2.rst
+$(HANDOFF_BUDGETS_1.2): FORCE
+	@mkdir -p $(@D)
+	git show b882ebe:doc/integration.rst > $@
 HANDOFF_SPARE ?= $(SPARE)/handoff
-HANDOFF_SPARE_RUN = BUILD=$(SPARE) FLAT=$(SPARE)/flat HANDOFF_BUDGETS=$(HANDOFF_BUDGETS) \
+HANDOFF_SPARE_RUN = BUILD=$(SPARE) FLAT=$(SPARE)/flat HANDOFF_BUDGETS=$(HANDOFF_BUDGETS_1.2) \
   HANDOFF_THREADS=$(HANDOFF_THREADS) PYTHON=$(PYTHON) HANDOFF_SPARE_TABLES=1 HANDOFF_SPEF_DATE=1 \
   SOURCE_DATE_EPOCH=$(HANDOFF_DATE_1.2) scripts/handoff.sh
-handoff-spare:
+handoff-spare: $(HANDOFF_BUDGETS_1.2)
 	HANDOFF=$(HANDOFF_SPARE) $(HANDOFF_SPARE_RUN)
 	$(if $(HANDOFF_REPEAT),HANDOFF=$(HANDOFF_REPEAT) $(HANDOFF_SPARE_RUN))
 	$(if $(HANDOFF_REPEAT),$(PYTHON) scripts/check_handoff.py compare $(HANDOFF_SPARE) $(HANDOFF_REPEAT))
