@@ -420,8 +420,8 @@ Spare cells and metal-only changes
 
 From release 1.2 both levels hold groups of spare cells, so that a later fix can be made
 in the metal layers alone. The groups were added as a change on release 1.1's routed
-databases, with no release 1.1 cell or wire moved and no change of function. Each group
-sits within about 20 um and holds the cells below, where ``<g>`` is the group number.
+databases, with no release 1.1 cell or wire moved and no change of function. The centres
+of a group's cells lie within a 20 um square, and it holds the cells below, where ``<g>`` is the group number.
 Every input is tied low through the group's own tie cells, and no output is connected.
 
 ============================================  ====================  ==========================
@@ -440,9 +440,10 @@ Instances                                     Cell                  Use
 ``spare_<g>_tie0`` to ``spare_<g>_tie3``      ``sg13g2_tielo``      tie cells
 ============================================  ====================  ==========================
 
-Each tie cell drives a net of its own name. A spare is unused while every input is on
-its group's tie nets and no output drives a load. A used spare keeps its name, so look
-at its connections, or at the spare table, to find out whether it is free.
+Tie cell ``spare_<g>_tie<n>`` drives the tie net ``spare_<g>_low<n>``. A spare is unused
+while every input is on its group's tie nets and no output drives a load. A used spare
+keeps its name, so look at its connections, or at the spare table, to find out whether it
+is free.
 
 Spare table
 ~~~~~~~~~~~

@@ -574,6 +574,171 @@ the router's count, since the kit's DRC deck has not run yet.
      - 0
      - 470,539
      - p19_release_1_1.rst
+   * - p21
+     - tree on e6b94af
+     - partition
+     - spare groups placed clear of Metal1 vias; tie nets routed with start wiring held: stopped at 245 router violations under held Metal2
+     - -
+     - -
+     - -
+     - -
+     - 245
+     - -
+     - p21_spare_groups.rst
+   * - p22
+     - tree on e6b94af
+     - partition
+     - a free gap on each tied pin: 14 router violations, seven pins shorted to held Metal2
+     - -
+     - -
+     - -
+     - -
+     - 14
+     - -
+     - p21_spare_groups.rst
+   * - p23
+     - tree on e6b94af
+     - partition
+     - no Metal2 over a tied pin: routed clean; sign-off: frozen error (tie net named as its cell), one tie net split in the extraction
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - p21_spare_groups.rst
+   * - t17
+     - tree on e6b94af
+     - top
+     - first spare stage: one tie net split in the extraction, no sign-off
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - p21_spare_groups.rst
+   * - p24
+     - 1ef22a0
+     - partition
+     - sign-off: two Metal2 spacing errors against held nets (routing, DRC); nets_rerouted 132, all tie nets
+     - +0.272
+     - 0.000
+     - +0.308 / +0.098
+     - -
+     - 2
+     - 568,540
+     - p21_spare_groups.rst
+   * - p25
+     - e16dbf1
+     - partition
+     - router check and extraction after the splice, second round: sign-off passes but for the record
+     - +0.272
+     - 0.000
+     - +0.308 / +0.098
+     - -
+     - 0
+     - 568,540
+     - p21_spare_groups.rst
+   * - t18
+     - 60d45e3
+     - top
+     - sign-off passes but for the partition's verdict and the record
+     - +0.163
+     - 0.000
+     - +0.154 / +0.024
+     - -
+     - 0
+     - 483,170
+     - p21_spare_groups.rst
+   * - p26
+     - e6b94af, c1359d4
+     - partition
+     - make signoff from a fresh clone: releases 1.0 and 1.1 rebuilt byte for byte, spares equal to p25: SIGNOFF PASS
+     - +0.272
+     - 0.000
+     - +0.308 / +0.098
+     - -
+     - 0
+     - 568,540
+     - p26_release_1_2.rst
+   * - t19
+     - e6b94af, c1359d4
+     - top
+     - make signoff from a fresh clone, equal to t18: SIGNOFF PASS
+     - +0.163
+     - 0.000
+     - +0.154 / +0.024
+     - -
+     - 0
+     - 483,170
+     - p26_release_1_2.rst
+   * - f11
+     - c1359d4
+     - flat
+     - flat timing on the release 1.2 databases: every budget met
+     - +0.163
+     - 0.000
+     - +0.154 / +0.024
+     - -
+     - -
+     - -
+     - p26_release_1_2.rst
+   * - h04
+     - b882ebe
+     - both
+     - make handoff-spare: 49 of 49 steps, 51 files, built twice byte for byte; h02 and h03 rebuilt byte for byte
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - p26_release_1_2.rst
+   * - p27
+     - b882ebe
+     - partition
+     - signoff run --release: SIGNOFF PASS
+     - +0.272
+     - 0.000
+     - +0.308 / +0.098
+     - -
+     - 0
+     - 568,540
+     - p26_release_1_2.rst
+   * - t20
+     - b882ebe
+     - top
+     - signoff run --release: levels read p26's report as FAIL
+     - +0.163
+     - 0.000
+     - +0.154 / +0.024
+     - -
+     - 0
+     - 483,170
+     - p26_release_1_2.rst
+   * - p28
+     - b882ebe
+     - partition
+     - partition judged again with --record: SIGNOFF PASS, figures equal to p26
+     - +0.272
+     - 0.000
+     - +0.308 / +0.098
+     - -
+     - 0
+     - 568,540
+     - p26_release_1_2.rst
+   * - t21
+     - b882ebe
+     - top
+     - signoff run --release on p28's verdict: SIGNOFF PASS
+     - +0.163
+     - 0.000
+     - +0.154 / +0.024
+     - -
+     - 0
+     - 483,170
+     - p26_release_1_2.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.

@@ -9,7 +9,8 @@ the dwell sequencer, the head of the register ring and the telemetry counters, a
 broadcasts the beams to four instances of the hardened partition `dbf_partition`, each of
 which serves two elements with four SRAMs. Release 1.1 adds a mute for each element
 (register 0x0204 of each partition), made as an engineering change on release 1.0's
-routed databases.
+routed databases, and release 1.2 adds groups of spare cells to both levels of release
+1.1 for later metal-only fixes.
 
 ![Top level after routing, run t12](doc/images/top_routed.png)
 
@@ -17,17 +18,18 @@ The top level after routing (run t12): the top logic in the north-west and east 
 lower strips, the four partition strips, the 160 um west channel, and the keep-out for the
 clock synthesizer in the south-east corner.
 
-**Status: signed off, release 1.1.** `make signoff` from a fresh clone with build/ empty
-rebuilt release 1.0 at both levels byte for byte as runs p15 and t12 (`RELEASE 1.0 CHECK
-PASS`, 25 files), made the element mute as an ECO on those databases, and gave `SIGNOFF
-PASS` for `dbf_partition_eco` (run p19) and `dbf_top_eco` (run t15), in 87 minutes at
-eight threads. Of the own checks on the changed databases only the IR sum failed, on the
-ECO reports' names; with the check fixed (2bf2f6f) the same clone ran `make signoff`
-again, rebuilt nothing by content, and ended with exit 0, every own check passing, flat
-timing included (run f10). `signoff run --release` passed at both ECO levels (runs p20 and
-t16), and `make handoff-eco` built the hand-off views of release 1.1 (run h03). See
-Release 1.1. `signoff/pending` is empty. The RTL of release 1.0 is frozen at 95c5603 and
-held by the lock; the mute's RTL and bench changes are the patches in `eco/`.
+**Status: release 1.2, both levels SIGNOFF PASS, one own check open.** A fresh clone with
+build/ empty built releases 1.0 and 1.1, and at c1359d4 `make signoff` found both byte for
+byte equal to their release builds, added the spare groups to both levels of release 1.1,
+and gave `SIGNOFF PASS` for
+`dbf_partition_spare` (run p26) and `dbf_top_spare` (run t19), and `signoff run --release`
+passed at both levels (runs p27 and t21). Every own check passed on
+the release 1.2 databases, flat timing included (run f11), except the spread check's flop
+rule at both levels, which is listed in `signoff/pending` with its figures: many group
+flops lie more than 100 um from a `clk` leaf with room or a reset buffer with a free load.
+Release 1.2 is therefore not signed off in full; releases 1.0 and 1.1 are. See Release
+1.2. The RTL of release 1.0 is frozen at 95c5603 and held by the lock; the mute's RTL and
+bench changes are the patches in `eco/`, and the spares are a layout change only.
 
 ## Targets and results
 
@@ -88,6 +90,35 @@ at slow_1p08V_125C and fast_1p32V_m40C, 5% OCV and the specified uncertainty.
 
 ## Closed and open
 
+Closed in release 1.2:
+
+- spare groups at both levels as a change on release 1.1's routed databases
+  (`spare/`): 33 groups in the partition and 58 at the top, every logic cell within the
+  spread radius of a complete group, every group within a 20 um square, and no start cell
+  or start wire moved (frozen checks, `spare/start_wiring.py`);
+- the tie nets routed in a session that holds every start net as special wiring, checked
+  after the splice by the router's own check and the extraction, with a failing group
+  placed again (runs p23 to p25);
+- the partition's abstract byte for byte release 1.0's and its latency within 3.0 ps of
+  release 1.0's, so that the top keeps its netlist, placement and clock tree;
+- the scan check and the scan shift bench leave out only unused spare flops, and fail on
+  a used one that is on no chain; a spare table per level in the hand-off, and a section on
+  metal-only changes in the integration notes;
+- releases 1.0 and 1.1 rebuilt byte for byte before release 1.2, with each release's
+  hand-off keeping its own GDS date and budget notes.
+
+Open in release 1.2 (listed in `signoff/pending`):
+
+- the spread's flop rule (review row S3): 13 of the partition's 33 group flops lie more
+  than 100 um from an ungated `clk` leaf with room (only 24 of its 394 ungated leaves have
+  room, since the tree holds eight sinks a leaf), and 2 from a reset buffer with a free
+  load; at the top 33 of 58 lie beyond both, since the top's registers stand only in the
+  north-west block and the west channel. A metal change can still clock such a flop
+  through the group's `buf_4` from the tree buffer that the spare table names;
+- the spare placement leans on rules found by trial: no Metal2 over a tied pin (run p22),
+  and a second round where the router's check or the extraction finds fault (p23, p24).
+  The scratch router's own count is not trusted alone.
+
 Closed in release 1.1:
 
 - the element mute (interface, Element mute): specified, modelled, tested by the bench
@@ -143,6 +174,69 @@ Open (weaknesses, none a sign-off miss):
   alignment (records t05 and t10);
 - the bench gaps listed in `tb/README.rst`, and the items under Not run or not checked in
   the integration notes.
+
+## Release 1.2
+
+Release 1.2 adds groups of spare cells to both levels of release 1.1, so that a later fix
+can be made in the metal layers alone. No function changes, and no cell or wire of release
+1.1 moves (plan, Release 1.2; integration notes, Spare cells and metal-only changes).
+
+- **Release commit:** b882ebe. A fresh clone of e6b94af with build/ empty built releases
+  1.0 and 1.1; pulled to c1359d4, `make signoff` reran only the release 1.0 scan stages,
+  whose check script had changed and whose databases came out byte for byte, and the copy of
+  the patched sources; it found release 1.0 byte for byte (`RELEASE 1.0 CHECK PASS`, 25 files) and
+  release 1.1 byte for byte (`RELEASE 1.1 CHECK PASS`, the 22 files of p19 and t15 in
+  `eco/release_1.1.sha256`), then added the spares. Record `runs/p26_release_1_2.rst`;
+  the development runs are in `runs/p21_spare_groups.rst`.
+- **Runs:** partition p26 and top t19 (`SIGNOFF PASS`), flat timing f11, hand-off h04,
+  release runs p27 (`dbf_partition_spare`) and t21 (`dbf_top_spare`): both `SIGNOFF PASS`
+  with `--release`. The top's first release run t20 failed its levels check on p26's
+  report; after the partition was judged again (p28, same figures) t21 passed.
+- **After the release commit:** 7fef975 fixes release 1.2's hand-off date and budget notes
+  at h04's values and makes the sign-off driver report open own checks as open; the
+  commits after it change records and documents only.
+- **Open:** the flop rule of the spread (review row S3) at both levels, in
+  `signoff/pending`; see Closed and open.
+
+| Spares | Partition (p26) | Top (t19) |
+|---|---|---|
+| Groups, on a grid of | 33, 200 um | 58, 250 um |
+| Cells (14 a group and 4 tie cells) | 594 | 1,044 |
+| Area | 7,185 um2 | 12,628 um2 |
+| Share of the level's cells, of their area | 1.59%, 1.26% | 3.46%, 2.61% |
+| Farthest logic cell from a complete group (limit) | 240.6 um (250) | 284.2 um (300) |
+| Widest group, side of the square of cell centres | 19.9 um | 19.9 um |
+| Flops within 100 um of a free `clk` leaf and reset buffer | 20 of 33 | 25 of 58 |
+
+| Frozen check against release 1.1 | Partition (p26 against p19) | Top (t19 against t15) |
+|---|---|---|
+| cells_moved, cells_removed, cells_resized | 0, 0, 0 | 0, 0, 0 |
+| cells_added (diodes not counted) | 528 | 928 |
+| nets_rerouted (each a new tie net; every start net's wiring unchanged) | 132 | 232 |
+| Ports, pins, pin order, outline, placement, clock tree, netlist | no change but `spare_*` | no change but `spare_*` |
+
+| Figure | Release 1.1 (p19, t15, f10) | Release 1.2 (p26, t19, f11) |
+|---|---|---|
+| Partition setup, hold slow / fast | +0.272, +0.309 / +0.099 ns | +0.272, +0.308 / +0.098 ns |
+| Partition clk mean register latency, slow / fast, against release 1.0 | +2.3 / +0.8 ps | +3.0 / +1.0 ps (limit 5 ps) |
+| Partition cell area | 561,355 um2 | 568,540 um2 |
+| Top setup, hold slow / fast | +0.163, +0.154 / +0.024 ns | +0.163, +0.154 / +0.024 ns |
+| Flat `tlm_*` min (budget -0.2 ns), `beam_*` min (budget 0.0 ns) | -0.171, 0.043 ns | -0.170, 0.043 ns |
+| Static IR drop, partition and top | 0.088%, 0.126% | 0.087%, 0.126% |
+| Power, workload | 53.2 mW a partition, 242.4 mW in all | 53.2 mW a partition, 242.4 mW in all |
+
+![Top with spare groups, run t18](runs/images/t18_top_spares.png)
+
+The top of run t18, equal to t19: the 58 groups in red with their flops in yellow. The
+groups of the north-west block follow its grid into its northern rows, where the top has
+few cells and no register.
+
+- **Hand-off folder** (`make handoff-spare`, build/spare/handoff): the files of release
+  1.1's folder for the release 1.2 databases and a spare table per level
+  (`dbf_partition_spares.tsv`, `dbf_top_spares.tsv`), 51 files in all. Every one of its
+  49 steps passed, and a second build was equal file for file (run h04). Rebuilt with the
+  committed make rules, the hand-offs of releases 1.0 and 1.1 are byte for byte h02 and
+  h03 (`SHA256SUMS` equal, 49 of 49 files each).
 
 ## Release 1.1
 
@@ -219,36 +313,47 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-At ec9fbea it gave 10 passed, 0 failed from a clean clone with an empty HOME at two
-threads, in 752 s (at the release commit 2bf2f6f, the same in 724 s). It runs the reference model's tests, `signoff run --only
+At c1359d4 it gave 12 passed, 0 failed from a clean clone with an empty HOME at two
+threads, in 788 s. It runs the reference model's tests, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels of release 1.0 and on the patched
-partition of release 1.1 (after `make eco-source`), the partition flow through global
+partition of release 1.1 (after `make eco-source`), `signoff run --only lock,design` on
+both release 1.2 configurations, the partition flow through global
 placement with its constraint, macro, supply and floorplan checks, the floorplan check on
 a deliberately bad input (which must fail), `signoff run --early` on both levels, and a
 short four-state simulation in Icarus in which no control output may be unknown after
 reset (`make fourstate`). It ends with one line that counts the passed and failed steps.
 
-The full sign-off is `make signoff`. It rebuilds release 1.0 at both levels to GDS and
-views and compares 25 of its files with the release build's SHA-256 sums
-(`make release-1.0-check`, `eco/release_1.0.sha256`). It then applies the patches in
-`eco/` to a copy of the RTL and bench (`make eco-source`, build/eco/src), synthesises the
-copy, makes the ECO on release 1.0's routed partition (`make eco-partition`), runs
-`signoff run --record` on it while it reads the top's layout on the changed partition
-(`make eco-top`), runs `signoff run --record` on the top, and then the own checks on the
-changed databases (`make own-checks-eco`). It took 87 minutes at eight threads from a
-fresh clone (runs p19, t15 and f10), 46 of them for release 1.0. Commit `runs/signoff.csv` after it. `make
-handoff-eco` then builds the checked hand-off views of release 1.1 into
-build/eco/handoff; with `HANDOFF_REPEAT=FOLDER` it builds them a second time and
-compares the two.
+The full sign-off is `make signoff`. It builds the three releases in turn. Release 1.0 is
+rebuilt at both levels to GDS and views and 25 of its files are compared with the release
+build's SHA-256 sums (`make release-1.0-check`, `eco/release_1.0.sha256`). Release 1.1
+applies the patches in `eco/` to a copy of the RTL and bench (`make eco-source`,
+build/eco/src), makes the mute ECO on release 1.0's routed databases (`make
+eco-partition eco-top`), and compares 22 of its files with runs p19 and t15 (`make
+release-1.1-check`, `eco/release_1.1.sha256`; a parasitics file is compared without its
+date line). Release 1.2 adds the spare groups to release 1.1's databases (`make
+spare-partition`, `make spare-top`, build/spare), runs `signoff run --record` on both
+levels, and then the own checks on the release 1.2 databases (`make own-checks-spare`).
+For release 1.2 (runs p26, t19 and f11) a fresh clone built releases 1.0 and 1.1 from an
+empty build/ in 74 minutes at six threads, and `make signoff` then took 38.5 minutes at
+eight threads.
+Commit `runs/signoff.csv` after it. `make handoff-spare` then builds the checked hand-off
+views of release 1.2 into build/spare/handoff; with `HANDOFF_REPEAT=FOLDER` it builds
+them a second time and compares the two.
 
 To rebuild release 1.0 alone, run `make release-1.0`: both levels to GDS and views,
 compared byte for byte with runs p15 and t12. `make signoff-1.0` signs release 1.0 off as
-at its release (`make signoff` of 1de68f4), and `make handoff` builds its hand-off views.
+at its release, and `make handoff` builds its hand-off views. `make release-1.1`,
+`make signoff-1.1` and `make handoff-eco` do the same for release 1.1. Each release's
+hand-off keeps the GDS date and budget notes it was built with, so that h02 and h03 are
+rebuilt byte for byte.
 The own checks are:
 
 | Target | Checks |
 |---|---|
-| `make own-checks`, `make own-checks-eco` | all below, one PASS or FAIL line each, on release 1.0's databases or on the changed ones with the patched RTL |
+| `make own-checks`, `make own-checks-eco`, `make own-checks-spare` | all below, one PASS or FAIL line each, on release 1.0's databases, on release 1.1's with the patched RTL, or on release 1.2's |
+| `make spares-spread-partition`, `make spares-spread-top` | every logic cell within 250 um (partition) or 300 um (top) of a complete group of unused spares, every group within a 20 um square, each group's flop within 100 um of a free `clk` leaf and a free reset buffer (`scripts/check_spares.tcl`) |
+| `make spare-start-wiring` | every start net's wiring in release 1.2's DEF equal to release 1.1's, at both levels |
+| `make spare-latency-check` | release 1.2's partition latency within 5 ps of release 1.0's |
 | `make eco-latency-check` | the changed partition's mean register latency within 5 ps of release 1.0's, by clock and corner |
 | `make eco-mutants` | each of 169 mutants of the mute logic fails a bench run |
 | `make eco-bench-1.0` | release 1.0's bench and cases on the patched RTL: every run passes but `ring` |
@@ -259,7 +364,7 @@ The own checks are:
 | `scripts/check_ir_levels.py` | each rail's drop summed over both levels, at most 3% |
 | `scripts/check_sram_resets.py` | no register in front of an SRAM address, data or mask pin has a reset |
 | `make fourstate` | no control output unknown after reset |
-| `make own-checks-bad`, `make own-checks-eco-bad`, `make scan-shift-bad`, `make flat-timing-bad`, `make bench-bad`, `make handoff-bad`, `make eco-mutants-bad`, `make eco-bench-1.0-bad` | each check on a bad input, which must fail |
+| `make own-checks-bad`, `make own-checks-eco-bad`, `make own-checks-spare-bad`, `make scan-shift-bad`, `make flat-timing-bad`, `make bench-bad`, `make handoff-bad`, `make eco-mutants-bad`, `make eco-bench-1.0-bad` | each check on a bad input, which must fail |
 | `make ring-taken-proof` | the ring node's frame flag survivor, proved harmless under the specified answer time |
 
 `make help` lists the flow targets. Each stage reruns when the content of its inputs
@@ -269,6 +374,7 @@ changes.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file (release 1.0, frozen) |
 | `eco/` | release 1.1: the RTL and bench patches, the ECO stages, their make rules and design files |
+| `spare/` | release 1.2: the spare stage, its shared definitions, make rules and own checks |
 | `tb/`, `tests/` | testbenches, stimulus programs and expected outputs with their generator, scan, latency and four-state benches, bad inputs for the own checks |
 | `model/` | bit-exact reference model and its tests |
 | `sdc/` | constraints by level and mode |
