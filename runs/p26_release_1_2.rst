@@ -161,7 +161,9 @@ whose dates and budget notes are now fixed for each release: ``make handoff`` on
 1.0's build and ``make handoff-eco`` on release 1.1's (record p19) gave ``HANDOFF PASS``
 with 47 steps passed, and their ``SHA256SUMS`` equal those of h02 and h03 file for file
 (``scripts/check_handoff.py compare``: ``HANDOFF COMPARE PASS`` both). Release 1.2's date
-and budget notes were fixed after h04, at 7fef975, to the values that h04 used.
+and budget notes were fixed after h04, at 7fef975, to the values that h04 used; built
+again in the clone at that commit, the folder was equal to h04's in all 51 files
+(``HANDOFF COMPARE PASS``).
 
 Runs p27 and t20: release
 -------------------------

@@ -313,8 +313,8 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-At c1359d4 it gave 12 passed, 0 failed from a clean clone with an empty HOME at two
-threads, in 788 s. It runs the reference model's tests, `signoff run --only
+At 1bf5926 it gave 12 passed, 0 failed from a clean clone with an empty HOME at two
+threads, in 733 s (at c1359d4, the same in 788 s). It runs the reference model's tests, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels of release 1.0 and on the patched
 partition of release 1.1 (after `make eco-source`), `signoff run --only lock,design` on
 both release 1.2 configurations, the partition flow through global
