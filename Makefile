@@ -545,3 +545,4 @@ handoff-bad:
 include eco/eco.mk
 include spare/spare.mk
 include spare/releases.mk
+include metal/metal.mk

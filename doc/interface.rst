@@ -122,12 +122,13 @@ Element mute
 ~~~~~~~~~~~~
 
 Bit j of register 0x0204 of node k + 1 mutes element 2k + j. A muted element's word on
-``elem_data`` is zero, I and Q. Nothing else changes: ``elem_valid`` keeps its cadence,
-the latency stays 285 or 286 cycles on all eight elements, and the cancellation
-iterations, their generators, ``tlm_peak``, ``tlm_drop`` and the top's peak and drop
-counters work on the unmuted signal exactly as with the bit clear. A peak of a muted
-element still takes a generator, so a peak of its partner that finds no free generator is
-still dropped.
+``elem_data`` is zero, I and Q. In release 1.1 nothing else changes: ``elem_valid`` keeps
+its cadence, the latency stays 285 or 286 cycles on all eight elements, and the
+cancellation iterations, their generators, ``tlm_peak``, ``tlm_drop`` and the top's peak
+and drop counters work on the unmuted signal exactly as with the bit clear. A peak of a
+muted element still takes a generator, so a peak of its partner that finds no free
+generator is still dropped. Release 1.3 also holds a muted element's telemetry low (see
+Telemetry of a muted element).
 
 The mute bits are applied as a pair is loaded into the output registers, so both words of
 a pair see the same value, the one that the register holds in the cycle before the load
@@ -148,6 +149,48 @@ unmuted one. If the ``ring_clk`` edge of the request comes less than a setup tim
 ``clk`` edge 1, the synchronizer may take it one edge later, and edges 2 to 5 each move by
 one. The register changes two ``clk`` cycles before the node's ``clk`` side raises its
 acknowledge, so every pair loaded after the write's handshake ends has the new value.
+
+Telemetry of a muted element
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.3 a muted element reports no peaks and no drops. While bit j of 0x0204 of
+node k + 1 is set, the four telemetry bits of element 2k + j, ``tlm_peak`` and
+``tlm_drop`` of both iterations, stay low at the partition ports, and the top's peak and
+drop counters of that element stop. The mute bits act on the data side of the telemetry
+output registers, in the same way as on the element words. The telemetry bits loaded at
+the ``clk`` edge that writes the register (edge 4 in the list above) follow the old value,
+and every later load follows the new one. Release 1.1 counts a muted element's peaks and
+drops as if the bit were clear.
+
+Nothing else changes from release 1.1. The cancellation still runs on a muted element, and
+the element words, ``elem_valid``, the latency, the other elements' counters and the ring
+behave as before. A core reset clears the register, so counting resumes after ``rst_n``
+until 0x0204 is written again.
+
+A peak or drop is decided long before its sample leaves the block. Its telemetry bit is
+loaded ahead of the output pair that carries the sample by the number of cycles below.
+
+=====================  ===========================  ==========================================
+Iteration              Element                      Telemetry load before the pair's load
+=====================  ===========================  ==========================================
+1                      2k                           269 cycles
+1                      2k + 1                       268 cycles
+2                      2k                           133 cycles
+2                      2k + 1                       132 cycles
+=====================  ===========================  ==========================================
+
+Two effects follow, and you must allow for both when you read the counters.
+
+* Around a mute change, the samples whose telemetry was loaded before the write's edge
+  and whose pair is loaded after it are counted under the other state. These are about
+  134 samples of the element for iteration 1 and about 66 for iteration 2. After a write
+  that sets the bit, their words are zero while their peaks were counted. After a write
+  that clears it, they are transmitted while their peaks were not counted.
+* A muted element's peaks still take its iteration's generator, as in release 1.1, so
+  that the element comes back clean when its mute is cleared. With one generator an
+  iteration, a peak of the other element of the pair that finds the generator taken is
+  dropped and counted as that element's drop, while the peak that took the generator is
+  counted nowhere. Such drops have no cause that the counters show.
 
 Register ring
 -------------
@@ -341,6 +384,8 @@ Collisions
      - The iteration reloads its head and main-lobe registers and allocates no generator for 64 cycles. Peaks in that time are neither allocated nor counted.
    * - Ring write to the mute register
      - Performed without waiting. The pair loaded at the edge that writes the register keeps the old value, and every later pair has the new one, in both of its words (see Element mute).
+   * - Ring write to the mute register at the load of a telemetry pulse (release 1.3)
+     - A pulse of the muted element loaded at the edge that writes the register, or one edge before it, follows the old value. A pulse loaded one edge after it follows the new value. In release 1.1 the telemetry bits do not depend on the mute.
    * - Mute write during a dwell switch
      - Both take effect independently. The switch lands on its strobe sample in all eight elements, and the mute applies from its pair as above, whichever of the two comes first.
    * - Frame while the other side is in reset

@@ -555,3 +555,46 @@ scratch session that holds every start net as special wiring. Their wiring is th
 into the placed database, and the fill, GDS, views and latency files follow as in release
 1.1. The partition's abstract must stay release 1.0's, and its mean register latency within
 5 ps of release 1.0's.
+
+Release 1.3
+-----------
+
+Release 1.3 holds a muted element's telemetry low. While bit j of register 0x0204 of
+partition k is set, the four ``tlm_peak`` and ``tlm_drop`` bits of element 2k + j stay low,
+so the top's peak and drop counters of that element stop (interface, Element mute). The RTL
+change gates the data side of the eight telemetry output registers in ``dbf_element_out``
+(``eco/telemetry.patch``, applied after release 1.1's patches). It is made in the metal
+layers alone, with release 1.2's spares, on release 1.2's final partition (``metal/``). No
+cell is added, removed, moved or resized, fill included.
+
+Each function is a telemetry bit and not its mute bit. Every spare input is tied low, so a
+function takes either a group's ``mux2`` (S on the mute bit, A0 on the telemetry bit, A1
+left on its tie) or an inverter and a NOR-type cell (a ``nor2``, or the ``a21oi`` with A1
+and A2 joined). An ``inv_2`` or a ``nand2`` with joined inputs serves as the inverter. A
+group thus gives four functions, and the eight take two groups.
+
+The mute registers stand about 1.1 mm east of the telemetry registers, and a register
+output drives at most 0.3 pF, which a 1.1 mm wire alone nearly takes. The group nearer the
+mute registers therefore takes its mute bit straight from its register and repeats the other
+bit through its ``buf_4`` to the second group. The stage chooses the pair as follows:
+
+* Only groups whose removal, alone and together, leaves every logic cell within 250 um of
+  a complete group are taken, and pairs are tried in order of their summed distance from the
+  telemetry registers.
+* Every pin that the change connects, outputs included, must be clear of the Metal2 of
+  every net that stays held, tie nets included, since the router picks access points
+  without seeing held wiring. A spare whose pin is covered is not used.
+
+The stage rewires the chosen spares and the registers' D pins, lists the changed nets from
+the connectivity against release 1.2, and routes only them in a scratch session that holds
+every other net as special wiring. Their wiring is spliced into the database, which the
+router's own check and the antenna check then read. A spacing violation in the spliced
+database becomes an obstruction for the changed nets in the next round, and a net that
+breaks an antenna rule takes a diode of its group, which changes the list. Once a round is
+clean, the list is written again and compared with the trial's, and the change is routed
+for the record and extracted. The fill, GDS, views and latency files follow as in release
+1.2. The partition's abstract must stay release 1.0's, and its mean register latency within
+5 ps of release 1.0's.
+
+The top's own layout does not change. Release 1.2's final top is written again as a new
+database by ``metal/top.tcl`` and streamed with the release 1.3 partition's GDS.

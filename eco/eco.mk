@@ -2,7 +2,8 @@
 
 ECO := $(BUILD)/eco
 ECO_SOURCE := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# Release 1.1 alone; eco/telemetry.patch is release 1.3's, applied after these by metal/metal.mk
+ECO_PATCHES := eco/bench.patch eco/mute.patch
 ECO_PARTITION := $(ECO)/dbf_partition
 ECO_TOP := $(ECO)/dbf_top
 

@@ -65,6 +65,18 @@ MUTE_REQUEST_PERIODS = 12.5
 MUTE_LOAD_EDGES = 3
 MUTE_MARGIN = 2
 
+# Cycles by which the telemetry register load of a peak or drop leads the load of the
+# element pair that carries its sample, by iteration and by element of the pair
+TELEMETRY_LEAD = ((269, 268), (133, 132))
+
+# A pinned mute write is held by the bench until a telemetry probe places it, so that the
+# probe's pulse is loaded at a given offset from the clk edge that writes the register
+FRAME_PIN = 1 << 108
+MARK_PROBE = 1 << 85
+PROBE_OFFSET_SHIFT = 86
+PROBE_ITERATION = 1 << 88
+PROBE_ELEMENT = 1 << 89
+
 OPCODES = {
     0x01: "cycle",
     0x02: "frame",
@@ -398,13 +410,14 @@ class Output:
 
 
 class Datapath:
-    def __init__(self, generators=1, readings=READINGS, events=None):
+    def __init__(self, generators=1, readings=READINGS, events=None, loads=None):
         self.readings = readings
         self.iterations = [[Iteration(generators) for _ in range(ITERATIONS)] for _ in range(PARTITIONS)]
         self.slots = {}
         self.next_slot = 0
         self.last_valid = None
         self.events = [] if events is None else events
+        self.loads = {} if loads is None else loads
         self.taps_cache = {}
         self.unwritten = set()
 
@@ -439,6 +452,9 @@ class Datapath:
         event = unit.detect(element, slot.n, cycle, x, slot.valid, threshold, taps, blocked)
         if event is not None:
             self.events.append((event[0], 2 * partition + element, iteration, slot.port_cycle))
+
+            # note the cycle that loads the pulse into the telemetry register
+            self.loads[len(self.events) - 1] = slot.cycle + SLOT_TO_OUTPUT - TELEMETRY_LEAD[iteration][element]
 
     def feed(self, slot):
         if slot.n != self.next_slot:
@@ -540,6 +556,7 @@ class Frame:
     data: int
     expected_status: int
     compare: bool
+    pinned: bool = False
     status: int = 0
     value: int = None
     counter: tuple = None
@@ -555,13 +572,14 @@ class DoubtWindow:
 
 # A change of one partition's mute register. Element pairs loaded at cycles after last
 # have the new value, those up to first the old one, and the bench places the change
-# between them.
+# between them. A pinned change also knows its exact edge, which telemetry follows.
 @dataclass
 class MuteChange:
     old: int
     new: int
     first: float
     last: float
+    edge: int = None
 
 
 COUNTER_NAMES = ("peak", "drop", "overrun", "early")
@@ -584,10 +602,14 @@ class Model:
     def __init__(self, generators=1, readings=READINGS, log=None, release="1.1"):
         if not 1 <= generators <= 3:
             raise ValueError("GENERATORS must be 1 to 3")
-        if release not in ("1.0", "1.1"):
-            raise ValueError("release must be 1.0 or 1.1")
+        if release not in ("1.0", "1.1", "1.3"):
+            raise ValueError("release must be 1.0, 1.1 or 1.3")
         self.generators = generators
         self.mute_register = release != "1.0"
+        self.mute_telemetry = release == "1.3"
+        self.pinned = [None] * PARTITIONS
+        self.loads = {}
+        self.open_counts = []
         self.mute = [0] * PARTITIONS
         self.mute_changes = [[] for _ in range(PARTITIONS)]
         self.readings = readings
@@ -626,7 +648,7 @@ class Model:
         self.release = release
         self.beam_input = BeamInput(release, self.readings)
         self.sequencer = DwellSequencer(self.readings)
-        self.datapath = Datapath(self.generators, self.readings, self.events)
+        self.datapath = Datapath(self.generators, self.readings, self.events, self.loads)
         self.weights_cache = None
 
     # Follow the other phase beside the assumed one while the phase is unknown, to warn
@@ -802,6 +824,7 @@ class Model:
             data=payload & ((1 << 64) - 1),
             expected_status=(payload >> 96) & 0xFF,
             compare=bool((payload >> 104) & 1),
+            pinned=bool(payload & FRAME_PIN),
         )
         self.frames.append(frame)
 
@@ -902,6 +925,16 @@ class Model:
         self.set_config(replace(config, partitions=partitions), frame, settled)
 
     def mute_write(self, frame, partition):
+        # a pinned write is placed by the probe that follows it
+        if self.mute_telemetry and frame.pinned:
+            if self.pinned[partition] is not None:
+                self.open_counts.append("line %d: a second pinned mute write to partition %d before a probe"
+                                        % (frame.line, partition))
+            self.pinned[partition] = (self.mute[partition], frame.data & 3, frame.line)
+            self.stats["mute_writes"] += 1
+            self.mute[partition] = frame.data & 3
+            return
+
         # the frame may start up to one ring period after the estimate
         request = frame.start + (MUTE_REQUEST_PERIODS + 2 * frame.node) * RING_PERIOD
         first = request + MUTE_LOAD_EDGES - MUTE_MARGIN
@@ -912,6 +945,56 @@ class Model:
         changes.append(MuteChange(self.mute[partition], frame.data & 3, first, last))
         self.stats["mute_writes"] += 1
         self.mute[partition] = frame.data & 3
+
+    def place_probe(self, command):
+        # The bench holds the probe until the pinned write's edge is known, and sends it
+        # straight into the gain stage, so the idle time before it is open and the
+        # pipeline must be quiet.
+        payload = command.payload
+        waiting = [p for p in range(PARTITIONS) if self.pinned[p] is not None]
+        if len(waiting) != 1:
+            self.open_counts.append("line %d: a probe with %d pinned mute writes waiting, not one"
+                                    % (command.line, len(waiting)))
+            return
+        partition = waiting[0]
+        old, new, line = self.pinned[partition]
+        self.pinned[partition] = None
+        if not (self.beam_input.idle() and self.datapath.quiet()):
+            self.open_counts.append("line %d: telemetry probe while samples are in flight" % command.line)
+        self.idle(self.readings.wait_ring_cycles)
+        if not self.beam_input.even(self.cycle + 1):
+            self.clock()
+        self.start_epoch(assumed=True)
+
+        # the probe's pulse is loaded offset cycles after the edge that writes the register
+        offset = (payload >> PROBE_OFFSET_SHIFT & 3) - 1
+        iteration = int(bool(payload & PROBE_ITERATION))
+        element = int(bool(payload & PROBE_ELEMENT))
+        pulse = self.cycle + 1 + SLOT_TO_OUTPUT - TELEMETRY_LEAD[iteration][element]
+        edge = pulse - offset
+        changes = self.mute_changes[partition]
+        if changes and changes[-1].last >= edge - MUTE_MARGIN:
+            self.warn("pinned mute write on line %d close to the change before it" % line)
+        changes.append(MuteChange(old, new, edge - MUTE_MARGIN, edge + MUTE_MARGIN, edge))
+        self.log("model: probe on line %d places the mute write of line %d at cycle %d, pulse at %d"
+                 % (command.line, line, edge, pulse))
+
+    def mute_state(self, partition, cycle):
+        # the mute bits that a load at this cycle sees, or None where a change is open
+        value = 0
+        for change in self.mute_changes[partition]:
+            if change.edge is not None:
+                if cycle > change.edge:
+                    value = change.new
+                    continue
+                break
+            if cycle > change.last:
+                value = change.new
+                continue
+            if cycle > change.first:
+                return None
+            break
+        return value
 
     def sram_read(self, words, address, partition, kind):
         if words[address] is None:
@@ -937,6 +1020,8 @@ class Model:
                 self.log("model: %d of %d commands, cycle %d, %d outputs" % (index, len(commands), self.cycle, len(self.outputs)))
             if name == "cycle":
                 payload = command.payload
+                if self.mute_telemetry and payload & MARK_PROBE:
+                    self.place_probe(command)
                 self.clock(bool((payload >> 80) & 1), payload & ((1 << 80) - 1), bool((payload >> 81) & 1))
             elif name == "idle":
                 self.idle(command.payload & 0xFFFFFFFF)
@@ -970,7 +1055,10 @@ class Model:
         self.check_epochs()
         for frame in self.frames:
             if frame.counter is not None:
-                frame.value = self.counter_value(frame.counter, (frame.cycle, self.frames.index(frame)))
+                frame.value = self.counter_value(frame.counter, (frame.cycle, self.frames.index(frame)), frame.line)
+        for partition, waiting in enumerate(self.pinned):
+            if waiting is not None:
+                self.open_counts.append("line %d: pinned mute write with no probe" % waiting[2])
         self.mark_doubts()
         self.apply_mute()
 
@@ -1010,17 +1098,29 @@ class Model:
             if any(first <= output.port_cycle <= last for first, last in marked):
                 output.dont_compare = True
 
-    def counter_value(self, counter, point):
+    def counter_value(self, counter, point, line=None):
         name, index = counter
         cycle = point[0]
         cleared = [c for c in self.clears.get(counter, []) + self.resets if c < point]
         since = max(cleared)[0] if cleared else None
         count = 0
-        for kind, element, iteration, port_cycle in self.events:
+        open_events = 0
+        for number, (kind, element, iteration, port_cycle) in enumerate(self.events):
             if kind != name or (name in ("peak", "drop") and 2 * element + iteration != index):
                 continue
             if port_cycle < cycle and (since is None or port_cycle >= since):
+                # leave out a muted element's pulses
+                if self.mute_telemetry and name in ("peak", "drop"):
+                    state = self.mute_state(element // 2, self.loads[number])
+                    if state is None:
+                        open_events += 1
+                        continue
+                    if state >> (element % 2) & 1:
+                        continue
                 count += 1
+        if open_events:
+            self.open_counts.append("line %d: %d %ss of element %d, iteration %d, are loaded while a mute write may land"
+                                    % (line, open_events, name, index // 2, index % 2 + 1))
         return min(count, COUNTER_MAX)
 
     # results
@@ -1031,6 +1131,7 @@ class Model:
                 found.append("line %d: status %d, program expects %d" % (frame.line, frame.status, frame.expected_status))
             if frame.compare and not frame.write and frame.status == 1 and frame.value != frame.data:
                 found.append("line %d: node %d address 0x%04x reads 0x%x, program expects 0x%x" % (frame.line, frame.node, frame.address, frame.value, frame.data))
+        found.extend(self.open_counts)
         return found
 
     def telemetry(self):
@@ -1077,8 +1178,8 @@ def main(argv=None):
     parser.add_argument("program", help="program.hex of a test case")
     parser.add_argument("-o", "--output", required=True, help="expected.hex to write")
     parser.add_argument("--generators", type=int, default=1, help="GENERATORS of the partition")
-    parser.add_argument("--release", choices=("1.0", "1.1"), default="1.1",
-                        help="register map: 1.0 has no mute register at 0x0204")
+    parser.add_argument("--release", choices=("1.0", "1.1", "1.3"), default="1.1",
+                        help="1.0 has no mute register at 0x0204, 1.3 counts no telemetry of a muted element")
     args = parser.parse_args(argv)
 
     # read and run the program

@@ -526,3 +526,95 @@ def test_expected_file_with_open_mute(tmp_path):
     assert words[0] & 0xFFFFFF == (0xF9C << 12) | 0x064
     assert words[-1] & 0xFFFFFF == 0
     assert all((w >> 24) & 0xFFFFFF == (0xFCE << 12) | 0x032 for w in words)
+
+
+# Release 1.3: a muted element's telemetry
+def run_release(words, release, generators=2):
+    model = dbf.Model(generators, release=release)
+    model.run(dbf.parse_program(["%032x" % w for w in words]))
+    return model
+
+
+def read_values(model):
+    return [f.value for f in model.frames if f.node == 0 and not f.write]
+
+
+def test_muted_telemetry_not_counted():
+    reads = [frame_word(0, 0, 0x0200 + 2 * e, 0, status=1) for e in range(dbf.ELEMENTS)]
+    words = mute_traffic([frame_word(1, 1, 0x0204, 2), frame_word(4, 1, 0x0204, 1)])
+    words = words[:-1] + reads + [END_WORD]
+    old = run_release(words, "1.1")
+    new = run_release(words, "1.3")
+    assert read_values(old) == [1] * 8
+    assert read_values(new) == [1, 0, 1, 1, 1, 1, 0, 1]
+
+    # the peaks are still detected and cancelled, and the words are those of release 1.1
+    assert new.events == old.events
+    assert [o.elements for o in new.outputs] == [o.elements for o in old.outputs]
+    assert new.mismatches() == []
+
+
+def test_muted_telemetry_cleared_by_core_reset():
+    words = mute_traffic([frame_word(1, 1, 0x0204, 3)])[:-1]
+    words += [reset_word(50), idle_word(200)]
+    for partition in range(dbf.PARTITIONS):
+        words.append(frame_word(partition + 1, 1, 0x0200, 6000))
+    words.append(idle_word(3000))
+    for index in range(60):
+        level = 500 if index == 20 else 100 + index
+        words += [cycle_word(1, ((level, 0),) * 4), cycle_word(0)]
+    words += [idle_word(1000), frame_word(0, 0, 0x0200, 0, status=1), frame_word(0, 0, 0x0202, 0, status=1), END_WORD]
+    assert read_values(run_release(words, "1.3")) == [1, 1]
+
+
+def probe_program(offset, value, element=0):
+    # a pinned write of value to node 1, then a probe with a peak on every element
+    words = mute_traffic([])[:-2] + [idle_word(3000)]
+    words.append(frame_word(1, 1, 0x0204, value) | dbf.FRAME_PIN)
+    probe = cycle_word(1, ((500, 0),) * 4) | dbf.MARK_PROBE | (offset + 1) << dbf.PROBE_OFFSET_SHIFT
+    if element:
+        probe |= dbf.PROBE_ELEMENT
+    words += [probe, idle_word(1000)]
+    words += [frame_word(0, 0, 0x0200, 0, status=1), frame_word(0, 0, 0x0202, 0, status=1), END_WORD]
+    return words
+
+
+def test_pinned_write_offsets():
+    for offset in (-1, 0, 1):
+        model = run_release(probe_program(offset, 1), "1.3")
+        assert model.mismatches() == []
+        change = model.mute_changes[0][-1]
+        pulses = [model.loads[i] for i, e in enumerate(model.events) if e[1] == 0 and e[2] == 0]
+        assert pulses[-1] == change.edge + offset
+
+        # the pulse follows the old value up to the edge that writes the register, after the
+        # peak that the traffic has on every element
+        assert read_values(model) == [1 + int(offset < 1), 2]
+
+    # Element 2k + 1's bit set with element 2k's pulse at the edge, so element 2k + 1's pulse
+    # of that sample falls one edge later and is not counted, then cleared at offset
+    for offset in (-1, 0, 1):
+        words = probe_program(offset, 0, element=1)
+        words.insert(len(words) - 6, frame_word(1, 1, 0x0204, 2) | dbf.FRAME_PIN)
+        words.insert(len(words) - 6, cycle_word(1, ((500, 0),) * 4) | dbf.MARK_PROBE | 1 << dbf.PROBE_OFFSET_SHIFT)
+        words.insert(len(words) - 6, idle_word(1000))
+        model = run_release(words, "1.3")
+        assert model.mismatches() == []
+        assert read_values(model) == [3, 1 + int(offset == 1)]
+
+
+def test_open_telemetry_is_a_mismatch():
+    # drops on every sample, with a mute write landing among their pulses
+    words = setup_words({0: 64, 1: 64})
+    for partition in range(dbf.PARTITIONS):
+        words.append(frame_word(partition + 1, 1, 0x0110, 16384))
+        words.append(frame_word(partition + 1, 1, 0x0200, 6000))
+    words.append(idle_word(3000))
+    for index in range(300):
+        if index == 100:
+            words.append(frame_word(4, 1, 0x0204, 1))
+        words += [cycle_word(1, ((500, 0),) * 4), cycle_word(0)]
+    words += [idle_word(1000), frame_word(0, 0, 0x0210 + 12, 0, status=1), END_WORD]
+    assert run_release(words, "1.1").mismatches() == []
+    found = run_release(words, "1.3").mismatches()
+    assert len(found) == 1 and "may land" in found[0]

@@ -15,6 +15,10 @@ CASES = os.path.join(ROOT, "tests", "cases")
 MODEL = os.path.join(ROOT, "model", "dbf_model.py")
 COMMAND = "python3 tests/cases/gen_cases.py"
 
+# Register map of these runs. The ring run writes 0x0204 as an unlisted address, which
+# release 1.1 made the mute register.
+RELEASE = "1.0"
+
 CLK_NS = 7.299
 RING_NS = 40.0
 FRAME_BYTES = 21
@@ -1812,10 +1816,10 @@ def model_readings(module, case):
     return module.READINGS
 
 
-def model_values(module, lines, case):
+def model_values(module, lines, case, release=RELEASE):
     # run the model in this process to fill reads that only it can predict
     commands = module.parse_program(lines) if hasattr(module, "parse_program") else None
-    model = module.Model(GENERATORS, readings=model_readings(module, case))
+    model = module.Model(GENERATORS, readings=model_readings(module, case), release=release)
     model.run(commands)
     return {frame.line: frame.value for frame in model.frames}
 
@@ -1823,7 +1827,7 @@ def model_values(module, lines, case):
 def run_model(case, program, expected):
     # run the model in this process, where its readings can be changed
     module = load_model()
-    model = module.Model(GENERATORS, readings=model_readings(module, case))
+    model = module.Model(GENERATORS, readings=model_readings(module, case), release=RELEASE)
     model.run(module.read_program(program))
     module.write_expected(model.outputs, expected)
     lines = ["model: wrote %d samples to %s" % (len(model.outputs), expected)]
@@ -1858,7 +1862,7 @@ def generate(name, seed, use_model, folder):
         if case.scan_mode or case.exact_release:
             output, returncode = run_model(case, program, expected)
         else:
-            done = subprocess.run([sys.executable, MODEL, program, "-o", expected], cwd=ROOT,
+            done = subprocess.run([sys.executable, MODEL, program, "-o", expected, "--release", RELEASE], cwd=ROOT,
                                   capture_output=True, text=True)
             output, returncode = done.stdout.splitlines(), done.returncode
         for line in output:

@@ -12,6 +12,7 @@ import gen_cases as base
 from gen_cases import CaseError, PARTITIONS, THRESHOLD_MAX, MIN_RESET_RING, background, beam_word
 
 COMMAND = "python3 tests/cases/gen_mute_cases.py"
+RELEASE = "1.1"
 MUTE = 0x0204
 
 # Peak and drop counters of elements 0 and 1, both iterations
@@ -265,7 +266,7 @@ def generate(name, seed, folder):
     lines = case.finish()
     if any(frame.from_model for frame in case.frames):
         module = base.load_model()
-        lines = case.finish(base.model_values(module, lines, case))
+        lines = case.finish(base.model_values(module, lines, case, RELEASE))
     os.makedirs(folder, exist_ok=True)
     program = os.path.join(folder, "program.hex")
     with open(program, "w") as handle:
@@ -280,7 +281,7 @@ def generate(name, seed, folder):
 
     # run the model of release 1.1 for the expected samples
     expected = os.path.join(folder, "expected.hex")
-    done = subprocess.run([sys.executable, base.MODEL, program, "-o", expected], cwd=base.ROOT,
+    done = subprocess.run([sys.executable, base.MODEL, program, "-o", expected, "--release", RELEASE], cwd=base.ROOT,
                           capture_output=True, text=True)
     for line in done.stdout.splitlines():
         if "warning" in line or "mismatch" in line or "FAIL" in line or "wrote" in line or "mute" in line:

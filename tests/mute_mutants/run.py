@@ -13,6 +13,7 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 SELECT = "mutant_select"
+TITLE = "mute mutants"
 VERILATOR_FLAGS = [
     "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint", "-Wno-style",
     "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY", "-DFUNCTIONAL", "-DUNIT_DELAY=",
@@ -120,16 +121,16 @@ def build(name, work, top, files, models, threads):
     log = os.path.join(work, name + ".build.log")
     command = ["verilator"] + VERILATOR_FLAGS + ["-j", str(threads), "--Mdir", folder, "--prefix", "Vbench",
                                                   "--top-module", top, "-o", "bench"] + models + files
-    print("mute mutants: building the %s bench (log %s)" % (name, log), flush=True)
+    print(TITLE + ": building the %s bench (log %s)" % (name, log), flush=True)
     started = time.time()
     with open(log, "w") as handle:
         handle.write(" ".join(command) + "\n")
         handle.flush()
         done = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT)
     if done.returncode != 0 or not os.path.isfile(os.path.join(folder, "bench")):
-        print("mute mutants: the %s bench does not build (exit %d), see %s" % (name, done.returncode, log), flush=True)
+        print(TITLE + ": the %s bench does not build (exit %d), see %s" % (name, done.returncode, log), flush=True)
         return None
-    print("mute mutants: %s bench built in %.0f s" % (name, time.time() - started), flush=True)
+    print(TITLE + ": %s bench built in %.0f s" % (name, time.time() - started), flush=True)
     return os.path.join(folder, "bench")
 
 
@@ -174,7 +175,7 @@ def try_mutant(bench, runs, period_ns, mutant, logs, timeout):
 
 
 def baseline(name, bench, runs, period_ns, logs, jobs, timeout):
-    print("mute mutants: %d runs on the %s bench, no mutant selected" % (len(runs), name), flush=True)
+    print(TITLE + ": %d runs on the %s bench, no mutant selected" % (len(runs), name), flush=True)
     failed = 0
     with concurrent.futures.ThreadPoolExecutor(jobs) as pool:
         futures = {pool.submit(run_bench, bench, plusargs, period_ns, 0,
@@ -183,12 +184,13 @@ def baseline(name, bench, runs, period_ns, logs, jobs, timeout):
         for future in concurrent.futures.as_completed(futures):
             reason = future.result()
             verdict = "passes" if reason is None else "FAILS: %s" % reason
-            print("mute mutants: %s, %s %s" % (name, run_name(futures[future]), verdict), flush=True)
+            print(TITLE + ": %s, %s %s" % (name, run_name(futures[future]), verdict), flush=True)
             failed += reason is not None
     return failed == 0
 
 
 def main():
+    global TITLE
     parser = argparse.ArgumentParser(description="Run the bench on every mutant of the mute logic")
     parser.add_argument("--source", default="build/eco/src", help="the patched copy of the RTL and bench")
     parser.add_argument("--design", default="eco/designs/dbf_partition.json", help="design file with the bench runs")
@@ -197,7 +199,10 @@ def main():
     parser.add_argument("--work", default="build/eco/mutants", help="folder for the builds and logs")
     parser.add_argument("--jobs", type=int, default=4, help="runs at a time, and build threads")
     parser.add_argument("--timeout", type=int, default=120, help="seconds for one run")
+    parser.add_argument("--first", default="mute", help="runs whose plusargs hold this word go first")
+    parser.add_argument("--title", default=TITLE, help="name of the list in the printed lines")
     args = parser.parse_args()
+    TITLE = args.title
     started = time.time()
     for key in ("source", "design", "mutants", "work"):
         setattr(args, key, os.path.abspath(getattr(args, key)))
@@ -209,21 +214,21 @@ def main():
         design = json.load(handle)
     bench = design["bench"]
     files = design["files"] + bench["files"]
-    runs = sorted(bench["plusargs"], key=lambda plusargs: "mute" not in plusargs)
+    runs = sorted(bench["plusargs"], key=lambda plusargs: args.first not in plusargs)
     period_ns = design["clocks"][0]["period_ns"]
     source = os.path.relpath(args.source, ROOT)
     outside = [path for path in files if os.path.relpath(path, source).startswith("..")]
     if outside:
-        print("mute mutants: %s lists files outside %s: %s" % (args.design, source, " ".join(outside)))
-        print("MUTE MUTANTS FAIL")
+        print(TITLE + ": %s lists files outside %s: %s" % (args.design, source, " ".join(outside)))
+        print(TITLE.upper() + " FAIL")
         return 1
     try:
         mutants = read_mutants(args.mutants, source)
     except ListError as error:
-        print("mute mutants: %s" % error)
-        print("MUTE MUTANTS FAIL")
+        print(TITLE + ": %s" % error)
+        print(TITLE.upper() + " FAIL")
         return 1
-    print("mute mutants: %d mutants in %s, runs in order: %s"
+    print(TITLE + ": %d mutants in %s, runs in order: %s"
           % (len(mutants), os.path.relpath(args.mutants, ROOT), " ".join(run_name(plusargs) for plusargs in runs)), flush=True)
 
     # Build the patched design as it is, and a copy in which a plusarg selects each mutant
@@ -236,21 +241,21 @@ def main():
     try:
         write_selectable_copy(source, copy, mutants)
     except ListError as error:
-        print("mute mutants: %s" % error)
-        print("MUTE MUTANTS FAIL")
+        print(TITLE + ": %s" % error)
+        print(TITLE.upper() + " FAIL")
         return 1
     copied = [os.path.join(copy, os.path.relpath(path, source)) for path in files]
     plain = build("plain", work, bench["top"], files, args.models, args.jobs)
     selectable = build("selectable", work, bench["top"], copied, args.models, args.jobs) if plain else None
     if not selectable:
-        print("MUTE MUTANTS FAIL")
+        print(TITLE.upper() + " FAIL")
         return 1
 
     # Require every run to pass on both builds with no mutant selected
     if not baseline("plain", plain, runs, period_ns, logs, args.jobs, args.timeout) \
             or not baseline("selectable", selectable, runs, period_ns, logs, args.jobs, args.timeout):
-        print("mute mutants: a run fails without a mutant, so no mutant can be judged")
-        print("MUTE MUTANTS FAIL")
+        print(TITLE + ": a run fails without a mutant, so no mutant can be judged")
+        print(TITLE.upper() + " FAIL")
         return 1
 
     # Run every mutant until a run fails
@@ -274,10 +279,10 @@ def main():
 
     # Print the survivors and the verdict
     minutes = (time.time() - started) / 60
-    print("mute mutants: %d of %d killed in %.1f minutes" % (len(mutants) - len(survivors), len(mutants), minutes))
+    print(TITLE + ": %d of %d killed in %.1f minutes" % (len(mutants) - len(survivors), len(mutants), minutes))
     for mutant in survivors:
-        print("mute mutants: survivor %d %s" % (mutant["number"], mutant["name"]))
-    print("MUTE MUTANTS PASS" if not survivors else "MUTE MUTANTS FAIL")
+        print(TITLE + ": survivor %d %s" % (mutant["number"], mutant["name"]))
+    print(TITLE.upper() + (" PASS" if not survivors else " FAIL"))
     return 0 if not survivors else 1
 
 

@@ -1,0 +1,107 @@
+# Release 1.3: a muted element's telemetry held low, as a metal-only change with release
+# 1.2's spares
+
+METAL := $(BUILD)/metal
+METAL_SOURCE := $(METAL)/src
+METAL_PATCHES := $(ECO_PATCHES) eco/telemetry.patch
+METAL_PARTITION := $(METAL)/dbf_partition
+METAL_TOP := $(METAL)/dbf_top
+
+.PHONY: metal-source metal-synth
+
+# Patched copy of the frozen sources, with release 1.1's patches and then release 1.3's
+metal-source: $(METAL_SOURCE)/patched.stamp
+$(METAL)/source.stamp: $(METAL_PATCHES) $(FLOW_RTL) $(wildcard tb/*.sv) $(wildcard tests/fourstate/*.sv) \
+  $(wildcard tests/latency/*.sv) $(wildcard tests/scan/*) FORCE
+	$(call stamp,patch --version | head -n 1)
+$(METAL_SOURCE)/patched.stamp: $(METAL)/source.stamp
+	rm -rf $(METAL_SOURCE)
+	mkdir -p $(METAL_SOURCE)/tests
+	cp -r rtl tb $(METAL_SOURCE)/
+	cp -r tests/fourstate tests/latency tests/scan $(METAL_SOURCE)/tests/
+	for file in $(METAL_PATCHES); do \
+	  echo "Applying $$file"; \
+	  patch -p1 --no-backup-if-mismatch -d $(METAL_SOURCE) < $$file || exit 1; \
+	done
+	touch $@
+
+# Synthesis of the release 1.3 RTL at the partition level, sign-off's files.synth
+# The top's RTL is release 1.1's, so its netlist stays build/eco/dbf_top/1_synth.v.
+METAL_RTL = $(sort $(wildcard $(METAL_SOURCE)/rtl/*.sv))
+$(METAL_PARTITION)/synth.stamp: $(METAL_SOURCE)/patched.stamp flow/synth.tcl flow/kit.tcl flow/abc.script \
+  flow/settings/dbf_partition.tcl FORCE
+	$(call stamp,yosys -V; sha256sum $(METAL_RTL))
+$(METAL_PARTITION)/1_synth.v: $(METAL_PARTITION)/synth.stamp
+	LEVEL=dbf_partition BUILD_DIR=$(@D) NUM_CORES=$(FLOW_THREADS) RTL_FILES="$(METAL_RTL)" TMPDIR=/tmp \
+	  yosys -c flow/synth.tcl > $(@D)/synth.log
+metal-synth: $(METAL_PARTITION)/1_synth.v
+include metal/checks.mk
+
+.PHONY: metal-partition metal-top signoff-metal metal-latency-check
+
+# Wire the telemetry gates from spares of release 1.2's final partition
+METAL_SCRIPTS := metal/stage.sh metal/choose.py metal/edit.py metal/changed_nets.py metal/route.py \
+  metal/obstruct.py metal/diodes.py metal/splice.py metal/check.tcl metal/verify.py flow/extract.tcl
+METAL_PARTITION_ENV = LEVEL=dbf_partition BUILD_DIR=$(METAL_PARTITION) NUM_CORES=$(FLOW_THREADS)
+$(METAL_PARTITION)/metal.stamp: $(SPARE_PARTITION)/7_final.odb $(METAL_SCRIPTS) spare/spares.tcl $(ECO_SETUP) FORCE
+	$(call stamp,openroad -version)
+$(METAL_PARTITION)/6_eco.odb: $(METAL_PARTITION)/metal.stamp
+	PYTHON=$(PYTHON) metal/stage.sh $(SPARE_PARTITION)/7_final.odb $(@D) $(FLOW_THREADS)
+$(METAL_PARTITION)/changed_nets.txt: $(METAL_PARTITION)/6_eco.odb ;
+
+# Final database, DEF, netlist and parasitics
+# Fill is already complete, so the finish stage places none
+$(METAL_PARTITION)/finish.stamp: $(METAL_PARTITION)/6_eco.odb flow/finish.tcl $(ECO_SETUP) FORCE
+	$(call stamp,openroad -version)
+$(METAL_PARTITION)/7_final.odb: $(METAL_PARTITION)/finish.stamp
+	$(METAL_PARTITION_ENV) openroad -no_init -exit flow/finish.tcl > $(@D)/finish.log
+$(METAL_PARTITION)/7_final.def $(METAL_PARTITION)/7_final.v $(METAL_PARTITION)/7_final.spef: \
+  $(METAL_PARTITION)/7_final.odb ;
+
+# GDS, abstract, timing models, one corner a session, and latency
+$(METAL_PARTITION)/final.gds: $(METAL_PARTITION)/7_final.odb flow/gds.py
+	$(call eco_gds,dbf_partition,$(KIT_LEFS),$(KIT_GDS))
+METAL_PARTITION_VIEWS := $(METAL_PARTITION)/dbf_partition.lef $(METAL_PARTITION)/dbf_partition_slow.lib \
+  $(METAL_PARTITION)/dbf_partition_typ.lib $(METAL_PARTITION)/dbf_partition_fast.lib
+$(METAL_PARTITION)/views.stamp: $(METAL_PARTITION)/7_final.odb flow/views.tcl $(ECO_SETUP) FORCE
+	$(call stamp,openroad -version)
+$(METAL_PARTITION)/dbf_partition.lef: $(METAL_PARTITION)/views.stamp
+	$(METAL_PARTITION_ENV) VIEW=lef openroad -no_init -exit flow/views.tcl > $(@D)/views_lef.log
+$(METAL_PARTITION)/dbf_partition_%.lib: $(METAL_PARTITION)/views.stamp
+	$(METAL_PARTITION_ENV) VIEW=$* openroad -no_init -exit flow/views.tcl > $(@D)/views_$*.log
+METAL_PARTITION_LATENCY := $(METAL_PARTITION)/dbf_partition_slow.latency $(METAL_PARTITION)/dbf_partition_fast.latency
+$(METAL_PARTITION)/latency.stamp: $(METAL_PARTITION)/7_final.odb flow/latency.tcl $(ECO_SETUP) FORCE
+	$(call stamp,openroad -version)
+$(METAL_PARTITION)/dbf_partition_%.latency: $(METAL_PARTITION)/latency.stamp
+	$(METAL_PARTITION_ENV) VIEW=$* openroad -no_init -exit flow/latency.tcl > $(@D)/latency_$*.log
+
+metal-partition: $(METAL_PARTITION)/1_synth.v $(METAL_PARTITION)/final.gds $(METAL_PARTITION_VIEWS) \
+  $(METAL_PARTITION_LATENCY)
+
+# Top: release 1.2's final top written again, streamed with the release 1.3 partition's GDS
+# The frozen check refuses a start that is the final database itself (run t14)
+$(METAL_TOP)/top.stamp: $(SPARE_TOP)/7_final.odb metal/top.tcl $(FLOW_COMMON) flow/settings/dbf_top.tcl FORCE
+	$(call stamp,openroad -version)
+$(METAL_TOP)/7_final.odb: $(METAL_TOP)/top.stamp
+	LEVEL=dbf_top BUILD_DIR=$(@D) NUM_CORES=$(FLOW_THREADS) START_DB=$(SPARE_TOP)/7_final.odb \
+	  openroad -no_init -exit metal/top.tcl > $(@D)/top.log
+$(METAL_TOP)/7_final.def $(METAL_TOP)/7_final.v $(METAL_TOP)/7_final.spef: $(METAL_TOP)/7_final.odb ;
+$(METAL_TOP)/final.gds: $(METAL_TOP)/7_final.odb $(METAL_PARTITION)/final.gds $(METAL_PARTITION)/dbf_partition.lef \
+  flow/gds.py
+	cmp $(PARTITION)/dbf_partition.lef $(METAL_PARTITION)/dbf_partition.lef \
+	  || { echo "the release 1.3 partition's abstract differs from release 1.0's"; exit 1; }
+	$(call eco_gds,dbf_top,$(KIT_LEFS) $(METAL_PARTITION)/dbf_partition.lef,$(METAL_PARTITION)/final.gds $(KIT_GDS))
+
+metal-top: $(METAL_TOP)/final.gds
+
+# Sign-off of both levels, the partition first, since the top reads its verdict
+signoff-metal: metal-partition metal-top
+	signoff run signoff/dbf_partition_metal.toml --out $(METAL)/signoff/dbf_partition; status=$$?; \
+	  signoff run signoff/dbf_top_metal.toml --out $(METAL)/signoff/dbf_top || status=1; \
+	  exit $$status
+
+# The partition's mean register latency against release 1.0's
+metal-latency-check:
+	$(MAKE) --no-print-directory eco-latency-check LATENCY_CHANGED=$(METAL_PARTITION)
+
+include metal/tests.mk
