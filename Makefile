@@ -16,8 +16,9 @@ help:
 	@echo "make finish-partition the partition's fill, final database and GDS"
 	@echo "make views-partition the partition's abstract and timing models for the top"
 	@echo "make finish-top      the top level through routing to its GDS"
-	@echo "make signoff         release 1.0 rebuilt and compared, the element mute change at both levels,"
-	@echo "                     the sign-off command on each and the own checks"
+	@echo "make signoff         releases 1.0 to 1.2 rebuilt and compared, release 1.3's metal-only change"
+	@echo "                     at both levels, the sign-off command on each and the own checks"
+	@echo "make signoff-1.2     release 1.2's own sign-off, as at its release"
 	@echo "make handoff         the checked hand-off views for chip integration (after make signoff)"
 	@echo "make eco-source      the RTL and benches with the patches of eco/ applied, in build/eco/src"
 	@echo "make eco-partition   the changed partition: GDS, views and latency"
@@ -34,8 +35,8 @@ help:
 ci:
 	scripts/ci.sh
 
-# Release 1.0 rebuilt and held to its release build, then the change at both levels, the
-# sign-off command on each, and the project's own checks on the changed databases
+# Releases 1.0 to 1.2 rebuilt and held to their release builds, then release 1.3 at both
+# levels, the sign-off command on each, and the project's own checks on its databases
 .PHONY: signoff
 signoff:
 	FLOW_THREADS=$(FLOW_THREADS) scripts/signoff.sh

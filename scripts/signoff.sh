@@ -3,11 +3,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Release 1.2 by default. 1.0 and 1.1 judge that release itself, as at its release.
-release=${1:-1.2}
+# Release 1.3 by default. An earlier release judges that release itself, as at its release.
+release=${1:-1.3}
 case "$release" in
-    1.0|1.1|1.2) ;;
-    *) echo "signoff: no release $release, only 1.0, 1.1 or 1.2"; exit 1 ;;
+    1.0|1.1|1.2|1.3) ;;
+    *) echo "signoff: no release $release, only 1.0, 1.1, 1.2 or 1.3"; exit 1 ;;
 esac
 threads=${FLOW_THREADS:-8}
 results=()
@@ -30,18 +30,70 @@ verdict() {
     esac
 }
 
-# Rebuild release 1.0 and compare it with the release build
+# Build an earlier release at both levels and compare it with its release build
 # Later releases start from these databases, so a difference is a failure of the release.
-rebuild_1_0() {
-    echo "signoff: building release 1.0 at both levels"
-    if ! make finish-partition views-partition finish-top FLOW_THREADS="$threads"; then
-        echo "signoff: release 1.0 build FAILED"
+rebuild() {
+    local name=$1
+    shift
+    echo "signoff: building release $name at both levels"
+    if ! make "$@" FLOW_THREADS="$threads"; then
+        echo "signoff: release $name build FAILED"
         exit 1
     fi
-    if make release-1.0-check; then
-        results+=("release 1.0 rebuilt byte for byte: PASS")
+    if make release-$name-check; then
+        results+=("release $name rebuilt byte for byte: PASS")
     else
-        results+=("release 1.0 rebuilt byte for byte: FAIL")
+        results+=("release $name rebuilt byte for byte: FAIL")
+        status=1
+    fi
+}
+
+# Build a changed release's levels and judge each with its own configuration
+# The partition is judged in the background while the top is built. The top is judged once
+# the partition's verdict is in, since its levels check reads that report.
+judge_levels() {
+    local folder=$1 suffix=$2 partition_target=$3 top_target=$4
+    echo "signoff: building dbf_partition with make $partition_target"
+    if ! make "$partition_target" FLOW_THREADS="$threads"; then
+        echo "signoff: dbf_partition build FAILED"
+        exit 1
+    fi
+    mkdir -p "build/$folder"
+    echo "signoff: judging dbf_partition_$suffix in the background, log in build/$folder/signoff_dbf_partition.log"
+    signoff run "signoff/dbf_partition_$suffix.toml" --record -j "${SIGNOFF_JOBS:-4}" \
+      --out "build/$folder/signoff/dbf_partition" > "build/$folder/signoff_dbf_partition.log" 2>&1 &
+    local partition_run=$!
+    echo "signoff: building dbf_top with make $top_target"
+    if ! make "$top_target" FLOW_THREADS="$threads"; then
+        echo "signoff: dbf_top build FAILED"
+        wait $partition_run
+        exit 1
+    fi
+
+    wait $partition_run
+    tail -n 3 "build/$folder/signoff_dbf_partition.log"
+    verdict "dbf_partition_$suffix" "build/$folder/signoff_dbf_partition.log"
+    signoff run "signoff/dbf_top_$suffix.toml" --record --out "build/$folder/signoff/dbf_top" 2>&1 \
+      | tee "build/$folder/signoff_dbf_top.log"
+    verdict "dbf_top_$suffix" "build/$folder/signoff_dbf_top.log"
+}
+
+# Run a release's own checks
+# A check that fails with its row in signoff/pending leaves them open, not passed, and a
+# run without its verdict line fails.
+own_checks() {
+    local target=$1 label=$2 log=$3
+    if make "$target" FLOW_THREADS="$threads" 2>&1 | tee "$log"; then
+        if grep -qx "OWN CHECKS $label OPEN" "$log"; then
+            results+=("own checks: OPEN, $(grep -c '^OPEN ' "$log") listed in signoff/pending")
+        elif grep -qx "OWN CHECKS $label PASS" "$log"; then
+            results+=("own checks: PASS")
+        else
+            results+=("own checks: FAIL, no line OWN CHECKS $label PASS or OPEN in $log")
+            status=1
+        fi
+    else
+        results+=("own checks: FAIL")
         status=1
     fi
 }
@@ -83,32 +135,10 @@ if [ "$release" = 1.0 ]; then
         status=1
     fi
 elif [ "$release" = 1.1 ]; then
-    rebuild_1_0
+    rebuild 1.0 finish-partition views-partition finish-top
 
-    # Change the partition, and judge it while the top is taken over
-    echo "signoff: changing dbf_partition"
-    if ! make eco-partition FLOW_THREADS="$threads"; then
-        echo "signoff: dbf_partition change FAILED"
-        exit 1
-    fi
-    mkdir -p build/eco
-    echo "signoff: judging the changed dbf_partition in the background, log in build/eco/signoff_dbf_partition.log"
-    signoff run signoff/dbf_partition_eco.toml --record -j "${SIGNOFF_JOBS:-4}" --out build/eco/signoff/dbf_partition \
-      > build/eco/signoff_dbf_partition.log 2>&1 &
-    partition_run=$!
-    echo "signoff: taking over dbf_top"
-    if ! make eco-top FLOW_THREADS="$threads"; then
-        echo "signoff: dbf_top change FAILED"
-        wait $partition_run
-        exit 1
-    fi
-
-    # Judge the top once the partition's verdict is in, since the top reads it
-    wait $partition_run
-    tail -n 3 build/eco/signoff_dbf_partition.log
-    verdict dbf_partition_eco build/eco/signoff_dbf_partition.log
-    signoff run signoff/dbf_top_eco.toml --record --out build/eco/signoff/dbf_top 2>&1 | tee build/eco/signoff_dbf_top.log
-    verdict dbf_top_eco build/eco/signoff_dbf_top.log
+    # Change both levels and judge them
+    judge_levels eco eco eco-partition eco-top
 
     # Run the project's own checks on the changed databases and the patched RTL
     if make own-checks-eco FLOW_THREADS="$threads"; then
@@ -117,60 +147,27 @@ elif [ "$release" = 1.1 ]; then
         results+=("own checks: FAIL")
         status=1
     fi
-else
-    rebuild_1_0
+elif [ "$release" = 1.2 ]; then
+    rebuild 1.0 finish-partition views-partition finish-top
+    rebuild 1.1 eco-partition eco-top
 
-    # Rebuild release 1.1 and compare it with runs p19 and t15
-    # The spares start from these databases.
-    echo "signoff: building release 1.1 at both levels"
-    if ! make eco-partition eco-top FLOW_THREADS="$threads"; then
-        echo "signoff: release 1.1 build FAILED"
-        exit 1
-    fi
-    if make release-1.1-check; then
-        results+=("release 1.1 rebuilt byte for byte: PASS")
-    else
-        results+=("release 1.1 rebuilt byte for byte: FAIL")
-        status=1
-    fi
-
-    # Add the spares to the partition, and judge it while the top gets its own
-    echo "signoff: adding spares to dbf_partition"
-    if ! make spare-partition FLOW_THREADS="$threads"; then
-        echo "signoff: dbf_partition spares FAILED"
-        exit 1
-    fi
-    mkdir -p build/spare
-    echo "signoff: judging dbf_partition with spares in the background, log in build/spare/signoff_dbf_partition.log"
-    signoff run signoff/dbf_partition_spare.toml --record -j "${SIGNOFF_JOBS:-4}" --out build/spare/signoff/dbf_partition \
-      > build/spare/signoff_dbf_partition.log 2>&1 &
-    partition_run=$!
-    echo "signoff: adding spares to dbf_top"
-    if ! make spare-top FLOW_THREADS="$threads"; then
-        echo "signoff: dbf_top spares FAILED"
-        wait $partition_run
-        exit 1
-    fi
-
-    # Judge the top once the partition's verdict is in, since the top reads it
-    wait $partition_run
-    tail -n 3 build/spare/signoff_dbf_partition.log
-    verdict dbf_partition_spare build/spare/signoff_dbf_partition.log
-    signoff run signoff/dbf_top_spare.toml --record --out build/spare/signoff/dbf_top 2>&1 | tee build/spare/signoff_dbf_top.log
-    verdict dbf_top_spare build/spare/signoff_dbf_top.log
+    # Add the spares to both levels and judge them
+    judge_levels spare spare spare-partition spare-top
 
     # Run the project's own checks on the databases with spares
-    # A check that fails with its row in signoff/pending leaves them open, not passed
-    if make own-checks-spare FLOW_THREADS="$threads" 2>&1 | tee build/spare/own_checks.log; then
-        if grep -qx "OWN CHECKS SPARE OPEN" build/spare/own_checks.log; then
-            results+=("own checks: OPEN, $(grep -c '^OPEN ' build/spare/own_checks.log) listed in signoff/pending")
-        else
-            results+=("own checks: PASS")
-        fi
-    else
-        results+=("own checks: FAIL")
-        status=1
-    fi
+    mkdir -p build/spare
+    own_checks own-checks-spare SPARE build/spare/own_checks.log
+else
+    rebuild 1.0 finish-partition views-partition finish-top
+    rebuild 1.1 eco-partition eco-top
+    rebuild 1.2 spare-partition spare-top
+
+    # Make the metal-only change at both levels and judge them
+    judge_levels metal metal metal-partition metal-top
+
+    # Run the project's own checks on the release 1.3 databases and RTL
+    mkdir -p build/metal
+    own_checks own-checks-metal METAL build/metal/own_checks.log
 fi
 
 echo "signoff: summary"

@@ -1,25 +1,29 @@
-# Releases 1.1 and 1.2: rebuild checks and the release 1.2 hand-off
+# Releases 1.1 and 1.2: rebuild checks, hand-offs and sign-off
 
 SPARE ?= $(BUILD)/spare
 
 .PHONY: release-1.1-check release-1.1 release-1.1-check-bad signoff-1.1 handoff-spare spare-table-bad
+.PHONY: release-1.2-check release-1.2 release-1.2-sums release-1.2-check-bad signoff-1.2
+
+# Compare a release's files in $(BUILD) with its list of sums (release, list)
+# The list's paths count from the build folder. The sum of a parasitics file leaves out
+# its *DATE line, since the flow writes the time of extraction there.
+release_check = echo "Comparing release $(1)'s files in $(BUILD) with the release build"; \
+  cd $(BUILD) || exit 1; status=0; \
+  grep -v '\.spef$$' $(2) | sha256sum --check --strict || status=1; \
+  for path in $$(awk '/\.spef$$/ { print $$2 }' $(2)); do \
+    listed=$$(awk -v path=$$path '$$2 == path { print $$1 }' $(2)); \
+    found=$$(sed '3{/^\*DATE /d}' $$path | sha256sum | cut -c1-64); \
+    if [ -s $$path ] && [ "$$found" = "$$listed" ]; then echo "$$path: OK without its date line"; \
+    else echo "$$path: FAILED"; status=1; fi; \
+  done; \
+  exit $$status
 
 # Release 1.1 rebuilt
-# Its files must equal those of the release build (eco/release_1.1.sha256, runs p19 and
-# t15, paths from the build folder). The sum of a parasitics file leaves out its *DATE
-# line, since the flow writes the time of extraction there.
+# Its files must equal those of the release build (eco/release_1.1.sha256, runs p19 and t15).
 RELEASE_1.1_SUMS := $(CURDIR)/eco/release_1.1.sha256
 release-1.1-check:
-	@echo "Comparing release 1.1's files in $(BUILD) with the release build"
-	@cd $(BUILD) || exit 1; status=0; \
-	  grep -v '\.spef$$' $(RELEASE_1.1_SUMS) | sha256sum --check --strict || status=1; \
-	  for path in $$(awk '/\.spef$$/ { print $$2 }' $(RELEASE_1.1_SUMS)); do \
-	    listed=$$(awk -v path=$$path '$$2 == path { print $$1 }' $(RELEASE_1.1_SUMS)); \
-	    found=$$(sed '3{/^\*DATE /d}' $$path | sha256sum | cut -c1-64); \
-	    if [ -s $$path ] && [ "$$found" = "$$listed" ]; then echo "$$path: OK without its date line"; \
-	    else echo "$$path: FAILED"; status=1; fi; \
-	  done; \
-	  exit $$status
+	@$(call release_check,1.1,$(RELEASE_1.1_SUMS))
 	@echo "RELEASE 1.1 CHECK PASS"
 
 release-1.1: eco-partition eco-top
@@ -49,6 +53,71 @@ release-1.1-check-bad:
 # at its release
 signoff-1.1:
 	FLOW_THREADS=$(FLOW_THREADS) scripts/signoff.sh 1.1
+
+# Release 1.2 rebuilt
+# Its files must equal those of the fresh-clone build of runs p26 and t19
+# (spare/release_1.2.sha256): every database of the spare stage, the final DEF, netlist and
+# GDS of both levels, and the partition's abstract, timing models, latency files and
+# parasitics by corner. make release-1.2-sums wrote the list from that build.
+RELEASE_1.2_SUMS := $(CURDIR)/spare/release_1.2.sha256
+release-1.2-check:
+	@$(call release_check,1.2,$(RELEASE_1.2_SUMS))
+	@echo "RELEASE 1.2 CHECK PASS"
+
+release-1.2: spare-partition spare-top
+	$(MAKE) --no-print-directory release-1.2-check
+
+# Write the list of sums from a build, parasitics without their date line
+RELEASE_1.2_FILES := $(addprefix spare/dbf_partition/,6_1_placed.odb 6_2_routed_scratch.odb 6_eco.odb \
+  7_final.odb 7_final.v 7_final.def final.gds dbf_partition.lef dbf_partition_slow.lib dbf_partition_typ.lib \
+  dbf_partition_fast.lib dbf_partition_slow.latency dbf_partition_fast.latency 7_final.spef 7_final_slow.spef \
+  7_final_typ.spef 7_final_fast.spef) \
+  $(addprefix spare/dbf_top/,6_1_placed.odb 6_2_routed_scratch.odb 6_eco.odb 7_final.odb 7_final.v \
+  7_final.def final.gds 7_final.spef)
+RELEASE_1.2_LIST ?= $(CURDIR)/build/release_1.2/release_1.2.sha256
+release-1.2-sums:
+	mkdir -p $(dir $(RELEASE_1.2_LIST))
+	cd $(BUILD) && for path in $(RELEASE_1.2_FILES); do \
+	  test -s $$path || { echo "no file $$path in $(BUILD)"; exit 1; }; \
+	  case $$path in \
+	    *.spef) echo "$$(sed '3{/^\*DATE /d}' $$path | sha256sum | cut -c1-64)  $$path" ;; \
+	    *) sha256sum $$path ;; \
+	  esac; \
+	done > $(RELEASE_1.2_LIST)
+	@echo "Listed $$(wc -l < $(RELEASE_1.2_LIST)) files of $(BUILD) in $(RELEASE_1.2_LIST)"
+
+# The check on a scratch folder that links every listed file of the build, with one latency
+# file changed, one parasitics file swapped for another corner's, the top's final database
+# missing, and the top's parasitics copied with another date, which alone must pass
+RELEASE_1.2_BAD ?= $(BUILD)/release_1.2_bad
+release-1.2-check-bad:
+	rm -rf $(RELEASE_1.2_BAD)
+	mkdir -p $(RELEASE_1.2_BAD)/spare/dbf_partition $(RELEASE_1.2_BAD)/spare/dbf_top
+	for path in $$(awk '{ print $$2 }' $(RELEASE_1.2_SUMS)); do \
+	  ln -s $(abspath $(BUILD))/$$path $(RELEASE_1.2_BAD)/$$path || exit 1; \
+	done
+	rm $(RELEASE_1.2_BAD)/spare/dbf_partition/dbf_partition_fast.latency
+	awk '$$1 == "clk" { $$2 = sprintf("%.4f", $$2 - 0.001) } 1' $(BUILD)/spare/dbf_partition/dbf_partition_fast.latency \
+	  > $(RELEASE_1.2_BAD)/spare/dbf_partition/dbf_partition_fast.latency
+	ln -sfn $(abspath $(BUILD))/spare/dbf_partition/7_final_slow.spef $(RELEASE_1.2_BAD)/spare/dbf_partition/7_final_typ.spef
+	rm $(RELEASE_1.2_BAD)/spare/dbf_top/7_final.odb
+	rm $(RELEASE_1.2_BAD)/spare/dbf_top/7_final.spef
+	sed '3s/^\*DATE .*/*DATE "00:00:00 Thursday January 1, 2026"/' $(BUILD)/spare/dbf_top/7_final.spef \
+	  > $(RELEASE_1.2_BAD)/spare/dbf_top/7_final.spef
+	! cmp -s $(BUILD)/spare/dbf_top/7_final.spef $(RELEASE_1.2_BAD)/spare/dbf_top/7_final.spef
+	$(MAKE) --no-print-directory release-1.2-check BUILD=$(RELEASE_1.2_BAD) > $(RELEASE_1.2_BAD)/check.log 2>&1 \
+	  && { echo "the changed files passed"; exit 1; }; grep FAILED $(RELEASE_1.2_BAD)/check.log
+	test "$$(grep -c 'FAILED' $(RELEASE_1.2_BAD)/check.log)" = 3
+	grep -qx "spare/dbf_partition/dbf_partition_fast.latency: FAILED" $(RELEASE_1.2_BAD)/check.log
+	grep -qx "spare/dbf_partition/7_final_typ.spef: FAILED" $(RELEASE_1.2_BAD)/check.log
+	grep -qx "spare/dbf_top/7_final.odb: FAILED open or read" $(RELEASE_1.2_BAD)/check.log
+	grep -qx "spare/dbf_top/7_final.spef: OK without its date line" $(RELEASE_1.2_BAD)/check.log
+	@echo "RELEASE 1.2 BAD INPUT REJECTED"
+
+# Release 1.2's own sign-off: releases 1.0 to 1.2 built, release 1.2 judged and checked as
+# at its release
+signoff-1.2:
+	FLOW_THREADS=$(FLOW_THREADS) scripts/signoff.sh 1.2
 
 # Hand-off views of release 1.2
 # The GDS and parasitics headers keep the date of c1359d4, the last commit under the design,
@@ -89,3 +158,95 @@ spare-table-bad:
 	grep -q "^SPARE TABLE ERROR: chain scan_in\[[0-9]\] breaks after [0-9]* flops" $(SPARE_TABLE_BAD)/table.log
 	test ! -e $(SPARE_TABLE_BAD)/none.tsv && test ! -e $(SPARE_TABLE_BAD)/cut.tsv
 	@echo "SPARE TABLE BAD INPUTS REJECTED"
+
+# Hand-offs of releases 1.0 to 1.2 rebuilt
+# Each release's own target builds its hand-off into its folder of the build, and the
+# folder's SHA256SUMS must equal the released one, kept as a list below the comment line:
+# h02 in eco/handoff_1.0.sha256, h03 in eco/handoff_1.1.sha256, h04 in spare/handoff_1.2.sha256.
+# A hand-off that fails any step fails the check too. The flat reports hold each session's
+# run time, and release 1.0's and 1.1's parasitics hold the time of extraction, so a hand-off
+# equals the released one only when built from the release build's flat run and extraction.
+.PHONY: handoff-releases-inputs handoff-releases-check handoff-releases-compare handoff-releases-check-bad
+HANDOFF_RELEASES_LOGS ?= $(BUILD)/release_handoffs
+HANDOFF_FOLDER_1.0 ?= $(HANDOFF)
+HANDOFF_FOLDER_1.1 ?= $(ECO)/handoff
+HANDOFF_FOLDER_1.2 ?= $(HANDOFF_SPARE)
+HANDOFF_RELEASES = 1.0:handoff:$(HANDOFF_FOLDER_1.0):eco/handoff_1.0.sha256 \
+  1.1:handoff-eco:$(HANDOFF_FOLDER_1.1):eco/handoff_1.1.sha256 \
+  1.2:handoff-spare:$(HANDOFF_FOLDER_1.2):spare/handoff_1.2.sha256
+
+# Sign-off netlists and parasitics and the flat timing that the hand-offs read
+# Where a level's sign-off run is missing, its parasitics group alone is run into the folder
+# that the whole run uses, since a hand-off reads only its netlist and parasitics. The
+# configurations name files under build/, so these rules serve the default build folder.
+HANDOFF_SIGNOFF_SPEF := parasitics/slow_1p08V_125C.spef
+HANDOFF_SIGNOFF_RUN = signoff run $(1) --only parasitics -j $(HANDOFF_THREADS) --out $(2) \
+  > $(HANDOFF_RELEASES_LOGS)/signoff_$(subst /,_,$(2)).log 2>&1; status=$$?; \
+  tail -n 1 $(HANDOFF_RELEASES_LOGS)/signoff_$(subst /,_,$(2)).log; exit $$status
+$(BUILD)/signoff/%/$(HANDOFF_SIGNOFF_SPEF):
+	@mkdir -p $(HANDOFF_RELEASES_LOGS)
+	@echo "Running the parasitics of signoff/$*.toml into $(BUILD)/signoff/$*"
+	@$(call HANDOFF_SIGNOFF_RUN,signoff/$*.toml,$(BUILD)/signoff/$*)
+$(ECO)/signoff/%/$(HANDOFF_SIGNOFF_SPEF):
+	@mkdir -p $(HANDOFF_RELEASES_LOGS)
+	@echo "Running the parasitics of signoff/$*_eco.toml into $(ECO)/signoff/$*"
+	@$(call HANDOFF_SIGNOFF_RUN,signoff/$*_eco.toml,$(ECO)/signoff/$*)
+$(SPARE)/signoff/%/$(HANDOFF_SIGNOFF_SPEF):
+	@mkdir -p $(HANDOFF_RELEASES_LOGS)
+	@echo "Running the parasitics of signoff/$*_spare.toml into $(SPARE)/signoff/$*"
+	@$(call HANDOFF_SIGNOFF_RUN,signoff/$*_spare.toml,$(SPARE)/signoff/$*)
+$(BUILD)/flat/flat_timing.rst $(ECO)/flat/flat_timing.rst $(SPARE)/flat/flat_timing.rst: %/flat/flat_timing.rst: \
+  %/signoff/dbf_partition/$(HANDOFF_SIGNOFF_SPEF) %/signoff/dbf_top/$(HANDOFF_SIGNOFF_SPEF)
+	$(MAKE) --no-print-directory flat-timing BUILD=$*
+handoff-releases-inputs: $(BUILD)/flat/flat_timing.rst $(ECO)/flat/flat_timing.rst $(SPARE)/flat/flat_timing.rst
+
+# Build the three hand-offs one after the other, then compare them all
+handoff-releases-check: handoff-releases-inputs
+	@mkdir -p $(HANDOFF_RELEASES_LOGS); status=0; \
+	  for release in $(HANDOFF_RELEASES); do \
+	    set -- $$(echo $$release | tr : ' '); \
+	    echo "Building release $$1's hand-off with make $$2, log in $(HANDOFF_RELEASES_LOGS)/handoff_$$1.log"; \
+	    $(MAKE) --no-print-directory $$2 HANDOFF_THREADS=$(HANDOFF_THREADS) > $(HANDOFF_RELEASES_LOGS)/handoff_$$1.log 2>&1 \
+	      || { echo "release $$1 hand-off FAILED"; status=1; }; \
+	    tail -n 2 $(HANDOFF_RELEASES_LOGS)/handoff_$$1.log; \
+	  done; \
+	  $(MAKE) --no-print-directory handoff-releases-compare || status=1; \
+	  if [ $$status -ne 0 ]; then echo "HANDOFF RELEASES CHECK FAIL"; exit 1; fi
+	@echo "HANDOFF RELEASES CHECK PASS"
+
+# Compare each hand-off folder's SHA256SUMS with its release's list
+handoff-releases-compare:
+	@mkdir -p $(HANDOFF_RELEASES_LOGS); status=0; \
+	  for release in $(HANDOFF_RELEASES); do \
+	    set -- $$(echo $$release | tr : ' '); \
+	    difference=$(HANDOFF_RELEASES_LOGS)/handoff_$$1.diff; \
+	    if [ ! -s $$3/SHA256SUMS ]; then \
+	      echo "release $$1 hand-off: FAILED, no $$3/SHA256SUMS"; status=1; \
+	    elif grep -v '^#' $$4 | diff - $$3/SHA256SUMS > $$difference; then \
+	      echo "release $$1 hand-off: $$(wc -l < $$3/SHA256SUMS) files equal to $$4"; \
+	    else \
+	      echo "release $$1 hand-off: FAILED against $$4 in $$(awk '/^[<>]/ { print $$3 }' $$difference | sort -u | wc -l)" \
+	        "of $$(grep -vc '^#' $$4) files"; \
+	      awk '/^[<>]/ { print "    " $$3 }' $$difference | sort -u; status=1; \
+	    fi; \
+	  done; \
+	  exit $$status
+
+# The comparison on scratch folders made from the lists: release 1.0's with one sum
+# changed, release 1.1's with no SHA256SUMS and release 1.2's equal, which alone must pass
+HANDOFF_RELEASES_BAD ?= $(BUILD)/release_handoffs_bad
+handoff-releases-check-bad:
+	rm -rf $(HANDOFF_RELEASES_BAD)
+	mkdir -p $(HANDOFF_RELEASES_BAD)/1.0 $(HANDOFF_RELEASES_BAD)/1.1 $(HANDOFF_RELEASES_BAD)/1.2
+	grep -v '^#' eco/handoff_1.0.sha256 | sed '/  budgets.rst$$/ s/^./0/' > $(HANDOFF_RELEASES_BAD)/1.0/SHA256SUMS
+	! grep -v '^#' eco/handoff_1.0.sha256 | cmp -s - $(HANDOFF_RELEASES_BAD)/1.0/SHA256SUMS
+	grep -v '^#' spare/handoff_1.2.sha256 > $(HANDOFF_RELEASES_BAD)/1.2/SHA256SUMS
+	$(MAKE) --no-print-directory handoff-releases-compare HANDOFF_RELEASES_LOGS=$(HANDOFF_RELEASES_BAD) \
+	  HANDOFF_FOLDER_1.0=$(HANDOFF_RELEASES_BAD)/1.0 HANDOFF_FOLDER_1.1=$(HANDOFF_RELEASES_BAD)/1.1 \
+	  HANDOFF_FOLDER_1.2=$(HANDOFF_RELEASES_BAD)/1.2 > $(HANDOFF_RELEASES_BAD)/compare.log 2>&1 \
+	  && { echo "the changed hand-offs passed"; exit 1; }; grep "^release" $(HANDOFF_RELEASES_BAD)/compare.log
+	grep -qx "release 1.0 hand-off: FAILED against eco/handoff_1.0.sha256 in 1 of 49 files" $(HANDOFF_RELEASES_BAD)/compare.log
+	grep -qx "    budgets.rst" $(HANDOFF_RELEASES_BAD)/compare.log
+	grep -qx "release 1.1 hand-off: FAILED, no $(HANDOFF_RELEASES_BAD)/1.1/SHA256SUMS" $(HANDOFF_RELEASES_BAD)/compare.log
+	grep -qx "release 1.2 hand-off: 51 files equal to spare/handoff_1.2.sha256" $(HANDOFF_RELEASES_BAD)/compare.log
+	@echo "HANDOFF RELEASES BAD INPUT REJECTED"
