@@ -228,7 +228,10 @@ eligible = [group for group in order if not uncovered(frozenset([group]))]
 # Take the nearest pair that keeps the cover and maps all eight functions
 # The group nearer the mute registers takes its mute bit straight from the register and
 # repeats the other through its buf_4 to the farther group, since the mute registers stand
-# about 1.1 mm from the telemetry registers and a flop drives at most 0.3 pF.
+# about 1.1 mm from the telemetry registers and a flop drives at most 0.3 pF. That group
+# must stand within 800 um of them: the mute nets already carry about 0.085 pF, and 800 um
+# of wire adds about 0.14 pF, 0.16 pF with sign-off's slow spread.
+mute_reach = 800 * dbu
 data_nets = {bit[2].getName() for bit in bits}
 mute_names = {net.getName() for net in mute_nets.values()}
 plan = None
@@ -245,6 +248,10 @@ for pair in pairs:
     near_bits = [bit for bit in bits if bit[3] == 0]
     far_bits = [bit for bit in bits if bit[3] == 1]
     for near, far in sorted(itertools.permutations(pair), key=lambda roles: distance(groups[roles[0]], mute_point)):
+        if distance(groups[near], mute_point) > mute_reach:
+            print(f"Metal: group {near} stands {um(distance(groups[near], mute_point))} um from the mute registers,"
+                  f" beyond {um(mute_reach)} um")
+            continue
         near_map, buffer, near_unusable = map_group(near, near_bits, mute_nets[0], rerouted, True)
         far_map, _, far_unusable = map_group(far, far_bits, mute_nets[1], rerouted, False)
         for problem in near_unusable + far_unusable:

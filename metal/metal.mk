@@ -37,7 +37,7 @@ $(METAL_PARTITION)/1_synth.v: $(METAL_PARTITION)/synth.stamp
 metal-synth: $(METAL_PARTITION)/1_synth.v
 include metal/checks.mk
 
-.PHONY: metal-partition metal-top signoff-metal metal-latency-check
+.PHONY: metal-partition metal-top signoff-metal metal-latency-check metal-paths
 
 # Wire the telemetry gates from spares of release 1.2's final partition
 METAL_SCRIPTS := metal/stage.sh metal/choose.py metal/edit.py metal/changed_nets.py metal/route.py \
@@ -79,12 +79,17 @@ metal-partition: $(METAL_PARTITION)/1_synth.v $(METAL_PARTITION)/final.gds $(MET
   $(METAL_PARTITION_LATENCY)
 
 # Top: release 1.2's final top written again, streamed with the release 1.3 partition's GDS
-# The frozen check refuses a start that is the final database itself (run t14)
-$(METAL_TOP)/top.stamp: $(SPARE_TOP)/7_final.odb metal/top.tcl $(FLOW_COMMON) flow/settings/dbf_top.tcl FORCE
+# The frozen check refuses a start that equals the final database byte for byte (run t22),
+# so eco/top.tcl reads release 1.2's final DEF on the release 1.3 partition's abstract and
+# writes a database of its own, as release 1.1 did (run t14)
+$(METAL_TOP)/top.stamp: $(SPARE_TOP)/7_final.def $(PARTITION)/dbf_partition.lef $(METAL_PARTITION)/dbf_partition.lef \
+  eco/top.tcl $(FLOW_COMMON) flow/settings/dbf_top.tcl FORCE
 	$(call stamp,openroad -version)
 $(METAL_TOP)/7_final.odb: $(METAL_TOP)/top.stamp
-	LEVEL=dbf_top BUILD_DIR=$(@D) NUM_CORES=$(FLOW_THREADS) START_DB=$(SPARE_TOP)/7_final.odb \
-	  openroad -no_init -exit metal/top.tcl > $(@D)/top.log
+	cmp $(PARTITION)/dbf_partition.lef $(METAL_PARTITION)/dbf_partition.lef \
+	  || { echo "the release 1.3 partition's abstract differs from release 1.0's"; exit 1; }
+	LEVEL=dbf_top BUILD_DIR=$(@D) NUM_CORES=$(FLOW_THREADS) START_DIR=$(SPARE_TOP) \
+	  PARTITION_LEF=$(METAL_PARTITION)/dbf_partition.lef openroad -no_init -exit eco/top.tcl > $(@D)/top.log
 $(METAL_TOP)/7_final.def $(METAL_TOP)/7_final.v $(METAL_TOP)/7_final.spef: $(METAL_TOP)/7_final.odb ;
 $(METAL_TOP)/final.gds: $(METAL_TOP)/7_final.odb $(METAL_PARTITION)/final.gds $(METAL_PARTITION)/dbf_partition.lef \
   flow/gds.py
@@ -99,6 +104,16 @@ signoff-metal: metal-partition metal-top
 	signoff run signoff/dbf_partition_metal.toml --out $(METAL)/signoff/dbf_partition; status=$$?; \
 	  signoff run signoff/dbf_top_metal.toml --out $(METAL)/signoff/dbf_top || status=1; \
 	  exit $$status
+
+# Worst paths through the telemetry gates and their slews, on the partition's sign-off
+# parasitics, at each corner
+metal-paths:
+	for corner in slow fast; do \
+	  $(METAL_PARTITION_ENV) VIEW=$$corner SIGNOFF_DIR=$(METAL)/signoff/dbf_partition \
+	    openroad -no_init -exit metal/paths.tcl > $(METAL_PARTITION)/paths_$$corner.log 2>&1 || exit 1; \
+	  grep '^PATHS' $(METAL_PARTITION)/paths_$$corner.log; \
+	  grep -q '^PATHS ERROR' $(METAL_PARTITION)/paths_$$corner.log && exit 1; \
+	done; true
 
 # The partition's mean register latency against release 1.0's
 metal-latency-check:

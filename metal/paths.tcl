@@ -49,5 +49,11 @@ foreach {label from to delay} [list "into the gated registers" {} $gated max "fr
   puts [format "PATHS %s %s %s: slack %.3f ns, endpoint %s" $corner [expr {$delay eq "max" ? "setup" : "hold"}] \
     $label [expr {[$path slack] * 1e9}] [get_full_name [$path pin]]]
 }
+
+# Report the slowest edge at each gated register's D, which the long spare outputs set
+foreach pin $gated {
+  puts [format "PATHS %s slew %s: %.3f ns rise, %.3f ns fall" $corner [get_full_name $pin] \
+    [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/reports/metal_electrical_$corner.txt
 puts "PATHS: electrical violators in reports/metal_electrical_$corner.txt: [file size $out/reports/metal_electrical_$corner.txt] bytes"
