@@ -709,7 +709,7 @@ the router's count, since the kit's DRC deck has not run yet.
    * - t20
      - b882ebe
      - top
-     - signoff run --release: levels read p26's report as FAIL
+     - signoff run --release from the working checkout: levels read a development report (FAIL)
      - +0.163
      - 0.000
      - +0.154 / +0.024

@@ -168,14 +168,15 @@ again in the clone at that commit, the folder was equal to h04's in all 51 files
 Runs p27 and t20: release
 -------------------------
 
-``signoff run --release`` ran in the clone at b882ebe, whose ``runs/signoff.csv`` holds the
-rows of p26 and t19. The partition passed (run p27):
+``signoff run --release`` for the partition ran in the clone at b882ebe, whose
+``runs/signoff.csv`` holds the rows of p26 and t19, and passed (run p27):
 
 .. code-block:: text
 
     SIGNOFF PASS dbf_partition_spare: 31 passed; not applicable: rebuilt, levels, faults
 
-The top's run t20, started beside it, failed one check:
+The top's run t20 was started at the same moment, but from the working checkout, whose
+``build`` folder is the development build of record p21. It failed one check:
 
 .. code-block:: text
 
@@ -183,16 +184,30 @@ The top's run t20, started beside it, failed one check:
             fail dbf_partition: build/spare/signoff/dbf_partition/report.json says FAIL
     SIGNOFF FAIL dbf_top_spare (not signed off): 31 passed; failed: levels
 
-The report named there was p26's, whose verdict in the file is PASS, with the same GDS and
-RTL. The partition was judged again into the same folder with ``--record`` (run p28, the
-same figures, ``runs/signoff.csv`` unchanged), and the top's release run on that verdict
-passed (run t21):
+This section first read the failure as a refusal of p26's report, and said that the cause
+was not found. The runs' folders, read for release 1.3, show otherwise:
+
+- t20's log names the working build's ``spare/signoff/release_dbf_top`` as its folder, and
+  its tools ran in the working checkout, while p27, p28 and t21 ran in the clone.
+- The report that t20 lists among its inputs is the working build's
+  ``spare/signoff/dbf_partition/report.json``, a development run of the partition that
+  ended at 12:54, before b882ebe. Its verdict is FAIL, and its only failing check is
+  ``record``, since ``runs/signoff.csv`` had no ``dbf_partition_spare`` row until
+  b882ebe (13:33). The file was not written during or after t20.
+- t20 and t21 list the same 44 inputs with equal sums except that report, and their checks
+  differ only in ``levels``.
+- p27 wrote only its own ``release_dbf_partition`` folder, which the top's configuration
+  does not name, so the top did not read a report that the partition's release run was
+  writing.
+
+The partition was then judged again in the clone with ``--record`` (run p28, the same
+figures, ``runs/signoff.csv`` unchanged), and the top's release run in the clone passed
+(run t21):
 
 .. code-block:: text
 
     PASS  levels       1 of 1 items passed
     SIGNOFF PASS dbf_top_spare: 32 passed; not applicable: rebuilt, faults
 
-Release 1.1's release runs were made the same way, after a second sign-off of the
-partition. Why the release run refused p26's report was not found; the difference
-between the two reports was not traced.
+The cause of t20's failure was therefore the checkout it ran in. Release runs are now
+started one after the other from the release checkout, the partition's first.

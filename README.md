@@ -190,8 +190,9 @@ can be made in the metal layers alone. No function changes, and no cell or wire 
   the development runs are in `runs/p21_spare_groups.rst`.
 - **Runs:** partition p26 and top t19 (`SIGNOFF PASS`), flat timing f11, hand-off h04,
   release runs p27 (`dbf_partition_spare`) and t21 (`dbf_top_spare`): both `SIGNOFF PASS`
-  with `--release`. The top's first release run t20 failed its levels check on p26's
-  report; after the partition was judged again (p28, same figures) t21 passed.
+  with `--release`. The top's first release run t20 was started from the working checkout by
+  mistake and read a development report of the partition (FAIL on `record`); from the
+  clone, after the partition was judged again (p28, same figures), t21 passed.
 - **After the release commit:** 7fef975 fixes release 1.2's hand-off date and budget notes
   at h04's values and makes the sign-off driver report open own checks as open; the
   commits after it change records and documents only.
