@@ -167,13 +167,17 @@ spare-table-bad:
 # run time, and release 1.0's and 1.1's parasitics hold the time of extraction, so a hand-off
 # equals the released one only when built from the release build's flat run and extraction.
 .PHONY: handoff-releases-inputs handoff-releases-check handoff-releases-compare handoff-releases-check-bad
+.PHONY: handoff-releases-compare-timestamps handoff-releases-compare-timestamps-bad
 HANDOFF_RELEASES_LOGS ?= $(BUILD)/release_handoffs
 HANDOFF_FOLDER_1.0 ?= $(HANDOFF)
 HANDOFF_FOLDER_1.1 ?= $(ECO)/handoff
 HANDOFF_FOLDER_1.2 ?= $(HANDOFF_SPARE)
-HANDOFF_RELEASES = 1.0:handoff:$(HANDOFF_FOLDER_1.0):eco/handoff_1.0.sha256 \
-  1.1:handoff-eco:$(HANDOFF_FOLDER_1.1):eco/handoff_1.1.sha256 \
-  1.2:handoff-spare:$(HANDOFF_FOLDER_1.2):spare/handoff_1.2.sha256
+HANDOFF_RELEASED_1.0 ?= /var/cache/dbf/rel_build/handoff
+HANDOFF_RELEASED_1.1 ?= /var/cache/dbf/rel11_build/eco/handoff
+HANDOFF_RELEASED_1.2 ?= /var/cache/dbf/rel12_build/spare/handoff
+HANDOFF_RELEASES = 1.0:handoff:$(HANDOFF_FOLDER_1.0):eco/handoff_1.0.sha256:$(HANDOFF_RELEASED_1.0) \
+  1.1:handoff-eco:$(HANDOFF_FOLDER_1.1):eco/handoff_1.1.sha256:$(HANDOFF_RELEASED_1.1) \
+  1.2:handoff-spare:$(HANDOFF_FOLDER_1.2):spare/handoff_1.2.sha256:$(HANDOFF_RELEASED_1.2)
 
 # Sign-off netlists and parasitics and the flat timing that the hand-offs read
 # Where a level's sign-off run is missing, its parasitics group alone is run into the folder
@@ -250,3 +254,156 @@ handoff-releases-check-bad:
 	grep -qx "release 1.1 hand-off: FAILED, no $(HANDOFF_RELEASES_BAD)/1.1/SHA256SUMS" $(HANDOFF_RELEASES_BAD)/compare.log
 	grep -qx "release 1.2 hand-off: 51 files equal to spare/handoff_1.2.sha256" $(HANDOFF_RELEASES_BAD)/compare.log
 	@echo "HANDOFF RELEASES BAD INPUT REJECTED"
+
+# Hand-offs of releases 1.0 to 1.2 against the released folders, line by line
+# This comparison serves the records of this machine alone, since it reads the released
+# folders of the release builds (HANDOFF_RELEASED_1.0 to 1.2), which a clone does not have.
+# The check stays handoff-releases-compare, byte for byte. Here a hand-off whose SHA256SUMS
+# differs from its list passes only if it holds the same files and every differing line
+# pairs with the released line at the same number as one of these:
+#   a parasitics file's line 3, both lines matching
+#     ^\*DATE "[0-9][0-9]:[0-9][0-9]:[0-9][0-9] [A-Z][a-z]+ [A-Z][a-z]+ [0-9][0-9]?, [0-9][0-9][0-9][0-9]"$
+#   flat/<mode>_<corner>/summary.txt, both lines matching ^RUNTIME_S [0-9]+$
+#   flat/flat_timing.rst, both lines rows of the whole-design table, matching
+#     ^(func|shift) (slow|fast)( +-?[0-9]+\.[0-9]+){4} +[0-9]+ +[0-9]+$
+#     and equal in every field but the seventh, the run time
+# Each such line is printed. A released copy whose sum is not the listed one fails.
+define HANDOFF_RELEASE_LINES
+function show(number, verdict, released, rebuilt) {
+  print "    " path ":" number " " verdict
+  print "      released " released
+  print "      rebuilt  " rebuilt
+}
+function judge(number, released, rebuilt,    verdict, first, second, count, field) {
+  verdict = ""
+  if (path ~ /\.spef$$/ && number == 3 && released ~ date && rebuilt ~ date) {
+    verdict = "extraction date"
+  } else if (path ~ /^flat\/(func|shift)_(slow|fast)\/summary\.txt$$/ && released ~ /^RUNTIME_S [0-9]+$$/ \
+      && rebuilt ~ /^RUNTIME_S [0-9]+$$/) {
+    verdict = "run time"
+  } else if (path == "flat/flat_timing.rst" && released ~ row && rebuilt ~ row) {
+    count = split(released, first)
+    split(rebuilt, second)
+    verdict = "run time"
+    for (field = 1; field <= count; field++) {
+      if (field != 7 && first[field] != second[field]) {
+        verdict = ""
+      }
+    }
+  }
+  if (verdict == "") {
+    verdict = "FAILED, another difference"
+    failed = 1
+  }
+  show(number, verdict, released, rebuilt)
+  judged++
+}
+BEGIN {
+  date = "^\\*DATE \"[0-9][0-9]:[0-9][0-9]:[0-9][0-9] [A-Z][a-z]+ [A-Z][a-z]+ [0-9][0-9]?, [0-9][0-9][0-9][0-9]\"$$"
+  decimal = "-?[0-9]+\\.[0-9]+"
+  row = "^(func|shift) (slow|fast) +" decimal " +" decimal " +" decimal " +" decimal " +[0-9]+ +[0-9]+$$"
+}
+/^[0-9]+(,[0-9]+)?[acd][0-9]+(,[0-9]+)?$$/ {
+  split($$0, sides, "c")
+  paired = $$0 ~ /c/ && sides[1] == sides[2]
+  if (!paired) {
+    print "    " path ": FAILED, lines added, removed or moved at " $$0
+    failed = 1
+  }
+  split(sides[1], range, ",")
+  start = range[1]
+  taken = 0
+  given = 0
+  next
+}
+paired && /^< / { before[taken++] = substr($$0, 3); next }
+paired && $$0 == "---" { next }
+paired && /^> / { judge(start + given, before[given], substr($$0, 3)); given++; next }
+!paired && (/^[<>] / || $$0 == "---") { print "      " $$0; next }
+{
+  print "    " path ": FAILED, unparsed line of diff: " $$0
+  failed = 1
+}
+END {
+  if (!judged && !failed) {
+    print "    " path ": FAILED, diff found no differing line"
+    failed = 1
+  }
+  exit failed
+}
+endef
+export HANDOFF_RELEASE_LINES
+
+handoff-releases-compare-timestamps:
+	@mkdir -p $(HANDOFF_RELEASES_LOGS); status=0; \
+	  for release in $(HANDOFF_RELEASES); do \
+	    set -- $$(echo $$release | tr : ' '); \
+	    listed=$(HANDOFF_RELEASES_LOGS)/handoff_$$1.listed; \
+	    grep -v '^#' $$4 > $$listed; \
+	    if [ ! -s $$3/SHA256SUMS ]; then \
+	      echo "release $$1 hand-off: FAILED, no $$3/SHA256SUMS"; status=1; continue; \
+	    fi; \
+	    if cmp -s $$listed $$3/SHA256SUMS; then \
+	      echo "release $$1 hand-off: $$(wc -l < $$listed) files equal to $$4"; continue; \
+	    fi; \
+	    if [ "$$(awk '{ print $$2 }' $$listed)" != "$$(awk '{ print $$2 }' $$3/SHA256SUMS)" ]; then \
+	      echo "release $$1 hand-off: FAILED, $$3 does not hold the files of $$4"; status=1; continue; \
+	    fi; \
+	    differing=$$(paste -d ' ' $$listed $$3/SHA256SUMS | awk '$$1 != $$3 { print $$2 }'); \
+	    echo "release $$1 hand-off: $$(echo $$differing | wc -w) of $$(wc -l < $$listed) files differ from $$4," \
+	      "judged line by line against $$5"; \
+	    for path in $$differing; do \
+	      sum=$$(awk -v path=$$path '$$2 == path { print $$1 }' $$listed); \
+	      if [ ! -s $$5/$$path ] || [ "$$(sha256sum < $$5/$$path | cut -c1-64)" != "$$sum" ]; then \
+	        echo "    $$path: FAILED, the released copy is missing or not the listed one"; status=1; continue; \
+	      fi; \
+	      diff $$5/$$path $$3/$$path | awk -v path=$$path "$$HANDOFF_RELEASE_LINES" || status=1; \
+	    done; \
+	  done; \
+	  if [ $$status -ne 0 ]; then echo "HANDOFF RELEASES TIMESTAMPS FAIL"; exit 1; fi; \
+	  echo "HANDOFF RELEASES TIMESTAMPS PASS"
+
+# Replace a link by a changed copy (release, path, sed script), never writing through it
+comma := ,
+handoff_timestamps_change = sed -E '$(3)' $(HANDOFF_RELEASED_$(1))/$(2) > $(HANDOFF_TIMESTAMPS_BAD)/$(1)/$(2).new \
+  && ! cmp -s $(HANDOFF_RELEASED_$(1))/$(2) $(HANDOFF_TIMESTAMPS_BAD)/$(1)/$(2).new \
+  && mv -f $(HANDOFF_TIMESTAMPS_BAD)/$(1)/$(2).new $(HANDOFF_TIMESTAMPS_BAD)/$(1)/$(2)
+
+# The comparison on scratch folders that link every file of the released ones: release 1.0's
+# with another extraction date in one parasitics file and another run time in one session,
+# which must pass, release 1.1's with a session's setup slack changed and the flat report's
+# peak memory changed beside its run time, which must fail, and release 1.2's unchanged
+HANDOFF_TIMESTAMPS_BAD ?= $(abspath $(BUILD))/release_handoffs_timestamps_bad
+HANDOFF_TIMESTAMPS_BAD_RELEASES = 1.0:$(HANDOFF_RELEASED_1.0) 1.1:$(HANDOFF_RELEASED_1.1) 1.2:$(HANDOFF_RELEASED_1.2)
+handoff-releases-compare-timestamps-bad:
+	rm -rf $(HANDOFF_TIMESTAMPS_BAD)
+	for release in $(HANDOFF_TIMESTAMPS_BAD_RELEASES); do \
+	  set -- $$(echo $$release | tr : ' '); \
+	  test -s $$2/SHA256SUMS || { echo "no released folder $$2"; exit 1; }; \
+	  for path in $$(awk '{ print $$2 }' $$2/SHA256SUMS); do \
+	    mkdir -p $$(dirname $(HANDOFF_TIMESTAMPS_BAD)/$$1/$$path); \
+	    ln -s $$2/$$path $(HANDOFF_TIMESTAMPS_BAD)/$$1/$$path || exit 1; \
+	  done; \
+	done
+	$(call handoff_timestamps_change,1.0,dbf_top/dbf_top_slow_1p08V_125C.spef,3s/^\*DATE .*/*DATE "12:34:56 Friday December 25$(comma) 2026"/)
+	$(call handoff_timestamps_change,1.0,flat/func_slow/summary.txt,s/^RUNTIME_S .*/RUNTIME_S 999/)
+	$(call handoff_timestamps_change,1.1,flat/func_fast/summary.txt,s/^SETUP_WORST .*/SETUP_WORST 1.941/)
+	$(call handoff_timestamps_change,1.1,flat/flat_timing.rst,s/^(func fast( +-?[0-9]+\.[0-9]+){4} +)[0-9]+( +[0-9][0-9])[0-9][0-9]$$/\199\399/)
+	for release in $(HANDOFF_TIMESTAMPS_BAD_RELEASES); do \
+	  set -- $$(echo $$release | tr : ' '); \
+	  (cd $(HANDOFF_TIMESTAMPS_BAD)/$$1 && sha256sum $$(awk '{ print $$2 }' $$2/SHA256SUMS) > SHA256SUMS) || exit 1; \
+	done
+	$(MAKE) --no-print-directory handoff-releases-compare-timestamps HANDOFF_RELEASES_LOGS=$(HANDOFF_TIMESTAMPS_BAD) \
+	  HANDOFF_FOLDER_1.0=$(HANDOFF_TIMESTAMPS_BAD)/1.0 HANDOFF_FOLDER_1.1=$(HANDOFF_TIMESTAMPS_BAD)/1.1 \
+	  HANDOFF_FOLDER_1.2=$(HANDOFF_TIMESTAMPS_BAD)/1.2 > $(HANDOFF_TIMESTAMPS_BAD)/compare.log 2>&1 \
+	  && { echo "the changed hand-offs passed"; exit 1; }; cat $(HANDOFF_TIMESTAMPS_BAD)/compare.log
+	grep -q "^release 1.0 hand-off: 2 of 49 files differ from eco/handoff_1.0.sha256," $(HANDOFF_TIMESTAMPS_BAD)/compare.log
+	grep -qx "    dbf_top/dbf_top_slow_1p08V_125C.spef:3 extraction date" $(HANDOFF_TIMESTAMPS_BAD)/compare.log
+	grep -qx "    flat/func_slow/summary.txt:33 run time" $(HANDOFF_TIMESTAMPS_BAD)/compare.log
+	grep -q "^release 1.1 hand-off: 2 of 49 files differ from eco/handoff_1.1.sha256," $(HANDOFF_TIMESTAMPS_BAD)/compare.log
+	grep -qx "    flat/func_fast/summary.txt:21 FAILED, another difference" $(HANDOFF_TIMESTAMPS_BAD)/compare.log
+	grep -qx "    flat/flat_timing.rst:35 FAILED, another difference" $(HANDOFF_TIMESTAMPS_BAD)/compare.log
+	test "$$(grep -c FAILED $(HANDOFF_TIMESTAMPS_BAD)/compare.log)" = 2
+	grep -qx "release 1.2 hand-off: 51 files equal to spare/handoff_1.2.sha256" $(HANDOFF_TIMESTAMPS_BAD)/compare.log
+	grep -qx "HANDOFF RELEASES TIMESTAMPS FAIL" $(HANDOFF_TIMESTAMPS_BAD)/compare.log
+	@echo "HANDOFF RELEASES TIMESTAMPS BAD INPUT REJECTED"
