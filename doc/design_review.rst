@@ -7,9 +7,10 @@ case showed, with the fix as now specified in the plan and the interface documen
 by section) and the testbench run or implementation run that covers it. Rows R, L and B
 come from the first review, rows C1 to C3 from the second, row B5 from the review of
 the floorplan after the first synthesis, rows E1 to E5 from the review of the element
-mute of release 1.1 as a change on release 1.0's routed databases, and rows S1 to S5 from
+mute of release 1.1 as a change on release 1.0's routed databases, rows S1 to S5 from
 the review of release 1.2's spare cells, added by a change on release 1.1's routed
-databases. The bench runs named in the last column pass on
+databases, and rows M1 to M4 from the review of release 1.3's telemetry change, made in
+metal only with those spares. The bench runs named in the last column pass on
 the RTL of the commit that the README names. Runs marked planned have not been made.
 
 .. list-table::
@@ -269,3 +270,42 @@ the RTL of the commit that the README names. Runs marked planned have not been m
      - ``make own-checks-spare-bad``: a used spare flop on no chain fails the scan check
        and the shift bench, a functional flop cut from its chain fails, and the
        partition with group 25 removed fails the spread check
+   * - M1
+     - A spare output under held Metal2: the router picks its access point without seeing
+       held wiring, stalls or shorts the pin (runs p21 and p22).
+     - serious
+     - Every pin that the change connects, outputs included, is checked against the
+       Metal2 of every net that stays held, tie nets included, before a group is taken,
+       and a spare with a covered pin is not used (plan, Release 1.3). The router's
+       check of the spliced database decides each trial.
+     - ``metal/choose.py`` in p30 (seven spares refused, 0 connected pins covered); the
+       database check of p30's trial and recorded routes (0 violations), frozen and start
+       wiring results of p31 (below)
+   * - M2
+     - The change uses up two groups, and a lost cover would show under the old pending
+       row of the flop rule.
+     - serious
+     - The two groups are taken among those whose removal, alone and together, leaves
+       every logic cell covered, and the spread check reports its cover and its flop
+       rule under separate keys.
+     - ``metal/choose.py`` in p30 (groups 20 and 1, 0 cells uncovered); the spread
+       check of release 1.3 on both keys, with its bad input (``make own-checks-metal``,
+       ``make own-checks-metal-bad``)
+   * - M3
+     - The list of changed nets is fixed before the antenna check can move a diode, so a
+       diode on another tie net breaks the bound and the start wiring check.
+     - serious
+     - A trial route with the antenna check decides the diodes, the list is written from
+       the connectivity against release 1.2 afterwards, and only then is the change
+       routed for the record.
+     - p30: no net broke an antenna rule, the 33-net list equals the trial's, and
+       ``nets_rerouted`` is 33 against a bound of 33; the start wiring check with its
+       bad input
+   * - M4
+     - A muted element's peaks still take its iteration's generator, so the other
+       element of the pair sees drops whose cause no counter shows.
+     - minor
+     - Cancellation keeps running on a muted element, and the interface document states
+       the cost (Element mute, Telemetry of a muted element).
+     - tlm_ring (one element of a pair muted, the other's drops read back against the
+       model), passes

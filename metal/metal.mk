@@ -49,6 +49,12 @@ $(METAL_PARTITION)/6_eco.odb: $(METAL_PARTITION)/metal.stamp
 	PYTHON=$(PYTHON) metal/stage.sh $(SPARE_PARTITION)/7_final.odb $(@D) $(FLOW_THREADS)
 $(METAL_PARTITION)/changed_nets.txt: $(METAL_PARTITION)/6_eco.odb ;
 
+# List the used spares and the nets they serve, for the spare table of the hand-off
+$(METAL_PARTITION)/used_spares.tsv: $(METAL_PARTITION)/6_eco.odb metal/used_spares.py
+	$(METAL_PARTITION_ENV) openroad -python -exit metal/used_spares.py > $(@D)/used_spares.log 2>&1 \
+	  || { tail -n 3 $(@D)/used_spares.log; exit 1; }
+	grep '^Metal:' $(@D)/used_spares.log
+
 # Final database, DEF, netlist and parasitics
 # Fill is already complete, so the finish stage places none
 $(METAL_PARTITION)/finish.stamp: $(METAL_PARTITION)/6_eco.odb flow/finish.tcl $(ECO_SETUP) FORCE
@@ -76,7 +82,7 @@ $(METAL_PARTITION)/dbf_partition_%.latency: $(METAL_PARTITION)/latency.stamp
 	$(METAL_PARTITION_ENV) VIEW=$* openroad -no_init -exit flow/latency.tcl > $(@D)/latency_$*.log
 
 metal-partition: $(METAL_PARTITION)/1_synth.v $(METAL_PARTITION)/final.gds $(METAL_PARTITION_VIEWS) \
-  $(METAL_PARTITION_LATENCY)
+  $(METAL_PARTITION_LATENCY) $(METAL_PARTITION)/used_spares.tsv
 
 # Top: release 1.2's final top written again, streamed with the release 1.3 partition's GDS
 # The frozen check refuses a start that equals the final database byte for byte (run t22),

@@ -4,9 +4,25 @@ source spare/spares.tcl
 # Limits
 set level $::env(LEVEL)
 set radius_by_level {dbf_partition 250 dbf_top 300}
+
+# Keys
+# SPREAD_KEY judges the cell cover or the flop rule alone, each with its own last line, so
+# that a failing cover is never hidden under an open flop rule. Without it every verdict
+# counts.
+set key_verdicts {
+  cover {{spare groups} regions {cell cover} {group span}}
+  flops {{flop clock leaves} {flop reset buffers}}
+}
+set key [expr {[info exists ::env(SPREAD_KEY)] ? $::env(SPREAD_KEY) : ""}]
+set last_line [expr {$key eq "" ? "SPARE SPREAD" : "SPARE SPREAD [string toupper $key]"}]
+if {$key ne "" && ![dict exists $key_verdicts $key]} {
+  puts "FAIL key: no spread key $key (keys: [join [dict keys $key_verdicts] {, }])"
+  puts "$last_line FAIL"
+  exit 1
+}
 if {![dict exists $radius_by_level $level]} {
   puts "FAIL level: no spread radius for $level"
-  puts "SPARE SPREAD FAIL"
+  puts "$last_line FAIL"
   exit 1
 }
 set radius_um [dict get $radius_by_level $level]
@@ -14,11 +30,20 @@ set flop_reach_um 100
 set span_goal_um 20
 set span_limit_um 20
 set failures 0
+set failed_verdicts {}
 
 proc verdict {name problems {detail ""}} {
-  global failures
+  global failures failed_verdicts key key_verdicts
+  if {$key ne "" && $name ni [dict get $key_verdicts $key]} {
+    if {[llength $problems]} {
+      lappend failed_verdicts $name
+    }
+    puts "Other key: [expr {[llength $problems] ? "FAIL" : "PASS"}] $name $detail"
+    return
+  }
   if {[llength $problems]} {
     incr failures
+    lappend failed_verdicts $name
     puts "FAIL $name $detail"
     foreach problem [lrange $problems 0 19] {
       puts "  $problem"
@@ -121,7 +146,7 @@ set database [expr {[info exists ::env(SPARE_ODB)] ? $::env(SPARE_ODB) : ""}]
 puts "Checking spare spread in $database ($level, radius $radius_um um)"
 if {$database eq "" || ![file readable $database]} {
   puts "FAIL database: '$database' is missing"
-  puts "SPARE SPREAD FAIL"
+  puts "$last_line FAIL"
   exit 1
 }
 read_db $database
@@ -132,14 +157,14 @@ set radius [expr {$radius_um * $dbu}]
 # Read the regions and the closed channels
 if {[catch {spare_regions $block} regions]} {
   puts "FAIL regions: $regions"
-  puts "SPARE SPREAD FAIL"
+  puts "$last_line FAIL"
   exit 1
 }
 foreach {name box} $regions {
   set numbers [llength [lsearch -all -inline -regexp $box {^-?[0-9]+$}]]
   if {[llength $box] != 4 || $numbers != 4 || [lindex $box 0] >= [lindex $box 2] || [lindex $box 1] >= [lindex $box 3]} {
     puts "FAIL regions: region $name has no readable box ($box)"
-    puts "SPARE SPREAD FAIL"
+    puts "$last_line FAIL"
     exit 1
   }
 }
@@ -429,8 +454,14 @@ verdict "flop reset buffers" $reset_problems "(within $flop_reach_um um; [dict s
 verdict "group span" $span_problems "(limit $span_limit_um um, worst [expr {[llength $spans] ?
   [um [tcl::mathfunc::max {*}$spans]] : "-"}] um, $over_goal groups over the goal of $span_goal_um um)"
 
+if {$key ne ""} {
+  set members [dict get $key_verdicts $key]
+  set failed [lmap name $failed_verdicts { if {$name ni $members} continue; set name }]
+  puts ""
+  puts "Key $key: [join $members {, }]; failed: [expr {[llength $failed] ? [join $failed {, }] : "none"}]"
+}
 if {$failures} {
-  puts "SPARE SPREAD FAIL"
+  puts "$last_line FAIL"
   exit 1
 }
-puts "SPARE SPREAD PASS"
+puts "$last_line PASS"

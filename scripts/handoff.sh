@@ -17,12 +17,19 @@ date=${SOURCE_DATE_EPOCH:?SOURCE_DATE_EPOCH must give the date of the release}
 # the time of extraction there and a rebuilt level would otherwise change the hand-off
 spef_date=${HANDOFF_SPEF_DATE:-}
 spare_tables=${HANDOFF_SPARE_TABLES:-}
+# Release 1.3 on also names each used spare's nets in the spare tables, holds the levels in
+# HANDOFF_USED_SPARES to the change's list of used spares, and compares each level's GDS
+# with the release in HANDOFF_LAYERS_BASE layer by layer
+spare_nets=${HANDOFF_SPARE_NETS:-}
+used_spares_levels=${HANDOFF_USED_SPARES:-}
+layers_base=${HANDOFF_LAYERS_BASE:-}
 corners="slow fast typ"
 declare -A corner_name=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m40C [typ]=typ_1p20V_25C)
 # Sign-off extracts once with the kit's nominal rules and scales capacitance by corner
 declare -A corner_scale=([slow]=1.12 [fast]=0.88 [typ]=1)
 levels="dbf_partition dbf_top"
 layer_map=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+layer_names=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
 passed=0
 failed=0
@@ -121,8 +128,25 @@ done
 # Write each level's spare table
 if [ -n "$spare_tables" ]; then
     for level in $levels; do
+        used_spares=""
+        if [[ " $used_spares_levels " == *" $level "* ]]; then
+            used_spares=$build/$level/used_spares.tsv
+        fi
         step $level-spares env LEVEL=$level DATABASE="$build/$level/7_final.odb" \
-          TABLE="$out/$level/${level}_spares.tsv" openroad -no_init -exit scripts/spare_table.tcl
+          TABLE="$out/$level/${level}_spares.tsv" SPARE_TABLE_NETS="$spare_nets" USED_SPARES="$used_spares" \
+          openroad -no_init -exit scripts/spare_table.tcl
+    done
+fi
+
+# Compare each level's GDS with the earlier release's, layer by layer
+compare_layers() {
+    require "$1" "$2" || return 1
+    $klayout_python scripts/compare_gds_layers.py "$1" "$2" --layers "$layer_names" --threads "$threads" > "$3"
+}
+if [ -n "$layers_base" ]; then
+    for level in $levels; do
+        step $level-layers compare_layers "$layers_base/$level/final.gds" "$build/$level/final.gds" \
+          "$out/$level/${level}_layers.txt"
     done
 fi
 

@@ -147,9 +147,37 @@ for {set index 0} {$index < [dict get $scan_chains clk]} {incr index} {
   puts "Chain $port: [llength $flops] flops, x [microns $x0] to [microns $x1] um"
 }
 
+# Name the nets that each used spare serves
+# SPARE_TABLE_NETS adds a last column with every signal pin of a spare that is off its
+# group's tie nets, as pin=net, so that a used spare shows its connections.
+set with_nets [expr {[info exists ::env(SPARE_TABLE_NETS)] && $::env(SPARE_TABLE_NETS) ne ""}]
+proc served_nets {inst} {
+  set group [spare_group [$inst getName]]
+  set served {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      if {![$iterm isOutputSignal]} {
+        lappend served "[[$iterm getMTerm] getName]=unconnected"
+      }
+      continue
+    }
+    if {[spare_is_tie_net $net $group]} continue
+    if {[$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend served "[[$iterm getMTerm] getName]=[$net getName]"
+  }
+  lsort -dictionary $served
+}
+
 # Write one row per spare cell, with a flop's clock, reset and chain
-set rows [list [join {instance cell group x_um y_um state clock_leaf clock_leaf_um clock_buffer clock_buffer_um
-  reset_buffer reset_buffer_um scan_chain scan_span_um scan_neighbour scan_neighbour_um} "\t"]]
+set columns {instance cell group x_um y_um state clock_leaf clock_leaf_um clock_buffer clock_buffer_um
+  reset_buffer reset_buffer_um scan_chain scan_span_um scan_neighbour scan_neighbour_um}
+if {$with_nets} {
+  lappend columns nets
+}
+set rows [list [join $columns "\t"]]
+set used {}
 set groups {}
 set flops 0
 foreach name $spares {
@@ -164,8 +192,13 @@ foreach name $spares {
     set state [expr {[spare_is_unused $inst] ? "unused" : "used"}]
   }
   set row [list $name $master $group [microns $x] [microns $y] $state]
+  set nets -
+  if {$state eq "used"} {
+    set nets [join [served_nets $inst] " "]
+    dict set used $name [served_nets $inst]
+  }
   if {$master ne $flop_master} {
-    lappend rows [join [concat $row [lrepeat 10 -]] "\t"]
+    lappend rows [join [concat $row [lrepeat 10 -] [expr {$with_nets ? [list $nets] : {}}]] "\t"]
     continue
   }
   incr flops
@@ -184,7 +217,61 @@ foreach name $spares {
       set chain_distance $distance
     }
   }
-  lappend rows [join [concat $row $chain] "\t"]
+  lappend rows [join [concat $row $chain [expr {$with_nets ? [list $nets] : {}}]] "\t"]
+}
+if {$with_nets} {
+  puts "Used spares: [dict size $used]"
+  dict for {name served} $used {
+    puts "  $name [[[$block findInst $name] getMaster] getName]: [join $served {, }]"
+  }
+}
+
+# Compare the used spares with the change's own list
+# USED_SPARES names a table with a header and the columns instance, cell, group, pin and net.
+# Its rows on a tie net of the spare's group are left out, since the table above lists only
+# the pins off the ties. Names are compared without their escapes, which either side may
+# write.
+if {[info exists ::env(USED_SPARES)] && $::env(USED_SPARES) ne ""} {
+  if {[catch {open $::env(USED_SPARES)} file]} {
+    stop "cannot read $::env(USED_SPARES)"
+  }
+  set lines [split [string trimright [read $file] "\n"] "\n"]
+  close $file
+  if {[lindex $lines 0] ne [join {instance cell group pin net} "\t"]} {
+    stop "$::env(USED_SPARES) has the header '[lindex $lines 0]', not instance, cell, group, pin, net"
+  }
+  set listed {}
+  set number 1
+  foreach line [lrange $lines 1 end] {
+    incr number
+    set fields [split $line "\t"]
+    if {[llength $fields] != 5} {
+      stop "$::env(USED_SPARES) line $number: cannot read '$line'"
+    }
+    lassign $fields name cell group pin net_name
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $cell || [spare_group $name] ne $group} {
+      stop "$::env(USED_SPARES) line $number: no spare $name, $cell of group $group in the database"
+    }
+    if {[spare_is_tie_net [$block findNet $net_name] $group]} continue
+    dict lappend listed $name [string map {\\ {}} "$pin=$net_name"]
+  }
+  set differences {}
+  foreach name [lsort -dictionary -unique [concat [dict keys $used] [dict keys $listed]]] {
+    set found [expr {[dict exists $used $name] ? [lsort -dictionary [string map {\\ {}} [dict get $used $name]]] : {}}]
+    set claimed [expr {[dict exists $listed $name] ? [lsort -dictionary [dict get $listed $name]] : {}}]
+    if {$found ne $claimed} {
+      lappend differences "$name: database [expr {[llength $found] ? [join $found {, }] : "unused"}];\
+        list [expr {[llength $claimed] ? [join $claimed {, }] : "none"}]"
+    }
+  }
+  if {[llength $differences]} {
+    foreach difference $differences {
+      puts "  $difference"
+    }
+    stop "[llength $differences] spares differ from $::env(USED_SPARES)"
+  }
+  puts "Used spares agree with $::env(USED_SPARES): [dict size $listed] spares"
 }
 
 # Write the table whole or not at all
