@@ -471,6 +471,8 @@ Columns                                      Contents
 ``scan_chain``, ``scan_span_um``             the ``scan_in`` bit of the ``clk`` chain whose span
                                              covers the flop's x, and that span
 ``scan_neighbour``, ``scan_neighbour_um``    the flop of that chain nearest the spare flop
+``nets`` (from release 1.3)                  each signal pin of the spare that is off its
+                                             group's tie nets, as ``pin=net``
 ===========================================  =====================================================
 
 A leaf is a buffer of the ``clk`` tree that drives register clock pins and nothing else,
@@ -519,8 +521,63 @@ diodes on its tie net. Where a new net breaks an antenna rule, cut a diode's pin
 tie net and join it to the new net at the end of the gate that it protects. The diodes
 stay where they are, so use the spares of a group near that gate.
 
-No metal-only change has yet been made with these spares, so these steps have not been
-tried on this block.
+The telemetry change of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 holds a muted element's telemetry low (interface document, Telemetry of a
+muted element). It was made in metal only on release 1.2's final partition, with 15
+spares of groups 20 and 1 (run p30, repeated byte for byte in the release build of record
+p31). The top's own layout is release 1.2's, written again from its DEF on the new
+partition's abstract. Each gated function is a telemetry bit and not its mute bit:
+
+=======================  ======================================  ==============================
+Register (D pin)         Spares                                  Mute bit
+=======================  ======================================  ==============================
+``tlm_drop[0]``          ``spare_20_mux``                        ``mute[0]``, from its register
+``tlm_drop[2]``          ``spare_20_inv0``, ``spare_20_nor0``    ``mute[0]``
+``tlm_peak[0]``          ``spare_20_inv1``, ``spare_20_nor1``    ``mute[0]``
+``tlm_peak[2]``          ``spare_20_nand0``, ``spare_20_a21oi``  ``mute[0]``
+``tlm_drop[1]``          ``spare_1_mux``                         ``mute[1]``, through
+                                                                 ``spare_20_buf``
+``tlm_drop[3]``          ``spare_1_inv1``, ``spare_1_nor0``      ``mute[1]``
+``tlm_peak[1]``          ``spare_1_nand0``, ``spare_1_nor1``     ``mute[1]``
+``tlm_peak[3]``          ``spare_1_nand1``, ``spare_1_a21oi``    ``mute[1]``
+=======================  ======================================  ==============================
+
+A ``nand2`` serves as an inverter with both inputs joined, and an ``a21oi`` as a NOR with
+A1 and A2 joined. The mux keeps A1 on its tie net. No diode was moved, since no changed net
+broke an antenna rule. The spare table of the partition marks these 15 spares ``used`` and
+gives the nets of each (``pin=net``), and ``used_spares.tsv`` in the build is the change's
+own list.
+
+The change was made by ``metal/stage.sh`` in these steps:
+
+1. Choose the two groups nearest the telemetry registers whose removal, alone and
+   together, uncovers no logic cell, and whose connected pins are clear of the Metal2 of
+   every held net. Groups 0 and 16 are the only cover of 199 and 130 cells, and groups 18
+   and 3 have inverter outputs under held Metal2.
+2. Connect the spares' pins and the registers' D pins in a copy of release 1.2's database,
+   and list the changed nets from the connectivity against it: 33 nets, 15 of them new.
+3. Route the listed nets in a scratch session from the DEF, every other net held as
+   special wiring, splice the wiring in, and run the router's check and the antenna check
+   on the spliced database. The first trial gave one Metal2 spacing error against
+   ``clknet_leaf_17_clk_regs``, and the second, with that place obstructed, was clean.
+4. Write the list again, compare it with the trial's, route for the record, and extract
+   the changed nets (33 of 33 in one piece).
+5. Run the finish stage, which placed no fill, then the GDS, the abstract (byte for byte
+   release 1.0's), the three timing models and the latency files.
+
+The change needs nine masks at each level: Metal1 to Metal5 and Via1 to Via4. Every base
+layer, TopVia1 and TopMetal1 equal release 1.2's (``make metal-gds-layers``, and the
+``dbf_partition_layers.txt`` and ``dbf_top_layers.txt`` tables of the hand-off). The mean
+``clk`` register latency moved by +3.3 ps at slow and +1.1 ps at fast against release 1.0.
+
+The new paths meet timing with spares and wire alone, with at least 3.12 ns of setup
+slack at slow and 0.39 ns of hold slack at fast on the sign-off parasitics (``make
+metal-paths``). Group 20 stands about 900 um from the telemetry registers, so its gates
+drive long wires. The slowest edge, at ``u_element_out.tlm_peak[2]_reg/D``, takes 2.466 ns
+at slow against the library's limit of 2.507 ns. A later change on these nets should not
+add load to them.
 
 Not run or not checked
 ----------------------
@@ -538,6 +595,16 @@ Not run or not checked
   crossing (run p19), and the two mute flops' scan links cross the partition (731 and
   1,855 um, buffered). The bench places mute writes at one fixed offset between the two
   clocks.
+- In release 1.3 the gated telemetry registers take rising edges of up to 2.466 ns at
+  slow, against the library's 2.507 ns (run p30, ``tlm_peak[2]_reg/D``), since group 20's
+  NOR-type spares drive about 900 um of wire. The pulses of a mute write at the edge of a
+  telemetry load are placed by the bench at one fixed offset between the clocks, as for
+  release 1.1.
+- The flop rule of the spare spread is not met: 11 of the partition's 31 unused group
+  flops lie beyond 100 um of an ungated ``clk`` leaf with room, and 1 beyond 100 um of a
+  reset buffer with a free load; at the top 33 of 58 lie beyond both. A metal change can
+  clock such a flop through its group's ``buf_4`` from the tree buffer that the spare
+  table names.
 - Only two modes are timed: ``func`` with ``scan_mode`` low, and ``shift`` at 40 ns.
   Capture at the functional clock with ``scan_mode`` high is not timed.
 - No test patterns or fault coverage are produced. The scan chains are checked by
