@@ -29,6 +29,21 @@ dbf_partition_eco,setup_slack_ns,0.272267
 dbf_partition_eco,synth_cells,36898
 dbf_partition_eco,timed_endpoints,25285
 dbf_partition_eco,wire_length_um,1.59694e+06
+dbf_partition_metal,bench_element_msps,68.503
+dbf_partition_metal,bench_latency_cycles,286
+dbf_partition_metal,cell_area_um2,568540
+dbf_partition_metal,core_area_um2,1.61199e+06
+dbf_partition_metal,die_area_um2,1.66396e+06
+dbf_partition_metal,excepted_endpoints,9729
+dbf_partition_metal,exceptions,10
+dbf_partition_metal,hold_slack_ns,0.098395
+dbf_partition_metal,max_delays_ns,59.78
+dbf_partition_metal,period_ns,7.299
+dbf_partition_metal,power_mw,53.2176
+dbf_partition_metal,setup_slack_ns,0.264412
+dbf_partition_metal,synth_cells,36920
+dbf_partition_metal,timed_endpoints,25285
+dbf_partition_metal,wire_length_um,1.61217e+06
 dbf_partition_spare,bench_element_msps,68.503
 dbf_partition_spare,bench_latency_cycles,286
 dbf_partition_spare,cell_area_um2,568540
@@ -74,6 +89,21 @@ dbf_top_eco,setup_slack_ns,0.162884
 dbf_top_eco,synth_cells,24610
 dbf_top_eco,timed_endpoints,24675
 dbf_top_eco,wire_length_um,1.93016e+06
+dbf_top_metal,bench_element_msps,68.503
+dbf_top_metal,bench_latency_cycles,286
+dbf_top_metal,cell_area_um2,483167
+dbf_top_metal,core_area_um2,1.06464e+07
+dbf_top_metal,die_area_um2,1.07386e+07
+dbf_top_metal,excepted_endpoints,7290
+dbf_top_metal,exceptions,11
+dbf_top_metal,hold_slack_ns,0.023884
+dbf_top_metal,max_delays_ns,59.78
+dbf_top_metal,period_ns,7.299
+dbf_top_metal,power_mw,242.493
+dbf_top_metal,setup_slack_ns,0.162875
+dbf_top_metal,synth_cells,24610
+dbf_top_metal,timed_endpoints,24675
+dbf_top_metal,wire_length_um,1.9358e+06
 dbf_top_spare,bench_element_msps,68.503
 dbf_top_spare,bench_latency_cycles,286
 dbf_top_spare,cell_area_um2,483167
