@@ -280,7 +280,7 @@ the RTL of the commit that the README names. Runs marked planned have not been m
        check of the spliced database decides each trial.
      - ``metal/choose.py`` in p30 (seven spares refused, 0 connected pins covered); the
        database check of p30's trial and recorded routes (0 violations), frozen and start
-       wiring results of p31 (below)
+       wiring results of p31
    * - M2
      - The change uses up two groups, and a lost cover would show under the old pending
        row of the flop rule.

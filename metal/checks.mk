@@ -225,14 +225,12 @@ own-checks-metal-bad: metal-start-wiring-bad metal-gds-layers-bad metal-latency-
 	$(MAKE) --no-print-directory scan-structure-bad scan-shift-bad BUILD=$(METAL)
 
 # Hand-off views of release 1.3
-# Until release the GDS headers take the date of the checked-out commit and the budgets the
-# notes in the working tree. At release, HANDOFF_DATE_1.3 is pinned to the date of the last
-# commit under the design, its flow and the change, and HANDOFF_NOTES_1.3 to the commit whose
-# notes the hand-off read, as for release 1.2. The spare tables name the nets of each used
-# spare, the partition's agrees with the change's list of used spares, and each level's GDS
-# is compared with release 1.2's layer by layer.
-HANDOFF_DATE_1.3 ?= $(shell git log -1 --format=%ct)
-HANDOFF_NOTES_1.3 ?=
+# The GDS and parasitics headers keep the date of e65f8a1, the release commit, at which run
+# h05 was built, and the budgets come from that commit's notes, which h05 read. The spare
+# tables name the nets of each used spare, the partition's agrees with the change's list of
+# used spares, and each level's GDS is compared with release 1.2's layer by layer.
+HANDOFF_DATE_1.3 := 1798223561
+HANDOFF_NOTES_1.3 := e65f8a1
 HANDOFF_BUDGETS_1.3 := $(METAL)/handoff_budgets_1.3.rst
 $(HANDOFF_BUDGETS_1.3): FORCE
 	@mkdir -p $(@D)

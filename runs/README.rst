@@ -739,6 +739,116 @@ the router's count, since the kit's DRC deck has not run yet.
      - 0
      - 483,170
      - p26_release_1_2.rst
+   * - p29
+     - tree
+     - partition
+     - metal-only stage, obstructions from the scratch router's count: 4 violations in round 3, stopped in round 4
+     - -
+     - -
+     - -
+     - -
+     - 4
+     - -
+     - p29_metal_change.rst
+   * - p30
+     - tree
+     - partition
+     - metal-only stage: clean in two trial rounds, 33 nets; sign-off fails only record (no csv row)
+     - +0.264
+     - 0.000
+     - +0.308 / +0.098
+     - -
+     - 0
+     - 568,540
+     - p29_metal_change.rst
+   * - t22
+     - tree
+     - top
+     - top written by read_db/write_db: frozen refuses a start equal to the final database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - p29_metal_change.rst
+   * - t23
+     - da99640
+     - top
+     - top from release 1.2's DEF: frozen passes; levels reads p30's FAIL, record fails
+     - +0.163
+     - 0.000
+     - +0.154 / +0.024
+     - -
+     - 0
+     - 483,170
+     - p29_metal_change.rst
+   * - p31
+     - b76a84b
+     - partition
+     - fresh-clone make signoff, --record: SIGNOFF PASS, frozen 0/0/0/0, 33 rerouted
+     - +0.264
+     - 0.000
+     - +0.308 / +0.098
+     - -
+     - 0
+     - 568,540
+     - p31_release_1_3.rst
+   * - t24
+     - b76a84b
+     - top
+     - fresh-clone make signoff, --record: SIGNOFF PASS, frozen all 0
+     - +0.163
+     - 0.000
+     - +0.154 / +0.024
+     - -
+     - 0
+     - 483,170
+     - p31_release_1_3.rst
+   * - f12
+     - b76a84b
+     - flat
+     - flat timing on the release 1.3 databases: every budget met
+     - +0.163
+     - 0.000
+     - +0.154 / +0.024
+     - -
+     - -
+     - -
+     - p31_release_1_3.rst
+   * - h05
+     - e65f8a1
+     - both
+     - make handoff-metal: 51 of 51 steps, 53 files, built twice byte for byte
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - p31_release_1_3.rst
+   * - p32
+     - e65f8a1
+     - partition
+     - signoff run --release: SIGNOFF PASS
+     - +0.264
+     - 0.000
+     - +0.308 / +0.098
+     - -
+     - 0
+     - 568,540
+     - p31_release_1_3.rst
+   * - t25
+     - e65f8a1
+     - top
+     - signoff run --release, after p32: SIGNOFF PASS
+     - +0.163
+     - 0.000
+     - +0.154 / +0.024
+     - -
+     - 0
+     - 483,170
+     - p31_release_1_3.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.

@@ -44,6 +44,12 @@ step bench-partition-eco signoff run signoff/dbf_partition_eco.toml --only lock,
 step spare-configs signoff run signoff/dbf_partition_spare.toml --only lock,design --out build/signoff_ci_partition_spare
 step spare-configs-top signoff run signoff/dbf_top_spare.toml --only lock,design --out build/signoff_ci_top_spare
 
+# Release 1.3: the telemetry RTL and bench on the partition, and the top's configuration
+step metal-source make metal-source
+step bench-partition-metal signoff run signoff/dbf_partition_metal.toml --only lock,design,bench,coverage \
+  --out build/signoff_ci_partition_metal
+step metal-configs-top signoff run signoff/dbf_top_metal.toml --only lock,design --out build/signoff_ci_top_metal
+
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
 fi

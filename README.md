@@ -9,8 +9,9 @@ the dwell sequencer, the head of the register ring and the telemetry counters, a
 broadcasts the beams to four instances of the hardened partition `dbf_partition`, each of
 which serves two elements with four SRAMs. Release 1.1 adds a mute for each element
 (register 0x0204 of each partition), made as an engineering change on release 1.0's
-routed databases, and release 1.2 adds groups of spare cells to both levels of release
-1.1 for later metal-only fixes.
+routed databases, release 1.2 adds groups of spare cells to both levels of release 1.1
+for later metal-only fixes, and release 1.3 uses 15 of those spares, in the metal layers
+alone, to hold a muted element's telemetry low.
 
 ![Top level after routing, run t12](doc/images/top_routed.png)
 
@@ -18,18 +19,18 @@ The top level after routing (run t12): the top logic in the north-west and east 
 lower strips, the four partition strips, the 160 um west channel, and the keep-out for the
 clock synthesizer in the south-east corner.
 
-**Status: release 1.2, both levels SIGNOFF PASS, one own check open.** A fresh clone with
-build/ empty built releases 1.0 and 1.1, and at c1359d4 `make signoff` found both byte for
-byte equal to their release builds, added the spare groups to both levels of release 1.1,
-and gave `SIGNOFF PASS` for
-`dbf_partition_spare` (run p26) and `dbf_top_spare` (run t19), and `signoff run --release`
-passed at both levels (runs p27 and t21). Every own check passed on
-the release 1.2 databases, flat timing included (run f11), except the spread check's flop
-rule at both levels, which is listed in `signoff/pending` with its figures: many group
-flops lie more than 100 um from a `clk` leaf with room or a reset buffer with a free load.
-Release 1.2 is therefore not signed off in full; releases 1.0 and 1.1 are. See Release
-1.2. The RTL of release 1.0 is frozen at 95c5603 and held by the lock; the mute's RTL and
-bench changes are the patches in `eco/`, and the spares are a layout change only.
+**Status: release 1.3, both levels SIGNOFF PASS, the spread's flop rule open.** A fresh
+clone with build/ empty built releases 1.0 to 1.2, and at b76a84b `make signoff` found all
+three byte for byte equal to their release builds, made the telemetry change in metal only
+on release 1.2's partition, and gave `SIGNOFF PASS` for `dbf_partition_metal` (run p31)
+and `dbf_top_metal` (run t24). `signoff run --release` passed at both levels at e65f8a1
+(runs p32 and t25). Every own check passed on the release 1.3 databases, flat timing
+included (run f12), except the flop rule of the spare spread at both levels, which is
+listed in `signoff/pending` with its figures. Releases 1.2 and 1.3 are therefore not
+signed off in full; releases 1.0 and 1.1 are. See Release 1.3. The RTL of release 1.0 is
+frozen at 95c5603 and held by the lock; the RTL and bench changes of releases 1.1 and 1.3
+are the patches in `eco/`, and releases 1.2 and 1.3 change the layout only where the
+patches require it.
 
 ## Targets and results
 
@@ -89,6 +90,38 @@ at slow_1p08V_125C and fast_1p32V_m40C, 5% OCV and the specified uncertainty.
 | Deliverable: repository, docs, runs, Makefile with hand-off views | done | this repository |
 
 ## Closed and open
+
+Closed in release 1.3:
+
+- the telemetry of a muted element held low, specified, modelled and tested (runs
+  tlm_workload and tlm_ring, coverage 100/100, 44 of 44 mutants killed), and release 1.1's
+  bench on the new RTL failing only where a muted element's telemetry is counted;
+- the change in metal only on release 1.2's partition (`metal/`): two groups that keep
+  every cell covered, every connected pin clear of held Metal2, trial routes judged by the
+  router's check and the antenna check of the spliced database, the list of changed nets
+  written from the connectivity, and a recorded route (runs p30, p31);
+- frozen checks with base layers at both levels, the start wiring allowing exactly the
+  change's 33 nets, a layer-by-layer GDS comparison (nine masks, no base layer), and the
+  spread's cover under a key of its own;
+- releases 1.0 to 1.2 rebuilt byte for byte before release 1.3, release 1.2 with its own
+  list of sums; the cause of release 1.2's failed run t20, which ran in the wrong checkout
+  (record p26).
+
+Open in release 1.3 (listed in `signoff/pending`, or weaknesses):
+
+- the spread's flop rule: 11 of the partition's 31 unused group flops lie more than 100 um
+  from an ungated `clk` leaf with room, and 1 from a reset buffer with a free load; at the
+  top 33 of 58 lie beyond both, as in release 1.2;
+- group 20 stands about 900 um from the telemetry registers, so the gated registers take
+  rising edges of up to 2.466 ns at slow against the library's 2.507 ns;
+- the plan asked for two groups and the change uses two, but the second takes its mute bit
+  through the first's `buf_4`, since the mute registers stand 1.1 mm from the telemetry
+  registers and a register drives at most 0.3 pF;
+- the scratch router's own count of spacing errors against held wiring is not trusted
+  (run p29); the check of the spliced database decides, and one obstruction was needed;
+- `u_ring_node.address_hold[2]_reg/Q` drives nine loads against the fanout limit of eight
+  in releases 1.1 to 1.3, which OpenSTA's check reports and sign-off's electrical check
+  does not; it is not on a changed net.
 
 Closed in release 1.2:
 
@@ -174,6 +207,76 @@ Open (weaknesses, none a sign-off miss):
   alignment (records t05 and t10);
 - the bench gaps listed in `tb/README.rst`, and the items under Not run or not checked in
   the integration notes.
+
+## Release 1.3
+
+Release 1.3 holds a muted element's telemetry low: while bit j of register 0x0204 of a
+partition is set, the four `tlm_peak` and `tlm_drop` bits of its element 2k + j stay low
+(interface, Telemetry of a muted element). The RTL change (`eco/telemetry.patch`) gates
+the data side of the eight telemetry registers in `dbf_element_out`, and the layout makes it
+with release 1.2's spares in the metal layers alone, with no cell added, removed, moved or
+resized (plan, Release 1.3; integration notes, The telemetry change of release 1.3).
+
+- **Release commit:** e65f8a1. The fresh clone of record p31 built releases 1.0 to 1.2 at
+  1d33aee, and at b76a84b `make signoff` checked them (`RELEASE 1.0`, `1.1` and `1.2 CHECK
+  PASS`, the last with the 25 files of p26 and t19 in `spare/release_1.2.sha256`), made
+  release 1.3 and judged it. Records `runs/p31_release_1_3.rst` (release) and
+  `runs/p29_metal_change.rst` (development runs p29, p30, t22 and t23).
+- **Runs:** partition p31 and top t24 (`SIGNOFF PASS`), flat timing f12, hand-off h05,
+  release runs p32 and t25 (`SIGNOFF PASS` with `--release`, the partition's run first,
+  both in the clone).
+- **Spares used:** 15, in groups 20 (`mux`, `nor0`, `nor1`, `a21oi`, `inv0`, `inv1`,
+  `nand0`, and `buf` to repeat `mute[1]`) and 1 (`mux`, `nor0`, `nor1`, `a21oi`, `inv1`,
+  `nand0`, `nand1`). No diode was needed. Groups 0 and 16, nearer the telemetry registers,
+  are the only cover of 199 and 130 cells, and groups 18 and 3 have inverter outputs under
+  held Metal2.
+- **Masks:** Metal1 to Metal5 and Via1 to Via4 at both levels. Every base layer, TopVia1
+  and TopMetal1 equal release 1.2's (`make metal-gds-layers`).
+- **After the release commit:** the hand-off's date and budget notes are pinned at
+  e65f8a1; the later commits change records, documents and CI only.
+- **Open:** the spread's flop rule at both levels (`metal-spares-flops-partition`,
+  `metal-spares-flops-top` in `signoff/pending`); the cover passes on its own key.
+
+| Frozen check against release 1.2 | Partition (p31 against p26) | Top (t24 against t19) |
+|---|---|---|
+| cells_added, cells_removed, cells_moved, cells_resized | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| nets_rerouted (bound) | 33 (33, the change's list) | 0 (0) |
+| Kept with no change | ports, pins, pin order, outline, placement, clock tree, base layers, TopVia1, TopMetal1 | netlist, placement, clock tree, base layers, ports, pins, pin order, outline |
+
+| Figure | Release 1.2 (p26, t19, f11) | Release 1.3 (p31, t24, f12) |
+|---|---|---|
+| Partition setup, hold slow / fast | +0.272, +0.308 / +0.098 ns | +0.264, +0.308 / +0.098 ns |
+| New paths: setup at slow, hold at fast (`make metal-paths`) | - | +3.122, +0.393 ns |
+| Slowest edge at a gated register's D, slow (limit 2.507 ns) | - | 2.466 ns |
+| Partition clk mean register latency, slow / fast, against release 1.0 | +3.0 / +1.0 ps | +3.3 / +1.1 ps (limit 5 ps) |
+| Top setup, hold slow / fast | +0.163, +0.154 / +0.024 ns | +0.163, +0.154 / +0.024 ns |
+| Flat `tlm_*` min (budget -0.2 ns), `beam_*` min (budget 0.0 ns) | -0.170, 0.043 ns | -0.170, 0.043 ns |
+| Farthest logic cell from a complete unused group, partition (limit 250 um) | 240.6 um | 246.9 um |
+| Static IR drop, partition and top | 0.087%, 0.126% | 0.087%, 0.126% |
+| Power, workload | 53.2 mW a partition, 242.4 mW in all | 53.2 mW a partition, 242.5 mW in all |
+
+![Changed area of the partition, run p30](runs/images/p30_partition_change.png)
+
+The west third of the partition in run p30, equal to p31: the 33 changed nets in green,
+groups 20 and 1 in yellow, the telemetry registers at the west edge in magenta and the
+mute registers in cyan.
+
+- **Function and bench:** the rule, its timing and its two effects are in the interface
+  document, with a collision row for a mute write at a telemetry load. The bench runs
+  tlm_workload and tlm_ring check it against the model, with mute writes pinned at, one
+  cycle before and one cycle after the edge that loads a telemetry pulse; coverage of
+  the partition is 100/100. `make metal-mutants` kills all 44 mutants of the new lines,
+  and release 1.1's bench on the release 1.3 RTL fails only mute_workload and mute_ring,
+  on the counters of muted elements (`make metal-bench-1.1`).
+- **Hand-off folder** (`make handoff-metal`, build/metal/handoff): release 1.2's files for
+  the release 1.3 databases, with a layer table per level and the used spares marked in
+  the partition's spare table with their nets, 53 files. Every one of its 51 steps passed,
+  and a second build was equal file for file (run h05).
+- **Earlier hand-offs:** rebuilt from their own release builds with today's rules, h02, h03
+  and h04 are byte for byte equal to their lists (`eco/handoff_1.0.sha256`,
+  `eco/handoff_1.1.sha256`, `spare/handoff_1.2.sha256`). Rebuilt from another build they
+  differ only in extraction dates and flat run times (`make
+  handoff-releases-compare-timestamps`).
 
 ## Release 1.2
 
@@ -318,7 +421,9 @@ At 1bf5926 it gave 12 passed, 0 failed from a clean clone with an empty HOME at 
 threads, in 733 s (at c1359d4, the same in 788 s). It runs the reference model's tests, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels of release 1.0 and on the patched
 partition of release 1.1 (after `make eco-source`), `signoff run --only lock,design` on
-both release 1.2 configurations, the partition flow through global
+both release 1.2 configurations, `signoff run --only lock,design,bench,coverage` on the
+release 1.3 partition (after `make metal-source`) and `--only lock,design` on its top, the
+partition flow through global
 placement with its constraint, macro, supply and floorplan checks, the floorplan check on
 a deliberately bad input (which must fail), `signoff run --early` on both levels, and a
 short four-state simulation in Icarus in which no control output may be unknown after
@@ -333,25 +438,38 @@ eco-partition eco-top`), and compares 22 of its files with runs p19 and t15 (`ma
 release-1.1-check`, `eco/release_1.1.sha256`; a parasitics file is compared without its
 date line). Release 1.2 adds the spare groups to release 1.1's databases (`make
 spare-partition`, `make spare-top`, build/spare), runs `signoff run --record` on both
-levels, and then the own checks on the release 1.2 databases (`make own-checks-spare`).
-For release 1.2 (runs p26, t19 and f11) a fresh clone built releases 1.0 and 1.1 from an
-empty build/ in 74 minutes at six threads, and `make signoff` then took 38.5 minutes at
-eight threads.
-Commit `runs/signoff.csv` after it. `make handoff-spare` then builds the checked hand-off
-views of release 1.2 into build/spare/handoff; with `HANDOFF_REPEAT=FOLDER` it builds
-them a second time and compares the two.
+levels, and compares 25 of its files with runs p26 and t19 (`make release-1.2-check`,
+`spare/release_1.2.sha256`). Release 1.3 applies `eco/telemetry.patch` after release
+1.1's patches (`make metal-source`, build/metal/src), makes the metal-only change on
+release 1.2's final partition (`make metal-partition`, `metal/stage.sh`), writes the top
+again (`make metal-top`), runs `signoff run --record` on both levels, and then the own
+checks on the release 1.3 databases (`make own-checks-metal`). For release 1.3 (runs
+p31, t24 and f12) a fresh clone built releases 1.0 to 1.2 from an empty build/ in 79
+minutes at six threads, and `make signoff` then took 28 minutes at eight threads.
+Commit `runs/signoff.csv` after it. `make handoff-metal` then builds the checked hand-off
+views of release 1.3 into build/metal/handoff; with `HANDOFF_REPEAT=FOLDER` it builds
+them a second time and compares the two. Run the release runs from the release checkout,
+one after the other, the partition's first.
 
 To rebuild release 1.0 alone, run `make release-1.0`: both levels to GDS and views,
 compared byte for byte with runs p15 and t12. `make signoff-1.0` signs release 1.0 off as
 at its release, and `make handoff` builds its hand-off views. `make release-1.1`,
-`make signoff-1.1` and `make handoff-eco` do the same for release 1.1. Each release's
-hand-off keeps the GDS date and budget notes it was built with, so that h02 and h03 are
-rebuilt byte for byte.
+`make signoff-1.1` and `make handoff-eco` do the same for release 1.1, and `make
+release-1.2`, `make signoff-1.2` and `make handoff-spare` for release 1.2. Each release's
+hand-off keeps the GDS date and budget notes it was built with. `make
+handoff-releases-check` rebuilds the hand-offs of releases 1.0 to 1.2 and compares each
+with its list of sums; they are equal byte for byte when built from their own release
+builds.
 The own checks are:
 
 | Target | Checks |
 |---|---|
-| `make own-checks`, `make own-checks-eco`, `make own-checks-spare` | all below, one PASS or FAIL line each, on release 1.0's databases, on release 1.1's with the patched RTL, or on release 1.2's |
+| `make own-checks`, `make own-checks-eco`, `make own-checks-spare`, `make own-checks-metal` | all below, one PASS or FAIL line each, on release 1.0's databases, on release 1.1's with the patched RTL, on release 1.2's, or on release 1.3's with its RTL |
+| `make metal-start-wiring` | every net's wiring in release 1.3's DEF equal to release 1.2's but the change's listed nets, at both levels |
+| `make metal-gds-layers` | release 1.3's GDS against release 1.2's, layer by layer at both levels: the differing layers are the masks, and no base layer may differ (`scripts/compare_gds_layers.py`) |
+| `make metal-spares-cover-partition`, `-top`, `make metal-spares-flops-partition`, `-top` | the spread check over the unused spares of release 1.3, its cell cover and its flop rule under separate keys |
+| `make metal-latency-check`, `make metal-paths` | release 1.3's partition latency within 5 ps of release 1.0's; the worst paths and D-pin slews of the gated telemetry registers |
+| `make metal-mutants`, `make metal-bench-1.1` | each of 44 mutants of the telemetry gating fails a bench run; release 1.1's bench on the release 1.3 RTL fails only mute_workload and mute_ring, on counter reads |
 | `make spares-spread-partition`, `make spares-spread-top` | every logic cell within 250 um (partition) or 300 um (top) of a complete group of unused spares, every group within a 20 um square, each group's flop within 100 um of a free `clk` leaf and a free reset buffer (`scripts/check_spares.tcl`) |
 | `make spare-start-wiring` | every start net's wiring in release 1.2's DEF equal to release 1.1's, at both levels |
 | `make spare-latency-check` | release 1.2's partition latency within 5 ps of release 1.0's |
@@ -365,7 +483,7 @@ The own checks are:
 | `scripts/check_ir_levels.py` | each rail's drop summed over both levels, at most 3% |
 | `scripts/check_sram_resets.py` | no register in front of an SRAM address, data or mask pin has a reset |
 | `make fourstate` | no control output unknown after reset |
-| `make own-checks-bad`, `make own-checks-eco-bad`, `make own-checks-spare-bad`, `make scan-shift-bad`, `make flat-timing-bad`, `make bench-bad`, `make handoff-bad`, `make eco-mutants-bad`, `make eco-bench-1.0-bad` | each check on a bad input, which must fail |
+| `make own-checks-bad`, `make own-checks-eco-bad`, `make own-checks-spare-bad`, `make own-checks-metal-bad`, `make metal-mutants-bad`, `make metal-bench-1.1-bad`, `make scan-shift-bad`, `make flat-timing-bad`, `make bench-bad`, `make handoff-bad`, `make eco-mutants-bad`, `make eco-bench-1.0-bad` | each check on a bad input, which must fail |
 | `make ring-taken-proof` | the ring node's frame flag survivor, proved harmless under the specified answer time |
 
 `make help` lists the flow targets. Each stage reruns when the content of its inputs
@@ -376,6 +494,7 @@ changes.
 | `rtl/` | SystemVerilog, one module per file (release 1.0, frozen) |
 | `eco/` | release 1.1: the RTL and bench patches, the ECO stages, their make rules and design files |
 | `spare/` | release 1.2: the spare stage, its shared definitions, make rules and own checks |
+| `metal/` | release 1.3: the metal-only stage, the top's stage rules, own checks, bench targets and design files |
 | `tb/`, `tests/` | testbenches, stimulus programs and expected outputs with their generator, scan, latency and four-state benches, bad inputs for the own checks |
 | `model/` | bit-exact reference model and its tests |
 | `sdc/` | constraints by level and mode |
