@@ -153,7 +153,9 @@ used spares with their nets, for example:
     spare_20_buf    used  A=eco_mute_net_13 X=telemetry_mute1_repeated
 
 The hand-off's date and budget notes are now pinned at e65f8a1, whose commit time h05
-used, and its ``SHA256SUMS`` is kept in ``metal/handoff_1.3.sha256``. In the working build,
+used, and its ``SHA256SUMS`` is kept in ``metal/handoff_1.3.sha256``. Built again in the
+clone at 0b9b3dc with the pinned values, the folder equals h05 in all 53 files
+(``HANDOFF COMPARE PASS``). In the working build,
 the hand-offs of releases 1.0 to 1.2 were rebuilt from their own release builds and equal
 h02, h03 and h04 in all 49, 49 and 51 files (``make handoff-releases-compare``). Rebuilt
 from the working build's own extraction and flat runs, h03 is equal too. h02 differs in the

@@ -417,8 +417,8 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-At 1bf5926 it gave 12 passed, 0 failed from a clean clone with an empty HOME at two
-threads, in 733 s (at c1359d4, the same in 788 s). It runs the reference model's tests, `signoff run --only
+At 0b9b3dc it gave 15 passed, 0 failed from a clean clone with an empty HOME at two
+threads, in 641 s (at 1bf5926, release 1.2's 12 steps passed in 733 s). It runs the reference model's tests, `signoff run --only
 lock,design,bench,mutants,coverage` at both levels of release 1.0 and on the patched
 partition of release 1.1 (after `make eco-source`), `signoff run --only lock,design` on
 both release 1.2 configurations, `signoff run --only lock,design,bench,coverage` on the
