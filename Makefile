@@ -547,3 +547,4 @@ include eco/eco.mk
 include spare/spare.mk
 include spare/releases.mk
 include metal/metal.mk
+include v2/v2.mk

@@ -598,3 +598,130 @@ for the record and extracted. The fill, GDS, views and latency files follow as i
 
 The top's own layout does not change. Release 1.2's final top is written again as a new
 database by ``metal/top.tcl`` and streamed with the release 1.3 partition's GDS.
+
+Release 2.0
+-----------
+
+Release 2.0 is a new base at both levels, built from the RTL through the whole flow. Its
+RTL is release 1.3's with clock gates on register groups that change on few cycles
+(``v2/power.patch``, applied after release 1.3's patches). The target is sign-off's
+``power_mw`` of the whole design at the workload run, at most 218.2 mW, which is 10% below
+release 1.3's 242.49 mW (run t24). Function, latency, throughput and every budget stay as
+in release 1.3.
+
+Power of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/power_split.tcl`` and ``scripts/power_breakdown.py`` break sign-off's power down
+from its own runs p31 and t24, with the workload's activity. A register's clock-pin share
+is its internal power with every other pin held still. The top's figure holds each
+partition instance at the partition's own 53.22 mW.
+
+==================  ==============  ==============
+Class               Partition (mW)  Top's own (mW)
+==================  ==============  ==============
+clock network       28.56           27.80
+registers           2.07            0.63
+combinational       6.24            1.18
+SRAM macros         16.33           0
+leakage             0.01            0.01
+total               53.22           29.62
+==================  ==============  ==============
+
+The whole design is 4 x 53.22 + 29.62 = 242.49 mW. The clock network is over half of each
+level, and most of it is the clock pins of registers whose value seldom changes. The two
+delay SRAMs take 8.16 mW each, since each is written and read every cycle.
+
+=====================================  ===========  =========  ==============  ==================
+Register group                         Bits         Changes a  Clock network   Kept as
+                                                    cycle      (mW)
+=====================================  ===========  =========  ==============  ==================
+each generator, iterations 1 and 2     268 + 268    see below  2.36 + 2.32     measure 1
+held copies and pulse write data       448 + 64     0.0004     about 4.9       measure 2
+valid delay, iterations 1 and 2        135 + 135    0.0001     about 2.3       measure 3
+ring node read hold (partition)        64           0          about 0.6       not kept
+telemetry counters (top)               816          0.00002    9.08            measure 4
+=====================================  ===========  =========  ==============  ==================
+
+The clock network of a group counts its registers' clock pins and the tree cells that clock
+mostly its registers. Each generator of the workload holds a pulse in 12.2% (iteration 1)
+and 13.0% (iteration 2) of the cycles. ``u_pulses`` takes 0.010 mW, because it has been
+enabled only for the generators' fetches, the reloads and ring accesses since release 1.0,
+so the pulse SRAM's reads offer nothing to recover.
+
+Power measures
+~~~~~~~~~~~~~~
+
+Each kept measure is a clock gate (``clock_gate``, the kit's ``sg13g2_slgcp_1``) ahead of a
+register group, opened by the group's own enable and by ``scan_en``. Port registers and the
+flops that capture SRAM outputs stay ungated. The expected savings are the groups' clock
+network shares times the fraction of cycles that the gate is closed.
+
+==  ===========================================  ============================  ===============
+#   Measure                                      Gate opens                    Expected saving
+==  ===========================================  ============================  ===============
+1   every register of each generator             allocation to 2 cycles after  4.0 mW a
+                                                 the last tap                  partition
+2   each iteration's held copies, and the pulse  update of that iteration's    4.9 mW a
+    SRAM's write data                            copies, a ring write          partition
+3   each iteration's valid delay                 a stage differs from the      2.2 mW a
+                                                 input valid                   partition
+4   each telemetry counter (top)                 its event or its clear        8.9 mW
+==  ===========================================  ============================  ===============
+
+Together they are expected to save 4 x 11.1 + 8.9 = 53 mW, to about 189 mW. The plan's
+other candidates are not taken:
+
+* Pulse SRAM enables. ``u_pulses`` is already enabled only as the enable rules below state.
+* Balancing pads at the top. The 401 tree pads and 31 alignment pads on ``clk`` take
+  1.74 mW, 0.7% of the total, and replacing them changes the tree that the flat margins of
+  27 to 43 ps rest on.
+* Downsizing. Combinational logic is 6.24 mW a partition and 1.18 mW at the top. Downsizing
+  after routing saves a few percent of that, about 1 mW in all, at the cost of margin.
+* The ring node's read hold. Its gate needs a test enable in ``ring_node``, which both
+  levels share, for about 0.6 mW a partition.
+
+The datapath registers (beamformer, detector, delay line data) change on 5 to 10% of the
+cycles at the workload, since gaps travel as zeros. Gating them by the valids would change
+what gaps carry through the iterations, so it is left for a later release.
+
+Enable rules
+~~~~~~~~~~~~
+
+A gate that stays open gives release 1.3's function with more power, so each gate has a
+rule, stated at the clock gate's output. Every rule holds while ``scan_en`` is low and the
+level's core reset is released. With ``scan_en`` high every gate is open, and during reset
+every gate with a reset register behind it is open, so that its registers clear when the
+reset shows no falling edge in simulation.
+
+============================================  ==============================================
+Gate                                          Passes a rising edge at the end of cycle c only if
+============================================  ==============================================
+``u_clock_gate`` of each generator            the generator was allocated (``start`` high) in
+                                              one of cycles c - 257 to c
+``u_held1_gate`` (``u_held2_gate``) of        ``u_pulses`` was enabled in cycle c - 2 to read
+``u_pulse_store``                             or write one of the five held words (0, 1, 16,
+                                              17 and 18) of iteration 1's (2's) shape
+``u_wdata_gate`` of ``u_pulse_store``         ``u_pulses`` is written in cycle c + 1
+``u_valid_gate`` of each delay line           a bit of ``valid_delay`` differs from the
+                                              iteration's input valid in cycle c
+``g_counter[k].u_clock_gate`` of              counter k has its event or is cleared in cycle c
+``u_telemetry`` (top)
+============================================  ==============================================
+
+A generator allocated in cycle a holds its pulse in cycles a + 1 to a + 255 (phases 0 to
+254) and flushes its tap and product registers in the two cycles after it, so its gate
+passes the edges that end cycles a to a + 257 and no other. Conversely, each gate passes
+every edge on which a register behind it would change, which the locked runs show, since a
+missed edge changes the outputs.
+
+``u_pulses`` is enabled (its wrapper's ``enable`` high in cycle c) only if cycle c - 1 is
+one of these:
+
+* the slot of a generator that holds a pulse and has a fetch granted in it,
+* a free slot (see Pulse SRAM schedule) in which a ring access to a pulse word is taken,
+* a free slot in which a reload step of a held word is taken, after ``rst_n`` or after a
+  write to a pulse shape register.
+
+So ``u_pulses`` is never enabled for the slot of an idle generator. The reload still takes
+five free slots for each iteration, and a ring access still waits at most one frame.
