@@ -16,8 +16,10 @@ help:
 	@echo "make finish-partition the partition's fill, final database and GDS"
 	@echo "make views-partition the partition's abstract and timing models for the top"
 	@echo "make finish-top      the top level through routing to its GDS"
-	@echo "make signoff         releases 1.0 to 1.2 rebuilt and compared, release 1.3's metal-only change"
-	@echo "                     at both levels, the sign-off command on each and the own checks"
+	@echo "make signoff         release 2.0 built from its RTL at both levels, the sign-off command on each"
+	@echo "                     and the own checks"
+	@echo "make releases        releases 1.0 to 1.3 rebuilt in turn and compared with their release builds"
+	@echo "make signoff-1.3     release 1.3's own sign-off, as at its release"
 	@echo "make signoff-1.2     release 1.2's own sign-off, as at its release"
 	@echo "make handoff         the checked hand-off views for chip integration (after make signoff)"
 	@echo "make eco-source      the RTL and benches with the patches of eco/ applied, in build/eco/src"
@@ -35,8 +37,8 @@ help:
 ci:
 	scripts/ci.sh
 
-# Releases 1.0 to 1.2 rebuilt and held to their release builds, then release 1.3 at both
-# levels, the sign-off command on each, and the project's own checks on its databases
+# Release 2.0 at both levels from its RTL, the sign-off command on each, and the project's
+# own checks on its databases
 .PHONY: signoff
 signoff:
 	FLOW_THREADS=$(FLOW_THREADS) scripts/signoff.sh

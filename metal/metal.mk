@@ -126,3 +126,72 @@ metal-latency-check:
 	$(MAKE) --no-print-directory eco-latency-check LATENCY_CHANGED=$(METAL_PARTITION)
 
 include metal/tests.mk
+
+# Release 1.3 rebuilt
+# Its files must equal those of the fresh-clone build of runs p31 and t24
+# (metal/release_1.3.sha256): the change's and the final databases, the final DEF, netlist and
+# GDS of both levels, and the partition's abstract, timing models, latency files and
+# parasitics by corner. make release-1.3-sums wrote the list from that build.
+.PHONY: release-1.3-check release-1.3 release-1.3-sums release-1.3-check-bad releases
+RELEASE_1.3_SUMS := $(CURDIR)/metal/release_1.3.sha256
+release-1.3-check:
+	@$(call release_check,1.3,$(RELEASE_1.3_SUMS))
+	@echo "RELEASE 1.3 CHECK PASS"
+
+release-1.3: metal-partition metal-top
+	$(MAKE) --no-print-directory release-1.3-check
+
+RELEASE_1.3_FILES := $(addprefix metal/dbf_partition/,6_eco.odb 7_final.odb 7_final.v 7_final.def final.gds \
+  dbf_partition.lef dbf_partition_slow.lib dbf_partition_typ.lib dbf_partition_fast.lib \
+  dbf_partition_slow.latency dbf_partition_fast.latency 7_final.spef 7_final_slow.spef 7_final_typ.spef \
+  7_final_fast.spef) \
+  $(addprefix metal/dbf_top/,7_final.odb 7_final.v 7_final.def final.gds 7_final.spef)
+RELEASE_1.3_LIST ?= $(CURDIR)/build/release_1.3/release_1.3.sha256
+release-1.3-sums:
+	mkdir -p $(dir $(RELEASE_1.3_LIST))
+	cd $(BUILD) && for path in $(RELEASE_1.3_FILES); do \
+	  test -s $$path || { echo "no file $$path in $(BUILD)"; exit 1; }; \
+	  case $$path in \
+	    *.spef) echo "$$(sed '3{/^\*DATE /d}' $$path | sha256sum | cut -c1-64)  $$path" ;; \
+	    *) sha256sum $$path ;; \
+	  esac; \
+	done > $(RELEASE_1.3_LIST)
+	@echo "Listed $$(wc -l < $(RELEASE_1.3_LIST)) files of $(BUILD) in $(RELEASE_1.3_LIST)"
+
+# The check on a scratch folder that links every listed file of the build, with the
+# partition's slow timing model changed and the top's netlist missing
+RELEASE_1.3_BAD ?= $(BUILD)/release_1.3_bad
+release-1.3-check-bad:
+	rm -rf $(RELEASE_1.3_BAD)
+	mkdir -p $(RELEASE_1.3_BAD)/metal/dbf_partition $(RELEASE_1.3_BAD)/metal/dbf_top
+	for path in $$(awk '{ print $$2 }' $(RELEASE_1.3_SUMS)); do \
+	  ln -s $(abspath $(BUILD))/$$path $(RELEASE_1.3_BAD)/$$path || exit 1; \
+	done
+	rm $(RELEASE_1.3_BAD)/metal/dbf_partition/dbf_partition_slow.lib $(RELEASE_1.3_BAD)/metal/dbf_top/7_final.v
+	sed '0,/values("[-0-9.]*")/s//values("0.10000")/' $(BUILD)/metal/dbf_partition/dbf_partition_slow.lib \
+	  > $(RELEASE_1.3_BAD)/metal/dbf_partition/dbf_partition_slow.lib
+	! cmp -s $(BUILD)/metal/dbf_partition/dbf_partition_slow.lib $(RELEASE_1.3_BAD)/metal/dbf_partition/dbf_partition_slow.lib
+	$(MAKE) --no-print-directory release-1.3-check BUILD=$(RELEASE_1.3_BAD) > $(RELEASE_1.3_BAD)/check.log 2>&1 \
+	  && { echo "the changed files passed"; exit 1; }; grep FAILED $(RELEASE_1.3_BAD)/check.log
+	test "$$(grep -c 'FAILED' $(RELEASE_1.3_BAD)/check.log)" = 2
+	grep -qx "metal/dbf_partition/dbf_partition_slow.lib: FAILED" $(RELEASE_1.3_BAD)/check.log
+	grep -qx "metal/dbf_top/7_final.v: FAILED open or read" $(RELEASE_1.3_BAD)/check.log
+	@echo "RELEASE 1.3 BAD INPUT REJECTED"
+
+# Releases 1.0 to 1.3 rebuilt in turn, each compared with its release build
+releases:
+	$(MAKE) finish-partition views-partition finish-top
+	$(MAKE) --no-print-directory release-1.0-check
+	$(MAKE) eco-partition eco-top
+	$(MAKE) --no-print-directory release-1.1-check
+	$(MAKE) spare-partition spare-top
+	$(MAKE) --no-print-directory release-1.2-check
+	$(MAKE) metal-partition metal-top
+	$(MAKE) --no-print-directory release-1.3-check
+	@echo "RELEASES 1.0 TO 1.3 CHECK PASS"
+
+# Release 1.3's own sign-off: releases 1.0 to 1.2 built, release 1.3 judged and checked as
+# at its release
+.PHONY: signoff-1.3
+signoff-1.3:
+	FLOW_THREADS=$(FLOW_THREADS) scripts/signoff.sh 1.3

@@ -3,11 +3,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Release 1.3 by default. An earlier release judges that release itself, as at its release.
-release=${1:-1.3}
+# Release 2.0 by default. An earlier release judges that release itself, as at its release.
+release=${1:-2.0}
 case "$release" in
-    1.0|1.1|1.2|1.3) ;;
-    *) echo "signoff: no release $release, only 1.0, 1.1, 1.2 or 1.3"; exit 1 ;;
+    1.0|1.1|1.2|1.3|2.0) ;;
+    *) echo "signoff: no release $release, only 1.0, 1.1, 1.2, 1.3 or 2.0"; exit 1 ;;
 esac
 threads=${FLOW_THREADS:-8}
 results=()
@@ -157,7 +157,7 @@ elif [ "$release" = 1.2 ]; then
     # Run the project's own checks on the databases with spares
     mkdir -p build/spare
     own_checks own-checks-spare SPARE build/spare/own_checks.log
-else
+elif [ "$release" = 1.3 ]; then
     rebuild 1.0 finish-partition views-partition finish-top
     rebuild 1.1 eco-partition eco-top
     rebuild 1.2 spare-partition spare-top
@@ -168,6 +168,14 @@ else
     # Run the project's own checks on the release 1.3 databases and RTL
     mkdir -p build/metal
     own_checks own-checks-metal METAL build/metal/own_checks.log
+else
+    # Build release 2.0 from its RTL at both levels and judge them
+    # The earlier releases are rebuilt and compared by make releases, not here.
+    judge_levels v2 v2 v2-partition v2-top
+
+    # Run the project's own checks on the release 2.0 databases and RTL
+    mkdir -p build/v2
+    own_checks own-checks-v2 V2 build/v2/own_checks.log
 fi
 
 echo "signoff: summary"

@@ -23,3 +23,7 @@ $(V2_SOURCE)/patched.stamp: $(V2)/source.stamp
 	  patch -p1 --no-backup-if-mismatch -d $(V2_SOURCE) < $$file || exit 1; \
 	done
 	touch $@
+
+-include v2/partition.mk
+-include v2/top.mk
+-include v2/bench.mk
