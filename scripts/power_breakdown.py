@@ -152,7 +152,7 @@ def main():
     clock_cells = {}
     sinks = collections.defaultdict(collections.Counter)
     clocked = [n for n, (c, _) in netlist.items() if MACRO.match(c) or c == args.block]
-    for name in list(registers) + clocked:
+    for name in sorted(registers) + sorted(clocked):
         cell, pins = netlist[name]
         for pin_name in ("CLK", "A_CLK", "B_CLK", "clk", "ring_clk"):
             net = pins.get(pin_name)
@@ -170,7 +170,7 @@ def main():
                     break
                 net = driver_pins[through[0]]
     for name in clock_cells:
-        unit[name] = sinks[name].most_common(1)[0][0]
+        unit[name] = max(sorted(sinks[name].items()), key=lambda item: item[1])[0]
 
     # Combinational cells: the nearest register in the fan-out, else in the fan-in
     def search(start, forward):
@@ -241,9 +241,9 @@ def main():
     for name in CLASSES:
         print(f"{name:<20}{classes[name]:>10.3f}{100 * classes[name] / figures['power_mw']:>8.1f}%")
     print()
-    print(f"{'unit':<44}" + "".join(f"{c:>15}" for c in CLASSES) + f"{'total':>10}")
+    print(f"{'unit':<44}" + "".join(f"{c:>17}" for c in CLASSES) + f"{'total':>10}")
     for name, row in sorted(table.items(), key=lambda item: -sum(item[1].values())):
-        print(f"{name:<44}" + "".join(f"{row[c]:>15.3f}" for c in CLASSES) + f"{sum(row.values()):>10.3f}")
+        print(f"{name:<44}" + "".join(f"{row[c]:>17.3f}" for c in CLASSES) + f"{sum(row.values()):>10.3f}")
     print()
     print(f"{'register group':<60}{'bits':>6}{'changes':>10}{'mW':>9}")
     for key, (bits, changes, power) in sorted(groups.items(), key=lambda item: -item[1][2]):

@@ -27,3 +27,38 @@ $(V2_SOURCE)/patched.stamp: $(V2)/source.stamp
 -include v2/partition.mk
 -include v2/top.mk
 -include v2/bench.mk
+
+# Power breakdown of a level from its sign-off run: LEVEL_RUN names the run's folder
+.PHONY: power-breakdown power-breakdown-bad
+POWER := $(V2)/power
+LEVEL_RUN ?= $(V2)/signoff/dbf_partition
+LEVEL_NAME ?= $(notdir $(LEVEL_RUN))
+power-breakdown:
+	mkdir -p $(POWER)
+	RUN=$(abspath $(LEVEL_RUN)) OUT=$(abspath $(POWER))/$(LEVEL_NAME)_split.tsv \
+	  openroad -no_init -exit scripts/power_split.tcl > $(POWER)/$(LEVEL_NAME)_split.log 2>&1 \
+	  || { tail -n 3 $(POWER)/$(LEVEL_NAME)_split.log; exit 1; }
+	grep '^SPLIT' $(POWER)/$(LEVEL_NAME)_split.log
+	$(PYTHON) scripts/power_breakdown.py --run $(LEVEL_RUN) --split $(POWER)/$(LEVEL_NAME)_split.tsv \
+	  --period 7.299 --depth u_cfr=3 --json $(POWER)/$(LEVEL_NAME).json > $(POWER)/$(LEVEL_NAME).txt
+	head -n 10 $(POWER)/$(LEVEL_NAME).txt
+
+# The breakdown on a small hand-written run, then with a split table that disagrees with the
+# run's instance powers, a run figure that its instances do not sum to, and an activity line
+# that cannot be read, each of which must stop it
+POWER_CASES := tests/cases/power_breakdown
+power-breakdown-bad:
+	mkdir -p $(POWER)/bad
+	$(PYTHON) scripts/power_breakdown.py --run $(POWER_CASES)/run --split $(POWER_CASES)/split.tsv \
+	  --period 7.299 > $(POWER)/bad/good.log
+	grep -q "^u_first .* 0.035$$" $(POWER)/bad/good.log
+	$(PYTHON) scripts/power_breakdown.py --run $(POWER_CASES)/run --split $(POWER_CASES)/split_changed.tsv \
+	  --period 7.299 > $(POWER)/bad/changed.log && { echo "the changed split passed"; exit 1; }; tail -n 1 $(POWER)/bad/changed.log
+	$(PYTHON) scripts/power_breakdown.py --run $(POWER_CASES)/bad_report --split $(POWER_CASES)/split.tsv \
+	  --period 7.299 > $(POWER)/bad/report.log && { echo "the wrong figure passed"; exit 1; }; tail -n 1 $(POWER)/bad/report.log
+	$(PYTHON) scripts/power_breakdown.py --run $(POWER_CASES)/bad_activity --split $(POWER_CASES)/split.tsv \
+	  --period 7.299 > $(POWER)/bad/activity.log && { echo "the cut activity passed"; exit 1; }; tail -n 1 $(POWER)/bad/activity.log
+	grep -q "^BREAKDOWN ERROR: u_second.value_reg: split power" $(POWER)/bad/changed.log
+	grep -q "^BREAKDOWN ERROR: the instances sum to 0.045 mW, sign-off gives 0.046" $(POWER)/bad/report.log
+	grep -q "^BREAKDOWN ERROR: .*activity.tcl:3: cannot read the line" $(POWER)/bad/activity.log
+	@echo "POWER BREAKDOWN BAD INPUTS REJECTED"
