@@ -636,7 +636,7 @@ delay SRAMs take 8.16 mW each, since each is written and read every cycle.
 Register group                         Bits         Changes a  Clock network   Kept as
                                                     cycle      (mW)
 =====================================  ===========  =========  ==============  ==================
-each generator, iterations 1 and 2     268 + 268    see below  2.36 + 2.32     measure 1
+each generator, iterations 1 and 2     268 + 268    see below  2.43 + 2.39     measure 1
 held copies and pulse write data       448 + 64     0.0004     about 4.9       measure 2
 valid delay, iterations 1 and 2        135 + 135    0.0001     about 2.3       measure 3
 ring node read hold (partition)        64           0          about 0.6       not kept
@@ -649,6 +649,13 @@ and 13.0% (iteration 2) of the cycles. ``u_pulses`` takes 0.010 mW, because it h
 enabled only for the generators' fetches, the reloads and ring accesses since release 1.0,
 so the pulse SRAM's reads offer nothing to recover.
 
+OpenSTA reports 9 loads on ``u_ring_node.address_hold[2]_reg/Q`` (net ``cmd_address[2]``)
+in releases 1.1 to 1.3, against Liberty's fanout limit of 8, while sign-off's electrical
+check passes it. The ninth load is ``ANTENNA_15``, an ``sg13g2_antennanp`` diode that release
+1.1's antenna repair put on the net, and sign-off's fanout count leaves antenna diodes out.
+The other eight are the six loads that the net has in release 1.0 and release 1.1's mute
+inverter and NOR gate (``eco_mute_9``, ``eco_mute_190``).
+
 Power measures
 ~~~~~~~~~~~~~~
 
@@ -660,7 +667,7 @@ network shares times the fraction of cycles that the gate is closed.
 ==  ===========================================  ============================  ===============
 #   Measure                                      Gate opens                    Expected saving
 ==  ===========================================  ============================  ===============
-1   every register of each generator             allocation to 2 cycles after  4.0 mW a
+1   every register of each generator             allocation to 2 cycles after  4.2 mW a
                                                  the last tap                  partition
 2   each iteration's held copies, and the pulse  update of that iteration's    4.9 mW a
     SRAM's write data                            copies, a ring write          partition
@@ -669,7 +676,7 @@ network shares times the fraction of cycles that the gate is closed.
 4   each telemetry counter (top)                 its event or its clear        8.9 mW
 ==  ===========================================  ============================  ===============
 
-Together they are expected to save 4 x 11.1 + 8.9 = 53 mW, to about 189 mW. The plan's
+Together they are expected to save 4 x 11.3 + 8.9 = 54 mW, to about 188 mW. The plan's
 other candidates are not taken:
 
 * Pulse SRAM enables. ``u_pulses`` is already enabled only as the enable rules below state.
