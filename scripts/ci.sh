@@ -50,6 +50,11 @@ step bench-partition-metal signoff run signoff/dbf_partition_metal.toml --only l
   --out build/signoff_ci_partition_metal
 step metal-configs-top signoff run signoff/dbf_top_metal.toml --only lock,design --out build/signoff_ci_top_metal
 
+# Release 2.0: its RTL and the locked bench at the top, and the power breakdown's bad inputs
+step v2-source make v2-source
+step bench-top-v2 signoff run signoff/dbf_top_v2.toml --only lock,design,bench,coverage --out build/signoff_ci_top_v2
+step power-breakdown-bad make power-breakdown-bad
+
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
 fi
