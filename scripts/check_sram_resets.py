@@ -350,7 +350,11 @@ def main():
     arguments = parser.parse_args()
 
     problems = []
-    kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+    if not arguments.liberty and not os.environ.get("PDK_ROOT"):
+        print("  PDK_ROOT is not set and no --liberty file is given")
+        print("SRAM RESETS FAIL")
+        return 1
+    kit = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref")
     liberty_files = arguments.liberty or [
         f"{kit}/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib",
         f"{kit}/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib",

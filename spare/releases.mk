@@ -172,12 +172,9 @@ HANDOFF_RELEASES_LOGS ?= $(BUILD)/release_handoffs
 HANDOFF_FOLDER_1.0 ?= $(HANDOFF)
 HANDOFF_FOLDER_1.1 ?= $(ECO)/handoff
 HANDOFF_FOLDER_1.2 ?= $(HANDOFF_SPARE)
-HANDOFF_RELEASED_1.0 ?= /var/cache/dbf/rel_build/handoff
-HANDOFF_RELEASED_1.1 ?= /var/cache/dbf/rel11_build/eco/handoff
-HANDOFF_RELEASED_1.2 ?= /var/cache/dbf/rel12_build/spare/handoff
-HANDOFF_RELEASES = 1.0:handoff:$(HANDOFF_FOLDER_1.0):eco/handoff_1.0.sha256:$(HANDOFF_RELEASED_1.0) \
-  1.1:handoff-eco:$(HANDOFF_FOLDER_1.1):eco/handoff_1.1.sha256:$(HANDOFF_RELEASED_1.1) \
-  1.2:handoff-spare:$(HANDOFF_FOLDER_1.2):spare/handoff_1.2.sha256:$(HANDOFF_RELEASED_1.2)
+HANDOFF_RELEASES = 1.0:handoff:$(HANDOFF_FOLDER_1.0):eco/handoff_1.0.sha256 \
+  1.1:handoff-eco:$(HANDOFF_FOLDER_1.1):eco/handoff_1.1.sha256 \
+  1.2:handoff-spare:$(HANDOFF_FOLDER_1.2):spare/handoff_1.2.sha256
 
 # Sign-off netlists and parasitics and the flat timing that the hand-offs read
 # Where a level's sign-off run is missing, its parasitics group alone is run into the folder
@@ -255,35 +252,47 @@ handoff-releases-check-bad:
 	grep -qx "release 1.2 hand-off: 51 files equal to spare/handoff_1.2.sha256" $(HANDOFF_RELEASES_BAD)/compare.log
 	@echo "HANDOFF RELEASES BAD INPUT REJECTED"
 
-# Hand-offs of releases 1.0 to 1.2 against the released folders, line by line
-# This comparison serves the records of this machine alone, since it reads the released
-# folders of the release builds (HANDOFF_RELEASED_1.0 to 1.2), which a clone does not have.
-# The check stays handoff-releases-compare, byte for byte. Here a hand-off whose SHA256SUMS
-# differs from its list passes only if it holds the same files and every differing line
-# pairs with the released line at the same number as one of these:
+# Hand-offs of releases 1.0 to 1.2 against their released lines
+# A hand-off that is not built from its own release build differs from its list in its
+# dates and run times. spare/handoff_stamps.tsv holds every such line of h02, h03 and h04
+# (release, path, line number, text), so this comparison reads no released folder. Each
+# differing file is read with its listed lines put back at their numbers, and that text
+# must have the listed sum. Every listed line that the rebuilt file changes is printed, and
+# it must pair with its released line as one of these:
 #   a parasitics file's line 3, both lines matching
 #     ^\*DATE "[0-9][0-9]:[0-9][0-9]:[0-9][0-9] [A-Z][a-z]+ [A-Z][a-z]+ [0-9][0-9]?, [0-9][0-9][0-9][0-9]"$
 #   flat/<mode>_<corner>/summary.txt, both lines matching ^RUNTIME_S [0-9]+$
 #   flat/flat_timing.rst, both lines rows of the whole-design table, matching
 #     ^(func|shift) (slow|fast)( +-?[0-9]+\.[0-9]+){4} +[0-9]+ +[0-9]+$
 #     and equal in every field but the seventh, the run time
-# Each such line is printed. A released copy whose sum is not the listed one fails.
+# The check stays handoff-releases-compare, byte for byte.
+.PHONY: handoff-releases-stamps
+HANDOFF_STAMPS ?= spare/handoff_stamps.tsv
+define HANDOFF_LINE_PATTERNS
+BEGIN {
+  date = "^\\*DATE \"[0-9][0-9]:[0-9][0-9]:[0-9][0-9] [A-Z][a-z]+ [A-Z][a-z]+ [0-9][0-9]?, [0-9][0-9][0-9][0-9]\"$$"
+  decimal = "-?[0-9]+\\.[0-9]+"
+  row = "^(func|shift) (slow|fast) +" decimal " +" decimal " +" decimal " +" decimal " +[0-9]+ +[0-9]+$$"
+  summary = "^flat/(func|shift)_(slow|fast)/summary\\.txt$$"
+}
+endef
+
 define HANDOFF_RELEASE_LINES
+$(HANDOFF_LINE_PATTERNS)
 function show(number, verdict, released, rebuilt) {
-  print "    " path ":" number " " verdict
-  print "      released " released
-  print "      rebuilt  " rebuilt
+  print "    " path ":" number " " verdict > verdicts
+  print "      released " released > verdicts
+  print "      rebuilt  " rebuilt > verdicts
 }
 function judge(number, released, rebuilt,    verdict, first, second, count, field) {
   verdict = ""
   if (path ~ /\.spef$$/ && number == 3 && released ~ date && rebuilt ~ date) {
     verdict = "extraction date"
-  } else if (path ~ /^flat\/(func|shift)_(slow|fast)\/summary\.txt$$/ && released ~ /^RUNTIME_S [0-9]+$$/ \
-      && rebuilt ~ /^RUNTIME_S [0-9]+$$/) {
+  } else if (path ~ summary && released ~ /^RUNTIME_S [0-9]+$$/ && rebuilt ~ /^RUNTIME_S [0-9]+$$/) {
     verdict = "run time"
   } else if (path == "flat/flat_timing.rst" && released ~ row && rebuilt ~ row) {
-    count = split(released, first)
-    split(rebuilt, second)
+    count = split(released, first, " ")
+    split(rebuilt, second, " ")
     verdict = "run time"
     for (field = 1; field <= count; field++) {
       if (field != 7 && first[field] != second[field]) {
@@ -293,52 +302,52 @@ function judge(number, released, rebuilt,    verdict, first, second, count, fiel
   }
   if (verdict == "") {
     verdict = "FAILED, another difference"
-    failed = 1
   }
   show(number, verdict, released, rebuilt)
-  judged++
 }
-BEGIN {
-  date = "^\\*DATE \"[0-9][0-9]:[0-9][0-9]:[0-9][0-9] [A-Z][a-z]+ [A-Z][a-z]+ [0-9][0-9]?, [0-9][0-9][0-9][0-9]\"$$"
-  decimal = "-?[0-9]+\\.[0-9]+"
-  row = "^(func|shift) (slow|fast) +" decimal " +" decimal " +" decimal " +" decimal " +[0-9]+ +[0-9]+$$"
-}
-/^[0-9]+(,[0-9]+)?[acd][0-9]+(,[0-9]+)?$$/ {
-  split($$0, sides, "c")
-  paired = $$0 ~ /c/ && sides[1] == sides[2]
-  if (!paired) {
-    print "    " path ": FAILED, lines added, removed or moved at " $$0
-    failed = 1
+
+# read the released lines of this file
+FNR == NR {
+  if ($$1 == release && $$2 == path) {
+    text = $$0
+    for (tab = 1; tab <= 3; tab++) {
+      text = substr(text, index(text, "\t") + 1)
+    }
+    released[$$3] = text
   }
-  split(sides[1], range, ",")
-  start = range[1]
-  taken = 0
-  given = 0
   next
 }
-paired && /^< / { before[taken++] = substr($$0, 3); next }
-paired && $$0 == "---" { next }
-paired && /^> / { judge(start + given, before[given], substr($$0, 3)); given++; next }
-!paired && (/^[<>] / || $$0 == "---") { print "      " $$0; next }
-{
-  print "    " path ": FAILED, unparsed line of diff: " $$0
-  failed = 1
-}
-END {
-  if (!judged && !failed) {
-    print "    " path ": FAILED, diff found no differing line"
-    failed = 1
+
+# write the rebuilt file with its released lines
+FNR in released {
+  if ($$0 != released[FNR]) {
+    judge(FNR, released[FNR], $$0)
   }
-  exit failed
+  print released[FNR]
+  placed[FNR] = 1
+  next
+}
+{ print }
+
+END {
+  for (number in released) {
+    if (!(number in placed)) {
+      print "    " path ":" number " FAILED, the rebuilt file ends before this line" > verdicts
+    }
+  }
 }
 endef
 export HANDOFF_RELEASE_LINES
 
 handoff-releases-compare-timestamps:
 	@mkdir -p $(HANDOFF_RELEASES_LOGS); status=0; \
+	  if [ ! -s $(HANDOFF_STAMPS) ]; then \
+	    echo "no list of released lines $(HANDOFF_STAMPS)"; echo "HANDOFF RELEASES TIMESTAMPS FAIL"; exit 1; \
+	  fi; \
 	  for release in $(HANDOFF_RELEASES); do \
 	    set -- $$(echo $$release | tr : ' '); \
 	    listed=$(HANDOFF_RELEASES_LOGS)/handoff_$$1.listed; \
+	    verdicts=$(HANDOFF_RELEASES_LOGS)/handoff_$$1.lines; \
 	    grep -v '^#' $$4 > $$listed; \
 	    if [ ! -s $$3/SHA256SUMS ]; then \
 	      echo "release $$1 hand-off: FAILED, no $$3/SHA256SUMS"; status=1; continue; \
@@ -351,59 +360,113 @@ handoff-releases-compare-timestamps:
 	    fi; \
 	    differing=$$(paste -d ' ' $$listed $$3/SHA256SUMS | awk '$$1 != $$3 { print $$2 }'); \
 	    echo "release $$1 hand-off: $$(echo $$differing | wc -w) of $$(wc -l < $$listed) files differ from $$4," \
-	      "judged line by line against $$5"; \
+	      "judged against the released lines in $(HANDOFF_STAMPS)"; \
 	    for path in $$differing; do \
 	      sum=$$(awk -v path=$$path '$$2 == path { print $$1 }' $$listed); \
-	      if [ ! -s $$5/$$path ] || [ "$$(sha256sum < $$5/$$path | cut -c1-64)" != "$$sum" ]; then \
-	        echo "    $$path: FAILED, the released copy is missing or not the listed one"; status=1; continue; \
+	      if ! awk -F '\t' -v release=$$1 -v path=$$path '$$1 == release && $$2 == path { found = 1 } END { exit !found }' \
+	          $(HANDOFF_STAMPS); then \
+	        echo "    $$path: FAILED, differs and holds no date or run time line"; status=1; continue; \
 	      fi; \
-	      diff $$5/$$path $$3/$$path | awk -v path=$$path "$$HANDOFF_RELEASE_LINES" || status=1; \
+	      : > $$verdicts; \
+	      found=$$(awk -F '\t' -v release=$$1 -v path=$$path -v verdicts=$$verdicts "$$HANDOFF_RELEASE_LINES" \
+	        $(HANDOFF_STAMPS) $$3/$$path | sha256sum | cut -c1-64); \
+	      cat $$verdicts; \
+	      if grep -q FAILED $$verdicts; then status=1; fi; \
+	      if [ "$$found" != "$$sum" ]; then \
+	        echo "    $$path: FAILED, differs from the released file beyond its dates and run times"; status=1; \
+	      fi; \
 	    done; \
 	  done; \
 	  if [ $$status -ne 0 ]; then echo "HANDOFF RELEASES TIMESTAMPS FAIL"; exit 1; fi; \
 	  echo "HANDOFF RELEASES TIMESTAMPS PASS"
 
-# Replace a link by a changed copy (release, path, sed script), never writing through it
-comma := ,
-handoff_timestamps_change = sed -E '$(3)' $(HANDOFF_RELEASED_$(1))/$(2) > $(HANDOFF_TIMESTAMPS_BAD)/$(1)/$(2).new \
-  && ! cmp -s $(HANDOFF_RELEASED_$(1))/$(2) $(HANDOFF_TIMESTAMPS_BAD)/$(1)/$(2).new \
-  && mv -f $(HANDOFF_TIMESTAMPS_BAD)/$(1)/$(2).new $(HANDOFF_TIMESTAMPS_BAD)/$(1)/$(2)
+# Write the list of released lines from the released hand-offs
+# Name the released folders on the command line (HANDOFF_RELEASED_1.0 to 1.2). Each must
+# hold exactly the files and sums of its list. The list is copied to spare/handoff_stamps.tsv
+# by hand, as it was from h02, h03 and h04.
+define HANDOFF_STAMP_LINES
+$(HANDOFF_LINE_PATTERNS)
+path ~ /\.spef$$/ && FNR > 3 { exit }
+(path ~ /\.spef$$/ && FNR == 3 && $$0 ~ date) || (path ~ summary && /^RUNTIME_S [0-9]+$$/) ||
+  (path == "flat/flat_timing.rst" && $$0 ~ row) {
+  print release "\t" path "\t" FNR "\t" $$0
+}
+endef
+export HANDOFF_STAMP_LINES
 
-# The comparison on scratch folders that link every file of the released ones: release 1.0's
-# with another extraction date in one parasitics file and another run time in one session,
-# which must pass, release 1.1's with a session's setup slack changed and the flat report's
-# peak memory changed beside its run time, which must fail, and release 1.2's unchanged
-HANDOFF_TIMESTAMPS_BAD ?= $(abspath $(BUILD))/release_handoffs_timestamps_bad
-HANDOFF_TIMESTAMPS_BAD_RELEASES = 1.0:$(HANDOFF_RELEASED_1.0) 1.1:$(HANDOFF_RELEASED_1.1) 1.2:$(HANDOFF_RELEASED_1.2)
+HANDOFF_STAMPS_NEW ?= $(HANDOFF_RELEASES_LOGS)/handoff_stamps.tsv
+HANDOFF_STAMPS_FROM = 1.0:eco/handoff_1.0.sha256:$(HANDOFF_RELEASED_1.0) \
+  1.1:eco/handoff_1.1.sha256:$(HANDOFF_RELEASED_1.1) 1.2:spare/handoff_1.2.sha256:$(HANDOFF_RELEASED_1.2)
+handoff-releases-stamps:
+	@mkdir -p $(dir $(HANDOFF_STAMPS_NEW)); \
+	  echo "# Dates and run times of the released hand-offs, written by make handoff-releases-stamps" \
+	    > $(HANDOFF_STAMPS_NEW).new; \
+	  for release in $(HANDOFF_STAMPS_FROM); do \
+	    set -- $$(echo $$release | tr : ' '); \
+	    if [ -z "$$3" ]; then echo "no released folder: give HANDOFF_RELEASED_$$1"; exit 1; fi; \
+	    echo "Listing the released lines of release $$1 from $$3"; \
+	    grep -v '^#' $$2 | cmp -s - $$3/SHA256SUMS || { echo "$$3/SHA256SUMS is not the list $$2"; exit 1; }; \
+	    (cd $$3 && sha256sum --check --quiet --strict SHA256SUMS) || { echo "$$3 does not hold its listed files"; exit 1; }; \
+	    for path in $$(awk '$$2 ~ /\.spef$$|^flat\// { print $$2 }' $$3/SHA256SUMS); do \
+	      awk -v release=$$1 -v path=$$path "$$HANDOFF_STAMP_LINES" $$3/$$path || exit 1; \
+	    done >> $(HANDOFF_STAMPS_NEW).new; \
+	  done; \
+	  mv -f $(HANDOFF_STAMPS_NEW).new $(HANDOFF_STAMPS_NEW); \
+	  echo "Listed $$(grep -vc '^#' $(HANDOFF_STAMPS_NEW)) released lines in $(HANDOFF_STAMPS_NEW)"
+
+# The comparison on scratch folders that link every file of the build's hand-offs, changed
+# by the scripts in tests/cases/handoff_timestamps_bad: release 1.0's with another extraction
+# date in one parasitics file and another run time in one session, which must pass, release
+# 1.1's with a session's setup slack, the flat report's peak memory beside its run time and
+# the budget notes changed, which must fail, and release 1.2's unchanged. Each changed file
+# replaces its link, so the build is never written. The build's own hand-offs must pass the
+# comparison first. A run without the list of released lines must fail too.
+HANDOFF_TIMESTAMPS_BAD ?= $(BUILD)/release_handoffs_timestamps_bad
+HANDOFF_TIMESTAMPS_SCRATCH = $(abspath $(HANDOFF_TIMESTAMPS_BAD))
+HANDOFF_TIMESTAMPS_BAD_CASES := tests/cases/handoff_timestamps_bad
+HANDOFF_TIMESTAMPS_BAD_RUN = $(MAKE) --no-print-directory handoff-releases-compare-timestamps \
+  HANDOFF_RELEASES_LOGS=$(HANDOFF_TIMESTAMPS_SCRATCH) HANDOFF_FOLDER_1.0=$(HANDOFF_TIMESTAMPS_SCRATCH)/1.0 \
+  HANDOFF_FOLDER_1.1=$(HANDOFF_TIMESTAMPS_SCRATCH)/1.1 HANDOFF_FOLDER_1.2=$(HANDOFF_TIMESTAMPS_SCRATCH)/1.2
 handoff-releases-compare-timestamps-bad:
-	rm -rf $(HANDOFF_TIMESTAMPS_BAD)
-	for release in $(HANDOFF_TIMESTAMPS_BAD_RELEASES); do \
+	rm -rf $(HANDOFF_TIMESTAMPS_SCRATCH)
+	for release in $(HANDOFF_RELEASES); do \
 	  set -- $$(echo $$release | tr : ' '); \
-	  test -s $$2/SHA256SUMS || { echo "no released folder $$2"; exit 1; }; \
-	  for path in $$(awk '{ print $$2 }' $$2/SHA256SUMS); do \
-	    mkdir -p $$(dirname $(HANDOFF_TIMESTAMPS_BAD)/$$1/$$path); \
-	    ln -s $$2/$$path $(HANDOFF_TIMESTAMPS_BAD)/$$1/$$path || exit 1; \
+	  test -s $$3/SHA256SUMS || { echo "no hand-off folder $$3"; exit 1; }; \
+	  folder=$$(cd $$3 && pwd); \
+	  for path in $$(awk '{ print $$2 }' $$3/SHA256SUMS); do \
+	    mkdir -p $$(dirname $(HANDOFF_TIMESTAMPS_SCRATCH)/$$1/$$path); \
+	    ln -s $$folder/$$path $(HANDOFF_TIMESTAMPS_SCRATCH)/$$1/$$path || exit 1; \
 	  done; \
 	done
-	$(call handoff_timestamps_change,1.0,dbf_top/dbf_top_slow_1p08V_125C.spef,3s/^\*DATE .*/*DATE "12:34:56 Friday December 25$(comma) 2026"/)
-	$(call handoff_timestamps_change,1.0,flat/func_slow/summary.txt,s/^RUNTIME_S .*/RUNTIME_S 999/)
-	$(call handoff_timestamps_change,1.1,flat/func_fast/summary.txt,s/^SETUP_WORST .*/SETUP_WORST 1.941/)
-	$(call handoff_timestamps_change,1.1,flat/flat_timing.rst,s/^(func fast( +-?[0-9]+\.[0-9]+){4} +)[0-9]+( +[0-9][0-9])[0-9][0-9]$$/\199\399/)
-	for release in $(HANDOFF_TIMESTAMPS_BAD_RELEASES); do \
-	  set -- $$(echo $$release | tr : ' '); \
-	  (cd $(HANDOFF_TIMESTAMPS_BAD)/$$1 && sha256sum $$(awk '{ print $$2 }' $$2/SHA256SUMS) > SHA256SUMS) || exit 1; \
+	cd $(HANDOFF_TIMESTAMPS_BAD_CASES) && for script in $$(find . -name '*.sed' | sort); do \
+	  changed=$(HANDOFF_TIMESTAMPS_SCRATCH)/$${script%.sed}; \
+	  echo "Changing $${script#./} of the build's hand-off"; \
+	  sed -E -f $$script $$changed > $$changed.new && ! cmp -s $$changed $$changed.new \
+	    && mv -f $$changed.new $$changed || exit 1; \
 	done
-	$(MAKE) --no-print-directory handoff-releases-compare-timestamps HANDOFF_RELEASES_LOGS=$(HANDOFF_TIMESTAMPS_BAD) \
-	  HANDOFF_FOLDER_1.0=$(HANDOFF_TIMESTAMPS_BAD)/1.0 HANDOFF_FOLDER_1.1=$(HANDOFF_TIMESTAMPS_BAD)/1.1 \
-	  HANDOFF_FOLDER_1.2=$(HANDOFF_TIMESTAMPS_BAD)/1.2 > $(HANDOFF_TIMESTAMPS_BAD)/compare.log 2>&1 \
-	  && { echo "the changed hand-offs passed"; exit 1; }; cat $(HANDOFF_TIMESTAMPS_BAD)/compare.log
-	grep -q "^release 1.0 hand-off: 2 of 49 files differ from eco/handoff_1.0.sha256," $(HANDOFF_TIMESTAMPS_BAD)/compare.log
-	grep -qx "    dbf_top/dbf_top_slow_1p08V_125C.spef:3 extraction date" $(HANDOFF_TIMESTAMPS_BAD)/compare.log
-	grep -qx "    flat/func_slow/summary.txt:33 run time" $(HANDOFF_TIMESTAMPS_BAD)/compare.log
-	grep -q "^release 1.1 hand-off: 2 of 49 files differ from eco/handoff_1.1.sha256," $(HANDOFF_TIMESTAMPS_BAD)/compare.log
-	grep -qx "    flat/func_fast/summary.txt:21 FAILED, another difference" $(HANDOFF_TIMESTAMPS_BAD)/compare.log
-	grep -qx "    flat/flat_timing.rst:35 FAILED, another difference" $(HANDOFF_TIMESTAMPS_BAD)/compare.log
-	test "$$(grep -c FAILED $(HANDOFF_TIMESTAMPS_BAD)/compare.log)" = 2
-	grep -qx "release 1.2 hand-off: 51 files equal to spare/handoff_1.2.sha256" $(HANDOFF_TIMESTAMPS_BAD)/compare.log
-	grep -qx "HANDOFF RELEASES TIMESTAMPS FAIL" $(HANDOFF_TIMESTAMPS_BAD)/compare.log
+	for release in $(HANDOFF_RELEASES); do \
+	  set -- $$(echo $$release | tr : ' '); \
+	  paths=$$(awk '{ print $$2 }' $$3/SHA256SUMS); test -n "$$paths" || exit 1; \
+	  (cd $(HANDOFF_TIMESTAMPS_SCRATCH)/$$1 && sha256sum $$paths > SHA256SUMS) || exit 1; \
+	done
+	$(HANDOFF_TIMESTAMPS_BAD_RUN) > $(HANDOFF_TIMESTAMPS_SCRATCH)/compare.log 2>&1 \
+	  && { echo "the changed hand-offs passed"; exit 1; }; cat $(HANDOFF_TIMESTAMPS_SCRATCH)/compare.log
+	grep -q "^release 1.0 hand-off: [0-9]* of 49 files differ from eco/handoff_1.0.sha256," $(HANDOFF_TIMESTAMPS_SCRATCH)/compare.log
+	grep -qx "    dbf_top/dbf_top_slow_1p08V_125C.spef:3 extraction date" $(HANDOFF_TIMESTAMPS_SCRATCH)/compare.log
+	grep -qxF '      rebuilt  *DATE "12:34:56 Friday December 25, 2026"' $(HANDOFF_TIMESTAMPS_SCRATCH)/compare.log
+	grep -qx "    flat/func_slow/summary.txt:33 run time" $(HANDOFF_TIMESTAMPS_SCRATCH)/compare.log
+	grep -qx "      rebuilt  RUNTIME_S 999" $(HANDOFF_TIMESTAMPS_SCRATCH)/compare.log
+	grep -q "^release 1.1 hand-off: [0-9]* of 49 files differ from eco/handoff_1.1.sha256," $(HANDOFF_TIMESTAMPS_SCRATCH)/compare.log
+	grep -qx "    budgets.rst: FAILED, differs and holds no date or run time line" $(HANDOFF_TIMESTAMPS_SCRATCH)/compare.log
+	grep -qx "    flat/func_fast/summary.txt: FAILED, differs from the released file beyond its dates and run times" \
+	  $(HANDOFF_TIMESTAMPS_SCRATCH)/compare.log
+	grep -qx "    flat/flat_timing.rst:35 FAILED, another difference" $(HANDOFF_TIMESTAMPS_SCRATCH)/compare.log
+	test "$$(grep -c FAILED $(HANDOFF_TIMESTAMPS_SCRATCH)/compare.log)" = 3
+	grep -Eq "^release 1.2 hand-off: (51 files equal to|[0-9]+ of 51 files differ from) spare/handoff_1.2.sha256" \
+	  $(HANDOFF_TIMESTAMPS_SCRATCH)/compare.log
+	grep -qx "HANDOFF RELEASES TIMESTAMPS FAIL" $(HANDOFF_TIMESTAMPS_SCRATCH)/compare.log
+	$(HANDOFF_TIMESTAMPS_BAD_RUN) HANDOFF_STAMPS=$(HANDOFF_TIMESTAMPS_SCRATCH)/absent.tsv \
+	  > $(HANDOFF_TIMESTAMPS_SCRATCH)/absent.log 2>&1 \
+	  && { echo "the comparison passed without its list"; exit 1; }; head -n 2 $(HANDOFF_TIMESTAMPS_SCRATCH)/absent.log
+	grep -qx "no list of released lines $(HANDOFF_TIMESTAMPS_SCRATCH)/absent.tsv" $(HANDOFF_TIMESTAMPS_SCRATCH)/absent.log
 	@echo "HANDOFF RELEASES TIMESTAMPS BAD INPUT REJECTED"

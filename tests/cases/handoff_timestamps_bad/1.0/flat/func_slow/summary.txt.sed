@@ -1,0 +1,2 @@
+# Another run time
+s/^RUNTIME_S .*/RUNTIME_S 999/

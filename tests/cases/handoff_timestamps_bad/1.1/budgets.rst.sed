@@ -1,0 +1,2 @@
+# Another title
+1s/^/Changed /

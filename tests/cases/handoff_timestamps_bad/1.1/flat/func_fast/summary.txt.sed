@@ -1,0 +1,2 @@
+# Another setup slack
+s/^(SETUP_WORST [0-9.]+)$/\19/
