@@ -358,6 +358,32 @@ Each partition                         53.2 mW (p15)
 The top's clock trees                  15.1 mW (t12)
 =====================================  ==================
 
+Clock gates of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.0 adds a clock gate (``sg13g2_slgcp_1`` in ``clock_gate``) ahead of each register
+group whose value changes on few cycles. Every gate is opened by ``scan_en``, so scan shift
+is not affected, and the gates ahead of reset registers are also open while the level's
+core reset is asserted. Port registers and the flops that capture SRAM outputs are not
+gated, so the port timing and the partition's views keep release 1.0's form.
+
+========================================================  ===========  =================================================
+Gate                                                      Registers    Enable
+========================================================  ===========  =================================================
+``u_cfr.u_iteration1.g_generator[0].u_generator.``        268 each     the generator's allocation, its pulse, a granted
+``u_clock_gate``, and the same in ``u_iteration2``                     word, and two cycles after the pulse's last tap
+``u_cfr.u_pulse_store.u_held1_gate``, ``u_held2_gate``    224 each     an update of iteration 1's (2's) held copies, by
+                                                                       a reload or a ring write
+``u_cfr.u_pulse_store.u_wdata_gate``                      64           a ring write to ``u_pulses``
+``u_cfr.u_iteration1.u_delay_line.u_valid_gate``, and     135 each     a stage of the valid delay differs from the
+the same in ``u_iteration2``                                           iteration's input valid
+``u_telemetry.g_counter[k].u_clock_gate`` (top,           24 each      counter k's event or its clear
+k = 0 to 33)
+========================================================  ===========  =================================================
+
+The rules that each enable meets are stated in the plan's Release 2.0 section and checked
+by the release 2.0 bench (``make v2-bench-enable``).
+
 Antennas
 --------
 

@@ -712,9 +712,13 @@ Gate                                          Passes a rising edge at the end of
 ``u_wdata_gate`` of ``u_pulse_store``         ``u_pulses`` is written in cycle c + 1
 ``u_valid_gate`` of each delay line           a bit of ``valid_delay`` differs from the
                                               iteration's input valid in cycle c
-``g_counter[k].u_clock_gate`` of              counter k has its event or is cleared in cycle c
-``u_telemetry`` (top)
+``g_counter[k].u_clock_gate`` of              counter k's partition bit (or overrun or early
+``u_telemetry`` (top)                          strobe) was high at ``u_telemetry``'s input in
+                                              cycle c - 1, or counter k is cleared in cycle c
 ============================================  ==============================================
+
+A pulse that is running when its iteration's shape register is written may fetch its
+remaining words from either shape, so the ``u_pulses`` rule below allows both.
 
 A generator allocated in cycle a holds its pulse in cycles a + 1 to a + 255 (phases 0 to
 254) and flushes its tap and product registers in the two cycles after it, so its gate
