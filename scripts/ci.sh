@@ -54,6 +54,8 @@ step metal-configs-top signoff run signoff/dbf_top_metal.toml --only lock,design
 step v2-source make v2-source
 step bench-top-v2 signoff run signoff/dbf_top_v2.toml --only lock,design,bench,coverage --out build/signoff_ci_top_v2
 step power-breakdown-bad make power-breakdown-bad
+step v2-bench-enable make v2-bench-enable V2_BENCH_JOBS=2
+step v2-mutants-bad make v2-mutants-bad V2_BENCH_JOBS=2
 
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
