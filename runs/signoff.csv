@@ -59,6 +59,21 @@ dbf_partition_spare,setup_slack_ns,0.271712
 dbf_partition_spare,synth_cells,36898
 dbf_partition_spare,timed_endpoints,25285
 dbf_partition_spare,wire_length_um,1.60039e+06
+dbf_partition_v2,bench_element_msps,68.503
+dbf_partition_v2,bench_latency_cycles,286
+dbf_partition_v2,cell_area_um2,574553
+dbf_partition_v2,core_area_um2,1.61199e+06
+dbf_partition_v2,die_area_um2,1.66396e+06
+dbf_partition_v2,excepted_endpoints,9821
+dbf_partition_v2,exceptions,10
+dbf_partition_v2,hold_slack_ns,0.021083
+dbf_partition_v2,max_delays_ns,59.78
+dbf_partition_v2,period_ns,7.299
+dbf_partition_v2,power_mw,43.8558
+dbf_partition_v2,setup_slack_ns,0.482282
+dbf_partition_v2,synth_cells,37558
+dbf_partition_v2,timed_endpoints,25522
+dbf_partition_v2,wire_length_um,1.6494e+06
 dbf_top,bench_element_msps,68.503
 dbf_top,bench_latency_cycles,286
 dbf_top,cell_area_um2,470539

@@ -1,6 +1,7 @@
 # Scan chain check
 source flow/common.tcl
 source spare/spares.tcl
+source v2/spare_flops.tcl
 set database [expr {[info exists ::env(SCAN_ODB)] ? $::env(SCAN_ODB) : "$out/4_scan.odb"}]
 puts "Checking scan chains in $database"
 read_views
@@ -77,24 +78,40 @@ foreach {clock chains} $target_chains {
 }
 
 # List the scan flops that the chains must hold
-# An unused spare flop has its clock tied low and stays off the chains. A spare flop that a
-# change has put to use is checked like any other.
+# An unused spare flop of release 1.2's form has its clock tied low and stays off the
+# chains. One that the trees clock, with D tied and its outputs on scan inputs alone, is
+# unused too but must be on a chain. A spare flop that a change has put to use is checked
+# like any other, and one with D still tied that drives a functional load is a fault.
 set scan_flops {}
 set unused_spares 0
+set stitched_spares 0
 set used_spares 0
+set spare_problems {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
   if {[string match spare_* [$inst getName]]} {
-    if {[spare_is_unused $inst]} {
+    set state [spare_flop_state $inst]
+    if {$state eq "tied"} {
       incr unused_spares
       continue
     }
-    incr used_spares
+    if {$state eq "stitched"} {
+      incr stitched_spares
+    } else {
+      incr used_spares
+    }
+    if {$state eq "half"} {
+      set loads [spare_flop_loads $inst]
+      lappend spare_problems "[$inst getName] has D tied and drives [llength $loads] functional loads\
+        ([join [lrange $loads 0 2] {, }])"
+    }
   }
   lappend scan_flops [$inst getName]
 }
-if {$unused_spares + $used_spares} {
-  puts "Spare flops: $unused_spares unused and left out, $used_spares used and checked"
+if {$unused_spares + $stitched_spares + $used_spares} {
+  puts "Spare flops: $unused_spares unused and left out, $stitched_spares unused and stitched,\
+    $used_spares used and checked"
+  verdict "spare flops" $spare_problems "(none drives a functional load with D tied)"
 }
 
 # Find the scan enable, through the port buffer if there is one

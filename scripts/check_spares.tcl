@@ -1,5 +1,6 @@
 # Spare spread check
 source spare/spares.tcl
+source v2/spare_flops.tcl
 
 # Limits
 set level $::env(LEVEL)
@@ -208,6 +209,36 @@ puts "  [dict size $leaves] ungated leaves, [dict size $free_leaves] with room u
   $spare_max_fanout (loads: [join $load_counts {, }])"
 puts "  [dict size $resets] reset buffers with a free load"
 
+# Find the flops that the trees reach
+# A stitched spare flop is clocked by an ungated clk tree buffer and reset from a net
+# that also resets other registers, directly or through buffers. Such a flop meets the
+# flop rule where it stands.
+proc tree_clock_driver {flop} {
+  global clock_buffers
+  set net [[$flop findITerm CLK] getNet]
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return ""
+  }
+  set driver [[$net getFirstOutput] getInst]
+  expr {[dict exists $clock_buffers [$driver getName]] ? [$driver getName] : ""}
+}
+proc tree_reset_net {flop} {
+  set net [[$flop findITerm RESET_B] getNet]
+  for {set level 0} {$level < 20 && $net ne "NULL"} {incr level} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "RESET_B" && ![string match spare_* [[$iterm getInst] getName]]} {
+        return [$net getName]
+      }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
 set leaf_centres [centres $block [dict keys $free_leaves]]
 set reset_centres [centres $block [dict keys $resets]]
 set room_centres [centres $block [dict keys [dict filter $tree script {name loads} {expr {$loads < $spare_max_fanout}}]]]
@@ -345,6 +376,8 @@ set span_problems {}
 set spans {}
 set leafless 0
 set over_goal 0
+set clocked_flops 0
+set reset_flops 0
 foreach group [lsort -integer [dict keys $group_cells]] {
   set members [dict get $group_cells $group]
 
@@ -404,6 +437,16 @@ foreach group [lsort -integer [dict keys $group_cells]] {
     set leaf [nearest $point $leaf_centres]
     set reset [nearest $point $reset_centres]
     set room [nearest $point $room_centres]
+    set clock_driver [tree_clock_driver $flop]
+    if {$clock_driver ne ""} {
+      set leaf [list 0 "clocked by $clock_driver"]
+      incr clocked_flops
+    }
+    set reset_net [tree_reset_net $flop]
+    if {$reset_net ne ""} {
+      set reset [list 0 "reset from $reset_net"]
+      incr reset_flops
+    }
   }
   if {$state eq "complete"} {
     if {![llength $leaf]} {
@@ -448,9 +491,11 @@ set worst_all [lindex [lsort -integer -index 0 [dict values $region_worst]] end]
 verdict "cell cover" $uncovered \
   "([llength $uncovered] of [expr {[llength $cells] - [llength $excluded] - [llength $lost]}] cells beyond $radius_um um,\
   worst [expr {[llength $worst_all] && [lindex $worst_all 0] >= 0 ? "[um [lindex $worst_all 0]] um at [lindex $worst_all 1]" : "none"}])"
-verdict "flop clock leaves" $leaf_problems "(within $flop_reach_um um; [dict size $free_leaves] of [dict size $leaves]\
-  ungated clk leaves have room under the fanout limit of $spare_max_fanout)"
-verdict "flop reset buffers" $reset_problems "(within $flop_reach_um um; [dict size $resets] reset buffers with a free load)"
+verdict "flop clock leaves" $leaf_problems "($clocked_flops flops clocked by the tree, the others within\
+  $flop_reach_um um; [dict size $free_leaves] of [dict size $leaves] ungated clk leaves have room under the fanout\
+  limit of $spare_max_fanout)"
+verdict "flop reset buffers" $reset_problems "($reset_flops flops reset by the tree, the others within $flop_reach_um um;\
+  [dict size $resets] reset buffers with a free load)"
 verdict "group span" $span_problems "(limit $span_limit_um um, worst [expr {[llength $spans] ?
   [um [tcl::mathfunc::max {*}$spans]] : "-"}] um, $over_goal groups over the goal of $span_goal_um um)"
 

@@ -82,6 +82,7 @@ class Module:
         self.chain_cache = {}
         self.flop_total = None
         self.unused_spares = 0
+        self.stitched_spares = 0
 
     def is_block(self, cell_name):
         return self.cells[cell_name]["type"] in self.design
@@ -108,6 +109,42 @@ class Module:
                     return False
         return True
 
+    # A spare flop that the trees clock is stitched into a chain with D on its group's tie
+    # net. It is unused while its outputs reach scan inputs alone, and it is shifted like
+    # any other flop.
+    def is_stitched_spare(self, cell_name):
+        match = SPARE.match(cell_name)
+        if not match:
+            return False
+        connections = self.cells[cell_name]["connections"]
+        bit = connections.get("D", [None])[0]
+        driver = None if isinstance(bit, str) or bit is None else self.driver.get(bit)
+        if driver is None or driver[0] is None:
+            return False
+        tie = driver[0]
+        if not (tie.startswith(f"spare_{match.group(1)}_tie") and TIE.match(self.cells[tie]["type"])):
+            return False
+        pending = [connections[pin][0] for pin in ("Q", "Q_N") if pin in connections]
+        seen = set()
+        while pending:
+            bit = pending.pop()
+            if isinstance(bit, str) or bit in seen:
+                continue
+            seen.add(bit)
+            for load_name, pin, _ in self.loads[bit]:
+                if load_name is None:
+                    if pin != "scan_out":
+                        return False
+                    continue
+                kind = self.cells[load_name]["type"]
+                if SCAN_FLOP.match(kind) and pin == "SCD":
+                    continue
+                if BUFFER.match(kind) and pin == "A":
+                    pending.append(self.cells[load_name]["connections"]["X"][0])
+                    continue
+                return False
+        return True
+
     def scan_flops(self):
         if self.flop_total is None:
             total = 0
@@ -116,9 +153,11 @@ class Module:
                     self.unused_spares += 1
                 elif SCAN_FLOP.match(cell["type"]):
                     total += 1
+                    self.stitched_spares += self.is_stitched_spare(cell_name)
                 elif cell["type"] in self.design:
                     total += self.design[cell["type"]].scan_flops()
                     self.unused_spares += self.design[cell["type"]].unused_spares
+                    self.stitched_spares += self.design[cell["type"]].stitched_spares
             self.flop_total = total
         return self.flop_total
 
@@ -322,7 +361,8 @@ def main():
         on_chains += chain.length
     flop_total = top.scan_flops()
     log(f"Scan flops: {flop_total}, on traced chains: {on_chains}"
-        + (f", unused spare flops left out: {top.unused_spares}" if top.unused_spares else ""))
+        + (f", unused spare flops left out: {top.unused_spares}" if top.unused_spares else "")
+        + (f", unused spare flops stitched and shifted: {top.stitched_spares}" if top.stitched_spares else ""))
     if on_chains != flop_total:
         failures.append(f"{flop_total - on_chains} scan flops are on no traced chain")
 
