@@ -129,29 +129,39 @@ v2-partition: $(V2_PARTITION)/final.gds $(V2_PARTITION_VIEWS) $(V2_PARTITION_LAT
 
 # Clock latency against release 1.0
 # Every clk register and the port registers, at both corners, timed the same way on both
-# releases' final databases. Release 1.0's mean must come out as its latency file gives it.
-.PHONY: v2-partition-latency
+# releases' final databases. Release 1.0's figures are committed in v2/latency_1.0, written
+# by v2-partition-latency-1.0 from release 1.0's build, whose mean must come out as its
+# latency file gives it.
+.PHONY: v2-partition-latency v2-partition-latency-1.0
 V2_LATENCY := $(V2)/latency
+v2_latency = LATENCY_DATABASE=$(1)/7_final.odb LATENCY_SPEF=$(1)/7_final.spef LATENCY_CORNER=$(2) \
+  LATENCY_OUT=$(3).txt openroad -no_init -exit v2/latency.tcl > $(3).log || { tail -n 3 $(3).log; exit 1; }
 v2-partition-latency: $(V2_PARTITION)/7_final.odb
 	rm -rf $(V2_LATENCY)
 	mkdir -p $(V2_LATENCY)
-	for release in 1.0 2.0; do \
-	  folder=$$([ $$release = 1.0 ] && echo $(PARTITION) || echo $(V2_PARTITION)); \
-	  for corner in slow fast; do \
-	    LATENCY_DATABASE=$$folder/7_final.odb LATENCY_SPEF=$$folder/7_final.spef LATENCY_CORNER=$$corner \
-	      LATENCY_OUT=$(V2_LATENCY)/$${release}_$$corner.txt openroad -no_init -exit v2/latency.tcl \
-	      > $(V2_LATENCY)/$${release}_$$corner.log || { tail -n 3 $(V2_LATENCY)/$${release}_$$corner.log; exit 1; }; \
-	  done; \
-	done
+	$(call v2_latency,$(V2_PARTITION),slow,$(V2_LATENCY)/2.0_slow)
+	$(call v2_latency,$(V2_PARTITION),fast,$(V2_LATENCY)/2.0_fast)
 	@for corner in slow fast; do \
-	  awk -v corner=$$corner 'FNR == NR { start[$$1] = $$2; count[$$1] = $$3; next } \
+	  test -s v2/latency_1.0/$$corner.txt || { echo "no release 1.0 figures v2/latency_1.0/$$corner.txt"; exit 1; }; \
+	  awk -v corner=$$corner 'FNR == NR && !/^#/ { start[$$1] = $$2; count[$$1] = $$3; next } FNR == NR { next } \
+	    !($$1 in start) { print "no release 1.0 figure for " $$1; bad = 1; next } \
 	    { printf "%-17s at %s: release 1.0 %.4f ns over %d, release 2.0 %.4f ns over %d, %+.1f ps\n", \
-	        $$1, corner, start[$$1], count[$$1], $$2, $$3, 1000 * ($$2 - start[$$1]) }' \
-	    $(V2_LATENCY)/1.0_$$corner.txt $(V2_LATENCY)/2.0_$$corner.txt; \
+	        $$1, corner, start[$$1], count[$$1], $$2, $$3, 1000 * ($$2 - start[$$1]) } END { exit bad }' \
+	    v2/latency_1.0/$$corner.txt $(V2_LATENCY)/2.0_$$corner.txt || exit 1; \
+	done
+
+v2-partition-latency-1.0: $(PARTITION)/7_final.odb
+	mkdir -p $(V2_LATENCY)
+	for corner in slow fast; do \
+	  LATENCY_DATABASE=$(PARTITION)/7_final.odb LATENCY_SPEF=$(PARTITION)/7_final.spef LATENCY_CORNER=$$corner \
+	    LATENCY_OUT=$(V2_LATENCY)/1.0_$$corner.txt openroad -no_init -exit v2/latency.tcl \
+	    > $(V2_LATENCY)/1.0_$$corner.log || { tail -n 3 $(V2_LATENCY)/1.0_$$corner.log; exit 1; }; \
 	  awk -v corner=$$corner 'FNR == NR && $$1 == "clk" { file = $$2 } FNR != NR && $$1 == "registers" { measured = $$2 } \
 	    END { if (file == "" || file != measured) { \
 	      printf "release 1.0 at %s: latency file %s, measured %s\n", corner, file, measured; exit 1 } }' \
 	    $(PARTITION)/dbf_partition_$$corner.latency $(V2_LATENCY)/1.0_$$corner.txt || exit 1; \
+	  { echo "# Written by make v2-partition-latency-1.0 from release 1.0's final partition (run p15)"; \
+	    cat $(V2_LATENCY)/1.0_$$corner.txt; } > v2/latency_1.0/$$corner.txt; \
 	done
 
 # Own checks on the release 2.0 partition

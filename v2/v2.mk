@@ -62,3 +62,22 @@ power-breakdown-bad:
 	grep -q "^BREAKDOWN ERROR: the instances sum to 0.045 mW, sign-off gives 0.046" $(POWER)/bad/report.log
 	grep -q "^BREAKDOWN ERROR: .*activity.tcl:3: cannot read the line" $(POWER)/bad/activity.log
 	@echo "POWER BREAKDOWN BAD INPUTS REJECTED"
+
+# Own checks of release 2.0
+# The partition's and the top's checks, flat timing among them, the bench of the enable
+# rules and its mutants, the latency against release 1.0 and the breakdown of both levels.
+# A top check that fails with its row in signoff/pending leaves the checks open.
+.PHONY: own-checks-v2
+own-checks-v2: v2-source
+	@status=0; open=0; \
+	$(MAKE) --no-print-directory v2-partition-checks || status=1; \
+	$(MAKE) --no-print-directory v2-top-checks > $(V2)/top_checks.log 2>&1; top=$$?; cat $(V2)/top_checks.log; \
+	if [ $$top -ne 0 ]; then status=1; elif grep -qx "V2 TOP CHECKS OPEN" $(V2)/top_checks.log; then open=1; \
+	elif ! grep -qx "V2 TOP CHECKS PASS" $(V2)/top_checks.log; then status=1; fi; \
+	for check in v2-bench-enable v2-mutants v2-partition-latency; do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory power-breakdown LEVEL_RUN=$(V2)/signoff/dbf_partition || status=1; \
+	$(MAKE) --no-print-directory power-breakdown LEVEL_RUN=$(V2)/signoff/dbf_top || status=1; \
+	if [ $$status -ne 0 ]; then echo "OWN CHECKS V2 FAIL"; exit 1; fi; \
+	if [ $$open -ne 0 ]; then echo "OWN CHECKS V2 OPEN"; else echo "OWN CHECKS V2 PASS"; fi
