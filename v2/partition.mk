@@ -134,6 +134,8 @@ v2-partition: $(V2_PARTITION)/final.gds $(V2_PARTITION_VIEWS) $(V2_PARTITION_LAT
 # latency file gives it.
 .PHONY: v2-partition-latency v2-partition-latency-1.0
 V2_LATENCY := $(V2)/latency
+# The tree's target is release 1.0's insertion delay, held as releases 1.1 to 1.3 held it
+V2_LATENCY_LIMIT_PS ?= 5
 v2_latency = LATENCY_DATABASE=$(1)/7_final.odb LATENCY_SPEF=$(1)/7_final.spef LATENCY_CORNER=$(2) \
   LATENCY_OUT=$(3).txt openroad -no_init -exit v2/latency.tcl > $(3).log || { tail -n 3 $(3).log; exit 1; }
 v2-partition-latency: $(V2_PARTITION)/7_final.odb
@@ -149,6 +151,13 @@ v2-partition-latency: $(V2_PARTITION)/7_final.odb
 	        $$1, corner, start[$$1], count[$$1], $$2, $$3, 1000 * ($$2 - start[$$1]) } END { exit bad }' \
 	    v2/latency_1.0/$$corner.txt $(V2_LATENCY)/2.0_$$corner.txt || exit 1; \
 	done
+	@status=0; for corner in slow fast; do \
+	  awk -v corner=$$corner -v limit=$(V2_LATENCY_LIMIT_PS) '$$1 == "registers" && FNR == NR { start = $$2; next } \
+	    $$1 == "registers" { shift = 1000 * ($$2 - start) } \
+	    END { if (shift > limit || shift < -limit) { printf "FAIL mean clk latency at %s %+.1f ps from release 1.0, limit %d\n", \
+	      corner, shift, limit; exit 1 } }' v2/latency_1.0/$$corner.txt $(V2_LATENCY)/2.0_$$corner.txt || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "V2 LATENCY FAIL"; exit 1; fi; echo "V2 LATENCY PASS"
 
 v2-partition-latency-1.0: $(PARTITION)/7_final.odb
 	mkdir -p $(V2_LATENCY)

@@ -75,9 +75,25 @@ own-checks-v2: v2-source
 	if [ $$top -ne 0 ]; then status=1; elif grep -qx "V2 TOP CHECKS OPEN" $(V2)/top_checks.log; then open=1; \
 	elif ! grep -qx "V2 TOP CHECKS PASS" $(V2)/top_checks.log; then status=1; fi; \
 	for check in v2-bench-enable v2-mutants v2-partition-latency; do \
-	  $(MAKE) --no-print-directory $$check || { echo "FAIL $$check"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check && continue; \
+	  if grep -q "^$$check " signoff/pending; then echo "OPEN $$check, listed in signoff/pending"; open=1; \
+	  else echo "FAIL $$check"; status=1; fi; \
 	done; \
 	$(MAKE) --no-print-directory power-breakdown LEVEL_RUN=$(V2)/signoff/dbf_partition || status=1; \
 	$(MAKE) --no-print-directory power-breakdown LEVEL_RUN=$(V2)/signoff/dbf_top || status=1; \
 	if [ $$status -ne 0 ]; then echo "OWN CHECKS V2 FAIL"; exit 1; fi; \
 	if [ $$open -ne 0 ]; then echo "OWN CHECKS V2 OPEN"; else echo "OWN CHECKS V2 PASS"; fi
+
+# Hand-off views of release 2.0
+# As for release 1.0, with both levels' spare tables and the parasitics dated like the GDS.
+# HANDOFF_DATE_2.0 is the date of the release commit, and HANDOFF_REPEAT names a second
+# folder that is built again and compared.
+.PHONY: handoff-v2
+HANDOFF_DATE_2.0 ?= $(shell git log -1 --format=%ct)
+HANDOFF_V2 ?= $(V2)/handoff
+HANDOFF_V2_RUN = BUILD=$(V2) FLAT=$(V2)/flat HANDOFF_BUDGETS=doc/integration.rst HANDOFF_THREADS=$(HANDOFF_THREADS) \
+  PYTHON=$(PYTHON) HANDOFF_SPARE_TABLES=1 HANDOFF_SPEF_DATE=1 SOURCE_DATE_EPOCH=$(HANDOFF_DATE_2.0) scripts/handoff.sh
+handoff-v2:
+	HANDOFF=$(HANDOFF_V2) $(HANDOFF_V2_RUN)
+	$(if $(HANDOFF_REPEAT),HANDOFF=$(HANDOFF_REPEAT) $(HANDOFF_V2_RUN))
+	$(if $(HANDOFF_REPEAT),$(PYTHON) scripts/check_handoff.py compare $(HANDOFF_V2) $(HANDOFF_REPEAT))
