@@ -9,8 +9,9 @@ come from the first review, rows C1 to C3 from the second, row B5 from the revie
 the floorplan after the first synthesis, rows E1 to E5 from the review of the element
 mute of release 1.1 as a change on release 1.0's routed databases, rows S1 to S5 from
 the review of release 1.2's spare cells, added by a change on release 1.1's routed
-databases, and rows M1 to M4 from the review of release 1.3's telemetry change, made in
-metal only with those spares. The bench runs named in the last column pass on
+databases, rows M1 to M4 from the review of release 1.3's telemetry change, made in
+metal only with those spares, and rows P1 to P5 from the review of release 2.0, the new
+base release with power recovered. The bench runs named in the last column pass on
 the RTL of the commit that the README names. Runs marked planned have not been made.
 
 .. list-table::
@@ -309,3 +310,54 @@ the RTL of the commit that the README names. Runs marked planned have not been m
        the cost (Element mute, Telemetry of a muted element).
      - tlm_ring (one element of a pair muted, the other's drops read back against the
        model), passes
+   * - P1
+     - Clock gates put their registers a gate delay later. Balanced into the tree, they
+       make every register later than release 1.0's, and the top's alignment and 5% OCV
+       take the difference out of the flat margins.
+     - serious
+     - The partition's tree keeps release 1.0's insertion delay as its target with the
+       gated groups balanced into it, port registers and SRAM capture flops stay
+       ungated, the latencies are reported against release 1.0's at both corners, and
+       the top's alignment runs again (plan, Release 2.0).
+     - ``make v2-partition-latency`` on p34: the mean is +71.9 ps (slow) and +19.3 ps
+       (fast) against release 1.0's, against a limit of 5 ps, so the target is missed
+       and listed in ``signoff/pending``; the top's alignment on the new latency files
+       and flat timing of release 2.0 (record p33)
+   * - P2
+     - A downsizing stage at the top shrinks the broadcast and telemetry repeaters until
+       the slack that the partition budgets reserve is gone, and flat timing fails.
+     - serious
+     - A top downsizing stage leaves every cell on a path to or from a partition port
+       alone, and flat timing runs after it.
+     - No downsizing stage is run at either level: the breakdown puts combinational
+       power at 6.24 mW a partition and 1.18 mW at the top (plan, Power measures).
+       Flat timing of release 2.0 is still run
+   * - P3
+     - Clocked spare flops count as used under release 1.2's rule, so the scan check
+       fails on unstitched spare flops and the spread finds no complete group.
+     - serious
+     - Each clocked spare flop is stitched into a chain of its clock with D tied, and an
+       unused spare flop is one whose D is tied and whose Q drives only a scan input.
+       Top groups in regions without registers keep release 1.2's form.
+     - ``make v2-partition-checks`` on p34 (32 spare flops stitched, spread cover and
+       flop keys pass), ``make v2-scan-spare-bad`` (a stitched spare flop that drives a
+       functional load fails), and the top's own checks
+   * - P4
+     - A stuck-open enable gives release 1.3's function with more power, so the locked
+       bench cannot kill it.
+     - serious
+     - The plan states each enable's rule at the gate's output, and a bench of release
+       2.0's own, written apart from the RTL, checks them on every locked run.
+     - ``make v2-bench-enable`` (12 of 12 runs, 0 violations), ``make v2-mutants`` (64 of
+       64 killed), ``make v2-mutants-bad`` (stuck-open generator and ``u_pulses``
+       enables survive the locked bench alone and fail with the checks); sign-off's
+       mutant check on p34 (28 of 30, 19 of 20)
+   * - P5
+     - Reading the pulse SRAM only in active slots would stop the reset reload and the
+       ring's reads of pulse words.
+     - serious
+     - ``u_pulses`` is enabled in an active generator's slot, in each reload step and for
+       a ring access in a free slot, as since release 1.0, and the plan states the rule.
+     - The locked reset and ring runs (reset_core, reset_both, reset_first, reset_sweep,
+       tlm_ring) pass on release 2.0; the enable bench's ``u_pulses`` rule saw 5,160
+       reload reads, 65 ring reads and 729 ring writes and no idle-slot enable
