@@ -134,3 +134,18 @@ dbf_top_spare,setup_slack_ns,0.162875
 dbf_top_spare,synth_cells,24610
 dbf_top_spare,timed_endpoints,24675
 dbf_top_spare,wire_length_um,1.9358e+06
+dbf_top_v2,bench_element_msps,68.503
+dbf_top_v2,bench_latency_cycles,286
+dbf_top_v2,cell_area_um2,482743
+dbf_top_v2,core_area_um2,1.06464e+07
+dbf_top_v2,die_area_um2,1.07386e+07
+dbf_top_v2,excepted_endpoints,7422
+dbf_top_v2,exceptions,11
+dbf_top_v2,hold_slack_ns,0.034432
+dbf_top_v2,max_delays_ns,59.78
+dbf_top_v2,period_ns,7.299
+dbf_top_v2,power_mw,197.19
+dbf_top_v2,setup_slack_ns,0.425988
+dbf_top_v2,synth_cells,24449
+dbf_top_v2,timed_endpoints,24941
+dbf_top_v2,wire_length_um,1.96067e+06

@@ -144,8 +144,18 @@ while pending:
             pending.append(load.getInst().findITerm("X").getNet())
 print(f"Spares: the core reset has {len(reset_nets)} nets")
 
-clocked_regions = {name for name, box in regions if any(inside(point, box) for point in registers)}
-print(f"Spares: regions with registers on {chain_clock}: {', '.join(sorted(clocked_regions))}")
+# Clock the flops in the register regions
+# The top's registers stand in the north-west block and the west channel. A few of
+# u_broadcast3's spill into the south margin's west end, where the tree's leaves come up
+# to 0.45 ns after the mean: a stitched flop there missed shift hold from scan_en by
+# 0.15 ns at fast, since sign-off times scan_en from the mean. Groups in the south margin
+# therefore keep release 1.2's form, as in every other region.
+clocked_regions = {"north_west", "west_channel"}
+found = {name for name, box in regions if any(inside(point, box) for point in registers)}
+print(f"Spares: regions with registers on {chain_clock}: {', '.join(sorted(found))};"
+      f" clocked groups in {', '.join(sorted(clocked_regions))}")
+if not clocked_regions <= found:
+    sys.exit(f"Error: no register on {chain_clock} in {', '.join(sorted(clocked_regions - found))}")
 
 # Free stretches of each row
 rows = []

@@ -16,7 +16,10 @@ foreach view [list dbf_partition.lef dbf_partition_slow.lib dbf_partition_fast.l
 # Replace the views after each settings file
 # Repair also keeps off the spare flop's larger twin, which no other flop of the top uses:
 # the tree stage sized a stitched spare flop up to sg13g2_sdfrbp_2 in place, over its
-# neighbour, and a group with another master is no longer complete.
+# neighbour, and a group with another master is no longer complete. The tree stage pads
+# the leaves of port registers from 0.15 ns ahead of the clock's mean, not 0.3 ns: on the
+# first routed top on the release 2.0 views, u_beam_input.input_data[68]_reg and the chain
+# end spare_15_flop came 0.55 and 0.59 ns ahead of it at slow, against sign-off's 0.5 ns.
 proc use_release_views {command code result operation} {
   global views
   switch -- [lindex $command end] {
@@ -25,6 +28,7 @@ proc use_release_views {command code result operation} {
       uplevel #0 [list set block_libs_by_corner [list slow $views/dbf_partition_slow.lib \
         fast $views/dbf_partition_fast.lib]]
       uplevel #0 {lappend place_dont_use sg13g2_sdfrbp_2}
+      uplevel #0 {set port_register_window 0.15}
     }
     flow/settings/dbf_top.align.tcl {
       uplevel #0 [list set block_latency_by_corner [list slow $views/dbf_partition_slow.latency \
