@@ -33,6 +33,9 @@ proc spare_functional_loads {net} {
       set inst [$iterm getInst]
       set pin [[$iterm getMTerm] getName]
       if {$pin eq "SCD"} continue
+
+      # Antenna diodes that routing adds are no load of the function
+      if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} continue
       set link 0
       foreach pattern $spare_link_masters {
         if {[string match $pattern [[$inst getMaster] getName]]} {
