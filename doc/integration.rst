@@ -343,20 +343,32 @@ straps.
 =====================  ========  ==================  ==================
 Level                  Share     ``VDD`` drop        ``VSS`` drop
 =====================  ========  ==================  ==================
-top                    1.0%      0.117% (t12)        0.126% (t12)
-partition              2.0%      0.088% (p15)        0.077% (p15)
-both, summed           3.0%      0.204%              0.202%
+top                    1.0%      0.146% (t28)        0.166% (t28)
+partition              2.0%      0.092% (p34)        0.082% (p34)
+both, summed           3.0%      0.238%              0.248%
 =====================  ========  ==================  ==================
 
-The power is that of the testbench's sustained workload run, at the full input rate.
+The power is that of the testbench's sustained workload run, at the full input rate, at
+typ_1p20V_25C. Release 2.0's clock gates take it 18.7% below release 1.3's.
 
-=====================================  ==================
-Figure                                 Value
-=====================================  ==================
-Both levels                            242.5 mW (t12)
-Each partition                         53.2 mW (p15)
-The top's clock trees                  15.1 mW (t12)
-=====================================  ==================
+==============================  =================  =================
+Class                           Release 1.3        Release 2.0
+                                (p31, t24), mW     (p34, t28), mW
+==============================  =================  =================
+partition, clock network        28.56              19.37
+partition, registers            2.07               2.06
+partition, combinational        6.24               6.09
+partition, SRAM macros          16.33              16.33
+partition, total                53.22              43.86
+top's own, clock network        27.80              19.96
+top's own, registers            0.63               0.64
+top's own, combinational        1.18               1.17
+top's own, total                29.62              21.77
+both levels                     242.49             197.19
+==============================  =================  =================
+
+The clock network counts the tree cells, the clock gates and each register's clock-pin
+share of its internal power. Leakage is under 0.01 mW at each level.
 
 Clock gates of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -3,11 +3,12 @@ Mountaineer-DBF releases
 
 Mountaineer-DBF is the transmit digital beamformer of one eight-element subarray, with
 the top level ``dbf_top`` and four instances of the hardened partition ``dbf_partition``.
-Release 1.0 is the base implementation of both levels, built from RTL to GDS. Each later
-release is a change on the routed databases of the one before it. Release 1.1 adds the
+Release 1.0 is the base implementation of both levels, built from RTL to GDS. Releases
+1.1 to 1.3 are changes on the routed databases of the release before. Release 1.1 adds the
 element mute as an engineering change, release 1.2 adds groups of spare cells, and release
 1.3 uses 15 of those spares in the metal layers alone to hold a muted element's telemetry
-low. Every release can still be rebuilt on its own and compared byte for byte with its
+low. Release 2.0 is the next base, built from RTL with those functions and with its power
+recovered. Every release can still be rebuilt on its own and compared byte for byte with its
 release build, as the README describes under Building and testing.
 
 The releases are listed newest first. Every figure names the run that made it, and the
@@ -16,8 +17,59 @@ records of the runs are in ``runs/``.
 Release 2.0
 -----------
 
-Release 2.0, a new base release of both levels built from RTL with the element mute,
-the muted telemetry and lower power, is being built.
+Release 2.0 is a new base release of both levels, built from RTL through the whole flow.
+Its RTL is release 1.3's, with the element mute and the muted telemetry, plus clock gates on
+the register groups that change on few cycles (``v2/power.patch``; plan, Release 2.0). The
+floorplan, outlines, pins, macro places, grid, constraints and port budgets are release
+1.0's, and the partition's abstract is release 1.0's byte for byte.
+
+The power of the whole design at the workload falls from 242.49 mW (t24) to 197.19 mW
+(t28), 18.7% lower, against the goal of 218.2 mW. The partition takes 43.86 mW (p34)
+against 53.22 mW (p31), and the top's own logic 21.77 mW against 29.62 mW. The breakdown
+of both releases is in ``runs/power/`` and the record of runs p33 to p35, t26 to t29, f13
+and h06.
+
+=====================================  ===========  ===========
+Measure                                Expected     Measured
+=====================================  ===========  ===========
+generators, both iterations            4.2 mW       4.02 mW a partition
+held copies and pulse write data       4.9 mW       4.34 mW a partition
+valid delays, both iterations          2.2 mW       2.24 mW a partition
+telemetry counters (top)               8.9 mW       7.70 mW
+=====================================  ===========  ===========
+
+Closed:
+
+* Both levels give ``SIGNOFF PASS`` (p34 and t28), the top with the power goal, and the
+  partition's release run passes (p35).
+* Flat timing meets every budget in all four instances, both modes and both corners
+  (f13), with setup +0.269 ns and hold +0.024 ns over the whole design.
+* The locked bench passes all twelve runs on the release 2.0 RTL and netlists (latency 286
+  on all eight elements, 68.503 MS/s). The release 2.0 bench checks every enable rule on
+  every run (``make v2-bench-enable``) and kills 64 of 64 mutants of the enable logic.
+* The partition's own checks pass, with 32 spare flops clocked, reset and stitched. At the
+  top, the floorplan, scan, scan shift, IR sum, latency and four-state checks pass.
+* Releases 1.0 to 1.3 rebuild byte for byte from a clean clone of efdaf15 (``make
+  releases``, 80 minutes at six threads).
+
+Open, each listed in ``signoff/pending`` with its figures:
+
+* The partition's mean clk latency is +71.9 ps (slow) and +19.3 ps (fast) from release
+  1.0's, against 5 ps. The tree builder pads the ungated branches to the deepest gated one.
+* The top's spread cover misses 9 cells (u_partition3's clk feed, added by the tree after
+  the spare stage, and cells in a closed channel), and its flop rule misses the 16 groups
+  that stand in regions without a register.
+
+Weaknesses found on the way:
+
+* ``tlm_*`` keeps 62 ps of flat margin at u_partition3, and an earlier layout missed it.
+* The partition's fast hold is +0.021 ns, and its port skew rose from 0.19 to 0.41 ns.
+* A gate bypassed in the netlist, with the registers on the ungated clock, cannot be seen
+  at the gate's output, so the enable bench does not catch it.
+* Two generator mutants of the enable are equivalent and are listed in
+  ``v2/mutants_equivalent.tsv``.
+* The spread check's branch for flops clocked by the tree has not been seen to fail on a
+  bad input.
 
 Release 1.3
 -----------

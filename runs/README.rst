@@ -849,6 +849,83 @@ the router's count, since the kit's DRC deck has not run yet.
      - 0
      - 483,170
      - p31_release_1_3.rst
+   * - p33
+     - tree, in efdaf15
+     - partition
+     - release 2.0 from RTL, sign-off: FAIL on clock slew 161.6 ps at the ring reset synchronizer, and no record row
+     - +0.480
+     - 0.000
+     - - / +0.018
+     - -
+     - 0
+     - -
+     - p33_release_2_0.rst
+   * - p34
+     - efdaf15
+     - partition
+     - after the clock reach stage, --record: SIGNOFF PASS, power_mw 43.86
+     - +0.482
+     - 0.000
+     - +0.167 / +0.021
+     - -
+     - 0
+     - 574,553
+     - p33_release_2_0.rst
+   * - t26
+     - tree, in fabaacc
+     - top
+     - trial on release 1.3's partition views: FAIL on split tie nets, a far clock sink and shift hold
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - p33_release_2_0.rst
+   * - t27
+     - tree, in fabaacc
+     - top
+     - release 2.0 views: FAIL on shift hold -0.152 ns at a south-margin spare and port skew 0.550 ns; power_mw 196.98
+     - +0.122
+     - 0.000
+     - - / -0.152
+     - -
+     - 0
+     - -
+     - p33_release_2_0.rst
+   * - t28
+     - fabaacc
+     - top
+     - south-margin groups tied, port leaves padded from 0.15 ns, --record: SIGNOFF PASS, power_mw 197.19 against 218.2
+     - +0.426
+     - 0.000
+     - +0.178 / +0.034
+     - -
+     - 0
+     - 482,743
+     - p33_release_2_0.rst
+   * - f13
+     - fabaacc
+     - flat
+     - flat timing on the release 2.0 databases: every budget met, tlm_* max 1.938 against 2.0
+     - +0.269
+     - 0.000
+     - +0.178 / +0.024
+     - -
+     - -
+     - -
+     - p33_release_2_0.rst
+   * - p35
+     - b625fa0
+     - partition
+     - signoff run --release: SIGNOFF PASS
+     - +0.482
+     - 0.000
+     - +0.167 / +0.021
+     - -
+     - 0
+     - 574,553
+     - p33_release_2_0.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.

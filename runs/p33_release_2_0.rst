@@ -1,5 +1,5 @@
-Runs p33 and p34: the release 2.0 partition
-===========================================
+Runs p33 to p35, t26 to t29, f13 and h06: release 2.0
+======================================================
 
 Release 2.0's partition is built from the release 2.0 RTL (``v2/power.patch`` after release
 1.3's patches) through the whole flow, with release 1.0's floorplan, pins, macro places,
@@ -100,3 +100,104 @@ been seen to fail on a bad input.
 
 The changed scan check is an input of release 1.0's scan stages. They were rerun on copies
 and gave release 1.0's stitched databases byte for byte.
+
+The top
+-------
+
+The top is built from the release 2.0 RTL through its whole flow on the partition's views
+(``v2/top.mk``, ``v2/top_stage.tcl``, eight threads). Candidate 4 and the downsizing stage
+are not taken (plan, Power measures), so the tree and the clock alignment follow release
+1.0's method. The stage order is placement, scan (``flow/scan.tcl``), spares
+(``v2/top_spares.py``), tree, route, alignment, antenna change and finish, because
+``flow/scan.tcl`` stops on a scan flop whose clock is tied. The 33 groups in the north-west
+block and the west channel have their flops clocked, reset and spliced into the clk chains
+(812, 812, 812 and 813 flops, and 86 on ``ring_clk``). The 16 groups in regions without a
+register keep release 1.2's form.
+
+Run t26 was a trial on release 1.3's partition views, from a scratch copy of the
+configuration. It failed on spare tie nets that the extraction split, on a clock sink that
+hung 1,169 um from its leaf (360 ps slew), and on shift hold at a clocked spare in the south
+margin. The route stage now reroutes split tie nets after a tie cell swap
+(``v2/tie_routes.tcl``), and the tree stage moves sinks over 600 um out to a leaf with room
+(``v2/clock_leaves.tcl``). Repair also sized a stitched spare flop to ``sg13g2_sdfrbp_2``
+over its neighbour, so that cell is kept out of repair at the top, where no other flop uses
+it.
+
+Run t27, the first on the release 2.0 views, failed on two checks::
+
+    FAIL  slack        shift hold -0.152 ns at fast, scan_en to spare_34_flop/SCE
+    FAIL  clocks       port skew 0.55 ns (at most 0.5), u_beam_input.input_data[68]_reg/CLK at 3.792, mean 4.342
+
+The south-margin groups now keep the tied form, and the tree pads port-register leaves
+from 0.15 ns ahead of the clock's mean instead of 0.3 ns. Run t28 then gave ``SIGNOFF PASS``
+(30 checks passed) with the power goal met::
+
+    PASS  goals        power_mw: 196.98 ... (at most 218.2)   [t27]
+    PASS  goals        power_mw: 197.19 (at most 218.2)       [t28]
+
+=================================  ==================  ==================
+Figure                             Release 1.3 (t24)   Release 2.0 (t28)
+=================================  ==================  ==================
+setup slack, slow                  +0.163 ns           +0.426 ns
+hold slack, slow / fast            +0.154 / +0.024 ns  +0.178 / +0.034 ns
+``power_mw``, whole design         242.49              197.19
+four partitions                    212.87              175.42
+the top's own                      29.62               21.77
+the top's clock / sequential       15.14 / 13.29 mW    11.87 / 8.73 mW
+logic cells                        22,261              22,119
+clock slew / port skew             56.6 ps / 0.830 ns  81.4 ps / 0.721 ns
+IR drop                            0.126%              0.166%
+mutants, all / control             100% / 100%         96.7% / 95.0%
+=================================  ==================  ==================
+
+The telemetry counters' unit falls from 9.09 mW to 1.39 mW (7.70 mW saved, 8.9 expected),
+and the top's own power from 29.62 to 21.77 mW. The whole design is 45.3 mW (18.7%) below
+release 1.3, and 21.0 mW below the goal.
+
+.. image:: images/t28_top.png
+
+Flat timing, run f13
+--------------------
+
+``make v2-flat-timing`` on the release 2.0 databases of t28 and p34 met every budget in all
+four instances, both modes and both corners (FLAT PASS):
+
+==============  ==============  =========================  =========================
+Ports           Budget, ns      f12 min / max, ns          f13 min / max, ns
+==============  ==============  =========================  =========================
+``beam_*``      0 to 2.5        0.043 / 1.510              0.027 / 1.487
+``elem_*``      0 to 4.4        0.135 / 4.025              0.123 / 3.906
+``tlm_*``       -0.2 to 2.0     -0.170 / 1.625             -0.132 / 1.938
+``scan_out*``   0 to 3.2        0.096 / 2.750              0.051 / 2.609
+``scan_en``     0.05 to 6.0     0.662 / 4.678              0.744 / 5.318
+==============  ==============  =========================  =========================
+
+The whole design's setup is +0.269 ns at slow (f12 +0.163) and its hold +0.024 ns at fast,
+as in f12. ``tlm_*`` keeps only 62 ps: ``u_partition3``'s pins stand about 1,000 um from
+``u_telemetry`` in the north-west block, and a dry run on t27's layout read 2.156 ns, over
+the budget, so this margin depends on placement. The top's mean clock arrival is 0.22 to
+0.29 ns after the partitions' at slow and 0.03 to 0.06 ns at fast.
+
+Own checks of the top
+---------------------
+
+The floorplan (10 checks), the chains of the stitched database (33 spare flops stitched, 16
+tied), the scan shift bench on both final netlists, the IR drop summed over both levels
+(VDD 0.238%, VSS 0.248% against 3%), the latency bench (286 on all eight elements) and the
+four-state bench passed. The spread fails under both keys, and both are listed in
+``signoff/pending``:
+
+* Cover: 9 of 28,776 cells lie beyond 300 um of a group, six of them ``u_partition3``'s
+  clk feed along the south margin, which the tree adds after the spare stage, and a repair
+  buffer in the closed channel between ``u_partition3`` and ``u_partition2``.
+* Flops: the 16 tied groups lie 182.5 to 3,277.8 um from a free clk leaf.
+
+A first count put three groups in use, since routing's antenna repair put a diode on their
+stitched flops' outputs. The spare rule now leaves antenna diodes out, as sign-off's fanout
+count does, and all 49 groups are complete.
+
+Release runs
+------------
+
+``signoff run --release`` passed for the partition (p35, 30 checks passed; gate-level
+simulation took 22 minutes).

@@ -7,62 +7,67 @@ sum, reduces each element's crest factor with two iterations of peak cancellatio
 delivers 12-bit I/Q samples for eight elements. The top level `dbf_top` holds the gains,
 the dwell sequencer, the head of the register ring and the telemetry counters, and
 broadcasts the beams to four instances of the hardened partition `dbf_partition`, each of
-which serves two elements with four SRAMs. The current release, 1.3, is release 1.0's
-layout with a mute for each element, groups of spare cells at both levels, and a muted
-element's telemetry held low by a change in the metal layers alone. Release 2.0, a new base
-release with lower power, is being built.
+which serves two elements with four SRAMs. The current release, 2.0, is a new base
+release of both levels built from RTL. It carries the element mute and the muted element's
+telemetry of releases 1.1 and 1.3, and clock gates on the register groups that change on
+few cycles, which take the workload's power 18.7% below release 1.3's.
 
-![Top level after routing, run t12](doc/images/top_routed.png)
+![Top level of release 2.0 after routing, run t28](doc/images/top_routed_v2.png)
 
-The top level after routing (run t12): the top logic in the north-west and east of the
-lower strips, the four partition strips, the 160 um west channel, and the keep-out for the
-clock synthesizer in the south-east corner. Releases 1.1 to 1.3 keep this floorplan.
+The top level of release 2.0 after routing (run t28): the top logic in the north-west block,
+the west channel and the east of the lower strips, the four partition strips, and the
+keep-out for the clock synthesizer in the south-east corner. The floorplan is release 1.0's.
 
-## Targets and results of release 1.3
+## Targets and results of release 2.0
 
-The figures are release 1.3's, from the fresh-clone `make signoff` at b76a84b: partition
-p31, top t24 and flat timing f12, whose sign-off figures are the rows of `runs/signoff.csv`
-at the release commit e65f8a1. Timing is with extracted parasitics at slow_1p08V_125C and
-fast_1p32V_m40C, 5% OCV and the specified uncertainty. Rows marked "release 1.0" hold
-figures that the frozen checks of every later release keep unchanged.
+The figures are release 2.0's: partition p34, top t28 and flat timing f13, made in the
+working build at efdaf15 and fabaacc, whose sign-off figures are the rows of
+`runs/signoff.csv`. Timing is with extracted parasitics at slow_1p08V_125C and
+fast_1p32V_m40C, 5% OCV and the specified uncertainty.
 
-| Target | Specification | Release 1.3 | Runs |
+| Target | Specification | Release 2.0 | Runs |
 |---|---|---|---|
-| Element rate | at least 68.5 MS/s per element | 68.503 MS/s | p31, t24 (sign-off bench) |
-| Latency, beam to element | at most 291 cycles, equal on all eight | 286, equal on all eight | t24; own latency check of p31 |
-| Cancellation loop | visible at the same element's third sample, six cycles later | checked by assertion in the loop run | p31, t24 (sign-off bench) |
-| Core clock, setup, slow | 7.299 ns, 5% OCV, 0.22 ns uncertainty | partition +0.264 ns; top +0.163 ns; flat +0.163 ns | p31, t24, f12 |
-| Hold, slow and fast | 0.05 ns uncertainty | partition +0.308 / +0.098 ns; top +0.154 / +0.024 ns; flat +0.154 / +0.024 ns | p31, t24, f12 |
-| Flat timing across both levels | no violation at any partition port, one constraint set | every budget met at every instance, both modes and corners; nearest `tlm_*` min -0.170 ns against -0.2, `beam_*` min 0.043 ns against 0.0 | f12 |
-| Clock tree | fanout 8; clock-pin slew 150 ps typical; port registers near the mean | partition 129.6 ps; top 56.6 ps, port skew 0.169 ns against 0.5 | p31, t24 |
-| Static IR drop | 3% per rail, shared | partition 0.087%; top 0.126%; the sum over both levels passes its own check | p31, t24 |
-| Power, workload | reported | 53.2 mW a partition, 242.49 mW in all | p31, t24 |
-| DRC, LVS and antennas, kit decks | clean | clean at both levels | p31, t24 |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | p31, t24 |
-| Mutants | 26 of 30, 14 of 20 in control logic | partition 28 of 30 and 19 of 20; top 30 of 30 and 20 of 20 | p31, t24 |
-| Metal-only change | no cell added, removed, moved or resized; base layers unchanged | 0, 0, 0, 0 at both levels; 33 nets rerouted in the partition, none at the top; nine masks | p31, t24; `make metal-gds-layers` |
-| Outline | about 2:1, die area goals 1,665,000 and 10,740,000 um2 | partition 3,100 x 536.76 um (1,663,956 um2); top 4,634.40 x 2,317.14 um (10,738,554 um2) | release 1.0, p15, t12 |
-| Keep-out, south-east | a fifth of the width by two fifths of the height, closed | 927 x 927 um, no cell, wire or pin | release 1.0, t12 |
-| Channels between partitions | at most 30 um | 29.8 um | release 1.0, t12 |
-| Partition utilization at start | 53% | 52.7% at the floorplan, 53.3% in the floorplan check | release 1.0, p15 |
-| Routing layers | partition Metal1 to Metal5, top to TopMetal1 | as specified; the change's masks are Metal1 to Metal5 and Via1 to Via4 | release 1.0, p15, t12; p31, t24 |
+| Power, workload | at most 218.2 mW, 10% below release 1.3's 242.49 mW | 197.19 mW; 43.86 mW a partition, 21.77 mW the top's own | t28, p34 |
+| Element rate | at least 68.5 MS/s per element | 68.503 MS/s | p34, t28 (sign-off bench) |
+| Latency, beam to element | at most 291 cycles, equal on all eight | 286, equal on all eight | t28; own latency check |
+| Cancellation loop | visible at the same element's third sample, six cycles later | checked by assertion in the loop run | p34, t28 (sign-off bench) |
+| Core clock, setup, slow | 7.299 ns, 5% OCV, 0.22 ns uncertainty | partition +0.482 ns; top +0.426 ns; flat +0.269 ns | p34, t28, f13 |
+| Hold, slow and fast | 0.05 ns uncertainty | partition +0.167 / +0.021 ns; top +0.178 / +0.034 ns; flat +0.178 / +0.024 ns | p34, t28, f13 |
+| Flat timing across both levels | no violation at any partition port, one constraint set | every budget met at every instance, both modes and corners; nearest `tlm_*` max 1.938 ns against 2.0, `beam_*` min 0.027 ns against 0.0 | f13 |
+| Clock tree | fanout 8; clock-pin slew 150 ps typical; port registers near the mean | partition 87.3 ps, `clk` port registers within 0.108 ns of the mean; top 81.4 ps, 0.459 ns, against 0.5 | p34, t28 |
+| Partition clock latency | release 1.0's insertion delay kept as the tree's target | +71.9 ps (slow) and +19.3 ps (fast) from release 1.0's; open | p34, `make v2-partition-latency` |
+| Static IR drop | 3% per rail, shared | partition 0.092%; top 0.166%; VDD 0.238% and VSS 0.248% over both levels | p34, t28 |
+| DRC, LVS and antennas, kit decks | clean | clean at both levels | p34, t28 |
+| Coverage | 90% of lines and branches | partition 100% and 99.3%; top 100% and 99.2% | p34, t28 |
+| Mutants | 26 of 30, 14 of 20 in control logic | partition 28 of 30 and 19 of 20; top 29 of 30 and 19 of 20; enable logic 64 of 64 in the release 2.0 bench | p34, t28; `make v2-mutants` |
+| Outline | about 2:1, die area goals 1,665,000 and 10,740,000 um2 | partition 3,100 x 536.76 um (1,663,956 um2); top 4,634.40 x 2,317.14 um (10,738,554 um2); the abstract is release 1.0's byte for byte | p34, t28 |
+| Keep-out, south-east | a fifth of the width by two fifths of the height, closed | 927 x 927 um, no cell, wire or pin | release 1.0's floorplan, t28 |
+| Channels between partitions | at most 30 um | 29.8 um | release 1.0's floorplan |
+| Partition utilization at start | 53% | 53.2% at the floorplan, 54.2% in the floorplan check | p34 |
+| Routing layers | partition Metal1 to Metal5, top to TopMetal1 | as specified | p34, t28 |
 
 ## Closed and open
 
-Release 1.3 is at e65f8a1. Both levels gave `SIGNOFF PASS` (runs p31 and t24), and
-`signoff run --release` passed at both levels at e65f8a1, the partition's run first (p32
-and t25). Every own check passed on the release 1.3 databases, flat timing included (f12),
-except the flop rule of the spare spread at both levels, which is listed in
-`signoff/pending` with its figures. 11 of the partition's 31 unused group flops lie more
-than 100 um from a free `clk` leaf and 1 from a free reset buffer, and 33 of the top's 58
-lie beyond both. Releases 1.2 and 1.3 are therefore not signed off in full, and releases
-1.0 and 1.1 are. At 0b9b3dc, `make ci` gave 15 passed, 0 failed from a clean clone with an
-empty HOME at two threads, in 641 s.
+Release 2.0's levels gave `SIGNOFF PASS` in runs p34 and t28, the top with the power goal,
+and the partition's `signoff run --release` passed (p35). Flat timing met every budget
+(f13). The locked bench passes all twelve runs on the release 2.0 RTL and netlists, and the
+release 2.0 bench checks every enable rule of the plan on those runs
+(`make v2-bench-enable`) and kills 64 of 64 mutants of the enable logic. Releases 1.0 to 1.3
+rebuild byte for byte from a clean clone of efdaf15 (`make releases`).
 
-The release notes of releases 1.0 to 1.3, with every closed and open item and its run, are
-in the Mountaineer-DBF releases document. The RTL of release 1.0 is frozen at 95c5603 and
-held by the lock. The RTL and bench changes of releases 1.1 and 1.3 are the patches in
-`eco/`, and releases 1.2 and 1.3 change the layout only where the patches require it.
+Open, each listed in `signoff/pending` with its figures:
+
+- The partition's tree is +71.9 ps (slow) and +19.3 ps (fast) later than release 1.0's,
+  against 5 ps.
+- The top's spare spread misses 9 cells in its cover, and the 16 groups in regions without
+  a register stay outside its flop rule.
+
+Release 2.0 is therefore not signed off in full. `make signoff` of release 2.0 from a clean
+clone has not been run yet; the figures above come from the working build. The release
+notes of releases 1.0 to 2.0, with every closed and open item and its run, are in the
+Mountaineer-DBF releases document. The RTL of release 1.0 is frozen at 95c5603 and held by
+the lock. The RTL and bench changes of releases 1.1, 1.3 and 2.0 are the patches in `eco/`
+and `v2/`.
 
 ## Tools
 
@@ -81,7 +86,8 @@ The test command, which continuous integration runs, is:
 It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage`
 on both levels of release 1.0 and on the patched partition of release 1.1, `--only
 lock,design` on both release 1.2 configurations, `--only lock,design,bench,coverage` on the
-release 1.3 partition and `--only lock,design` on its top, the partition flow through
+release 1.3 partition and `--only lock,design` on its top, `--only lock,design,bench,coverage` on the
+release 2.0 top with the enable bench and its bad mutants, the partition flow through
 global placement with its constraint, macro, supply and floorplan checks, the floorplan
 check on a bad input (which must fail), `signoff run --early` on both levels, and a short
 four-state simulation (`make fourstate`). It ends with one line that counts the passed and
@@ -114,7 +120,8 @@ The own checks run as one target per release, with one PASS or FAIL line each:
 
 | Target | Checks |
 |---|---|
-| `make own-checks`, `-eco`, `-spare`, `-metal` | all below on the databases of release 1.0, 1.1, 1.2 or 1.3 |
+| `make own-checks`, `-eco`, `-spare`, `-metal`, `-v2` | all below on the databases of release 1.0, 1.1, 1.2, 1.3 or 2.0 |
+| `make v2-bench-enable`, `v2-mutants`, `v2-partition-latency`, `power-breakdown` | the enable rules on every locked run and their mutants; the latency against release 1.0; the power by unit and class |
 | floorplan checks | utilization at start, pins, channels, keep-out, rst_n sampling |
 | `make scan-shift-partition`, `make scan-shift-top` | a pattern flushed through every chain at 25 MHz |
 | `make flat-timing` | both levels linked, each instance's parasitics, both modes at slow and fast, against the budgets |
@@ -137,7 +144,7 @@ Each stage reruns when the content of its inputs changes.
 | `eco/` | release 1.1: the RTL and bench patches, the ECO stages, their make rules and design files |
 | `spare/` | release 1.2: the spare stage, its make rules and own checks, and the earlier hand-offs' checks |
 | `metal/` | release 1.3: the metal-only stage, its make rules, own checks and design files |
-| `v2/` | release 2.0, being built |
+| `v2/` | release 2.0: the power patch, its flow stages, make rules, own checks, bench additions and design files |
 | `tb/`, `tests/` | testbenches, stimulus programs and expected outputs, own benches, bad inputs |
 | `model/` | bit-exact reference model and its tests |
 | `sdc/`, `flow/` | constraints by level and mode; Yosys and OpenROAD scripts, one a stage |
