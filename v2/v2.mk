@@ -86,14 +86,22 @@ own-checks-v2: v2-source
 
 # Hand-off views of release 2.0
 # As for release 1.0, with both levels' spare tables and the parasitics dated like the GDS.
-# HANDOFF_DATE_2.0 is the date of the release commit, and HANDOFF_REPEAT names a second
-# folder that is built again and compared.
+# The GDS and parasitics headers take the date of the commit at which both levels were
+# signed off (runs p34 and t28), and HANDOFF_REPEAT names a second folder that is built
+# again and compared.
 .PHONY: handoff-v2
-HANDOFF_DATE_2.0 ?= $(shell git log -1 --format=%ct)
+HANDOFF_DATE_2.0 := 1798245307
+# The budgets and power tables come from the notes of f19c547, so that later edits of the notes
+# leave the hand-off as it was built.
+HANDOFF_NOTES_2.0 := f19c547
+HANDOFF_BUDGETS_2.0 := $(V2)/handoff_budgets_2.0.rst
+$(HANDOFF_BUDGETS_2.0): FORCE
+	@mkdir -p $(@D)
+	git show $(HANDOFF_NOTES_2.0):doc/integration.rst > $@
 HANDOFF_V2 ?= $(V2)/handoff
-HANDOFF_V2_RUN = BUILD=$(V2) FLAT=$(V2)/flat HANDOFF_BUDGETS=doc/integration.rst HANDOFF_THREADS=$(HANDOFF_THREADS) \
+HANDOFF_V2_RUN = BUILD=$(V2) FLAT=$(V2)/flat HANDOFF_BUDGETS=$(HANDOFF_BUDGETS_2.0) HANDOFF_THREADS=$(HANDOFF_THREADS) \
   PYTHON=$(PYTHON) HANDOFF_SPARE_TABLES=1 HANDOFF_SPEF_DATE=1 SOURCE_DATE_EPOCH=$(HANDOFF_DATE_2.0) scripts/handoff.sh
-handoff-v2:
+handoff-v2: $(HANDOFF_BUDGETS_2.0)
 	HANDOFF=$(HANDOFF_V2) $(HANDOFF_V2_RUN)
 	$(if $(HANDOFF_REPEAT),HANDOFF=$(HANDOFF_REPEAT) $(HANDOFF_V2_RUN))
 	$(if $(HANDOFF_REPEAT),$(PYTHON) scripts/check_handoff.py compare $(HANDOFF_V2) $(HANDOFF_REPEAT))
