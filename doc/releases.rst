@@ -40,8 +40,10 @@ telemetry counters (top)               8.9 mW       7.70 mW
 
 Closed:
 
-* Both levels give ``SIGNOFF PASS`` (p34 and t28), the top with the power goal, and the
-  partition's release run passes (p35).
+* Both levels give ``SIGNOFF PASS`` (p34 and t28), the top with the power goal, and
+  ``signoff run --release`` passes at both levels (p35, t29).
+* ``make handoff-v2`` builds the views, both spare tables and the integration notes twice,
+  byte for byte (h06, 52 files).
 * Flat timing meets every budget in all four instances, both modes and both corners
   (f13), with setup +0.269 ns and hold +0.024 ns over the whole design.
 * The locked bench passes all twelve runs on the release 2.0 RTL and netlists (latency 286

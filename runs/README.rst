@@ -926,6 +926,28 @@ the router's count, since the kit's DRC deck has not run yet.
      - 0
      - 574,553
      - p33_release_2_0.rst
+   * - t29
+     - ac9cee2
+     - top
+     - signoff run --release, after p35: SIGNOFF PASS
+     - +0.426
+     - 0.000
+     - +0.178 / +0.034
+     - -
+     - 0
+     - 482,743
+     - p33_release_2_0.rst
+   * - h06
+     - tree, in the next commit
+     - both
+     - make handoff-v2: 49 of 49 steps, 52 files with the integration notes, built twice byte for byte
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - p33_release_2_0.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.

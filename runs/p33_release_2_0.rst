@@ -199,5 +199,23 @@ count does, and all 49 groups are complete.
 Release runs
 ------------
 
-``signoff run --release`` passed for the partition (p35, 30 checks passed; gate-level
-simulation took 22 minutes).
+``signoff run --release`` passed at both levels, the partition's first: p35 (30 checks
+passed; gate-level simulation took 22 minutes) and t29 (31 passed, its levels check reading
+p34's report).
+
+Own checks and hand-off
+-----------------------
+
+``make own-checks-v2`` ended ``OWN CHECKS V2 OPEN``. Every check passed except the three
+that are listed in ``signoff/pending``: the partition's latency against release 1.0
+(``V2 LATENCY FAIL``, +71.9 and +19.3 ps) and the top's spread cover and flop keys. It
+included the enable bench (12 of 12 runs), the enable mutants (64 of 64 killed), flat timing
+again (FLAT PASS) and both levels' power breakdowns.
+
+``make handoff-v2`` (h06) passed 49 of 49 steps and wrote 52 files, the whole integration
+notes of f19c547 among them, twice and byte for byte.
+
+Releases 1.0 to 1.3 were rebuilt from a clean clone of efdaf15 with ``make releases`` at six
+threads in 80 minutes, each compared with its release build (``RELEASES 1.0 TO 1.3 CHECK
+PASS``). ``make signoff`` of release 2.0 from a clean clone was started at ac9cee2 at the
+end of this work and has not been recorded here.

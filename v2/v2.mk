@@ -101,7 +101,13 @@ $(HANDOFF_BUDGETS_2.0): FORCE
 HANDOFF_V2 ?= $(V2)/handoff
 HANDOFF_V2_RUN = BUILD=$(V2) FLAT=$(V2)/flat HANDOFF_BUDGETS=$(HANDOFF_BUDGETS_2.0) HANDOFF_THREADS=$(HANDOFF_THREADS) \
   PYTHON=$(PYTHON) HANDOFF_SPARE_TABLES=1 HANDOFF_SPEF_DATE=1 SOURCE_DATE_EPOCH=$(HANDOFF_DATE_2.0) scripts/handoff.sh
+# The whole integration notes go with the views, since they give the power before and after
+# and each clock gate with its enable
+handoff_v2_notes = cp $(HANDOFF_BUDGETS_2.0) $(1)/integration.rst && cd $(1) && sha256sum integration.rst >> SHA256SUMS \
+  && sort -k 2 -o SHA256SUMS SHA256SUMS
 handoff-v2: $(HANDOFF_BUDGETS_2.0)
 	HANDOFF=$(HANDOFF_V2) $(HANDOFF_V2_RUN)
+	$(call handoff_v2_notes,$(HANDOFF_V2))
 	$(if $(HANDOFF_REPEAT),HANDOFF=$(HANDOFF_REPEAT) $(HANDOFF_V2_RUN))
+	$(if $(HANDOFF_REPEAT),$(call handoff_v2_notes,$(HANDOFF_REPEAT)))
 	$(if $(HANDOFF_REPEAT),$(PYTHON) scripts/check_handoff.py compare $(HANDOFF_V2) $(HANDOFF_REPEAT))

@@ -49,7 +49,8 @@ fast_1p32V_m40C, 5% OCV and the specified uncertainty.
 ## Closed and open
 
 Release 2.0's levels gave `SIGNOFF PASS` in runs p34 and t28, the top with the power goal,
-and the partition's `signoff run --release` passed (p35). Flat timing met every budget
+and `signoff run --release` passed at both levels, the partition's first (p35, t29). The
+hand-off (`make handoff-v2`, h06) was built twice byte for byte. Flat timing met every budget
 (f13). The locked bench passes all twelve runs on the release 2.0 RTL and netlists, and the
 release 2.0 bench checks every enable rule of the plan on those runs
 (`make v2-bench-enable`) and kills 64 of 64 mutants of the enable logic. Releases 1.0 to 1.3
@@ -62,8 +63,10 @@ Open, each listed in `signoff/pending` with its figures:
 - The top's spare spread misses 9 cells in its cover, and the 16 groups in regions without
   a register stay outside its flop rule.
 
-Release 2.0 is therefore not signed off in full. `make signoff` of release 2.0 from a clean
-clone has not been run yet; the figures above come from the working build. The release
+`make own-checks-v2` ends OPEN with these three and nothing else. Release 2.0 is therefore
+not signed off in full. `make signoff` of release 2.0 from a clean clone has not been
+completed; the figures above come from the working build. At b625fa0, `make ci` gave 20
+passed, 0 failed from a clean clone with an empty HOME at two threads. The release
 notes of releases 1.0 to 2.0, with every closed and open item and its run, are in the
 Mountaineer-DBF releases document. The RTL of release 1.0 is frozen at 95c5603 and held by
 the lock. The RTL and bench changes of releases 1.1, 1.3 and 2.0 are the patches in `eco/`
