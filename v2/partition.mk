@@ -41,8 +41,9 @@ $(V2_PARTITION)/3_pdn.odb: $(V2_PARTITION)/pdn.stamp
 # Global placement and repair, with release 1.0's pins
 # flow/place.tcl writes 4_place.odb, which is kept as 4_1_place.odb: the name 4_place.odb
 # belongs to the placement with spares, which the scan stage reads. Release 1.0's placed
-# database is read, never made, so it is stamped by content.
-$(V2_PARTITION)/place.stamp: $(V2_PARTITION)/3_pdn.odb v2/place.tcl flow/place.tcl $(V2_PARTITION_SETUP) FORCE
+# database is built first where it is missing, and stamped by content.
+$(V2_PARTITION)/place.stamp: $(V2_PARTITION)/3_pdn.odb v2/place.tcl flow/place.tcl $(V2_PARTITION_SETUP) FORCE \
+  | $(PARTITION)/4_place.odb
 	$(call stamp,openroad -version; sha256sum $(PARTITION)/4_place.odb)
 $(V2_PARTITION)/4_1_place.odb: $(V2_PARTITION)/place.stamp
 	$(V2_PARTITION_ENV) PIN_DATABASE=$(PARTITION)/4_place.odb openroad -no_init -exit v2/place.tcl > $(@D)/place.log
@@ -113,7 +114,7 @@ $(V2_PARTITION)/views.stamp: $(V2_PARTITION)/7_final.odb flow/views.tcl $(V2_PAR
 	$(call stamp,openroad -version)
 $(V2_PARTITION)/dbf_partition.lef: $(V2_PARTITION)/views.stamp
 	$(V2_PARTITION_ENV) VIEW=lef openroad -no_init -exit flow/views.tcl > $(@D)/views_lef.log
-	cmp $(PARTITION)/dbf_partition.lef $@ \
+	$(call release_1_0_lef,$@) \
 	  || { echo "the release 2.0 abstract differs from release 1.0's"; rm -f $@; exit 1; }
 $(V2_PARTITION)/dbf_partition_%.lib: $(V2_PARTITION)/views.stamp
 	$(V2_PARTITION_ENV) VIEW=$* openroad -no_init -exit flow/views.tcl > $(@D)/views_$*.log

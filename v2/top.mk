@@ -10,7 +10,6 @@ V2_TOP_VIEWS ?= $(V2_PARTITION)
 V2_TOP_LEF = $(V2_TOP_VIEWS)/dbf_partition.lef
 V2_TOP_LIBS = $(V2_TOP_VIEWS)/dbf_partition_slow.lib $(V2_TOP_VIEWS)/dbf_partition_fast.lib
 V2_TOP_LATENCY = $(V2_TOP_VIEWS)/dbf_partition_slow.latency $(V2_TOP_VIEWS)/dbf_partition_fast.latency
-V2_START_LEF := $(PARTITION)/dbf_partition.lef
 v2_top_views = cat $(1) | sha256sum
 
 V2_TOP_SETUP := $(FLOW_COMMON) v2/top_stage.tcl flow/settings/dbf_top.tcl sdc/dbf_top.func.sdc \
@@ -44,7 +43,7 @@ $(V2_TOP)/floorplan.stamp: $(V2_TOP)/1_synth.v flow/floorplan.tcl $(V2_TOP_SETUP
 	$(call stamp,openroad -version; $(call v2_top_views,$(V2_TOP_LEF)))
 $(V2_TOP)/2_floorplan.odb: $(V2_TOP)/floorplan.stamp
 	@echo "Comparing the partition's abstract with release 1.0's"
-	cmp $(V2_START_LEF) $(V2_TOP_LEF) || { echo "the partition's abstract differs from release 1.0's"; exit 1; }
+	$(call release_1_0_lef,$(V2_TOP_LEF)) || { echo "the partition's abstract differs from release 1.0's"; exit 1; }
 	$(call v2_top_stage,flow/floorplan.tcl) > $(@D)/floorplan.log
 $(V2_TOP)/pdn.stamp: $(V2_TOP)/2_floorplan.odb flow/pdn.tcl $(V2_TOP_SETUP) FORCE
 	$(call stamp,openroad -version)

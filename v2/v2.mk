@@ -6,6 +6,11 @@ V2_PATCHES := $(METAL_PATCHES) v2/power.patch
 V2_PARTITION := $(V2)/dbf_partition
 V2_TOP := $(V2)/dbf_top
 
+# Release 1.0's abstract by its listed sum, so that a build of release 2.0 alone can hold
+# its abstract to it (release_1_0_lef,FILE)
+V2_START_LEF_SUM := $(shell awk '$$2 == "dbf_partition/dbf_partition.lef" { print $$1 }' eco/release_1.0.sha256)
+release_1_0_lef = test -n "$(V2_START_LEF_SUM)" && test "$$(sha256sum < $(1) | cut -c1-64)" = "$(V2_START_LEF_SUM)"
+
 .PHONY: v2-source
 
 # Patched copy of the frozen sources: release 1.1's and 1.3's patches, then the power changes
