@@ -217,5 +217,8 @@ notes of f19c547 among them, twice and byte for byte.
 
 Releases 1.0 to 1.3 were rebuilt from a clean clone of efdaf15 with ``make releases`` at six
 threads in 80 minutes, each compared with its release build (``RELEASES 1.0 TO 1.3 CHECK
-PASS``). ``make signoff`` of release 2.0 from a clean clone was started at ac9cee2 at the
-end of this work and has not been recorded here.
+PASS``). ``make signoff`` of release 2.0 from a clean clone, started at ac9cee2, stopped at
+the partition's placement, because the stage read release 1.0's placed partition for its
+pins and a clone that builds only release 2.0 has none. Since b747c28 the stage builds it
+first, and both levels hold the abstract to release 1.0's listed sum. The run was started
+again at b747c28 and has not been recorded here.
