@@ -65,8 +65,9 @@ Open, each listed in `signoff/pending` with its figures:
 
 `make own-checks-v2` ends OPEN with these three and nothing else. Release 2.0 is therefore
 not signed off in full. `make signoff` of release 2.0 from a clean clone has not been
-completed; the figures above come from the working build. At b625fa0, `make ci` gave 20
-passed, 0 failed from a clean clone with an empty HOME at two threads. The release
+completed; the figures above come from the working build. At c7578c0, `make ci` gave 20
+passed, 0 failed from a clean clone with an empty HOME at two threads, in 1,287 s; the later
+commits change the release 2.0 make rules for a clean build, records and documents. The release
 notes of releases 1.0 to 2.0, with every closed and open item and its run, are in the
 Mountaineer-DBF releases document. The RTL of release 1.0 is frozen at 95c5603 and held by
 the lock. The RTL and bench changes of releases 1.1, 1.3 and 2.0 are the patches in `eco/`
