@@ -51,6 +51,8 @@ Closed:
   every run (``make v2-bench-enable``) and kills 64 of 64 mutants of the enable logic.
 * The partition's own checks pass, with 32 spare flops clocked, reset and stitched. At the
   top, the floorplan, scan, scan shift, IR sum, latency and four-state checks pass.
+* ``make signoff`` from a clean clone of b747c28 rebuilds both levels byte for byte and
+  gives ``SIGNOFF PASS`` at both, in 66 minutes at eight threads.
 * Releases 1.0 to 1.3 rebuild byte for byte from a clean clone of efdaf15 (``make
   releases``, 80 minutes at six threads).
 

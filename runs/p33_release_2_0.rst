@@ -220,5 +220,9 @@ threads in 80 minutes, each compared with its release build (``RELEASES 1.0 TO 1
 PASS``). ``make signoff`` of release 2.0 from a clean clone, started at ac9cee2, stopped at
 the partition's placement, because the stage read release 1.0's placed partition for its
 pins and a clone that builds only release 2.0 has none. Since b747c28 the stage builds it
-first, and both levels hold the abstract to release 1.0's listed sum. The run was started
-again at b747c28 and has not been recorded here.
+first, and both levels hold the abstract to release 1.0's listed sum. Started again at
+b747c28 with build/ empty, ``make signoff`` took 66 minutes at eight threads. Both levels
+gave ``SIGNOFF PASS`` with the figures of p34 and t28 (``power_mw`` 197.19, setup +0.426 ns,
+hold +0.034 ns at the top), and the own checks ended ``OWN CHECKS V2 OPEN`` with the same
+three listed items. The final databases, netlists, abstract, slow timing model and GDS of
+both levels are byte for byte those of the working build.

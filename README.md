@@ -64,8 +64,9 @@ Open, each listed in `signoff/pending` with its figures:
   a register stay outside its flop rule.
 
 `make own-checks-v2` ends OPEN with these three and nothing else. Release 2.0 is therefore
-not signed off in full. `make signoff` of release 2.0 from a clean clone has not been
-completed; the figures above come from the working build. At c7578c0, `make ci` gave 20
+not signed off in full. `make signoff` from a clean clone of b747c28 with build/ empty
+rebuilt both levels byte for byte, gave `SIGNOFF PASS` at both, and ended its own checks
+OPEN on the same three items. At c7578c0, `make ci` gave 20
 passed, 0 failed from a clean clone with an empty HOME at two threads, in 1,287 s; the later
 commits change the release 2.0 make rules for a clean build, records and documents. The release
 notes of releases 1.0 to 2.0, with every closed and open item and its run, are in the
