@@ -550,3 +550,4 @@ include spare/spare.mk
 include spare/releases.mk
 include metal/metal.mk
 include v2/v2.mk
+include v21/cases.mk

@@ -249,8 +249,16 @@ reset two to three cycles after ``rst_n`` falls and leaves it two to three cycle
 rises. This lets an SRAM access that is under way complete. ``ring_rst_n`` is asserted
 asynchronously and released through a two-flop synchronizer.
 
-Both resets must be held low for at least 8 ``ring_clk`` cycles (320 ns, 44 ``clk``
-cycles). That covers a full handshake on the slower clock.
+Both resets must be held low for at least 8 ``ring_clk`` cycles (320 ns). That covers a
+full handshake on the slower clock. In ``clk`` cycles the minimum is 320 ns at the speed
+grade's clock frequency, rounded up to a whole cycle:
+
+===========  =============  =======================  ===========================
+Speed grade  ``clk``        ``rst_n`` low at least   ``ring_rst_n`` low at least
+===========  =============  =======================  ===========================
+137 MHz      7.299 ns       44 ``clk`` cycles        8 ``ring_clk`` cycles
+150 MHz      6.666 ns       48 ``clk`` cycles        8 ``ring_clk`` cycles
+===========  =============  =======================  ===========================
 
 ========================  ===============================================================
 Reset                     Effect

@@ -3,6 +3,7 @@
 
 import argparse
 import copy
+import math
 import sys
 from dataclasses import dataclass, replace
 
@@ -52,8 +53,27 @@ SLOT_TO_OUTPUT = 284
 QUIET_SLOTS = 2 * HALF_WINDOW + 72
 MUTE_ADDRESS = 0x204
 
-# Ring timing estimate, used only for warnings and doubt marks
-RING_PERIOD = 137.0 / 25.0
+# Clocks. The clk period is an input of the model, ring_clk is fixed.
+CLK_NS = 7.299
+RING_NS = 40.0
+MIN_RESET_RING = 8
+
+
+def ring_period(period_ns):
+    return RING_NS / period_ns
+
+
+# The minimum rst_n is 8 ring_clk cycles at the speed grade's clock, rounded up to whole
+# clk cycles. A period is quoted cut to the picosecond (6.666 ns for 150 MHz), so the
+# clock is taken as 1000 / period rounded to 0.1 MHz. That gives 44 cycles at 137 MHz
+# and 48 at 150 MHz.
+def min_reset_cycles(period_ns):
+    megahertz = round(1000.0 / period_ns, 1)
+    return math.ceil(MIN_RESET_RING * RING_NS * megahertz / 1000.0 - 1e-9)
+
+
+# Ring timing estimate, used for warnings, doubt marks and the span of a mute change
+RING_PERIOD = ring_period(CLK_NS)
 FRAME_BYTES = 21
 RING_LOOP = 11
 HANDSHAKE_CYCLES = 32
@@ -599,12 +619,13 @@ def counter_at(address):
 
 # Whole block
 class Model:
-    def __init__(self, generators=1, readings=READINGS, log=None, release="1.1"):
+    def __init__(self, generators=1, readings=READINGS, log=None, release="1.1", period_ns=CLK_NS):
         if not 1 <= generators <= 3:
             raise ValueError("GENERATORS must be 1 to 3")
         if release not in ("1.0", "1.1", "1.3"):
             raise ValueError("release must be 1.0, 1.1 or 1.3")
         self.generators = generators
+        self.ring_period = ring_period(period_ns)
         self.mute_register = release != "1.0"
         self.mute_telemetry = release == "1.3"
         self.pinned = [None] * PARTITIONS
@@ -795,7 +816,7 @@ class Model:
     def ring_reset(self, length):
         if self.ring_free > self.cycle:
             self.warn("ring reset while frames may be in flight")
-        self.ring_reset_until = self.cycle + length * RING_PERIOD
+        self.ring_reset_until = self.cycle + length * self.ring_period
 
     def wait_ring(self):
         if self.last_accepted is not None and self.cycle - self.last_accepted < SLOT_TO_OUTPUT + 2:
@@ -830,14 +851,14 @@ class Model:
 
         # estimate when the frame really reaches its node
         start = max(float(self.cycle), self.ring_free)
-        self.ring_free = start + FRAME_BYTES * RING_PERIOD
+        self.ring_free = start + FRAME_BYTES * self.ring_period
         if self.ring_reset_until is not None and self.cycle < self.ring_reset_until:
             self.warn("frame on line %d sent while the ring is in reset" % command.line)
         if frame.node is None:
             return
-        frame.arrival = start + (2 + 2 * frame.node) * RING_PERIOD
+        frame.arrival = start + (2 + 2 * frame.node) * self.ring_period
         frame.start = start
-        settled = start + (FRAME_BYTES + RING_LOOP) * RING_PERIOD + HANDSHAKE_CYCLES
+        settled = start + (FRAME_BYTES + RING_LOOP) * self.ring_period + HANDSHAKE_CYCLES
         if self.cycle < self.release <= frame.arrival:
             self.warn("frame on line %d is sent in a reset that may end before it arrives" % command.line)
 
@@ -936,9 +957,9 @@ class Model:
             return
 
         # the frame may start up to one ring period after the estimate
-        request = frame.start + (MUTE_REQUEST_PERIODS + 2 * frame.node) * RING_PERIOD
+        request = frame.start + (MUTE_REQUEST_PERIODS + 2 * frame.node) * self.ring_period
         first = request + MUTE_LOAD_EDGES - MUTE_MARGIN
-        last = request + RING_PERIOD + MUTE_LOAD_EDGES + 1 + MUTE_MARGIN
+        last = request + self.ring_period + MUTE_LOAD_EDGES + 1 + MUTE_MARGIN
         changes = self.mute_changes[partition]
         if changes and changes[-1].last >= first:
             self.warn("mute writes to partition %d closer together than their uncertainty" % partition)
@@ -1180,7 +1201,11 @@ def main(argv=None):
     parser.add_argument("--generators", type=int, default=1, help="GENERATORS of the partition")
     parser.add_argument("--release", choices=("1.0", "1.1", "1.3"), default="1.1",
                         help="1.0 has no mute register at 0x0204, 1.3 counts no telemetry of a muted element")
+    parser.add_argument("--period-ns", type=float, default=CLK_NS, help="clk period of the bench run")
     args = parser.parse_args(argv)
+    if not 0.0 < args.period_ns < RING_NS:
+        print("model: FAIL clk period %g ns is not between 0 and the ring_clk period" % args.period_ns, flush=True)
+        return 2
 
     # read and run the program
     print("model: reading %s" % args.program, flush=True)
@@ -1190,7 +1215,8 @@ def main(argv=None):
         print("model: FAIL %s" % error, flush=True)
         return 2
     print("model: %d commands" % len(commands), flush=True)
-    model = Model(args.generators, log=lambda text: print(text, flush=True), release=args.release)
+    model = Model(args.generators, log=lambda text: print(text, flush=True), release=args.release,
+                  period_ns=args.period_ns)
     model.run(commands, progress_every=max(1000, len(commands) // 10))
 
     # write expected outputs

@@ -618,3 +618,44 @@ def test_open_telemetry_is_a_mismatch():
     assert run_release(words, "1.1").mismatches() == []
     found = run_release(words, "1.3").mismatches()
     assert len(found) == 1 and "may land" in found[0]
+
+
+# Clock period as an input
+def test_period_sets_ring_cycle_and_minimum_reset():
+    assert dbf.ring_period(7.299) == pytest.approx(5.48, abs=1e-3)
+    assert dbf.ring_period(6.666) == pytest.approx(6.0, abs=1e-3)
+    assert dbf.ring_period(6.5) == pytest.approx(6.1538, abs=1e-4)
+    assert dbf.min_reset_cycles(7.299) == 44
+    assert dbf.min_reset_cycles(6.666) == 48
+    assert dbf.min_reset_cycles(1000.0 / 150.0) == 48
+    assert dbf.min_reset_cycles(6.5) == 50
+
+
+def test_mute_change_follows_the_period(tmp_path):
+    words = setup_words({0: 64, 1: 64}) + [idle_word(3000)]
+    beams = ((100, 0),) + ((0, 0),) * 3
+    for index in range(300):
+        if index == 100:
+            words.append(frame_word(4, 1, 0x0204, 1))
+        words += [cycle_word(1, beams), cycle_word(0)]
+    words.append(END_WORD)
+    lines = ["%032x" % w for w in words]
+
+    # node 4 raises the request 20.5 ring periods after the write is issued at cycle 3300
+    spans = {}
+    for period in (7.299, 6.666, 6.5):
+        model = dbf.Model(2, period_ns=period)
+        model.run(dbf.parse_program(lines))
+        assert model.warnings == {}
+        request = 3300 + 20.5 * 40.0 / period
+        opened = [o.cycle for o in model.outputs if o.mute_open]
+        assert request + 1 < min(opened) and max(opened) <= request + 40.0 / period + 6
+        spans[period] = (min(opened), max(opened))
+    assert spans[6.666][0] - spans[7.299][0] >= 10
+
+    # the command line takes the period too
+    program = tmp_path / "program.hex"
+    expected = tmp_path / "expected.hex"
+    program.write_text("".join(line + "\n" for line in lines))
+    assert dbf.main([str(program), "-o", str(expected), "--period-ns", "6.666"]) == 0
+    assert dbf.main([str(program), "-o", str(expected), "--period-ns", "45"]) == 2

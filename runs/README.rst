@@ -948,6 +948,17 @@ the router's count, since the kit's DRC deck has not run yet.
      - -
      - -
      - p33_release_2_0.rst
+   * - b01
+     - tree, in the next commit
+     - top bench
+     - the 150 MHz cases: 16 locked cases rebuilt byte for byte, 12 runs at 6.666 ns and 7 at 6.5 ns pass on the release 2.0 RTL (75.008 MS/s), the 137 MHz tlm_ring fails at 6.666 ns
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - b01_cases_150mhz.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.

@@ -19,7 +19,9 @@ COMMAND = "python3 tests/cases/gen_cases.py"
 # release 1.1 made the mute register.
 RELEASE = "1.0"
 
-CLK_NS = 7.299
+# The clk period of the runs, which configure() sets. The locked runs are at 7.299 ns.
+BASE_CLK_NS = 7.299
+CLK_NS = BASE_CLK_NS
 RING_NS = 40.0
 FRAME_BYTES = 21
 RING_LOOP = 11
@@ -34,6 +36,11 @@ BUSY_CYCLES = 256
 GENERATORS = 1
 MIN_RESET_CLK = 44
 MIN_RESET_RING = 8
+
+# Ring cycles that the reset points of a run must cover, from the issue of the open frame
+# to the fall of the reset
+POINT_RUNS = ("reset_both", "reset_sweep")
+POINT_COVER = {"reset_sweep": {"ring_rst_n alone": (8, 28), "both": (8, 32)}}
 
 # Bench conventions, in clk cycles
 RESET_LOSS_BEFORE = 292
@@ -77,6 +84,106 @@ OP_END = 0x0F
 
 class CaseError(Exception):
     pass
+
+
+# Clock period
+def configure(period_ns):
+    global CLK_NS, MIN_RESET_CLK
+    if not 0.0 < period_ns < RING_NS:
+        raise CaseError("clk period %g ns is not between 0 and the ring_clk period" % period_ns)
+    CLK_NS = period_ns
+    MIN_RESET_CLK = load_model().min_reset_cycles(period_ns)
+
+
+def default_out(period_ns):
+    # a speed grade's folder is named by its frequency, any other period by itself
+    if period_ns == BASE_CLK_NS:
+        return CASES
+    megahertz = round(1000.0 / period_ns, 1)
+    if megahertz == int(megahertz):
+        return os.path.join(CASES, "%dmhz" % megahertz)
+    return os.path.join(CASES, ("%gns" % period_ns).replace(".", "p"))
+
+
+# Reset points against ring frames were laid out in clk cycles at 7.299 ns. Scale them to
+# the same time at this period, so that each stays in its ring cycle.
+def ring_offset(cycles):
+    return int(round(cycles * BASE_CLK_NS / CLK_NS))
+
+
+def generated_by(command, name):
+    if CLK_NS == BASE_CLK_NS:
+        return "`%s --only %s`" % (command, name)
+    return "`%s --period-ns %g --only %s` for a clk period of %g ns" % (command, CLK_NS, name, CLK_NS)
+
+
+def period_notes(name):
+    # what the README adds at any other period than the locked runs'
+    if CLK_NS == BASE_CLK_NS:
+        return ""
+    ratio = RING_NS / CLK_NS
+    step = abs(RING_NS - round(ratio) * CLK_NS)
+    text = ("At this period a ring_clk cycle is %.4f clk cycles, so the ring_clk edge moves by %.3f ns against "
+            "the clk edges from one ring cycle to the next. A core reset is at least %d clk cycles long, "
+            "which is %d ring_clk cycles at %.1f MHz rounded up to whole clk cycles.\n"
+            % (ratio, step, MIN_RESET_CLK, MIN_RESET_RING, round(1000.0 / CLK_NS, 1)))
+    if name == "reset_first":
+        text += ("The bench runs it with +initial_reset=%d +initial_ring_reset=%d, so that the initial resets "
+                 "are at their minimum too.\n" % (MIN_RESET_CLK, MIN_RESET_RING))
+    if name == "reset_scan":
+        text += "The bench runs it with +scan_mode=1.\n"
+    return text
+
+
+# Reset points of a program: each reset, and the clk and ring cycles from the issue of the
+# last open frame before it to its fall
+def reset_points(lines):
+    words = [int(line, 16) for line in lines]
+    points = []
+    cycle = 0
+    opened = None
+    for index, word in enumerate(words):
+        opcode = word >> 120
+        if opcode == OP_CYCLE:
+            cycle += 1
+        elif opcode == OP_IDLE:
+            cycle += word & 0xFFFFFFFF
+        elif opcode == OP_FRAME:
+            if (word >> 88) & 0xFF < 5 and (word >> 96) & 0xFF == 0xFF:
+                opened = cycle
+        elif opcode in (OP_CORE_RESET, OP_RING_RESET):
+            after = words[index + 1] >> 120 if index + 1 < len(words) else None
+            before = words[index - 1] >> 120 if index > 0 else None
+            if opcode == OP_RING_RESET and before == OP_CORE_RESET:
+                continue
+            if opcode == OP_CORE_RESET:
+                kind = "both" if after == OP_RING_RESET else "rst_n alone"
+            else:
+                kind = "ring_rst_n alone"
+            if opened is not None:
+                points.append((kind, cycle - opened, (cycle - opened) * CLK_NS / RING_NS))
+            opened = None
+    return points
+
+
+def point_lines(points):
+    lines = []
+    for kind in ("rst_n alone", "ring_rst_n alone", "both"):
+        rings = [ring for found, _, ring in points if found == kind]
+        if rings:
+            lines.append("%s: %s" % (kind, " ".join("%.2f" % ring for ring in rings)))
+    return lines
+
+
+def uncovered(name, points):
+    # every ring cycle of the span needs a point within half a ring cycle of it
+    missing = []
+    for kind, (first, last) in POINT_COVER.get(name, {}).items():
+        rings = [ring for found, _, ring in points if found == kind]
+        gaps = [c for c in range(first, last + 1) if not any(abs(ring - c) < 0.5 for ring in rings)]
+        if gaps:
+            missing.append("%s misses ring cycles %s of %d to %d" % (kind, " ".join(map(str, gaps)), first, last))
+    return missing
 
 
 # Arithmetic of the plan, used to place peaks with margin
@@ -1406,7 +1513,7 @@ def case_reset_core(seed):
                 case.read(node, address, intent="any")
 
         fall = case.cycle + 320 + rng.randint(0, 40)
-        traffic_to(case, rng, fall, open_frame, fall - offset)
+        traffic_to(case, rng, fall, open_frame, fall - ring_offset(offset))
         case.core_reset(MIN_RESET_CLK)
         case.gap(MIN_RESET_CLK)
 
@@ -1445,7 +1552,7 @@ def case_reset_ring(seed):
             case.read(node, address, intent="any")
         else:
             no_op_write(case, node, address)
-        case.stream([background(rng, 200) for _ in range(offset // 2)])
+        case.stream([background(rng, 200) for _ in range(ring_offset(offset) // 2)])
         length = MIN_RESET_RING if index % 2 == 0 else MIN_RESET_RING + rng.randint(1, 20)
         case.ring_reset(length)
 
@@ -1484,7 +1591,7 @@ def case_reset_both(seed):
                 no_op_write(case, node, address)
 
         fall = case.cycle + 400
-        traffic_to(case, rng, fall, open_frame, fall - offset)
+        traffic_to(case, rng, fall, open_frame, fall - ring_offset(offset))
         case.core_reset(MIN_RESET_CLK)
         case.ring_reset(MIN_RESET_RING)
 
@@ -1544,7 +1651,7 @@ def case_reset_scan(seed):
         node = rng.randint(0, 4)
         address = frame_node_address(rng, node)
         fall = case.cycle + 320 + rng.randint(0, 40)
-        traffic_to(case, rng, fall, lambda: no_op_write(case, node, address), fall - offset)
+        traffic_to(case, rng, fall, lambda: no_op_write(case, node, address), fall - ring_offset(offset))
         case.core_reset(MIN_RESET_CLK)
         if index % 2:
             # the next frame starts as ring_rst_n rises
@@ -1657,7 +1764,7 @@ def open_write_point(case, rng, node, address, reset, offset):
     case.write(node, address, fresh, intent="either")
     case.gap(offset)
     reset()
-    case.gap(max(0, start + 180 - case.cycle))
+    case.gap(max(0, start + ring_offset(180) - case.cycle))
     if case.core_resets and case.core_resets[-1][0] >= start:
         case.gap(max(0, case.core_resets[-1][1] + 40 - case.cycle))
     trial = copy.deepcopy(case.registers)
@@ -1677,7 +1784,7 @@ def case_reset_sweep(seed):
     case.wait_ring()
 
     # rst_n in every clk cycle from byte 12 of a write to node 2 until its handshake is over
-    for offset in range(80, 137):
+    for offset in range(ring_offset(80), ring_offset(137)):
         open_write_point(case, rng, 2, rng.randint(0xFC, 0xFF), lambda: case.core_reset(MIN_RESET_CLK), offset)
 
     # ring_rst_n in every ring_clk cycle from byte 8 of a write to the head to its status
@@ -1819,7 +1926,7 @@ def model_readings(module, case):
 def model_values(module, lines, case, release=RELEASE):
     # run the model in this process to fill reads that only it can predict
     commands = module.parse_program(lines) if hasattr(module, "parse_program") else None
-    model = module.Model(GENERATORS, readings=model_readings(module, case), release=release)
+    model = module.Model(GENERATORS, readings=model_readings(module, case), release=release, period_ns=CLK_NS)
     model.run(commands)
     return {frame.line: frame.value for frame in model.frames}
 
@@ -1827,7 +1934,7 @@ def model_values(module, lines, case, release=RELEASE):
 def run_model(case, program, expected):
     # run the model in this process, where its readings can be changed
     module = load_model()
-    model = module.Model(GENERATORS, readings=model_readings(module, case), release=RELEASE)
+    model = module.Model(GENERATORS, readings=model_readings(module, case), release=RELEASE, period_ns=CLK_NS)
     model.run(module.read_program(program))
     module.write_expected(model.outputs, expected)
     lines = ["model: wrote %d samples to %s" % (len(model.outputs), expected)]
@@ -1836,6 +1943,23 @@ def run_model(case, program, expected):
     mismatches = model.mismatches()
     lines.extend("model: mismatch: " + mismatch for mismatch in mismatches)
     return lines, 1 if mismatches else 0
+
+
+def check_points(name, lines):
+    # print each reset point's ring cycle and fail where the run's span is not covered
+    if name not in POINT_RUNS:
+        return ""
+    points = reset_points(lines)
+    listed = point_lines(points)
+    for line in listed:
+        print("%s: reset points at ring cycles, %s" % (name, line), flush=True)
+    missing = uncovered(name, points)
+    if missing:
+        raise CaseError("%s: at %g ns %s" % (name, CLK_NS, "; ".join(missing)))
+    if CLK_NS == BASE_CLK_NS:
+        return ""
+    return ("Reset points, in ring_clk cycles from the issue of the open frame to the fall of the reset:\n"
+            + "".join(line + "\n" for line in listed))
 
 
 def generate(name, seed, use_model, folder):
@@ -1854,16 +1978,17 @@ def generate(name, seed, use_model, folder):
           % (name, len(lines), cycles, len(case.frames), len(case.samples), case.overrun), flush=True)
     for note in case.notes:
         print("%s: %s" % (name, note))
+    notes = period_notes(name) + check_points(name, lines)
     with open(os.path.join(folder, "README"), "w") as handle:
-        handle.write("%s: %s. Generated by `%s --only %s`, which runs the model for expected.hex; do not edit.\n"
-                     % (name, case.title[0].upper() + case.title[1:], COMMAND, name))
+        handle.write("%s: %s. Generated by %s, which runs the model for expected.hex; do not edit.\n%s"
+                     % (name, case.title[0].upper() + case.title[1:], generated_by(COMMAND, name), notes))
     if use_model:
         expected = os.path.join(folder, "expected.hex")
         if case.scan_mode or case.exact_release:
             output, returncode = run_model(case, program, expected)
         else:
-            done = subprocess.run([sys.executable, MODEL, program, "-o", expected, "--release", RELEASE], cwd=ROOT,
-                                  capture_output=True, text=True)
+            done = subprocess.run([sys.executable, MODEL, program, "-o", expected, "--release", RELEASE,
+                                   "--period-ns", repr(CLK_NS)], cwd=ROOT, capture_output=True, text=True)
             output, returncode = done.stdout.splitlines(), done.returncode
         for line in output:
             if "warning" in line or "mismatch" in line or "FAIL" in line or "wrote" in line:
@@ -1873,19 +1998,46 @@ def generate(name, seed, use_model, folder):
     return case
 
 
+def points_of_folder(folder):
+    name = os.path.basename(os.path.normpath(folder))
+    try:
+        with open(os.path.join(folder, "program.hex")) as handle:
+            lines = [line.strip() for line in handle if line.strip()]
+        if name not in POINT_RUNS:
+            raise CaseError("%s: no reset points are listed for this run" % name)
+        check_points(name, lines)
+    except (OSError, ValueError, CaseError) as error:
+        print("FAIL %s" % error, flush=True)
+        return 1
+    print("%s: every ring cycle of the span is covered at %g ns" % (name, CLK_NS))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write program.hex and expected.hex of every bench run")
     parser.add_argument("--only", nargs="*", choices=sorted(RUNS), help="runs to write")
     parser.add_argument("--seed", type=int, default=2024, help="base seed")
     parser.add_argument("--no-model", action="store_true", help="write program.hex only")
-    parser.add_argument("--out", default=CASES, help="folder of the case folders")
+    parser.add_argument("--out", help="folder of the case folders, by default the one for the period")
+    parser.add_argument("--period-ns", type=float, default=BASE_CLK_NS, help="clk period of the bench runs")
+    parser.add_argument("--points", metavar="FOLDER", help="only print and check the reset points of a written run")
     args = parser.parse_args()
+    try:
+        configure(args.period_ns)
+    except CaseError as error:
+        print("FAIL %s" % error, flush=True)
+        return 1
+    if args.points:
+        return points_of_folder(args.points)
+    out = args.out or default_out(args.period_ns)
+    print("cases at a clk period of %g ns, minimum rst_n %d cycles, into %s"
+          % (CLK_NS, MIN_RESET_CLK, os.path.relpath(out, ROOT)), flush=True)
     failed = 0
     for index, name in enumerate(RUNS):
         if args.only and name not in args.only:
             continue
         try:
-            generate(name, args.seed + 101 * index, not args.no_model, os.path.join(args.out, name))
+            generate(name, args.seed + 101 * index, not args.no_model, os.path.join(out, name))
         except CaseError as error:
             print("FAIL %s" % error, flush=True)
             failed += 1
