@@ -550,4 +550,5 @@ include spare/spare.mk
 include spare/releases.mk
 include metal/metal.mk
 include v2/v2.mk
+include v21/v21.mk
 include v21/cases.mk

@@ -1,0 +1,107 @@
+# dbf_partition interfaces, 150 MHz
+
+source /opt/signoff/sdc.tcl
+
+# Drivers and loads
+# Inputs are driven like a top-level sg13g2_buf_4. Outputs see 20 fF, one buffer input and
+# about 100 um of top-level wire before the top's first repeater.
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+set core [at_mean_arrival clk]
+set ring [at_mean_arrival ring_clk]
+
+# Budgets, all counted from the mean clock arrival at this partition's registers. They
+# were revised once from flat timing of runs p11 and t04 (run f03): each maximum is the
+# latest figure of the four instances plus about 0.3 ns for the top's reclose, and each
+# minimum the earliest less at least 0.04 ns. The plan (section Partition budgets) gives
+# the figures before and after.
+
+# Beams
+# u_partition3 binds the maximum (2.174 ns at slow) and u_partition0 the minimum
+# (0.054 ns at fast)
+set beam_ports [get_ports {beam_valid beam_data[*] beam_dwell beam_dwell_next[*]}]
+set_input_delay {*}$core -max 2.5 $beam_ports
+set_input_delay {*}$core -min 0.0 $beam_ports
+
+# Elements
+# u_partition3 binds the maximum (4.121 ns at slow). The earliest that the top needs is
+# 0.115 ns (u_partition1 at fast), so the minimum of 0.0 stands.
+set element_ports [get_ports {elem_valid elem_data[*]}]
+set_output_delay {*}$core -max 4.4 $element_ports
+set_output_delay {*}$core -min 0.0 $element_ports
+
+# Telemetry
+# The top's counters are clocked up to 0.23 ns after this partition's registers at slow,
+# so u_partition1 needs its outputs held 0.120 ns past the edge. The maximum (1.445 ns,
+# u_partition3) stays inside the first 2.0 ns.
+set telemetry_ports [get_ports {tlm_peak[*] tlm_drop[*]}]
+set_output_delay {*}$core -max 2.0 $telemetry_ports
+set_output_delay {*}$core -min -0.2 $telemetry_ports
+
+# Ring
+# Neighbouring ring nodes split one 40 ns period: 18 ns on each side leaves 3.8 ns for the
+# link between them and the uncertainty, as at the top's ring ports.
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+# u_partition0 binds the minimum (0.038 ns at fast)
+set_input_delay {*}$ring -max 18.0 $ring_inputs
+set_input_delay {*}$ring -min 0.0 $ring_inputs
+set_output_delay {*}$ring -max 18.0 $ring_outputs
+set_output_delay {*}$ring -min 0.0 $ring_outputs
+
+# Scan
+# Chains 0 to 3 run on clk and chain 4 on ring_clk. u_partition0 binds the input maximum
+# (3.213 ns at slow), u_partition1 the output maximum (2.857 ns) and u_partition3 the
+# input minimum (0.098 ns at fast). The
+# budgets fit the functional period too, so the same figures serve both modes.
+set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay {*}$core -max 3.5 $scan_core_inputs
+set_input_delay {*}$core -min 0.0 $scan_core_inputs
+set_output_delay {*}$core -max 3.2 $scan_core_outputs
+set_output_delay {*}$core -min 0.0 $scan_core_outputs
+set_input_delay {*}$ring -max 3.5 [get_ports {scan_in[4]}]
+set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[4]}]
+set_output_delay {*}$ring -max 3.2 [get_ports {scan_out[4]}]
+set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[4]}]
+
+# Scan controls
+# scan_en is held low in function and timed only in shift, against the 40 ns shift
+# period. u_partition1 binds its maximum (5.534 ns at slow). scan_mode is constant in
+# every mode and keeps the plan's figures.
+set_input_delay {*}$core -max 6.0 [get_ports scan_en]
+set_input_delay {*}$core -min 0.05 [get_ports scan_en]
+set_input_delay {*}$core -max 2.0 [get_ports scan_mode]
+set_input_delay {*}$core -min 0.05 [get_ports scan_mode]
+# scan_en also reaches the ring_clk chain. The tester changes it only with both clocks
+# stopped for one shift period, so that crossing is bounded to one shift period less the
+# setup uncertainty instead of the 6.446 ns of a functional crossing.
+set_max_delay 39.78 -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] \
+  -to [get_clocks ring_clk]
+
+# Resets
+# rst_n and ring_rst_n are asynchronous. Each is anchored to its clock's ideal edge only
+# so that the timer keeps its paths, and the mode's bound replaces that relation. The
+# anchor takes no reference pin, since the bound ignores clock latency and a reference
+# pin would add the tree's mean arrival (5 ns at the top) to the reset's start.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
+# Bound both resets to the mode's reset_bound
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# A reset edge has no hold relation to either clock. In function each side synchronizes
+# it, and in test the tester holds it steady while it clocks.
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
+
+# Ring crossing
+# clk and ring_clk are asynchronous. Every crossing goes through a sync_2ff or is a hold
+# register that a synchronized request or acknowledge qualifies. Bound each to one clk
+# period less the setup uncertainty, so a crossing value settles before the first edge
+# that can sample its qualifier.
+set_max_delay 6.446 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+# Same bound in the other direction, ring_clk to clk.
+set_max_delay 6.446 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# Hold between the asynchronous clocks has no meaning, the synchronizers take the risk.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# Same in the other direction, ring_clk to clk.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
