@@ -959,6 +959,28 @@ the router's count, since the kit's DRC deck has not run yet.
      - -
      - -
      - b01_cases_150mhz.rst
+   * - p36
+     - tree, in the next commit
+     - partition
+     - trial at 6.666 ns through the clock tree on release 2.0's RTL and flow
+     - 0.006
+     - 0.000
+     - - / 0.100
+     - -
+     - -
+     - 950,332
+     - p36_t30_trial_150.rst
+   * - t30
+     - tree, in the next commit
+     - top
+     - trial at 6.666 ns through the clock tree on release 2.0's partition views
+     - -0.233
+     - -0.234
+     - - / 0.099
+     - -
+     - -
+     - -
+     - p36_t30_trial_150.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.
