@@ -390,17 +390,19 @@ FLAT_PARTITION_NETLIST ?= $(BUILD)/signoff/dbf_partition/layout/final.v
 FLAT_PARTITION_SPEF_slow ?= $(BUILD)/signoff/dbf_partition/parasitics/slow_1p08V_125C.spef
 FLAT_PARTITION_SPEF_fast ?= $(BUILD)/signoff/dbf_partition/parasitics/fast_1p32V_m40C.spef
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+FLAT_SETTINGS ?= flow/settings/dbf_top.tcl
+FLAT_SECTION ?= Partition budgets
 
 # One session: mode, corner, output folder, partition netlist and partition parasitics
 flat_session = mkdir -p $(3) && FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_OUT=$(3) \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_PARASITICS=$(FLAT_TOP_PARASITICS) \
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) FLAT_PARTITION_NETLIST=$(4) FLAT_PARTITION_SPEF=$(5) \
-  sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(3)/flat.log 2>&1
+  FLAT_SETTINGS=$(FLAT_SETTINGS) sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(3)/flat.log 2>&1
 
 flat-timing:
 	rm -rf $(FLAT_SESSIONS:%=$(FLAT)/%) $(FLAT)/flat_timing.rst
 	$(MAKE) --no-print-directory -j $(FLAT_JOBS) $(FLAT_SESSIONS:%=$(FLAT)/%/summary.txt)
-	$(PYTHON) scripts/flat_report.py --plan doc/plan.rst --out $(FLAT)/flat_timing.rst \
+	$(PYTHON) scripts/flat_report.py --plan doc/plan.rst --section "$(FLAT_SECTION)" --out $(FLAT)/flat_timing.rst \
 	  $(FLAT_SESSIONS:%=$(FLAT)/%)
 
 $(FLAT)/%/summary.txt:

@@ -736,3 +736,53 @@ one of these:
 
 So ``u_pulses`` is never enabled for the slot of an idle generator. The reload still takes
 five free slots for each iteration, and a ring access still waits at most one frame.
+
+Release 2.1
+-----------
+
+Release 2.1 is a 150 MHz speed grade of release 2.0. ``clk`` runs at 6.666 ns and every
+function stays release 2.0's, cycle for cycle, so the same locked bench judges it with the
+speed grade's cases (``tests/cases/150mhz``). The ring, the scan shift, the top's port delays,
+the floorplan and the partition's abstract stay as in release 2.0. The power goal is
+226.7 mW at the workload, release 2.0's 197.19 mW scaled to 150 MHz plus 5%.
+
+At 6.666 ns every path loses 0.633 ns against release 2.0. The trial (runs p36 and t30)
+found no path that needs a change to the RTL: the worst paths lose 0.2 ns in the partition
+and 0.4 to 0.7 ns at the top to the skew of trees that pad ungated branches to gated ones or
+leave gated ones late. The speed grade rebuilds both trees at that cause.
+
+Partition budgets at 150 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budgets were derived for 6.666 ns from release 2.0's flat timing (run f13) and the
+trial's partition paths (run p36). The top's share of a port path is a time after the
+partition's mean clock edge and does not depend on the period, so the budgets of release
+2.0 hold for the top. The partition's own share then has 0.633 ns less, which the trial
+shows it can afford on every port. Only the telemetry maximum moves, since f13 left it
+62 ps and release 2.0's run t27 read 2.156 ns on another placement. The crossing bound
+between ``clk`` and ``ring_clk`` becomes 6.446 ns, one period less the setup uncertainty.
+
+=====================  ==========  ==========  =====================  =========================
+Ports                  Min, ns     Max, ns     Run f13, ns            Run p36 partition slack, ns
+=====================  ==========  ==========  =====================  =========================
+``beam_*``             0.0         2.5         0.027 to 1.487         0.413
+``elem_*``             0.0         4.4         0.123 to 3.906         0.555
+``tlm_*``              -0.2        2.6         -0.132 to 1.938        3.105 at 2.0
+``ring_in_*``          0.0         18.0        inside the budget      not limiting
+``ring_out_*``         0.0         18.0        inside the budget      not limiting
+``scan_in*``           0.0         3.5         inside the budget      not limiting
+``scan_out*``          0.0         3.2         0.051 to 2.609         0.241
+``scan_en``            0.05        6.0         0.744 to 5.318         shift mode only
+``scan_mode``          0.05        2.0         no path                constant in every mode
+=====================  ==========  ==========  =====================  =========================
+
+Against release 2.0 only one budget changes:
+
+==============  ==========  ==========  ===================================================
+Ports           Before, ns  After, ns   Slack that drove it
+==============  ==========  ==========  ===================================================
+``tlm_*`` max   2.0         2.6         f13 kept 0.062 ns, t27's layout read 2.156 ns; the
+                                        partition keeps 2.5 ns of its own share at 2.6
+==============  ==========  ==========  ===================================================
+
+The set may be revised once more from the speed grade's first flat run.

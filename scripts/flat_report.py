@@ -30,13 +30,13 @@ def number(text, where):
         raise ReportError(f"{where}: '{text}' is not a number") from None
 
 
-def read_budgets(plan):
+def read_budgets(plan, section="Partition budgets"):
     """Min and max of each port group, from the plan's section on partition budgets."""
     lines = plan.read_text().splitlines()
     try:
-        start = lines.index("Partition budgets")
+        start = lines.index(section)
     except ValueError:
-        raise ReportError(f"{plan} has no section 'Partition budgets'") from None
+        raise ReportError(f"{plan} has no section '{section}'") from None
     borders = [i for i in range(start, len(lines)) if re.fullmatch(r"=+( +=+)*", lines[i])]
     if len(borders) < 3:
         raise ReportError(f"{plan}: the budget table is not complete")
@@ -122,12 +122,13 @@ def heading(text, mark):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--plan", type=Path, required=True)
+    parser.add_argument("--section", default="Partition budgets", help="the plan's section with the budget table")
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("sessions", type=Path, nargs="+")
     arguments = parser.parse_args()
 
     print(f"Reading the budgets in {arguments.plan}")
-    budgets = read_budgets(arguments.plan)
+    budgets = read_budgets(arguments.plan, arguments.section)
     sessions = []
     for folder in arguments.sessions:
         print(f"Reading {folder}")

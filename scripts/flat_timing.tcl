@@ -52,7 +52,9 @@ if {$top_parasitics ne "extracted"} {
 }
 
 # Kit views and the mode's constraints
-source flow/settings/dbf_top.tcl
+# FLAT_SETTINGS names another speed grade's settings of the top
+set settings [expr {[info exists ::env(FLAT_SETTINGS)] ? $::env(FLAT_SETTINGS) : "flow/settings/dbf_top.tcl"}]
+source $settings
 source flow/kit.tcl
 if {$mode ni {func shift} || ![info exists signoff_std_lib($corner)] || $corner eq "typ"} {
   stop "no mode $mode or corner $corner"

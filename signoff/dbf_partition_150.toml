@@ -38,7 +38,7 @@ output_ns = [0.0, 4.4]
 
 [[timing.port]]
 name = ["tlm_*"]
-output_ns = [-0.2, 2.0]
+output_ns = [-0.2, 2.6]
 
 [[timing.port]]
 name = ["ring_in_*"]

@@ -26,3 +26,10 @@ $(V21_SOURCE)/patched.stamp: $(V21)/source.stamp
 
 -include v21/partition.mk
 -include v21/top.mk
+
+# Flat timing on both levels' sign-off netlists and parasitics, against the speed grade's
+# budgets
+.PHONY: v21-flat-timing
+v21-flat-timing:
+	$(MAKE) --no-print-directory flat-timing BUILD=$(V21) FLAT_JOBS=$(FLAT_JOBS) \
+	  FLAT_SETTINGS=flow/settings/dbf_top_150.tcl FLAT_SECTION="Partition budgets at 150 MHz"

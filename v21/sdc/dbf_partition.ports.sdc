@@ -12,31 +12,30 @@ set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
 # Budgets, all counted from the mean clock arrival at this partition's registers. They
-# were revised once from flat timing of runs p11 and t04 (run f03): each maximum is the
-# latest figure of the four instances plus about 0.3 ns for the top's reclose, and each
-# minimum the earliest less at least 0.04 ns. The plan (section Partition budgets) gives
-# the figures before and after.
+# were derived for 6.666 ns from release 2.0's flat timing (run f13) and the speed grade's
+# trial (run p36), and may be revised once from its first flat run. The top's share of
+# each port path does not depend on the period, so only the telemetry maximum moves. The
+# plan (section Partition budgets at 150 MHz) gives the figures.
 
 # Beams
-# u_partition3 binds the maximum (2.174 ns at slow) and u_partition0 the minimum
-# (0.054 ns at fast)
+# Run f13 reads at most 1.487 ns and at least 0.027 ns
 set beam_ports [get_ports {beam_valid beam_data[*] beam_dwell beam_dwell_next[*]}]
 set_input_delay {*}$core -max 2.5 $beam_ports
 set_input_delay {*}$core -min 0.0 $beam_ports
 
 # Elements
-# u_partition3 binds the maximum (4.121 ns at slow). The earliest that the top needs is
-# 0.115 ns (u_partition1 at fast), so the minimum of 0.0 stands.
+# Run f13 reads at most 3.906 ns and at least 0.123 ns
 set element_ports [get_ports {elem_valid elem_data[*]}]
 set_output_delay {*}$core -max 4.4 $element_ports
 set_output_delay {*}$core -min 0.0 $element_ports
 
 # Telemetry
-# The top's counters are clocked up to 0.23 ns after this partition's registers at slow,
-# so u_partition1 needs its outputs held 0.120 ns past the edge. The maximum (1.445 ns,
-# u_partition3) stays inside the first 2.0 ns.
+# u_partition3's pins stand about 1,000 um from the top's counters. Run f13 read 1.938 ns
+# against the former 2.0 ns and release 2.0's run t27 2.156 ns, so the maximum takes
+# 0.44 ns above the worse layout. The partition's own share keeps over 2.4 ns (run p36).
+# The top needs the outputs held 0.132 ns past the edge (run f13).
 set telemetry_ports [get_ports {tlm_peak[*] tlm_drop[*]}]
-set_output_delay {*}$core -max 2.0 $telemetry_ports
+set_output_delay {*}$core -max 2.6 $telemetry_ports
 set_output_delay {*}$core -min -0.2 $telemetry_ports
 
 # Ring
@@ -51,10 +50,9 @@ set_output_delay {*}$ring -max 18.0 $ring_outputs
 set_output_delay {*}$ring -min 0.0 $ring_outputs
 
 # Scan
-# Chains 0 to 3 run on clk and chain 4 on ring_clk. u_partition0 binds the input maximum
-# (3.213 ns at slow), u_partition1 the output maximum (2.857 ns) and u_partition3 the
-# input minimum (0.098 ns at fast). The
-# budgets fit the functional period too, so the same figures serve both modes.
+# Chains 0 to 3 run on clk and chain 4 on ring_clk. Run f13 reads the outputs at most
+# 2.609 ns and at least 0.051 ns. The budgets fit the functional period too, so the same
+# figures serve both modes.
 set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}$core -max 3.5 $scan_core_inputs
@@ -68,8 +66,8 @@ set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[4]}]
 
 # Scan controls
 # scan_en is held low in function and timed only in shift, against the 40 ns shift
-# period. u_partition1 binds its maximum (5.534 ns at slow). scan_mode is constant in
-# every mode and keeps the plan's figures.
+# period. Run f13 reads at most 5.318 ns. scan_mode is constant in every mode and keeps
+# the plan's figures.
 set_input_delay {*}$core -max 6.0 [get_ports scan_en]
 set_input_delay {*}$core -min 0.05 [get_ports scan_en]
 set_input_delay {*}$core -max 2.0 [get_ports scan_mode]
