@@ -8,3 +8,8 @@ set sdc_shift {sdc/dbf_partition.shift.sdc v21/sdc/dbf_partition.ports.sdc}
 
 # Synthesis
 set abc_period_ps 6666
+
+# Routing
+# Release 2.0's partition kept 21 ps of hold at the fast corner after routing with a
+# 0.05 ns margin, so the speed grade repairs to 0.1 ns
+set route_hold_margin 0.1
