@@ -178,7 +178,7 @@ release-1.3-check-bad:
 	grep -qx "metal/dbf_top/7_final.v: FAILED open or read" $(RELEASE_1.3_BAD)/check.log
 	@echo "RELEASE 1.3 BAD INPUT REJECTED"
 
-# Releases 1.0 to 1.3 rebuilt in turn, each compared with its release build
+# Releases 1.0 to 2.0 rebuilt in turn, each compared with its release build
 releases:
 	$(MAKE) finish-partition views-partition finish-top
 	$(MAKE) --no-print-directory release-1.0-check
@@ -188,7 +188,9 @@ releases:
 	$(MAKE) --no-print-directory release-1.2-check
 	$(MAKE) metal-partition metal-top
 	$(MAKE) --no-print-directory release-1.3-check
-	@echo "RELEASES 1.0 TO 1.3 CHECK PASS"
+	$(MAKE) v2-partition v2-top
+	$(MAKE) --no-print-directory release-2.0-check
+	@echo "RELEASES 1.0 TO 2.0 CHECK PASS"
 
 # Release 1.3's own sign-off: releases 1.0 to 1.2 built, release 1.3 judged and checked as
 # at its release

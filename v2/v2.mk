@@ -116,3 +116,59 @@ handoff-v2: $(HANDOFF_BUDGETS_2.0)
 	$(if $(HANDOFF_REPEAT),HANDOFF=$(HANDOFF_REPEAT) $(HANDOFF_V2_RUN))
 	$(if $(HANDOFF_REPEAT),$(call handoff_v2_notes,$(HANDOFF_REPEAT)))
 	$(if $(HANDOFF_REPEAT),$(PYTHON) scripts/check_handoff.py compare $(HANDOFF_V2) $(HANDOFF_REPEAT))
+
+# Release 2.0 rebuilt
+# Its files must equal those of the clean-clone build of runs p34 and t28 at b747c28
+# (v2/release_2.0.sha256): the final databases, DEF, netlist, GDS and parasitics of both
+# levels, and the partition's abstract, timing models, latency files and parasitics by
+# corner. make release-2.0-sums wrote the list from that build.
+.PHONY: release-2.0-check release-2.0 release-2.0-sums release-2.0-check-bad
+RELEASE_2.0_SUMS := $(CURDIR)/v2/release_2.0.sha256
+release-2.0-check:
+	@$(call release_check,2.0,$(RELEASE_2.0_SUMS))
+	@echo "RELEASE 2.0 CHECK PASS"
+
+release-2.0: v2-partition v2-top
+	$(MAKE) --no-print-directory release-2.0-check
+
+RELEASE_2.0_FILES := $(addprefix v2/dbf_partition/,6_eco.odb 7_final.odb 7_final.v 7_final.def final.gds \
+  dbf_partition.lef dbf_partition_slow.lib dbf_partition_typ.lib dbf_partition_fast.lib \
+  dbf_partition_slow.latency dbf_partition_fast.latency 7_final.spef 7_final_slow.spef 7_final_typ.spef \
+  7_final_fast.spef) \
+  $(addprefix v2/dbf_top/,6_eco.odb 7_final.odb 7_final.v 7_final.def final.gds 7_final.spef)
+RELEASE_2.0_LIST ?= $(CURDIR)/build/release_2.0/release_2.0.sha256
+release-2.0-sums:
+	mkdir -p $(dir $(RELEASE_2.0_LIST))
+	cd $(BUILD) && for path in $(RELEASE_2.0_FILES); do \
+	  test -s $$path || { echo "no file $$path in $(BUILD)"; exit 1; }; \
+	  case $$path in \
+	    *.spef) echo "$$(sed '3{/^\*DATE /d}' $$path | sha256sum | cut -c1-64)  $$path" ;; \
+	    *) sha256sum $$path ;; \
+	  esac; \
+	done > $(RELEASE_2.0_LIST)
+	@echo "Listed $$(wc -l < $(RELEASE_2.0_LIST)) files of $(BUILD) in $(RELEASE_2.0_LIST)"
+
+# The check on a scratch folder that links every listed file of the build, with the
+# partition's slow timing model changed and the top's netlist missing
+RELEASE_2.0_BAD ?= $(BUILD)/release_2.0_bad
+release-2.0-check-bad:
+	rm -rf $(RELEASE_2.0_BAD)
+	mkdir -p $(RELEASE_2.0_BAD)/v2/dbf_partition $(RELEASE_2.0_BAD)/v2/dbf_top
+	for path in $$(awk '{ print $$2 }' $(RELEASE_2.0_SUMS)); do \
+	  ln -s $(abspath $(BUILD))/$$path $(RELEASE_2.0_BAD)/$$path || exit 1; \
+	done
+	rm $(RELEASE_2.0_BAD)/v2/dbf_partition/dbf_partition_slow.lib $(RELEASE_2.0_BAD)/v2/dbf_top/7_final.v
+	sed '0,/values("[-0-9.]*")/s//values("0.10000")/' $(BUILD)/v2/dbf_partition/dbf_partition_slow.lib \
+	  > $(RELEASE_2.0_BAD)/v2/dbf_partition/dbf_partition_slow.lib
+	! cmp -s $(BUILD)/v2/dbf_partition/dbf_partition_slow.lib $(RELEASE_2.0_BAD)/v2/dbf_partition/dbf_partition_slow.lib
+	$(MAKE) --no-print-directory release-2.0-check BUILD=$(RELEASE_2.0_BAD) > $(RELEASE_2.0_BAD)/check.log 2>&1 \
+	  && { echo "the changed files passed"; exit 1; }; grep FAILED $(RELEASE_2.0_BAD)/check.log
+	test "$$(grep -c 'FAILED' $(RELEASE_2.0_BAD)/check.log)" = 2
+	grep -qx "v2/dbf_partition/dbf_partition_slow.lib: FAILED" $(RELEASE_2.0_BAD)/check.log
+	grep -qx "v2/dbf_top/7_final.v: FAILED open or read" $(RELEASE_2.0_BAD)/check.log
+	@echo "RELEASE 2.0 BAD INPUT REJECTED"
+
+# Release 2.0's own sign-off, as at its release
+.PHONY: signoff-2.0
+signoff-2.0:
+	FLOW_THREADS=$(FLOW_THREADS) scripts/signoff.sh 2.0
