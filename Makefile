@@ -16,10 +16,12 @@ help:
 	@echo "make finish-partition the partition's fill, final database and GDS"
 	@echo "make views-partition the partition's abstract and timing models for the top"
 	@echo "make finish-top      the top level through routing to its GDS"
-	@echo "make signoff         release 2.0 built from its RTL at both levels, the sign-off command on each"
-	@echo "                     and the own checks"
+	@echo "make signoff         release 2.1, the 150 MHz speed grade, built from its RTL at both levels, the"
+	@echo "                     sign-off command on each and the own checks"
 	@echo "make releases        releases 1.0 to 2.0 rebuilt in turn and compared with their release builds"
 	@echo "make signoff-2.0     release 2.0's own sign-off, as at its release"
+	@echo "make own-checks-v21  the own checks on release 2.1's databases and RTL"
+	@echo "make handoff-v21     the hand-off views of release 2.1 (after make signoff)"
 	@echo "make signoff-1.3     release 1.3's own sign-off, as at its release"
 	@echo "make signoff-1.2     release 1.2's own sign-off, as at its release"
 	@echo "make handoff         the checked hand-off views for chip integration (after make signoff)"
@@ -38,7 +40,7 @@ help:
 ci:
 	scripts/ci.sh
 
-# Release 2.0 at both levels from its RTL, the sign-off command on each, and the project's
+# Release 2.1 at both levels from its RTL, the sign-off command on each, and the project's
 # own checks on its databases
 .PHONY: signoff
 signoff:

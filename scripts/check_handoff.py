@@ -63,6 +63,43 @@ def budgets(source, target):
     raise CheckError(f"{source} has no section on budgets with a table of old and new budgets")
 
 
+def tables(section):
+    """Each simple table of a section, as its header in lower case and its body."""
+    borders = [number for number, line in enumerate(section) if re.fullmatch(r"=+( +=+)+", line)]
+    found = []
+    while len(borders) >= 3:
+        first, middle, last = borders[:3]
+        found.append((" ".join(section[first + 1:middle]).lower(), "\n".join(section[middle + 1:last])))
+        borders = borders[3:]
+    return found
+
+
+def named_budgets(source, target, name):
+    """Copy the named section, which holds the budget table and a table of its revision."""
+    try:
+        lines = Path(source).read_text().splitlines()
+    except OSError as error:
+        raise CheckError(f"cannot read {source}: {error}") from None
+    sections = headings(lines)
+    matches = [(index, start, level) for index, (start, level) in enumerate(sections) if lines[start] == name]
+    if not matches:
+        raise CheckError(f"{source} has no section '{name}'")
+    index, start, level = matches[0]
+    end = next((line for line, other in sections[index + 1:] if other <= level), len(lines))
+    section = lines[start:end]
+    found = tables(section)
+    missing = min(([group for group in BUDGET_GROUPS if group not in body] for header, body in found),
+                  key=len, default=BUDGET_GROUPS)
+    revised = [header for header, body in found
+               if ("old" in header and "new" in header) or ("before" in header and "after" in header)]
+    if missing:
+        raise CheckError(f"the budget table in '{name}' has no row for {', '.join(missing)}")
+    if not revised:
+        raise CheckError(f"'{name}' has no table of the budgets before and after their revision")
+    Path(target).write_text("\n".join(section).rstrip() + "\n")
+    print(f"Copied '{name}' ({end - start} lines, {len(found)} tables) from {source}")
+
+
 def flat(folder):
     """The flat report and every session's summary and paths, from extracted parasitics."""
     folder = Path(folder)
@@ -163,6 +200,7 @@ def main():
     command = commands.add_parser("budgets")
     command.add_argument("source")
     command.add_argument("target")
+    command.add_argument("--section", help="the section that holds the budget table, by its title")
     commands.add_parser("flat").add_argument("folder")
     command = commands.add_parser("constraints")
     command.add_argument("configuration")
@@ -177,7 +215,9 @@ def main():
     command.add_argument("second")
     arguments = parser.parse_args()
     try:
-        if arguments.command == "budgets":
+        if arguments.command == "budgets" and arguments.section:
+            named_budgets(arguments.source, arguments.target, arguments.section)
+        elif arguments.command == "budgets":
             budgets(arguments.source, arguments.target)
         elif arguments.command == "flat":
             flat(arguments.folder)

@@ -23,6 +23,11 @@ spare_tables=${HANDOFF_SPARE_TABLES:-}
 spare_nets=${HANDOFF_SPARE_NETS:-}
 used_spares_levels=${HANDOFF_USED_SPARES:-}
 layers_base=${HANDOFF_LAYERS_BASE:-}
+# A speed grade names its sign-off configurations with a suffix (_150), takes its budget
+# table from the named section of HANDOFF_BUDGETS and judges flat timing against the
+# plan's section of that name
+signoff_suffix=${HANDOFF_SIGNOFF_SUFFIX:-}
+budget_section=${HANDOFF_BUDGET_SECTION:-}
 corners="slow fast typ"
 declare -A corner_name=([slow]=slow_1p08V_125C [fast]=fast_1p32V_m40C [typ]=typ_1p20V_25C)
 # Sign-off extracts once with the kit's nominal rules and scales capacitance by corner
@@ -152,9 +157,11 @@ fi
 
 # Copy the constraints by mode, the budget table and the flat timing reports
 for level in $levels; do
-    step $level-constraints $python scripts/check_handoff.py constraints signoff/$level.toml "$out/constraints/$level"
+    step $level-constraints $python scripts/check_handoff.py constraints "signoff/$level$signoff_suffix.toml" \
+      "$out/constraints/$level"
 done
-step budgets $python scripts/check_handoff.py budgets "$integration" "$out/budgets.rst"
+step budgets $python scripts/check_handoff.py budgets "$integration" "$out/budgets.rst" \
+  ${budget_section:+--section "$budget_section"}
 copy_flat() {
     require "$flat/flat_timing.rst" && cp "$flat/flat_timing.rst" "$out/flat/" || return 1
     local session name
@@ -166,7 +173,8 @@ copy_flat() {
     done
     $python scripts/check_handoff.py flat "$out/flat" || return 1
     # Judge the copied sessions again, against the plan's budgets
-    $python scripts/flat_report.py --plan doc/plan.rst --out "$work/flat_verdict.rst" \
+    $python scripts/flat_report.py --plan doc/plan.rst ${budget_section:+--section "$budget_section"} \
+      --out "$work/flat_verdict.rst" \
       "$out/flat/func_slow" "$out/flat/func_fast" "$out/flat/shift_slow" "$out/flat/shift_fast"
 }
 step flat copy_flat

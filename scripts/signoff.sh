@@ -3,11 +3,11 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-# Release 2.0 by default. An earlier release judges that release itself, as at its release.
-release=${1:-2.0}
+# Release 2.1 by default. An earlier release judges that release itself, as at its release.
+release=${1:-2.1}
 case "$release" in
-    1.0|1.1|1.2|1.3|2.0) ;;
-    *) echo "signoff: no release $release, only 1.0, 1.1, 1.2, 1.3 or 2.0"; exit 1 ;;
+    1.0|1.1|1.2|1.3|2.0|2.1) ;;
+    *) echo "signoff: no release $release, only 1.0, 1.1, 1.2, 1.3, 2.0 or 2.1"; exit 1 ;;
 esac
 threads=${FLOW_THREADS:-8}
 results=()
@@ -168,7 +168,7 @@ elif [ "$release" = 1.3 ]; then
     # Run the project's own checks on the release 1.3 databases and RTL
     mkdir -p build/metal
     own_checks own-checks-metal METAL build/metal/own_checks.log
-else
+elif [ "$release" = 2.0 ]; then
     # Build release 2.0 from its RTL at both levels and judge them
     # The earlier releases are rebuilt and compared by make releases, not here.
     judge_levels v2 v2 v2-partition v2-top
@@ -176,6 +176,14 @@ else
     # Run the project's own checks on the release 2.0 databases and RTL
     mkdir -p build/v2
     own_checks own-checks-v2 V2 build/v2/own_checks.log
+else
+    # Build the 150 MHz speed grade from its RTL at both levels and judge them
+    # Release 2.0 keeps its own target, signoff-2.0, and make releases compares it.
+    judge_levels v21 150 v21-partition v21-top
+
+    # Run the project's own checks on the speed grade's databases and RTL
+    mkdir -p build/v21
+    own_checks own-checks-v21 V21 build/v21/own_checks.log
 fi
 
 echo "signoff: summary"

@@ -38,6 +38,7 @@ $(V2_SOURCE)/patched.stamp: $(V2)/source.stamp
 POWER := $(V2)/power
 LEVEL_RUN ?= $(V2)/signoff/dbf_partition
 LEVEL_NAME ?= $(notdir $(LEVEL_RUN))
+POWER_PERIOD ?= 7.299
 power-breakdown:
 	mkdir -p $(POWER)
 	RUN=$(abspath $(LEVEL_RUN)) OUT=$(abspath $(POWER))/$(LEVEL_NAME)_split.tsv \
@@ -45,7 +46,7 @@ power-breakdown:
 	  || { tail -n 3 $(POWER)/$(LEVEL_NAME)_split.log; exit 1; }
 	grep '^SPLIT' $(POWER)/$(LEVEL_NAME)_split.log
 	$(PYTHON) scripts/power_breakdown.py --run $(LEVEL_RUN) --split $(POWER)/$(LEVEL_NAME)_split.tsv \
-	  --period 7.299 --depth u_cfr=3 --json $(POWER)/$(LEVEL_NAME).json > $(POWER)/$(LEVEL_NAME).txt
+	  --period $(POWER_PERIOD) --depth u_cfr=3 --json $(POWER)/$(LEVEL_NAME).json > $(POWER)/$(LEVEL_NAME).txt
 	head -n 10 $(POWER)/$(LEVEL_NAME).txt
 
 # The breakdown on a small hand-written run, then with a split table that disagrees with the

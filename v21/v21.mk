@@ -33,3 +33,5 @@ $(V21_SOURCE)/patched.stamp: $(V21)/source.stamp
 v21-flat-timing:
 	$(MAKE) --no-print-directory flat-timing BUILD=$(V21) FLAT_JOBS=$(FLAT_JOBS) \
 	  FLAT_SETTINGS=flow/settings/dbf_top_150.tcl FLAT_SECTION="Partition budgets at 150 MHz"
+
+-include v21/checks.mk

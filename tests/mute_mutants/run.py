@@ -135,7 +135,8 @@ def build(name, work, top, files, models, threads):
 
 
 def run_name(plusargs):
-    return ",".join(argument.lstrip("+") for argument in plusargs.split())
+    # A case in a folder of its own (+test=150mhz/loop) names a log beside the others
+    return ",".join(argument.lstrip("+") for argument in plusargs.split()).replace("/", "_")
 
 
 def first_reason(lines):
