@@ -68,10 +68,13 @@ $(V21_PARTITION)/4_scan.odb: $(V21_PARTITION)/scan.stamp
 	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
 
 # Clock tree and timing repair at both corners
-$(V21_PARTITION)/cts.stamp: $(V21_PARTITION)/4_scan.odb flow/cts.tcl $(V21_PARTITION_SETUP) FORCE
+# Release 2.0's stage with the gated branches balanced into the register tree
+# (v21/cts_balance.tcl) in place of the tree builder's padding
+$(V21_PARTITION)/cts.stamp: $(V21_PARTITION)/4_scan.odb flow/cts.tcl flow/cts_top.tcl v21/cts.tcl v21/cts_balance.tcl \
+  $(V21_PARTITION_SETUP) FORCE
 	$(call stamp,openroad -version)
 $(V21_PARTITION)/5_cts.odb: $(V21_PARTITION)/cts.stamp
-	$(V21_PARTITION_ENV) openroad -no_init -exit flow/cts.tcl > $(@D)/cts.log
+	$(V21_PARTITION_ENV) openroad -no_init -exit v21/cts.tcl > $(@D)/cts.log
 
 # Global route, repair, antennas and detailed route
 $(V21_PARTITION)/route.stamp: $(V21_PARTITION)/5_cts.odb flow/route.tcl $(V21_PARTITION_SETUP) FORCE
