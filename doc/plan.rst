@@ -746,10 +746,12 @@ speed grade's cases (``tests/cases/150mhz``). The ring, the scan shift, the top'
 the floorplan and the partition's abstract stay as in release 2.0. The power goal is
 226.7 mW at the workload, release 2.0's 197.19 mW scaled to 150 MHz plus 5%.
 
-At 6.666 ns every path loses 0.633 ns against release 2.0. The trial (runs p36 and t30)
-found no path that needs a change to the RTL: the worst paths lose 0.2 ns in the partition
-and 0.4 to 0.7 ns at the top to the skew of trees that pad ungated branches to gated ones or
-leave gated ones late. The speed grade rebuilds both trees at that cause.
+At 6.666 ns every path loses 0.633 ns against release 2.0. In the trial (runs p36 and t30)
+the partition's worst paths, a generator's and the beamformer's products, kept +0.006 and
++0.097 ns at the tree stage and are limited by their own logic. The top's worst paths lose
+up to 0.38 ns to the offsets between its units and its late gated branches. The speed
+grade rebuilds both trees at their cause, and changes the RTL only where the routed layout
+cannot close a path.
 
 Partition budgets at 150 MHz
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -58,7 +58,8 @@ def split(text, name):
     marker = next((i for i, row in enumerate(capture) if row[2] in ("clock uncertainty", "output external delay")), None)
     if marker is None:
         raise PathError(f"{name}: no capture clock")
-    capture_arrival = capture[marker - 1][1] - period
+    # Credit the common clock path's derate, as the timer does
+    capture_arrival = capture[marker - 1][1] - period + values.get("clock reconvergence pessimism", 0.0)
     slack_line = next((line for line in lines if "slack (" in line), None)
     if slack_line is None:
         raise PathError(f"{name}: no slack")
