@@ -981,6 +981,17 @@ the router's count, since the kit's DRC deck has not run yet.
      - -
      - -
      - p36_t30_trial_150.rst
+   * - p37
+     - bd89c94
+     - partition
+     - the 150 MHz partition to sign-off: SIGNOFF PASS, 47.80 mW, skew 0.313 ns, port skew 0.237 ns, latency +41.0/+7.7 ps (open)
+     - 0.345
+     - 0.000
+     - 0.264 / 0.084
+     - 0
+     - 0
+     - 958,613
+     - p37_partition_150.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.
