@@ -70,30 +70,41 @@ $(V21_TOP_SCAN)/4_scan.odb: $(V21_TOP_SCAN)/scan.stamp
 
 # Spare groups
 # Groups in regions with registers on clk get a flop on the core clock and reset, stitched
-# into a chain of clk. The others keep release 1.2's form, every input tied low.
-$(V21_TOP)/spare.stamp: $(V21_TOP_SCAN)/4_scan.odb v2/top_spares.py spare/spares.tcl scripts/check_scan.tcl \
+# into a chain of clk. The others keep release 1.2's form, every input tied low, as do the
+# groups that cover the partitions' clock feeds, which the tree lays later.
+$(V21_TOP)/spare.stamp: $(V21_TOP_SCAN)/4_scan.odb v21/top_spares.py spare/spares.tcl scripts/check_scan.tcl \
   $(V21_TOP_SETUP) FORCE
 	$(call stamp,openroad -version)
 $(V21_TOP)/4_scan.odb: $(V21_TOP)/spare.stamp
-	SPARE_INPUT=$(V21_TOP_SCAN)/4_scan.odb BUILD_DIR=$(@D) openroad -python -exit v2/top_spares.py \
+	LEVEL=dbf_top_150 SPARE_INPUT=$(V21_TOP_SCAN)/4_scan.odb BUILD_DIR=$(@D) openroad -python -exit v21/top_spares.py \
 	  > $(@D)/spares.log 2>&1 || { grep -v swig $(@D)/spares.log | tail; rm -f $@; exit 1; }
-	grep '^Spares: [0-9]' $(@D)/spares.log
+	grep -E '^Spares: ([0-9]|feed)' $(@D)/spares.log
 	$(call v21_top_scan_check,$(@D)/check_scan.log,SCAN_ODB=$@)
 
 # Clock tree and repair, with the partitions' clock feeds, then far sinks moved to nearer
 # leaves
-$(V21_TOP)/cts.stamp: $(V21_TOP)/4_scan.odb flow/cts.tcl flow/cts_top.tcl v2/clock_leaves.tcl $(V21_TOP_SETUP) FORCE
+# The register tree balances the clock gates at their own height (v21/top_tree.tcl), and
+# repair keeps out of the channels between partitions (v21/top_channels.tcl). The register
+# arrivals and the cells left in the channels are reported.
+V21_TOP_CTS := v21/top_cts.tcl v21/top_tree.tcl v21/top_channels.tcl flow/cts.tcl flow/cts_top.tcl spare/spares.tcl
+$(V21_TOP)/cts.stamp: $(V21_TOP)/4_scan.odb $(V21_TOP_CTS) v2/clock_leaves.tcl v21/top_clock_arrivals.tcl \
+  $(V21_TOP_SETUP) FORCE
 	$(call stamp,openroad -version)
 $(V21_TOP)/5_cts.odb: $(V21_TOP)/cts.stamp
-	$(call v21_top_stage,flow/cts.tcl) > $(@D)/cts.log
+	$(call v21_top_stage,v21/top_cts.tcl) > $(@D)/cts.log || { tail $(@D)/cts.log; rm -f $@; exit 1; }
+	grep -E '^(Clock|Closed|Opened|Cells in closed)' $(@D)/cts.log
 	BUILD_DIR=$(@D) openroad -no_init -exit v2/clock_leaves.tcl > $(@D)/clock_leaves.log \
 	  || { tail $(@D)/clock_leaves.log; rm -f $@; exit 1; }
 	grep '^Clock leaves' $(@D)/clock_leaves.log
+	$(call v21_top_stage,v21/top_clock_arrivals.tcl,ARRIVALS_INPUT=5_cts.odb ARRIVALS_NAME=cts_register_arrivals) \
+	  > $(@D)/cts_arrivals.log || { tail $(@D)/cts_arrivals.log; rm -f $@; exit 1; }
+	cat $(@D)/reports/cts_register_arrivals.txt
 
 # Global route, repair, antennas and detailed route
 # Each round extracts the routed database and routes again the spare tie nets that the
-# extraction splits (v2/tie_routes.tcl)
+# extraction splits (v2/tie_routes.tcl, with its antenna check kept to those nets)
 $(V21_TOP)/route.stamp: $(V21_TOP)/5_cts.odb flow/route.tcl flow/extract.tcl v2/split_nets.py v2/tie_routes.tcl \
+  v21/top_tie_routes.tcl \
   $(V21_TOP_SETUP) FORCE
 	$(call stamp,openroad -version)
 $(V21_TOP)/6_route.odb: $(V21_TOP)/route.stamp
@@ -105,7 +116,7 @@ $(V21_TOP)/6_route.odb: $(V21_TOP)/route.stamp
 	    || { cat $(@D)/split_nets_$$round.log; rm -f $@; exit 1; }; \
 	  cat $(@D)/split_nets_$$round.log; \
 	  test -s $(@D)/split_nets.txt || exit 0; \
-	  $(call v21_top_stage,v2/tie_routes.tcl,SPLIT_NETS=$(@D)/split_nets.txt) > $(@D)/tie_routes_$$round.log \
+	  $(call v21_top_stage,v21/top_tie_routes.tcl,SPLIT_NETS=$(@D)/split_nets.txt) > $(@D)/tie_routes_$$round.log \
 	    || { tail $(@D)/tie_routes_$$round.log; rm -f $@; exit 1; }; \
 	  grep '^Tie routes' $(@D)/tie_routes_$$round.log; \
 	done; \
@@ -135,6 +146,23 @@ $(V21_TOP)/gds.stamp: $(V21_TOP)/7_final.odb flow/gds.py FORCE
 $(V21_TOP)/final.gds: $(V21_TOP)/gds.stamp
 	$(call eco_gds,dbf_top,$(KIT_LEFS) $(V21_TOP_LEF),$(V21_TOP_VIEWS)/final.gds $(KIT_GDS))
 
+# Spread cover of the spare groups on the tree stage's database
+# The alignment adds its pads to the feeds later, and the own checks judge the final
+# database (v21-spares-cover-top)
+.PHONY: v21-spares-cover-top-cts
+v21-spares-cover-top-cts: $(V21_TOP)/5_cts.odb
+	mkdir -p $(V21_TOP_OWN_CHECKS)
+	LEVEL=dbf_top NUM_CORES=1 SPARE_ODB=$< SPREAD_KEY=cover openroad -no_init -exit scripts/check_spares.tcl \
+	  > $(V21_TOP_OWN_CHECKS)/spread_cover_cts.log; status=$$?; \
+	  sed -n '/^\(PASS\|FAIL\|Other key\) /,$$p' $(V21_TOP_OWN_CHECKS)/spread_cover_cts.log; \
+	  echo "Report in $(V21_TOP_OWN_CHECKS)/spread_cover_cts.log"; exit $$status
+
+# Telemetry arrivals at the partitions' tlm_* pins on the tree stage's database
+.PHONY: v21-tlm-top
+v21-tlm-top: $(V21_TOP)/5_cts.odb
+	$(call v21_top_stage,v21/top_tlm_report.tcl,TLM_INPUT=5_cts.odb) > $(V21_TOP)/tlm.log \
+	  || { tail $(V21_TOP)/tlm.log; exit 1; }
+	cat $(V21_TOP)/reports/tlm_arrivals.txt
 
 # Worst setup paths by group on the tree stage's database
 .PHONY: v21-paths-top
