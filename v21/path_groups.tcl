@@ -1,7 +1,9 @@
 # Worst setup paths by group
 source flow/common.tcl
 load_stage $::env(PATHS_INPUT)
+# The port budgets count from the mean clock arrival, which the SDC measures when it is read
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_sdc
 set_propagated_clock [all_clocks]
