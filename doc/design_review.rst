@@ -10,8 +10,9 @@ the floorplan after the first synthesis, rows E1 to E5 from the review of the el
 mute of release 1.1 as a change on release 1.0's routed databases, rows S1 to S5 from
 the review of release 1.2's spare cells, added by a change on release 1.1's routed
 databases, rows M1 to M4 from the review of release 1.3's telemetry change, made in
-metal only with those spares, and rows P1 to P5 from the review of release 2.0, the new
-base release with power recovered. The bench runs named in the last column pass on
+metal only with those spares, rows P1 to P5 from the review of release 2.0, the new
+base release with power recovered, and rows V1 to V3 from the review of release 2.1, the
+150 MHz speed grade. The bench runs named in the last column pass on
 the RTL of the commit that the README names. Runs marked planned have not been made.
 
 .. list-table::
@@ -361,3 +362,33 @@ the RTL of the commit that the README names. Runs marked planned have not been m
      - The locked reset and ring runs (reset_core, reset_both, reset_first, reset_sweep,
        tlm_ring) pass on release 2.0; the enable bench's ``u_pulses`` rule saw 5,160
        reload reads, 65 ring reads and 729 ring writes and no idle-slot enable
+   * - V1
+     - The locked cases time the ring at 137 MHz, so ``tlm_ring`` fails at 6.666 ns on
+       correct RTL: the bench's ring queue falls about four cycles further behind with
+       each mute write.
+     - serious
+     - The model and the case generators take the clock period as an input, rebuild the
+       locked cases byte for byte and write the speed grade's twelve cases into
+       ``tests/cases/150mhz`` (plan, Release 2.1).
+     - ``make v21-cases-137`` (16 locked cases byte for byte), ``make v21-bench`` (12
+       runs at 6.666 ns and 7 at 6.5 ns pass on the release 2.0 RTL, 75.008 MS/s),
+       ``make v21-bench-old-ring`` (the 137 MHz ``tlm_ring`` fails at 6.666 ns), record
+       b01
+   * - V2
+     - The minimum reset of 44 ``clk`` cycles is 7.33 ring cycles at 150 MHz, and the
+       reset sweeps stop short of the handshake's last ring cycles.
+     - serious
+     - The interface document gives each speed grade's minimum reset (48 ``clk`` cycles
+       at 150 MHz, section Resets), and the speed grade's cases use it and place the
+       sweep points at the real clock ratio.
+     - ``make v21-cases``: ``reset_sweep`` covers ring cycles 8 to 28 with
+       ``ring_rst_n`` alone and 8 to 32 with both resets, and the locked sweep fails the
+       same check at 6.666 ns (record b01)
+   * - V3
+     - A spare stage before the tree cannot see the feed pads and repair buffers added
+       later, so the top's cover misses cells along the south margin and in a closed
+       channel.
+     - serious
+     - Tied groups are placed along the partitions' clock feed paths before the tree,
+       and repair keeps out of the closed channels (plan, Release 2.1).
+     - ``make v21-spares-cover-top`` on the speed grade's top (record t31)

@@ -773,18 +773,22 @@ Ports                  Min, ns     Max, ns     Run f13, ns            Run p36 pa
 ``ring_in_*``          0.0         18.0        inside the budget      not limiting
 ``ring_out_*``         0.0         18.0        inside the budget      not limiting
 ``scan_in*``           0.0         3.5         inside the budget      not limiting
-``scan_out*``          0.0         3.2         0.051 to 2.609         0.241
+``scan_out*``          -0.1        3.2         0.051 to 2.609         0.241
 ``scan_en``            0.05        6.0         0.744 to 5.318         shift mode only
 ``scan_mode``          0.05        2.0         no path                constant in every mode
 =====================  ==========  ==========  =====================  =========================
 
-Against release 2.0 only one budget changes:
+Against release 2.0 two budgets change, the second in the one revision from the speed
+grade's first flat run (f14, on runs p37 and t31):
 
-==============  ==========  ==========  ===================================================
-Ports           Before, ns  After, ns   Slack that drove it
-==============  ==========  ==========  ===================================================
-``tlm_*`` max   2.0         2.6         f13 kept 0.062 ns, t27's layout read 2.156 ns; the
-                                        partition keeps 2.5 ns of its own share at 2.6
-==============  ==========  ==========  ===================================================
+==================  ==========  ==========  ===================================================
+Ports               Before, ns  After, ns   Slack that drove it
+==================  ==========  ==========  ===================================================
+``tlm_*`` max       2.0         2.6         f13 kept 0.062 ns, t27's layout read 2.156 ns; the
+                                            partition keeps 2.5 ns of its own share at 2.6
+``scan_out*`` min   0.0         -0.1        f14 needs ``u_partition3``'s outputs held 0.047 ns
+                                            past the edge in ``func`` at slow; the minimum
+                                            keeps 0.053 ns below that
+==================  ==========  ==========  ===================================================
 
-The set may be revised once more from the speed grade's first flat run.
+The set is now frozen for the speed grade.

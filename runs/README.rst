@@ -992,6 +992,28 @@ the router's count, since the kit's DRC deck has not run yet.
      - 0
      - 958,613
      - p37_partition_150.rst
+   * - t31
+     - feb4770
+     - top
+     - the 150 MHz top on p37's views to sign-off: SIGNOFF PASS, 213.65 mW, skew 0.317 ns, spare cover passes
+     - 0.184
+     - 0.000
+     - 0.194 / 0.049
+     - 0
+     - 0
+     - -
+     - t31_f14_top_150.rst
+   * - f14
+     - feb4770
+     - both
+     - flat timing of p37 and t31 at 6.666 ns: whole design +0.033 / +0.049 ns; scan_out* min -0.047 ns against 0.0, budget revised to -0.1 ns, then FLAT PASS
+     - 0.033
+     - 0.000
+     - 0.194 / 0.049
+     - -
+     - -
+     - -
+     - t31_f14_top_150.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.

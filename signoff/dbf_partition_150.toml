@@ -62,7 +62,7 @@ input_ns = [0.05, 2.0]
 
 [[timing.port]]
 name = ["scan_out*"]
-output_ns = [0.0, 3.2]
+output_ns = [-0.1, 3.2]
 
 # The kit's extra DRC rules are left out, as at a release of over 10,000 cells
 [decks]

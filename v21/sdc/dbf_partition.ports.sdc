@@ -51,18 +51,20 @@ set_output_delay {*}$ring -min 0.0 $ring_outputs
 
 # Scan
 # Chains 0 to 3 run on clk and chain 4 on ring_clk. Run f13 reads the outputs at most
-# 2.609 ns and at least 0.051 ns. The budgets fit the functional period too, so the same
-# figures serve both modes.
+# 2.609 ns and at least 0.051 ns. The speed grade's first flat run (f14) needs u_partition3's
+# outputs held 0.047 ns past the edge, so their minimum becomes -0.1 ns, the only revision
+# of the set. The budgets fit the functional period too, so the same figures serve both
+# modes.
 set scan_core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}$core -max 3.5 $scan_core_inputs
 set_input_delay {*}$core -min 0.0 $scan_core_inputs
 set_output_delay {*}$core -max 3.2 $scan_core_outputs
-set_output_delay {*}$core -min 0.0 $scan_core_outputs
+set_output_delay {*}$core -min -0.1 $scan_core_outputs
 set_input_delay {*}$ring -max 3.5 [get_ports {scan_in[4]}]
 set_input_delay {*}$ring -min 0.0 [get_ports {scan_in[4]}]
 set_output_delay {*}$ring -max 3.2 [get_ports {scan_out[4]}]
-set_output_delay {*}$ring -min 0.0 [get_ports {scan_out[4]}]
+set_output_delay {*}$ring -min -0.1 [get_ports {scan_out[4]}]
 
 # Scan controls
 # scan_en is held low in function and timed only in shift, against the 40 ns shift
