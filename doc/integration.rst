@@ -617,6 +617,36 @@ drive long wires. The slowest edge, at ``u_element_out.tlm_peak[2]_reg/D``, take
 at slow against the library's limit of 2.507 ns. A later change on these nets should not
 add load to them.
 
+The 150 MHz speed grade, release 2.1
+------------------------------------
+
+Release 2.1 is release 2.0's RTL at a ``clk`` period of 6.666 ns. No RTL change was made
+for any path: the trial's tightest paths, a generator's product (``tap_double`` to
+``pulse_q``, +0.006 ns at the tree stage) and the beamformer's product (``weights_held`` to
+``product_qi``, +0.097 ns), closed once the partition's tree was rebuilt (+0.345 ns at
+sign-off, run p37). Function, latency and the register map are release 2.0's, cycle for
+cycle. What differs for you:
+
+=========================  =========================  ================================
+Item                       Release 2.0 (137 MHz)      Release 2.1 (150 MHz)
+=========================  =========================  ================================
+``clk`` in ``func``        7.299 ns                   6.666 ns
+element rate               68.5 MS/s                  75.0 MS/s
+minimum ``rst_n`` low      44 ``clk`` cycles          48 ``clk`` cycles
+crossing bound             7.0 ns                     6.446 ns
+``tlm_*`` budget           -0.2 to 2.0 ns             -0.2 to 2.6 ns
+``scan_out*`` budget       0.0 to 3.2 ns              -0.1 to 3.2 ns
+constraint sets            ``sdc/``                   ``v21/sdc/`` (``shift`` as before)
+partition mean latency     2.0534 / 0.8668 ns         2.0225 / 0.8552 ns (slow / fast)
+power at the workload      197.19 mW                  213.65 mW
+=========================  =========================  ================================
+
+Every other budget, the top's port delays, the ring at 25 MHz, the outlines, pins and the
+abstract stay as in release 2.0. The top's register tree now hangs each clock gate at the
+height that matches its delay, and its spare groups include tied groups along the
+partitions' clock feeds. Release 2.1's hand-off and its own sign-off from a clean build are
+still to come.
+
 Not run or not checked
 ----------------------
 

@@ -8,11 +8,65 @@ Release 1.0 is the base implementation of both levels, built from RTL to GDS. Re
 element mute as an engineering change, release 1.2 adds groups of spare cells, and release
 1.3 uses 15 of those spares in the metal layers alone to hold a muted element's telemetry
 low. Release 2.0 is the next base, built from RTL with those functions and with its power
-recovered. Every release can still be rebuilt on its own and compared byte for byte with its
+recovered. Release 2.1 is a 150 MHz speed grade of release 2.0 with the same function, cycle
+for cycle, while release 2.0 stays the 137 MHz part. Every release can still be rebuilt on its own and compared byte for byte with its
 release build, as the README describes under Building and testing.
 
 The releases are listed newest first. Every figure names the run that made it, and the
 records of the runs are in ``runs/``.
+
+Release 2.1 (in progress)
+-------------------------
+
+Release 2.1 runs ``clk`` at 6.666 ns (150 MHz), 75 MS/s per element, with release 2.0's RTL
+unchanged (plan, Release 2.1). Ring, scan shift, the top's port delays, floorplan, pins,
+macro places and grid are release 2.0's, and the partition's abstract is release 1.0's byte
+for byte. The minimum ``rst_n`` is 48 ``clk`` cycles (interface, Resets). The speed grade has
+its own constraint sets (``v21/sdc``), budgets (plan, Partition budgets at 150 MHz), flow
+stages, sign-off configurations (``dbf_partition_150``, ``dbf_top_150``) and bench cases
+(``tests/cases/150mhz``).
+
+The trial (p36, t30) left the partition's generator and beamformer products at +0.006 and
++0.097 ns at the tree stage, and the top at -0.233 ns with its gated telemetry counters
+0.58 ns late. Both trees were rebuilt at their cause. In the partition every clock gate and
+SRAM is now fed from the register tree at its own delay, with none of the builder's delay
+buffers. At the top each gate hangs at the tree height that matches its delay. No RTL change
+was needed.
+
+Closed so far:
+
+* The 137 MHz cases rebuild byte for byte from the model and generators, which now take the
+  period. The twelve 150 MHz runs and seven at 6.5 ns pass the locked bench on the release
+  2.0 RTL (b01, 75.008 MS/s), with the reset points covering ring cycles 8 to 28 and 8 to 32.
+  The 137 MHz ``tlm_ring`` fails at 6.666 ns, as V1 predicted.
+* Both levels give ``SIGNOFF PASS`` with the period, rate and power goals: partition p37
+  (setup +0.345 ns, hold +0.084 ns, 47.80 mW) and top t31 (setup +0.184 ns, hold +0.049 ns,
+  213.65 mW against 226.7).
+* Flat timing (f14) meets every port in all four instances, both modes and both corners,
+  with the whole design at +0.033 ns setup and +0.049 ns hold, after the one budget revision
+  (``scan_out*`` minimum -0.1 ns). ``tlm_*`` now keeps 0.909 ns under its raised maximum of
+  2.6 ns.
+* The top's spare cover passes with tied groups along the partitions' clock feeds (V3), and
+  repair keeps out of the closed channels but for one placement buffer, listed by name.
+* Every SRAM capture flop is clocked after its macro, hold at the partition's fast corner is
+  +0.084 ns (release 2.0: +0.021), and the spread check's branch for tree-clocked flops
+  fails on its bad input (``make v21-spares-flops-bad``).
+
+Open, each listed in ``signoff/pending`` with its figures:
+
+* The partition tree's skew (0.313 ns against 0.298), port skew (0.237 ns, from
+  ``ring_clk``, against 0.192) and mean latency (+41.0 ps and +7.7 ps against 5 ps), after the
+  first attempt.
+* The top's flop rule misses the 22 tied groups in regions without registers.
+* Not done yet: a build of both levels from the revised budgets, ``make signoff`` from a
+  clean clone, ``signoff run --release`` at both levels and the hand-off.
+
+Weaknesses found on the way:
+
+* The reset bound keeps 33 ps in flat timing at ``u_partition3``'s ring reset synchronizer.
+* The top's setup fell from +0.321 ns at its tree stage to +0.184 ns at sign-off.
+* The latency and four-state benches fix ``clk`` at 7.299 ns, so they run the speed grade's
+  RTL at release 2.0's period.
 
 Release 2.0
 -----------

@@ -57,6 +57,12 @@ step power-breakdown-bad make power-breakdown-bad
 step v2-bench-enable make v2-bench-enable V2_BENCH_JOBS=2
 step v2-mutants-bad make v2-mutants-bad V2_BENCH_JOBS=2
 
+# Release 2.1: the 137 MHz and 150 MHz cases rebuilt, and the locked bench at 6.666 ns on its RTL
+step v21-cases-137 make v21-cases-137
+step v21-cases make v21-cases
+step v21-source make v21-source
+step bench-top-v21 signoff run signoff/dbf_top_150.toml --only lock,design,bench --out build/signoff_ci_top_v21
+
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
 fi
