@@ -1014,6 +1014,17 @@ the router's count, since the kit's DRC deck has not run yet.
      - -
      - -
      - t31_f14_top_150.rst
+   * - r01
+     - 1bdf232
+     - both
+     - make releases from a clean clone: releases 1.0 to 2.0 rebuilt byte for byte (173 minutes at four threads)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - r01_releases_chain.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.
