@@ -792,3 +792,30 @@ Ports               Before, ns  After, ns   Slack that drove it
 ==================  ==========  ==========  ===================================================
 
 The set is now frozen for the speed grade.
+
+Clock trees at 150 MHz
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's tree stage (``v21/cts.tcl``) keeps release 2.0's, with one step after the
+tree builder (``v21/cts_balance.tcl``). The builder's delay buffers and macro tree are
+removed, and each clock gate and each SRAM is fed from the register tree through a tap at
+the point where the gate's registers come out level with the ungated ones, or the SRAM
+about 0.5 ns ahead of them. Leaves more than 0.1 ns from their tree's mean and registers
+more than 300 um from their driver are fed again from a better point. SRAM capture flops
+stay on the ungated tree, so they are clocked after their macro.
+
+The top's register tree (``v21/top_tree.tcl``) is built twice. The first build measures each
+gate's own delay with its leaf buffers, and the second hangs each gate at the tree height
+whose ungated delay matches it. The north-west block and the west channel with the south
+margin get a tree each from the port. Leaves take at most seven registers, so that every
+leaf keeps one load for a metal change, and early units are padded to the register-weighted
+mean. The partitions' feeds and the clock alignment after routing are release 2.0's.
+
+Spares at 150 MHz
+~~~~~~~~~~~~~~~~~
+
+The top's spare stage (``v21/top_spares.py``) adds tied groups at points along every feed
+path that the settings fix, before the tree, so that the feed buffers and pads that the tree
+and the alignment place later stay within the 300 um cover. Repair at the top's tree stage
+runs with the closed channels between partitions as hard blockages. The tied groups stand
+under the flop rule's pending key, as the other groups outside register regions do.
