@@ -63,11 +63,13 @@ Open, each listed in `signoff/pending` with its figures:
   attempt.
 - The top's spread keeps 22 tied groups in regions without registers outside its flop rule.
 - p37 and t31 were built with the budgets before their revision, and release 2.1 has not
-  yet been built by `make signoff` from a clean clone, run with `signoff run --release`, or
-  handed off.
+  yet been run with `signoff run --release` or handed off.
 
 Release 2.1 is therefore not signed off in full. Release 2.0's own items stay as its release
-notes list them. The release notes of releases 1.0 to 2.1, with every closed and open item
+notes list them. Releases 1.0 to 2.0 rebuild byte for byte from a clean clone of 1bdf232
+(`make releases`, r01). At ec36c22, `make ci` gave 24 passed, 0 failed from a clean clone
+with an empty HOME at two threads, in 1,432 s; the later commits change records, documents
+and the plan's text. The release notes of releases 1.0 to 2.1, with every closed and open item
 and its run, are in the Mountaineer-DBF releases document. The RTL of release 1.0 is
 frozen at 95c5603 and held by the lock. The RTL and bench changes of releases 1.1, 1.3 and
 2.0 are the patches in `eco/` and `v2/`.
