@@ -93,10 +93,31 @@ $(V21_PARTITION)/6_1_eco.odb: $(V21_PARTITION)/eco.stamp
 # A buffer halfway to clock sinks far from their driver, whose slew sign-off holds
 $(V21_PARTITION)/clock_reach.stamp: $(V21_PARTITION)/6_1_eco.odb v2/clock_reach.tcl $(V21_PARTITION_SETUP) FORCE
 	$(call stamp,openroad -version)
-$(V21_PARTITION)/6_eco.odb: $(V21_PARTITION)/clock_reach.stamp
+# v2/clock_reach.tcl writes 6_eco.odb, which is kept as 6_2_eco.odb for the clock balance
+$(V21_PARTITION)/6_2_eco.odb: $(V21_PARTITION)/clock_reach.stamp
 	$(V21_PARTITION_ENV) openroad -no_init -exit v2/clock_reach.tcl > $(@D)/clock_reach.log \
-	  || { grep -v swig $(@D)/clock_reach.log | tail; rm -f $@; exit 1; }
+	  || { grep -v swig $(@D)/clock_reach.log | tail; rm -f $(@D)/6_eco.odb; exit 1; }
 	grep '^Clock reach' $(@D)/clock_reach.log
+	mv $(@D)/6_eco.odb $@
+
+# Clock balance on extracted parasitics, in two rounds of a plan and its change
+# The tree stage balanced on placement estimates, which missed the routed arrivals by up to
+# 0.15 ns a gated group (run p37). Each round times every clk buffer at three sizes on the
+# extracted database and resizes trunk, feed and leaf buffers until both corners' means
+# come to release 1.0's and the skew to 0.23 ns, within slack floors for setup and hold.
+v21_clock_eco = $(V21_PARTITION_ENV) CLOCK_ECO_INPUT=$(1) CLOCK_ECO_PLAN=clock_eco_plan_$(2).tcl CLOCK_ECO_OUTPUT=$(3) \
+  openroad -no_init -exit v21/clock_eco_plan.tcl > $(V21_PARTITION)/clock_eco_plan_$(2).log \
+  && $(V21_PARTITION_ENV) CLOCK_ECO_INPUT=$(1) CLOCK_ECO_PLAN=clock_eco_plan_$(2).tcl CLOCK_ECO_OUTPUT=$(3) \
+  openroad -no_init -exit v21/clock_eco.tcl > $(V21_PARTITION)/clock_eco_$(2).log \
+  || { grep -hv swig $(V21_PARTITION)/clock_eco_plan_$(2).log $(V21_PARTITION)/clock_eco_$(2).log | tail; \
+  rm -f $(V21_PARTITION)/$(3); exit 1; }
+$(V21_PARTITION)/clock_eco.stamp: $(V21_PARTITION)/6_2_eco.odb v21/clock_eco_plan.tcl v21/clock_eco.tcl \
+  v2/latency_1.0/slow.txt v2/latency_1.0/fast.txt $(V21_PARTITION_SETUP) FORCE
+	$(call stamp,openroad -version)
+$(V21_PARTITION)/6_eco.odb: $(V21_PARTITION)/clock_eco.stamp
+	$(call v21_clock_eco,6_2_eco.odb,1,6_3_eco.odb)
+	$(call v21_clock_eco,6_3_eco.odb,2,6_eco.odb)
+	grep -h '^Clock ECO: \(start\|round [0-9] mean\|planned\)' $(@D)/clock_eco_plan_1.log $(@D)/clock_eco_plan_2.log
 
 # Fill, final database, DEF, netlist and parasitics
 $(V21_PARTITION)/finish.stamp: $(V21_PARTITION)/6_eco.odb flow/finish.tcl $(V21_PARTITION_SETUP) FORCE
