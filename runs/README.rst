@@ -1025,6 +1025,39 @@ the router's count, since the kit's DRC deck has not run yet.
      - -
      - -
      - r01_releases_chain.rst
+   * - p38
+     - b39b72a
+     - partition
+     - make signoff from a clean clone, with the clock balance after routing: SIGNOFF PASS, skew 0.235 ns, port skew 0.118 ns, latency +1.7/+2.6 ps, 47.72 mW
+     - 0.374
+     - 0.000
+     - - / 0.097
+     - 0
+     - 0
+     - -
+     - p38_t32_clean_build_150.rst
+   * - t32
+     - b39b72a
+     - top
+     - the same make signoff on p38's views: SIGNOFF PASS, 213.69 mW, spare cover passes
+     - 0.348
+     - 0.000
+     - - / 0.055
+     - 0
+     - 0
+     - -
+     - p38_t32_clean_build_150.rst
+   * - f15
+     - b39b72a
+     - both
+     - flat timing of p38 and t32: every port within budget, whole design -0.061 ns on the reset bound to u_partition3's ring reset synchronizer (open)
+     - -0.061
+     - -0.123
+     - 0.209 / 0.055
+     - -
+     - -
+     - -
+     - p38_t32_clean_build_150.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.
