@@ -16,63 +16,60 @@ below release 1.3's. Release 2.1, the current work, is the 150 MHz part (75 MS/s
 element): release 2.0's RTL unchanged, with both clock trees rebuilt, its own constraints
 and budgets, and cases for the locked bench at the new period.
 
-![Top level of release 2.1 after routing, run t31](doc/images/top_routed_v21.png)
+![Top level of release 2.1 after routing, run t32](doc/images/top_routed_v21.png)
 
-The top level of release 2.1 after routing (run t31): the top logic in the north-west block,
+The top level of release 2.1 after routing (run t32): the top logic in the north-west block,
 the west channel and the east of the lower strips, the four partition strips, and the
 keep-out for the clock synthesizer in the south-east corner. The floorplan is release 1.0's.
 
 ## Targets and results of release 2.1
 
-The figures come from partition p37 (commit bd89c94), top t31 and flat timing f14 (commit
-feb4770), made in the working build. Their sign-off figures are the rows of
-`runs/signoff.csv`. Timing is with extracted parasitics at slow_1p08V_125C and
-fast_1p32V_m40C, 5% OCV and the specified uncertainty. Release 2.0's figures are in the
-releases document.
+The figures come from partition p38, top t32 and flat timing f15, made by `make signoff` in
+a clean clone at b39b72a. Their sign-off figures are the rows of `runs/signoff.csv`. Timing
+is with extracted parasitics at slow_1p08V_125C and fast_1p32V_m40C, 5% OCV and the
+specified uncertainty. Release 2.0's figures are in the releases document.
 
 | Target | Specification | Release 2.1 | Runs |
 |---|---|---|---|
-| Core clock, setup, slow | 6.666 ns, 5% OCV, 0.22 ns uncertainty | partition +0.345 ns; top +0.184 ns; flat +0.033 ns | p37, t31, f14 |
-| Hold, fast | 0.05 ns uncertainty | partition +0.084 ns; top +0.049 ns; flat +0.049 ns | p37, t31, f14 |
-| Element rate | at least 75.0 MS/s per element | 75.008 MS/s | p37, t31 (sign-off bench) |
+| Core clock, setup, slow | 6.666 ns, 5% OCV, 0.22 ns uncertainty | partition +0.374 ns; top +0.348 ns; flat -0.061 ns on one reset path, open | p38, t32, f15 |
+| Hold, fast | 0.05 ns uncertainty | partition +0.097 ns; top +0.055 ns; flat +0.055 ns | p38, t32, f15 |
+| Element rate | at least 75.0 MS/s per element | 75.008 MS/s | p38, t32 (sign-off bench) |
 | Latency, beam to element | 285 or 286 cycles, equal on all eight | 285 to 286, equal on all eight | sign-off bench; own latency check |
-| Power, workload at 150 MHz | at most 226.7 mW | 213.65 mW; 47.80 mW a partition | t31, p37 |
-| Flat timing across both levels | one constraint set, every port within its budget | every port met; one budget revised once (`scan_out*` min) | f14 |
-| Partition tree against release 1.0 | skew 0.298 ns, port skew 0.192 ns, mean latency within 5 ps | skew 0.313 ns, port skew 0.237 ns (`ring_clk`), latency +41.0 / +7.7 ps; open | p37 |
-| SRAM capture flops | clocked no earlier than their macro | at least 0.376 ns (slow) and 0.183 ns (fast) after it | p37 |
-| Spare cover at the top (V3) | every cell within 300 um of a group | worst 241.8 um, 55 groups | t31 |
-| Static IR drop | 3% per rail, shared | VDD 0.197% and VSS 0.243% over both levels | p37, t31 |
-| DRC, LVS and antennas, kit decks | clean | clean at both levels | p37, t31 |
-| Coverage | 90% of lines and branches | partition 100% and 99.3%; top 100% and 99.2% | p37, t31 |
-| Mutants | 26 of 30, 14 of 20 in control logic | partition 28 of 30 and 19 of 20; top 29 of 30 and 19 of 20 | p37, t31 |
-| Outline, pins, keep-out, channels, layers | as release 2.0 | release 1.0's floorplan; the abstract is release 1.0's byte for byte | p37, t31 |
+| Power, workload at 150 MHz | at most 226.7 mW | 213.69 mW; 47.72 mW a partition | t32, p38 |
+| Flat timing across both levels | one constraint set, every port within its budget | every port within its budget after the one revision (`scan_out*` min) | f15 |
+| Partition tree against release 1.0 | skew 0.298 ns, port skew 0.192 ns, mean latency within 5 ps | skew 0.235 ns, port skew 0.118 ns, latency +1.7 ps (slow) and +2.6 ps (fast) | p38 |
+| SRAM capture flops | clocked no earlier than their macro | at least 0.377 ns (slow) and 0.184 ns (fast) after it | p38 |
+| Spare cover at the top (V3) | every cell within 300 um of a group | worst 243.5 um, 54 groups | t32 |
+| Static IR drop | 3% per rail, shared | partition 0.094%, top 0.128% | p38, t32 |
+| DRC, LVS and antennas, kit decks | clean | clean at both levels | p38, t32 |
+| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | as release 2.0's RTL: lines 100%, branches over 99%, mutants 28 and 29 of 30, 19 of 20 | p38, t32 |
+| Outline, pins, keep-out, channels, layers | as release 2.0 | release 1.0's floorplan; the abstract is release 1.0's byte for byte | p38, t32 |
 
 ## Closed and open
 
-Release 2.1's partition (p37) and top (t31) gave `SIGNOFF PASS` with the period, rate and
-power goals. Flat timing (f14) met every port in all four instances, both modes and both
-corners, after the one budget revision that the plan allows. The locked bench passes all
-twelve 150 MHz runs and seven at 6.5 ns on the release 2.0 RTL, and the 137 MHz cases
-rebuild byte for byte (b01). No RTL change was needed: the trial's tightest paths
-(p36, t30) closed once the trees were rebuilt.
+`make signoff` from a clean clone built release 2.1 and gave `SIGNOFF PASS` at both levels
+(p38, t32) with the period, rate and power goals. The partition's tree, rebuilt at its cause
+and balanced again after routing, meets release 1.0's skew, port skew and mean latency at
+both corners. The locked bench passes all twelve 150 MHz runs and seven at 6.5 ns, and the
+137 MHz cases rebuild byte for byte (b01). No RTL change was needed: the trial's tightest
+paths (p36, t30) closed once the trees were rebuilt.
 
 Open, each listed in `signoff/pending` with its figures:
 
-- The partition tree's skew (0.313 ns), port skew (0.237 ns, from `ring_clk`) and mean
-  latency (+41.0 ps slow, +7.7 ps fast) miss release 1.0's figures. This is the first
-  attempt.
-- The top's spread keeps 22 tied groups in regions without registers outside its flop rule.
-- p37 and t31 were built with the budgets before their revision, and release 2.1 has not
-  yet been run with `signoff run --release` or handed off.
+- Flat timing misses the 3.0 ns reset bound from `ring_rst_n` to `u_partition3`'s ring reset
+  synchronizer by 0.061 ns, because each level bounds its own part to the whole 3.0 ns
+  (f15). The own checks end FAIL on it in the clean run, whose pending list had no row.
+- The top's spread keeps 21 tied groups in regions without registers outside its flop rule.
+- Release 2.1 has not yet been run with `signoff run --release` or handed off.
 
 Release 2.1 is therefore not signed off in full. Release 2.0's own items stay as its release
 notes list them. Releases 1.0 to 2.0 rebuild byte for byte from a clean clone of 1bdf232
 (`make releases`, r01). At ec36c22, `make ci` gave 24 passed, 0 failed from a clean clone
-with an empty HOME at two threads, in 1,432 s; the later commits change records, documents
-and the plan's text. The release notes of releases 1.0 to 2.1, with every closed and open item
-and its run, are in the Mountaineer-DBF releases document. The RTL of release 1.0 is
-frozen at 95c5603 and held by the lock. The RTL and bench changes of releases 1.1, 1.3 and
-2.0 are the patches in `eco/` and `v2/`.
+with an empty HOME at two threads, in 1,432 s; the later commits add the clock balance
+stage, records and documents. The release notes of releases 1.0 to 2.1, with every closed
+and open item and its run, are in the Mountaineer-DBF releases document. The RTL of release
+1.0 is frozen at 95c5603 and held by the lock. The RTL and bench changes of releases 1.1,
+1.3 and 2.0 are the patches in `eco/` and `v2/`.
 
 ## Tools
 
