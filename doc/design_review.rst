@@ -391,4 +391,6 @@ the RTL of the commit that the README names. Runs marked planned have not been m
      - serious
      - Tied groups are placed along the partitions' clock feed paths before the tree,
        and repair keeps out of the closed channels (plan, Release 2.1).
-     - ``make v21-spares-cover-top`` on the speed grade's top (record t31)
+     - ``make v21-spares-cover-top`` on t31 (worst 241.8 um) and on t32 of the clean build
+       (worst 243.5 um), with the cells left in closed channels listed by name (records
+       t31 and p38)

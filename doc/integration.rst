@@ -623,8 +623,8 @@ The 150 MHz speed grade, release 2.1
 Release 2.1 is release 2.0's RTL at a ``clk`` period of 6.666 ns. No RTL change was made
 for any path: the trial's tightest paths, a generator's product (``tap_double`` to
 ``pulse_q``, +0.006 ns at the tree stage) and the beamformer's product (``weights_held`` to
-``product_qi``, +0.097 ns), closed once the partition's tree was rebuilt (+0.345 ns at
-sign-off, run p37). Function, latency and the register map are release 2.0's, cycle for
+``product_qi``, +0.097 ns), closed once the partition's tree was rebuilt (+0.374 ns at
+sign-off, run p38). Function, latency and the register map are release 2.0's, cycle for
 cycle. What differs for you:
 
 =========================  =========================  ================================
@@ -637,8 +637,8 @@ crossing bound             7.0 ns                     6.446 ns
 ``tlm_*`` budget           -0.2 to 2.0 ns             -0.2 to 2.6 ns
 ``scan_out*`` budget       0.0 to 3.2 ns              -0.1 to 3.2 ns
 constraint sets            ``sdc/``                   ``v21/sdc/`` (``shift`` as before)
-partition mean latency     2.0534 / 0.8668 ns         2.0225 / 0.8552 ns (slow / fast)
-power at the workload      197.19 mW                  213.65 mW
+partition mean latency     2.0534 / 0.8668 ns         1.9832 / 0.8501 ns (slow / fast)
+power at the workload      197.19 mW                  213.69 mW
 =========================  =========================  ================================
 
 Every other budget, the top's port delays, the ring at 25 MHz, the outlines, pins and the

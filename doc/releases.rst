@@ -30,8 +30,9 @@ The trial (p36, t30) left the partition's generator and beamformer products at +
 +0.097 ns at the tree stage, and the top at -0.233 ns with its gated telemetry counters
 0.58 ns late. Both trees were rebuilt at their cause. In the partition every clock gate and
 SRAM is now fed from the register tree at its own delay, with none of the builder's delay
-buffers. At the top each gate hangs at the tree height that matches its delay. No RTL change
-was needed.
+buffers (first attempt, p37), and the tree is balanced again on extracted parasitics after
+routing (second attempt, p38). At the top each gate hangs at the tree height that matches
+its delay. No RTL change was needed.
 
 Closed so far:
 
@@ -39,34 +40,33 @@ Closed so far:
   period. The twelve 150 MHz runs and seven at 6.5 ns pass the locked bench on the release
   2.0 RTL (b01, 75.008 MS/s), with the reset points covering ring cycles 8 to 28 and 8 to 32.
   The 137 MHz ``tlm_ring`` fails at 6.666 ns, as V1 predicted.
-* Both levels give ``SIGNOFF PASS`` with the period, rate and power goals: partition p37
-  (setup +0.345 ns, hold +0.084 ns, 47.80 mW) and top t31 (setup +0.184 ns, hold +0.049 ns,
-  213.65 mW against 226.7).
-* Flat timing (f14) meets every port in all four instances, both modes and both corners,
-  with the whole design at +0.033 ns setup and +0.049 ns hold, after the one budget revision
-  (``scan_out*`` minimum -0.1 ns). ``tlm_*`` now keeps 0.909 ns under its raised maximum of
-  2.6 ns.
-* The top's spare cover passes with tied groups along the partitions' clock feeds (V3), and
-  repair keeps out of the closed channels but for one placement buffer, listed by name.
-* Every SRAM capture flop is clocked after its macro, hold at the partition's fast corner is
-  +0.084 ns (release 2.0: +0.021), and the spread check's branch for tree-clocked flops
-  fails on its bad input (``make v21-spares-flops-bad``).
+* ``make signoff`` from a clean clone (b39b72a) gives ``SIGNOFF PASS`` at both levels with the
+  period, rate and power goals: partition p38 (setup +0.374 ns, hold +0.097 ns, 47.72 mW)
+  and top t32 (setup +0.348 ns, hold +0.055 ns, 213.69 mW against 226.7).
+* The partition's tree meets release 1.0's figures: skew 0.235 ns, port skew 0.118 ns, mean
+  latency +1.7 ps at slow and +2.6 ps at fast. Every SRAM capture flop is clocked after its
+  macro, and fast hold is +0.097 ns (release 2.0: +0.021).
+* The top's spare cover passes with tied groups along the partitions' clock feeds (V3).
+  Repair keeps out of the closed channels but for one placement buffer (t31) or one route
+  repeater (t32), each listed by name in its record.
+* Every port meets its budget in flat timing after the one revision (``scan_out*`` minimum
+  -0.1 ns, from f14). ``tlm_*`` keeps 0.846 ns under its raised maximum of 2.6 ns (f15).
+* Releases 1.0 to 2.0 rebuild byte for byte (r01), and the spread check's branch for
+  tree-clocked flops fails on its bad input (``make v21-spares-flops-bad``).
 
 Open, each listed in ``signoff/pending`` with its figures:
 
-* The partition tree's skew (0.313 ns against 0.298), port skew (0.237 ns, from
-  ``ring_clk``, against 0.192) and mean latency (+41.0 ps and +7.7 ps against 5 ps), after the
-  first attempt.
-* The top's flop rule misses the 22 tied groups in regions without registers.
-* Not done yet: a build of both levels from the revised budgets, ``make signoff`` from a
-  clean clone, ``signoff run --release`` at both levels and the hand-off.
+* Flat timing misses the 3.0 ns reset bound to ``u_partition3``'s ring reset synchronizer by
+  0.061 ns (f15), since each level bounds its part of the path to the whole bound.
+* The top's flop rule misses the 21 tied groups in regions without registers.
+* Not done yet: ``signoff run --release`` at both levels and the hand-off.
 
 Weaknesses found on the way:
 
-* The reset bound keeps 33 ps in flat timing at ``u_partition3``'s ring reset synchronizer.
-* The top's setup fell from +0.321 ns at its tree stage to +0.184 ns at sign-off.
 * The latency and four-state benches fix ``clk`` at 7.299 ns, so they run the speed grade's
   RTL at release 2.0's period.
+* The clock balance's slack floors come from one trial's offset between its own timing and
+  sign-off's.
 
 Release 2.0
 -----------
