@@ -804,6 +804,15 @@ about 0.5 ns ahead of them. Leaves more than 0.1 ns from their tree's mean and r
 more than 300 um from their driver are fed again from a better point. SRAM capture flops
 stay on the ungated tree, so they are clocked after their macro.
 
+Those feeds are balanced on placement estimates, which missed the routed arrivals by up to
+0.15 ns a group (run p37). A clock balance after routing (``v21/clock_eco_plan.tcl`` and
+``v21/clock_eco.tcl``) therefore times every ``clk`` buffer at three sizes on the extracted
+database and resizes trunk, feed and leaf buffers until both corners' means come to release
+1.0's and the skew below 0.23 ns. A larger trunk buffer moves the slow corner much more than
+the fast one, and a smaller leaf moves both in their usual ratio, so the two corners can be
+set apart. The same stage feeds the ring reset synchronizer's halfway buffer from a
+``ring_clk`` net whose arrival brings the synchronizer to that clock's mean.
+
 The top's register tree (``v21/top_tree.tcl``) is built twice. The first build measures each
 gate's own delay with its leaf buffers, and the second hangs each gate at the tree height
 whose ungated delay matches it. The north-west block and the west channel with the south
