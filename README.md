@@ -64,9 +64,8 @@ Open, each listed in `signoff/pending` with its figures:
 
 Release 2.1 is therefore not signed off in full. Release 2.0's own items stay as its release
 notes list them. Releases 1.0 to 2.0 rebuild byte for byte from a clean clone of 1bdf232
-(`make releases`, r01). At ec36c22, `make ci` gave 24 passed, 0 failed from a clean clone
-with an empty HOME at two threads, in 1,432 s; the later commits add the clock balance
-stage, records and documents. The release notes of releases 1.0 to 2.1, with every closed
+(`make releases`, r01). At 2447460, `make ci` gave 24 passed, 0 failed from a clean clone
+with an empty HOME at two threads, in 1,295 s. The release notes of releases 1.0 to 2.1, with every closed
 and open item and its run, are in the Mountaineer-DBF releases document. The RTL of release
 1.0 is frozen at 95c5603 and held by the lock. The RTL and bench changes of releases 1.1,
 1.3 and 2.0 are the patches in `eco/` and `v2/`.
