@@ -36,14 +36,14 @@ v21-cases-137:
 	for run in $(V21_LOCKED_RUNS); do diff -r $(V21_CASES)/137mhz/$$run tests/cases/$$run || exit 1; done
 	@echo "V21 CASES 137 PASS: $(words $(V21_LOCKED_RUNS)) locked runs byte for byte"
 
-# The locked bench on the release 2.0 RTL
+# The locked bench on the release 2.1 RTL
 V21_VERILATOR_FLAGS := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique
-v21-bench-build: v2-source
+v21-bench-build: v21-source
 	rm -rf $(V21_BENCH)/obj
 	mkdir -p $(V21_BENCH)/logs
 	verilator $(V21_VERILATOR_FLAGS) -j 4 --Mdir $(V21_BENCH)/obj --prefix Vbench --top-module dbf_top_tb -o bench \
-	  $(V2_BENCH_MODELS) $$(jq -r '.files[], .bench.files[]' v2/designs/dbf_top.json) > $(V21_BENCH)/build.log 2>&1 \
+	  $(V2_BENCH_MODELS) $$(jq -r '.files[], .bench.files[]' v21/designs/dbf_top.json) > $(V21_BENCH)/build.log 2>&1 \
 	  || { tail -n 20 $(V21_BENCH)/build.log; exit 1; }
 	test -x $(V21_BENCH)/obj/bench
 
