@@ -1,5 +1,11 @@
 # Routing
 source flow/common.tcl
+
+# Take the level's own route settings, where it has them
+set route_settings flow/settings/$::env(LEVEL).route.tcl
+if {[file exists $route_settings]} {
+  source $route_settings
+}
 read_views
 read_db $out/5_cts.odb
 set ::clock_tree_built 1

@@ -77,7 +77,8 @@ $(V21_PARTITION)/5_cts.odb: $(V21_PARTITION)/cts.stamp
 	$(V21_PARTITION_ENV) openroad -no_init -exit v21/cts.tcl > $(@D)/cts.log
 
 # Global route, repair, antennas and detailed route
-$(V21_PARTITION)/route.stamp: $(V21_PARTITION)/5_cts.odb flow/route.tcl $(V21_PARTITION_SETUP) FORCE
+$(V21_PARTITION)/route.stamp: $(V21_PARTITION)/5_cts.odb flow/route.tcl flow/settings/dbf_partition_150.route.tcl \
+  $(V21_PARTITION_SETUP) FORCE
 	$(call stamp,openroad -version)
 $(V21_PARTITION)/6_route.odb: $(V21_PARTITION)/route.stamp
 	$(V21_PARTITION_ENV) openroad -no_init -exit flow/route.tcl > $(@D)/route.log
