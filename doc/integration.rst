@@ -124,7 +124,8 @@ active low and asynchronous at the pins. In ``func`` mode every level synchroniz
 resets itself, so you need not time them against either clock. You may assert and release
 the two resets independently.
 
-Hold each reset low for at least 8 ``ring_clk`` cycles (320 ns, 44 ``clk`` cycles). This
+Hold each reset low for at least 8 ``ring_clk`` cycles (320 ns). For ``rst_n`` that is 44
+``clk`` cycles at 137 MHz and 48 at 150 MHz. This
 covers a full handshake between the domains on the slower clock. ``rst_n`` is synchronized
 in both edges, so the ``clk`` domain enters reset two to three cycles after ``rst_n``
 falls and leaves it two to three cycles after it rises. This lets an SRAM access that is

@@ -64,9 +64,9 @@ Port                                     Dir      Bits  Clock         Function
 ``scan_in``, ``scan_out``                in, out  5                   four ``clk`` chains, then the ``ring_clk`` chain
 =======================================  =======  ====  ============  ====================================
 
-``beam_dwell_next`` changes at the partition ports in the same cycle as the strobe sample
-that stepped the sequencer, so a partition never prefetches over its shadow registers
-before it has swapped them in.
+``beam_dwell_next`` changes at most every second cycle. A strobe swaps in the dwell that
+``beam_dwell_next`` carried five cycles before the strobe sample at the partition ports,
+and the partition has fetched both of its words by then.
 
 The telemetry bits are ordered {iteration 2 element 2k+1, iteration 2 element 2k,
 iteration 1 element 2k+1, iteration 1 element 2k}, bit 0 last in that list.
@@ -78,22 +78,26 @@ A sample is taken in every cycle in which ``beam_valid`` is high. The nominal ra
 sample every second cycle. The block processes samples on its even phase, one sample per
 two cycles, through a one-sample alignment register:
 
-* a sample that arrives in the cycle before an even-phase cycle goes straight to the gain
-  stage;
-* a sample that arrives in the cycle before an odd-phase cycle waits one cycle in the
-  alignment register;
-* a sample that arrives while the alignment register is full and not being emptied in that
-  cycle is dropped, and the input overrun counter is incremented;
-* the ``beam_dwell`` strobe of a dropped sample moves to the next accepted sample.
+* a sample that arrives while a waiting sample is still in the alignment register is
+  dropped, and the input overrun counter is incremented, so no sample waits more than one
+  cycle;
+* any other sample that arrives in the cycle before an even-phase cycle goes straight to
+  the gain stage;
+* any other sample that arrives in the cycle before an odd-phase cycle waits one cycle in
+  the alignment register;
+* the ``beam_dwell`` strobe of a dropped sample moves to the next accepted sample and
+  merges with that sample's own strobe.
 
 With samples on alternate cycles nothing is dropped, whichever phase they take. With
 samples on every cycle, every second one is dropped. After a phase slip (samples at cycles
 0, 2, 4, 7, 9, 11) no sample is dropped, and the samples after the slip take one cycle more.
 
-The phase bit toggles in every cycle and starts in a fixed state when the top leaves
-reset. Samples are not accepted (they are ignored and not counted) while ``rst_n`` is
-asserted and for 64 cycles after the top's synchronized reset is released, while the
-partitions reload their register copies of SRAM words.
+The phase bit toggles in every cycle from the top's reset release. A sample taken at an
+odd-numbered edge, counted as in First transfer after a reset, waits one cycle in the
+alignment register, so the sample of edge 67 (65 with ``scan_mode``) takes 286 cycles.
+Samples are not accepted (they are ignored and not counted) while ``rst_n`` is asserted and
+for 64 cycles after the top's synchronized reset is released, while the partitions reload
+their register copies of SRAM words.
 
 Dwell strobes
 -------------
@@ -132,23 +136,18 @@ Telemetry of a muted element).
 
 The mute bits are applied as a pair is loaded into the output registers, so both words of
 a pair see the same value, the one that the register holds in the cycle before the load
-edge. A write to 0x0204 reaches the register as follows:
+edge. A write to 0x0204 reaches the register as follows, with ``clk`` edges counted as in
+Register ring:
 
-1. Count ``ring_clk`` edges from the one at which ``ring_in_*`` takes byte 0 of the frame.
-   Node h takes byte 11 at edge 2h + 11 and raises its request at edge 2h + 12.
-2. Count ``clk`` edges from the first rising edge of ``clk`` after that ``ring_clk`` edge,
-   which is ``clk`` edge 1. The request leaves the node's synchronizer at edge 2, the write
-   reaches the partition registers at edge 3, and the mute register takes the new value at
-   edge 4.
-3. The pair loaded at edge 4 still has the old value. Every pair loaded at edge 5 or later
+1. The write reaches the partition registers at edge 3, and the mute register takes the
+   new value at edge 4.
+2. The pair loaded at edge 4 still has the old value. Every pair loaded at edge 5 or later
    has the new one.
 
 A write that sets a bit mutes the element from the first pair loaded after edge 4. A write
 that clears it leaves the pair loaded at edge 4 muted, and the next pair is the first
-unmuted one. If the ``ring_clk`` edge of the request comes less than a setup time before
-``clk`` edge 1, the synchronizer may take it one edge later, and edges 2 to 5 each move by
-one. The register changes two ``clk`` cycles before the node's ``clk`` side raises its
-acknowledge, so every pair loaded after the write's handshake ends has the new value.
+unmuted one. The register changes two ``clk`` cycles before the node's ``clk`` side raises
+its acknowledge, so every pair loaded after the write's handshake ends has the new value.
 
 Telemetry of a muted element
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -232,6 +231,14 @@ been received. The ``clk`` side answers within 12 ``clk`` cycles, so at 137 MHz 
 handshake finishes within six ``ring_clk`` cycles and back-to-back frames to one node are
 all executed.
 
+The timing of a register access is given in ``clk`` edges counted from its request. Count
+``ring_clk`` edges from the one at which ``ring_in_*`` takes byte 0 of the frame. Node h
+raises the request of a read at edge 2h + 4, after taking byte 3, and that of a write at
+edge 2h + 12, after taking byte 11. ``clk`` edge 1 is the first rising edge of ``clk``
+after that ``ring_clk`` edge, and the request leaves the node's synchronizer at ``clk``
+edge 2. If the ``ring_clk`` edge comes less than a setup time before ``clk`` edge 1, the
+synchronizer may take the request one edge later, and every later edge moves by one.
+
 The node refuses a frame (status bit 1, read data passed unchanged) if at byte 1 its
 ``clk`` domain is in reset or the previous handshake has not finished, or if the ``clk``
 side has not acknowledged the request by the time the read data (byte 12, reads) or the
@@ -250,8 +257,8 @@ rises. This lets an SRAM access that is under way complete. ``ring_rst_n`` is as
 asynchronously and released through a two-flop synchronizer.
 
 Both resets must be held low for at least 8 ``ring_clk`` cycles (320 ns). That covers a
-full handshake on the slower clock. In ``clk`` cycles the minimum is 320 ns at the speed
-grade's clock frequency, rounded up to a whole cycle:
+full handshake on the slower clock. In ``clk`` cycles the minimum is 320 ns rounded to the
+nearest whole cycle of the speed grade's clock:
 
 ===========  =============  =======================  ===========================
 Speed grade  ``clk``        ``rst_n`` low at least   ``ring_rst_n`` low at least
@@ -279,8 +286,9 @@ Reset                     Effect
 both                      both of the above
 ========================  ===============================================================
 
-A partition ignores ``beam_valid`` until its own reload has ended, at most 32 cycles after
-its synchronized reset release.
+A partition ignores ``beam_valid`` until its own reload has ended. It takes its first
+sample at most 20 cycles after its synchronized reset release with one generator, 28 with
+two and 52 with three.
 
 First transfer after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -338,8 +346,10 @@ Address         Bits  Reset  Access         Function
 0x0221          24    0      read, clear    early-strobe counter
 ==============  ====  =====  =============  ==============================================
 
-A write of any value to a counter clears it. Counters saturate at 0xFFFFFF. Unlisted
-addresses read as zero and ignore writes.
+A write of any value to a counter clears it. Counters saturate at 0xFFFFFF. A peak or drop
+is counted two ``clk`` cycles after the partition loads its telemetry bit. An input overrun
+or an early strobe is counted at most four cycles after the edge at which its sample
+arrives.
 
 Nodes 1 to 4, the partitions (``dbf_partition``):
 
@@ -360,6 +370,16 @@ Address         Bits  Reset  Access         Function
 
 A weight word holds beam b's weight in bits 16b+15:16b, with I in the low byte and Q in the
 high byte. A pulse word holds tap 4w + i in bits 16i+15:16i.
+
+With edges counted as in Register ring, a write to a register takes effect at one ``clk``
+edge between edge 2 of its request and the end of its handshake, and every sample that
+reaches the register's unit after that edge uses the new value. Collisions gives further
+rules for the weight and pulse SRAMs, the mute and pulse shape registers, the dwell table
+and the last index. A read returns the value held at one ``clk`` edge between edge 2 of its request
+and the end of its handshake.
+
+Unlisted addresses read as zero. Writes to read-only registers and unlisted addresses are
+ignored, and the frame comes back executed unless it is refused.
 
 Collisions
 ----------
@@ -386,6 +406,8 @@ Collisions
      - Waits for the reload, at most five cycles.
    * - Strobe closer than 4 samples
      - Ignored and counted (see Dwell strobes).
+   * - Ring write to the dwell table or the last index near a strobe
+     - The strobe steps either to the position and dwell from before the write or to those from after it, the same in all eight elements, and 0x0081 reads the position that it stepped to. With ``clk`` edges counted from the write's request as in Register ring, a strobe on a sample that the top takes at edge 7 or earlier steps as before the write, and one on a sample taken at edge 10 or later as after it. At edges 8 and 9 it can step either way, depending on the sample's phase and on the edge at which the synchronizer takes the request.
    * - Peak with no free generator
      - Dropped: no pulse, ``tlm_drop`` pulses, and the sample stays as it is.
    * - Write to a pulse shape register

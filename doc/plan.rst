@@ -113,12 +113,15 @@ Dwell sequencer
 ---------------
 
 The sequencer holds a table of 128 dwell indices and the last index L. After reset its
-position is 0 and the active dwell is table[0]. An accepted strobe moves the position to
-(position + 1) if it is below L, else to 0, and the active dwell becomes table[position].
-``beam_dwell_next`` carries table[next position] to the partitions at all times, so that
-each partition fetches the pending dwell's two weight words into shadow registers before
-the strobe and swaps them in on the strobe sample. After ``rst_n`` every partition starts
-with dwell 0 active and fetches the pending dwell.
+position is 0, and dwell 0 is active until the first strobe. The top offers the next
+position, position + 1 if the position is below L and 0 otherwise, and sends its dwell,
+table[next position], to the partitions on ``beam_dwell_next``, so that each partition
+fetches that dwell's two weight words into shadow registers before the strobe. The offer
+follows the table, L and the position, but changes at most every second cycle. An accepted
+strobe moves the position to the one offered three cycles before it, and the partitions
+swap in that offer's dwell on the strobe sample (see Dwell switch and prefetch). A write of
+the table or of the last index never changes the active dwell, which changes only at an
+accepted strobe.
 
 Latency
 -------
@@ -198,25 +201,34 @@ Dwell switch and prefetch
 -------------------------
 
 Each partition keeps the weights of two dwells in registers: the active dwell's in the
-active registers and the pending dwell's in the shadow registers. Dwell d occupies weight
-SRAM words 2d and 2d + 1, one for each element of the partition. When
-``beam_dwell_next`` changes, the partition reads the pending dwell's two words into the
-shadow registers. When the strobe sample enters the beamformer, the shadow registers are
-copied to the active registers, and that sample is the first to use the new weights.
+active registers and the pending dwell's, the one on ``beam_dwell_next``, in the shadow
+registers. Dwell d occupies weight SRAM words 2d and 2d + 1, one for each element of the
+partition. When ``beam_dwell_next`` changes, the partition reads the new dwell's two words,
+holds word 0 until word 1 lands, and loads both shadow registers together, so the shadow
+set always holds both words of one dwell. When the strobe sample enters the beamformer, the
+shadow registers are copied to the active registers, and that sample is the first to use
+the new weights.
 
-The top changes ``beam_dwell_next`` at the partition ports in the cycle in which the
-strobe sample that stepped the sequencer is there. This keeps the fetch for the following
-dwell from overwriting the shadow registers before they are swapped in. The strobe and
-``beam_dwell_next`` pass the same broadcast stages to every partition, so all eight
-elements switch on the same sample.
+The weight SRAM is single-port and shared with ring accesses. The fetch has priority over
+them, its two reads take consecutive cycles, and the offer changes at most every second
+cycle. Each fetch therefore starts in the cycle in which the offer reaches the partition,
+three cycles after the top registers it, and loads the shadow registers at the end of its
+fifth cycle. A strobe that steps the sequencer in top cycle t copies the shadow registers
+at the end of cycle t + 5. The sequencer steps to the position offered in cycle t - 3,
+whose set the partitions have loaded by the end of cycle t + 4, so the position register
+and the weights always agree. An offer made after cycle t - 3 loads the shadow registers no
+earlier than the edge at which the strobe copies them, so the strobe takes the complete
+set from before it, and the later offer counts from the following strobe. This holds
+whatever changes the offer, a step of the sequencer or a ring write of the table or the
+last index. The strobe and ``beam_dwell_next`` pass the same broadcast stages to every
+partition, so all eight elements switch on the same sample.
 
-The minimum strobe spacing of 4 accepted samples follows from the worst-case fetch. The
-weight SRAM is single-port and shared with ring accesses, and the fetch has priority over
-them, so it waits at most for a ring access that is already under way. Its two reads and
-the capture of their data end at most five cycles after ``beam_dwell_next`` changes. A
-strobe 4 accepted samples later arrives at least 8 cycles later, when the shadow registers
-have been full for 3 cycles. A closer strobe could swap in a half-fetched shadow set, so
-the top ignores it and counts it.
+The minimum strobe spacing of 4 accepted samples follows from the offer. After a step in
+cycle t the offer changes to the new position's at t + 2, or at t + 3 if it changed at
+t + 1. The next step must come at least three cycles after that offer, at t + 6 or later,
+to step from the new position. Accepted samples come at most every second cycle, so a
+strobe 4 accepted samples later steps at t + 8 at the earliest. A closer strobe could step
+to the old offer's position a second time, so the top ignores it and counts it.
 
 A ring write to a weight word that the active or shadow registers hold also writes that
 register, and a write that meets a fetch of the same word is performed after the read and
@@ -269,19 +281,34 @@ Reset                   ``clk`` domain                   ``ring_clk`` domain
 both                    as for ``rst_n`` alone           as for ``ring_rst_n`` alone
 ======================  ===============================  ================================
 
-Both resets must be held for at least 8 ``ring_clk`` cycles, which is 320 ns or 44
-``clk`` cycles. A handshake between the domains finishes within six ``ring_clk`` cycles,
-and a node needs up to two more to see the other side's reset through its synchronizer.
-A reset of that length therefore outlasts every handshake that was under way when it
-began, and both sides see it.
+Both resets must be held for at least 8 ``ring_clk`` cycles (320 ns). For ``rst_n`` that is
+320 ns rounded to the nearest whole ``clk`` cycle, 44 cycles at 137 MHz and 48 at 150 MHz.
+A handshake between the domains finishes within six ``ring_clk`` cycles, and a node needs
+up to two more to see the other side's reset through its synchronizer. A reset of that
+length therefore outlasts every handshake that was under way when it began, and both sides
+see it.
 
 The top ignores beam samples for 64 cycles after its synchronized release, while the
 partitions reload their register copies. The weight reload is four reads of the weight
-SRAM. The pulse reload is ten words, five for each iteration, in the free slots of the
-pulse SRAM, of which there are two in each eight-cycle frame with three generators. A ring
-frame lasts 21 ``ring_clk`` cycles (840 ns), so at most one ring access takes a free slot
-in that time. The eleven slots take at most six eight-cycle frames, and the reload ends
-within 48 cycles, ahead of the 64.
+SRAM in cycles 1 to 4 after the release. The pulse reload is ten words, five for each
+iteration, read in the free slots of the pulse SRAM (see Pulse SRAM schedule). The slot
+counter is at slot 0 in cycle 1. A word read in the slot of cycle n is written to its held
+copy at the end of cycle n + 3, the partition's ready flag rises at the end of cycle n + 4,
+and the sample of cycle n + 5 is the first that the partition takes. A ring frame lasts 21
+``ring_clk`` cycles (840 ns), so at most one ring access takes a free slot during the
+reload and delays the last word by one free slot:
+
+==============  ===========  ===============  ===========================  ==============
+``GENERATORS``  Free slots   First free slot  Last word, with one ring     First sample
+                a frame                       access                       taken
+==============  ===========  ===============  ===========================  ==============
+1               6            cycle 2          cycle 15                     cycle 20
+2               4            cycle 3          cycle 23                     cycle 28
+3               2            cycle 7          cycle 47                     cycle 52
+==============  ===========  ===============  ===========================  ==============
+
+Without the ring access the first sample is taken in cycle 19, 27 or 45. Every setting
+ends its reload ahead of the 64 cycles.
 
 The five levels can leave reset up to one cycle apart, because each samples the
 asynchronous ``rst_n`` with its own synchronizer. A free-running interleave phase in a
@@ -299,20 +326,25 @@ in runs/), against a planned 17,000. One generator removes about 7,000 cells, so
 partition is built with ``GENERATORS`` = 1, the setting nearest the plan. Throughput does
 not change with the setting. Only the number of peaks that can be cancelled within one
 pulse length (128 samples) does: one per iteration for both elements of a partition
-together.
+together. A peak that both elements reach together is cancelled on element 2k. Element
+2k+1's is cancelled only by iteration 2, and only where element 2k's sample leaves
+iteration 1 at or below the iteration 2 threshold.
 
-The planned sizes are therefore the synthesized ones with ``GENERATORS`` = 1 (plan review
-row B5): about 28,500 cells a partition and 22,300 at the top. The floorplan stage counts
-them without synthesis buffers and with scan flops, in run p12 for the partition and run
-t05 for the top:
+The planned sizes are the statement of work's: about 17,000 cells a partition, 13,000 at
+the top and 81,000 in all. The design does not meet them. The numerics' products account
+for the excess, and ``GENERATORS`` = 1 is already the smallest setting, so the sizes cannot
+be met without cutting function. The measured sizes are below. The floorplan stage counts
+cells without synthesis buffers and with scan flops (run p12 for the partition, run t05 for
+the top), and sign-off counts the synthesized cells of release 2.1 (runs p38 and t32):
 
-==========================================  ============  ============
-Quantity                                    Partition     Top
-==========================================  ============  ============
-Cells, without synthesis buffers            28,525        22,263
+==========================================  ============  ============  =============
+Quantity                                    Partition     Top           Whole design
+==========================================  ============  ============  =============
+Cells, without synthesis buffers            28,525        22,263        about 136,000
+Cells, synthesized, release 2.1             37,558        24,449
 Flip-flops                                  3,624         3,302
 Cell area                                   470,782 um2   385,905 um2
-==========================================  ============  ============
+==========================================  ============  ============  =============
 
 The flat netlist keeps no module boundaries, so the split of the partition comes from a
 synthesis of the same RTL with its hierarchy kept (each module mapped alone, 36,141 cells
