@@ -334,7 +334,7 @@ v21-power-breakdown:
 .PHONY: own-checks-v21
 own-checks-v21: v21-source
 	@$(call v21_checks,$(V21_PARTITION_CHECK_TARGETS) $(V21_TOP_CHECK_TARGETS) v21-bench-enable v21-mutants \
-	  v21-power-breakdown,OWN CHECKS V21)
+	  v21-power-breakdown handoff-v21-bad v21-dwell-switch v21-dwell-switch-old,OWN CHECKS V21)
 
 # Hand-off views of release 2.1
 # As for release 2.0, with the speed grade's constraint sets, the budget table of the
@@ -370,23 +370,46 @@ handoff-v21: $(HANDOFF_PLAN_2.1) $(HANDOFF_NOTES_2.1)
 	$(if $(HANDOFF_REPEAT),$(call handoff_v21_notes,$(HANDOFF_REPEAT)))
 	$(if $(HANDOFF_REPEAT),$(PYTHON) scripts/check_handoff.py compare $(HANDOFF_V21) $(HANDOFF_REPEAT))
 
-# The budget copy of the speed grade on the notes, which have no such section, on the plan
-# without the table of the revision, and on the plan without the elem_* row of its budget
-# table, each of which must stop it
+# The budget copy of the speed grade on the notes, which have no such section, and on the
+# plan with its budget section cut twice: without the revision table and without the elem_*
+# row of the budget table. Each must stop it. The cuts go by the section's simple tables, the
+# first being the budget table, so that no sentence of the plan plays a part. The plan must
+# pass first, and the cut sections are put back where the section stands in it.
 HANDOFF_V21_BAD := $(HANDOFF_V21)_bad
+handoff_v21_border = /^=+( +=+)+$$/
 handoff-v21-bad: $(HANDOFF_PLAN_2.1) $(HANDOFF_NOTES_2.1)
 	rm -rf $(HANDOFF_V21_BAD)
 	mkdir -p $(HANDOFF_V21_BAD)
-	sed '/^Against release 2.0 only one budget changes/,$$d' $(HANDOFF_PLAN_2.1) > $(HANDOFF_V21_BAD)/unrevised.rst
-	awk '/^$(HANDOFF_V21_SECTION)$$/ { inside = 1 } inside && /^``elem_\*``/ { next } { print }' $(HANDOFF_PLAN_2.1) \
-	  > $(HANDOFF_V21_BAD)/no_elem.rst
-	! cmp -s $(HANDOFF_PLAN_2.1) $(HANDOFF_V21_BAD)/unrevised.rst
-	! cmp -s $(HANDOFF_PLAN_2.1) $(HANDOFF_V21_BAD)/no_elem.rst
+	$(PYTHON) scripts/check_handoff.py budgets $(HANDOFF_PLAN_2.1) $(HANDOFF_V21_BAD)/section.rst \
+	  --section "$(HANDOFF_V21_SECTION)" > $(HANDOFF_V21_BAD)/plan.log || { cat $(HANDOFF_V21_BAD)/plan.log; exit 1; }
+	head -n 1 $(HANDOFF_V21_BAD)/plan.log
+
+# Cut the section by its tables
+	awk '$(handoff_v21_border) { border++; if (border > 3) next } border > 3 && border % 3 { next } { print }' \
+	  $(HANDOFF_V21_BAD)/section.rst > $(HANDOFF_V21_BAD)/unrevised_section.rst
+	awk '$(handoff_v21_border) { border++ } border == 2 && /^``elem_/ { next } { print }' \
+	  $(HANDOFF_V21_BAD)/section.rst > $(HANDOFF_V21_BAD)/no_elem_section.rst
+	@borders=$$(grep -cE '^=+( +=+)+$$' $(HANDOFF_V21_BAD)/section.rst); \
+	  left=$$(grep -cE '^=+( +=+)+$$' $(HANDOFF_V21_BAD)/unrevised_section.rst); \
+	  rows=$$(($$(wc -l < $(HANDOFF_V21_BAD)/section.rst) - $$(wc -l < $(HANDOFF_V21_BAD)/no_elem_section.rst))); \
+	  echo "Section borders: $$borders, $$left without the revision table; elem_* rows cut: $$rows"; \
+	  test $$borders -ge 6 && test $$left -eq 3 && test $$rows -eq 1 \
+	    || { echo "the section does not hold a budget table followed by a revision table"; exit 1; }
+
+# Put each cut section back into the plan
+	@start=$$(grep -nx "$(HANDOFF_V21_SECTION)" $(HANDOFF_PLAN_2.1) | head -n 1 | cut -d: -f1); \
+	  length=$$(wc -l < $(HANDOFF_V21_BAD)/section.rst); \
+	  splice() { head -n $$((start - 1)) $(HANDOFF_PLAN_2.1); cat $$1; tail -n +$$((start + length)) $(HANDOFF_PLAN_2.1); }; \
+	  splice $(HANDOFF_V21_BAD)/section.rst | cmp -s - $(HANDOFF_PLAN_2.1) \
+	    || { echo "the copied section does not stand at line $$start of the plan"; exit 1; }; \
+	  for case in unrevised no_elem; do splice $(HANDOFF_V21_BAD)/$${case}_section.rst > $(HANDOFF_V21_BAD)/$$case.rst; done
+
+# Run the budget copy on each bad input
 	for case in notes unrevised no_elem; do \
 	  source=$(HANDOFF_V21_BAD)/$$case.rst; test $$case = notes && source=$(HANDOFF_NOTES_2.1); \
 	  $(PYTHON) scripts/check_handoff.py budgets $$source $(HANDOFF_V21_BAD)/$$case.budgets.rst \
 	    --section "$(HANDOFF_V21_SECTION)" > $(HANDOFF_V21_BAD)/$$case.log && { echo "the $$case case passed"; exit 1; }; \
-	  tail -n 1 $(HANDOFF_V21_BAD)/$$case.log; \
+	  echo "$$case: $$(tail -n 1 $(HANDOFF_V21_BAD)/$$case.log)"; \
 	done
 	grep -q "has no section '$(HANDOFF_V21_SECTION)'" $(HANDOFF_V21_BAD)/notes.log
 	grep -q "has no table of the budgets before and after their revision" $(HANDOFF_V21_BAD)/unrevised.log

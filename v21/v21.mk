@@ -35,3 +35,6 @@ v21-flat-timing:
 	  FLAT_SETTINGS=flow/settings/dbf_top_150.tcl FLAT_SECTION="Partition budgets at 150 MHz"
 
 -include v21/checks.mk
+
+-include v21/dwell.mk
+-include v21/ci.mk

@@ -2,12 +2,14 @@
 
 Mountaineer-DBF is the transmit digital beamformer of one eight-element subarray in a
 multibeam satellite payload, built in IHP SG13G2. It takes four beams of 10-bit I/Q
-samples, applies a complex gain per beam, forms each element's weighted sum, reduces each
-element's crest factor with two iterations of peak cancellation, and delivers 12-bit I/Q
-samples for eight elements. The top level `dbf_top` holds the gains, the dwell sequencer,
-the head of the register ring and the telemetry counters, and broadcasts the beams to four
-instances of the hardened partition `dbf_partition`, each of which serves two elements with
-four SRAMs.
+samples, applies a complex gain per beam, forms each element's weighted sum, reduces the
+crest factor with two iterations of peak cancellation, and delivers 12-bit I/Q samples for
+eight elements. The two elements of a partition share one pulse generator an iteration,
+so where both peak together, element 2k's peak is cancelled and element 2k+1's only by
+iteration 2, if at all (Mountaineer-DBF plan, Size). The top level `dbf_top` holds the
+gains, the dwell sequencer, the head of the register ring and the telemetry counters, and
+broadcasts the beams to four instances of the hardened partition `dbf_partition`, each of
+which serves two elements with four SRAMs.
 
 There are two speed grades of the same function, cycle for cycle. Release 2.0 is the
 137 MHz part (68.5 MS/s per element), a new base release built from RTL with the element
@@ -44,6 +46,7 @@ specified uncertainty. Release 2.0's figures are in the releases document.
 | DRC, LVS and antennas, kit decks | clean | clean at both levels | p38, t32 |
 | Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | as release 2.0's RTL: lines 100%, branches over 99%, mutants 28 and 29 of 30, 19 of 20 | p38, t32 |
 | Outline, pins, keep-out, channels, layers | as release 2.0 | release 1.0's floorplan; the abstract is release 1.0's byte for byte | p38, t32 |
+| Size | about 17,000 cells a partition, 13,000 at the top, 81,000 in all | missed: 28,525 cells a partition and 22,263 at the top without synthesis buffers, about 136,000 in all; 37,558 and 24,449 synthesized | p12, t05 (without buffers); p38, t32 (synthesized) |
 
 ## Closed and open
 
@@ -60,6 +63,8 @@ Open, each listed in `signoff/pending` with its figures:
   synchronizer by 0.061 ns, because each level bounds its own part to the whole 3.0 ns
   (f15). The own checks end FAIL on it in the clean run, whose pending list had no row.
 - The top's spread keeps 21 tied groups in regions without registers outside its flop rule.
+- The size misses the statement of work's (Size in the table above). `GENERATORS` = 1 is
+  already the smallest setting, so it cannot be met without cutting function.
 - Release 2.1 has not yet been run with `signoff run --release` or handed off.
 
 Release 2.1 is therefore not signed off in full. Release 2.0's own items stay as its release
@@ -84,16 +89,26 @@ The test command, which continuous integration runs, is:
 
     make ci
 
-It runs the reference model's tests, `signoff run --only lock,design,bench,mutants,coverage`
-on both levels of release 1.0 and on the patched partition of release 1.1, `--only
-lock,design` on both release 1.2 configurations, `--only lock,design,bench,coverage` on the
-release 1.3 partition and `--only lock,design` on its top, `--only lock,design,bench,coverage` on the
-release 2.0 top with the enable bench and its bad mutants, the 137 MHz and 150 MHz cases
-rebuilt and `--only lock,design,bench` on the release 2.1 top, the partition flow through
-global placement with its constraint, macro, supply and floorplan checks, the floorplan
-check on a bad input (which must fail), `signoff run --early` on both levels, and a short
-four-state simulation (`make fourstate`). It ends with one line that counts the passed and
-failed steps.
+It runs the steps below in this order and ends with one line that counts the passed and
+failed steps. The flow, the early sign-off and the four-state simulation run on release 2.1,
+the design that is handed over, with its constraint sets and sign-off configurations. Its
+placement copies the partition's pins from release 1.0's placed partition, so CI builds that
+placement as well. The ECO releases 1.1 to 1.3 are not in CI. Their checks last ran in CI
+at 2447460, and `make releases` rebuilds them.
+
+| Steps | Release | What they run |
+|---|---|---|
+| `model` | all | the reference model's tests |
+| `bench-top` | 1.0 | `signoff run --only lock,design,bench` on the top |
+| `v2-source`, `bench-top-v2`, `power-breakdown-bad`, `v2-bench-enable`, `v2-mutants-bad` | 2.0 | `--only lock,design,bench,coverage` on the top, the power breakdown on bad inputs, the enable bench and its bad mutants |
+| `v21-cases-137`, `v21-cases` | 2.1 | the locked 137 MHz cases and the 150 MHz cases rebuilt and compared |
+| `v21-source`, `bench-top-v21`, `bench-partition-v21` | 2.1 | `--only lock,design,bench,mutants,coverage` on the top, whose design holds the partition's RTL, and `--only lock,design,bench` on the partition (`signoff/dbf_top_150.toml`, `signoff/dbf_partition_150.toml`) |
+| `fourstate-v21` | 2.1 | the four-state simulation, in which no control output may be unknown after reset |
+| `dwell-switch-v21` | 2.1 | the dwell strobe swept against a write of the dwell table and of the last index (`make v21-dwell-switch`) |
+| `flow-partition-v21` | 2.1 | the partition through global placement (`make v21-ci-flow`), which fails on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or an unconnected supply pin, then the floorplan and scan targets on that placement |
+| `floorplan-bad-v21` | 2.1 | the floorplan check on bad settings, which must fail |
+| `early-partition-v21`, `early-top-v21` | 2.1 | `signoff run --early` on the placed partition and on the top's synthesized netlist |
+| `handoff-v21-bad` | 2.1 | the hand-off's budget copy on three bad inputs, each of which must fail |
 
 `make signoff` builds release 2.1 from its RTL at both levels, runs the `signoff` command on
 each with `--record`, the partition's first, and then the own checks. Commit
