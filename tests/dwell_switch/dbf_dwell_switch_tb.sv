@@ -37,6 +37,10 @@ module dbf_dwell_switch_tb;
   localparam int DWELL_COUNT = 3;
   localparam int DWELLS [DWELL_COUNT] = '{0, 17, 90};
 
+  // Dwell indices of table[0] to table[2], the second with table[2] = table[0] for case C
+  localparam int TABLE_DISTINCT [DWELL_COUNT] = '{0, 1, 2};
+  localparam int TABLE_REPEATED [DWELL_COUNT] = '{0, 1, 0};
+
   // Design ports
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -481,7 +485,7 @@ module dbf_dwell_switch_tb;
   endtask
 
   // Write the weights of all three dwells in every partition, then the table and last index
-  task automatic queue_setup(int last_index, ref int ids[$]);
+  task automatic queue_setup(int last_index, int entries[DWELL_COUNT], ref int ids[$]);
     for (int k = 0; k < 4; k++) begin
       for (int n = 0; n < DWELL_COUNT; n++) begin
         for (int j = 0; j < 2; j++) begin
@@ -490,7 +494,7 @@ module dbf_dwell_switch_tb;
       end
     end
     for (int n = 0; n < DWELL_COUNT; n++) begin
-      ids.push_back(send_frame(8'd0, 1'b1, 16'(n), 64'(DWELLS[n])));
+      ids.push_back(send_frame(8'd0, 1'b1, 16'(n), 64'(DWELLS[entries[n]])));
     end
     ids.push_back(send_frame(8'd0, 1'b1, 16'h0080, 64'(last_index)));
   endtask
@@ -669,7 +673,7 @@ module dbf_dwell_switch_tb;
     reset_point(release_cycle);
     sample_parity = 0;
     step_until(release_cycle + SETUP_FRAMES_CYCLE);
-    queue_setup(2, ids);
+    queue_setup(2, TABLE_DISTINCT, ids);
     step_until(release_cycle + SAMPLES_CYCLE);
     sampling = 1'b1;
     wait_ring(release_cycle + SETUP_STROBE_CYCLE - 200, problems, "calibration set-up");
@@ -767,6 +771,8 @@ module dbf_dwell_switch_tb;
     int expected_position;
     int dwell_seen;
     int probe_dwells[2];
+    int disturbed;
+    int entries[DWELL_COUNT];
     string result;
     string key;
 
@@ -782,7 +788,8 @@ module dbf_dwell_switch_tb;
     // Take the strobe sample exactly at edge 1 + d
     sample_parity = (edge1 + d - 1) % 2;
     step_until(release_cycle + SETUP_FRAMES_CYCLE);
-    queue_setup(1, ids);
+    entries = case_name == "C" ? TABLE_REPEATED : TABLE_DISTINCT;
+    queue_setup(1, entries, ids);
     step_until(release_cycle + SAMPLES_CYCLE);
     sampling = 1'b1;
     wait_ring(release_cycle + SETUP_STROBE_CYCLE, problems, "set-up");
@@ -790,7 +797,7 @@ module dbf_dwell_switch_tb;
 
     // Strobe to position 1, and on to position 0 for case B
     strobe_cycle = clk_edges;
-    strobe_label = case_name == "A" ? 1 : 0;
+    strobe_label = case_name == "B" ? 0 : 1;
     if (case_name == "B") begin
       step_until(release_cycle + SETUP_STROBE_CYCLE + STROBE_SPACING);
       strobe_cycle = clk_edges;
@@ -805,16 +812,18 @@ module dbf_dwell_switch_tb;
     end
 
     // Write and read back the position
-    if (case_name == "A") begin
-      write_id = send_frame(8'd0, 1'b1, 16'h0080, 64'd2, 1'b1);
-    end else begin
+    if (case_name == "B") begin
       write_id = send_frame(8'd0, 1'b1, 16'h0001, 64'd90, 1'b1);
+    end else begin
+      write_id = send_frame(8'd0, 1'b1, 16'h0080, 64'd2, 1'b1);
     end
     final_read = send_frame(8'd0, 1'b0, 16'h0081, '0);
 
     // Change element 0's dwell 90 word within the dwell, to see the mix check fail
+    // Case C never selects dwell 90, so dwell 0's word is changed instead.
     if (disturb) begin
-      ids.push_back(send_frame(8'd1, 1'b1, 16'(2 * DWELLS[2]), ~weight_word(0, 2)));
+      disturbed = case_name == "C" ? 0 : 2;
+      ids.push_back(send_frame(8'd1, 1'b1, 16'(2 * DWELLS[disturbed]), ~weight_word(0, disturbed)));
     end
     step_until(edge1 + d - 1);
     strobe_cycle = clk_edges;
@@ -830,7 +839,7 @@ module dbf_dwell_switch_tb;
     // Only the write to the active dwell reaches the elements. Samples taken while the writes
     // are on the ring are not judged.
     sample_label = 3;
-    probe_dwells[0] = case_name == "A" ? 0 : 1;
+    probe_dwells[0] = case_name == "B" ? 1 : 0;
     probe_dwells[1] = 2;
     foreach (probe_dwells[i]) begin
       ids.push_back(send_frame(8'd1, 1'b1, 16'(2 * DWELLS[probe_dwells[i]]), probe_word(probe_dwells[i])));
@@ -853,11 +862,11 @@ module dbf_dwell_switch_tb;
     check_frames(ids, problems, "ring");
     collect_errors(problems);
     position = read_position(setup_read, problems, "set-up");
-    expected_position = case_name == "A" ? 1 : 0;
+    expected_position = case_name == "B" ? 0 : 1;
     if (position >= 0 && position != expected_position) begin
       problems.push_back($sformatf("set-up: 0x0081 read %0d, not %0d", position, expected_position));
     end
-    old_dwell = case_name == "A" ? 1 : 0;
+    old_dwell = case_name == "B" ? 0 : 1;
     label_dwells(1, dwell_of, problems, "before the strobe");
     for (int e = 0; e < 8; e++) begin
       if (dwell_of[e] >= 0 && dwell_of[e] != old_dwell) begin
@@ -876,6 +885,7 @@ module dbf_dwell_switch_tb;
 
     // Case A: table[2] = 90 if the write counts first, else table[0] = 0 at position 0.
     // Case B: position 1 either way, with the new table[1] = 90 or the old 17.
+    // Case C: position 2 if the write counts first, else position 0, on dwell 0 either way.
     result = "FAIL";
     if (problems.size() == 0) begin
       if (case_name == "A" && position == 2 && dwell_seen == 2) begin
@@ -885,6 +895,10 @@ module dbf_dwell_switch_tb;
       end else if (case_name == "B" && position == 1 && dwell_seen == 2) begin
         result = "BEFORE";
       end else if (case_name == "B" && position == 1 && dwell_seen == 1) begin
+        result = "AFTER";
+      end else if (case_name == "C" && position == 2 && dwell_seen == 0) begin
+        result = "BEFORE";
+      end else if (case_name == "C" && position == 0 && dwell_seen == 0) begin
         result = "AFTER";
       end else begin
         problems.push_back($sformatf("position %0d with elements 0 to 7 on dwells %s", position, dwells_text(dwell_of)));
@@ -950,7 +964,7 @@ module dbf_dwell_switch_tb;
       phase_name = $sformatf("%0.3f", ring_offset_ns);
     end
     if (!$value$plusargs("cases=%s", case_list)) begin
-      case_list = "AB";
+      case_list = "ABC";
     end
     void'($value$plusargs("d_first=%d", d_first));
     void'($value$plusargs("d_last=%d", d_last));

@@ -15,6 +15,7 @@ phases=${DWELL_PHASES:-"1 6.666 0.5
 4 6.666 8.9
 5 7.299 1.3"}
 
+cases="A B C"
 d_first=-12
 d_last=50
 points_per_case=$((d_last - d_first + 1))
@@ -24,13 +25,18 @@ log=$work/sweep.log
 : > "$log"
 say() { echo "$*" | tee -a "$log"; }
 
-# Run the phases in parallel
+# Run every case of every phase as its own simulation, in parallel
+# Each case runs on its own, so that the runs share the jobs evenly and the last round is short.
 start=$(date +%s)
-say "dwell switch sweep: $(echo "$phases" | wc -l) phases, d $d_first to $d_last, cases A and B, $jobs at a time"
-echo "$phases" | xargs -P "$jobs" -L 1 sh -c '
-  timeout 900 "$0" +phase=$1 +period_ns=$2 +ring_offset_ns=$3 +d_first='"$d_first"' +d_last='"$d_last"' \
-    > "'"$work"'/phase_$1.log" 2>&1
-  echo "phase $1 ($2 ns, offset $3 ns) done, exit $?"
+say "dwell switch sweep: $(echo "$phases" | wc -l) phases, d $d_first to $d_last, cases $cases, $jobs at a time"
+while read -r name period offset; do
+  for case_name in $cases; do
+    echo "$name $period $offset $case_name"
+  done
+done <<< "$phases" | xargs -P "$jobs" -L 1 sh -c '
+  timeout 900 "$0" +phase=$1 +period_ns=$2 +ring_offset_ns=$3 +cases=$4 +d_first='"$d_first"' +d_last='"$d_last"' \
+    > "'"$work"'/phase_$1_$4.log" 2>&1
+  echo "phase $1 ($2 ns, offset $3 ns) case $4 done, exit $?"
 ' "$bench" | tee -a "$log"
 say "runs took $(( $(date +%s) - start )) s"
 
@@ -38,59 +44,61 @@ say "runs took $(( $(date +%s) - start )) s"
 broken=0
 failed=0
 while read -r name period offset; do
-  phase_log=$work/phase_$name.log
-  verdict=$(grep -v '^- ' "$phase_log" 2>/dev/null | grep -v '^ *$' | grep '^DWELL SWITCH' | tail -n 1)
-  for case_name in A B; do
-    judged=$(grep -c "^point $case_name phase $name d -\?[0-9]* position -\?[0-9]* \(BEFORE\|AFTER\|FAIL\)$" "$phase_log")
-    if [ "$judged" -ne "$points_per_case" ]; then
-      say "phase $name case $case_name: $judged of $points_per_case points judged, see $phase_log"
+  for case_name in $cases; do
+    run_log=$work/phase_${name}_$case_name.log
+    verdict=$(grep -v '^- ' "$run_log" 2>/dev/null | grep -v '^ *$' | grep '^DWELL SWITCH' | tail -n 1)
+    judged=$(grep -c "^point $case_name phase $name d -\?[0-9]* position -\?[0-9]* \(BEFORE\|AFTER\|FAIL\)$" "$run_log" 2>/dev/null)
+    if [ "${judged:-0}" -ne "$points_per_case" ]; then
+      say "phase $name case $case_name: ${judged:-0} of $points_per_case points judged, see $run_log"
       broken=1
     fi
+    case $verdict in
+      "DWELL SWITCH PASS") ;;
+      "DWELL SWITCH FAIL") failed=1 ;;
+      *) say "phase $name case $case_name: no verdict (last '$verdict'), see $run_log"; broken=1 ;;
+    esac
   done
-  case $verdict in
-    "DWELL SWITCH PASS") ;;
-    "DWELL SWITCH FAIL") failed=1 ;;
-    *) say "phase $name: no verdict (last '$verdict'), see $phase_log"; broken=1 ;;
-  esac
 done <<< "$phases"
 
 # Outcome of every d, then the failing points in full
 say ""
 say "Outcome by d (a AFTER, b BEFORE, F FAIL, E ERROR), d from $d_first to $d_last"
 while read -r name period offset; do
-  phase_log=$work/phase_$name.log
-  edge=$(grep -m 1 "^  edge 1 is" "$phase_log" | sed 's/^  edge 1 is clk edge [0-9]*, //')
+  edge=$(cat "$work"/phase_"$name"_*.log 2>/dev/null | grep -m 1 "^  edge 1 is" | sed 's/^  edge 1 is clk edge [0-9]*, //')
   say "phase $name, clk $period ns, ring_clk offset $offset ns: edge 1 $edge"
-  for case_name in A B; do
+  for case_name in $cases; do
     map=$(awk -v c="$case_name" -v p="$name" '
       $1 == "point" && $2 == c && $4 == p {
         m = m (($9 == "AFTER") ? "a" : ($9 == "BEFORE") ? "b" : ($9 == "FAIL") ? "F" : "E")
       }
-      END { print m }' "$phase_log")
+      END { print m }' "$work/phase_${name}_$case_name.log" 2>/dev/null)
     say "  case $case_name  $map"
   done
 done <<< "$phases"
 
 while read -r name period offset; do
-  phase_log=$work/phase_$name.log
-  if grep -q "^calibration FAIL" "$phase_log"; then
-    say ""
-    say "Calibration of phase $name"
-    awk '/^calibration FAIL/ { show = 1; print; next } show && /^  / { print; next } { show = 0 }' "$phase_log" \
-      | head -n 40 | tee -a "$log"
-  fi
-  if grep -q "^point .* \(FAIL\|ERROR\)$" "$phase_log"; then
-    say ""
-    say "Failing points of phase $name"
-    awk '/^point / { show = ($9 == "FAIL" || $9 == "ERROR") } show && !/^  edge 1 is/' "$phase_log" | head -n 120 | tee -a "$log"
-  fi
+  for case_name in $cases; do
+    run_log=$work/phase_${name}_$case_name.log
+    [ -f "$run_log" ] || continue
+    if grep -q "^calibration FAIL" "$run_log"; then
+      say ""
+      say "Calibration of phase $name, run of case $case_name"
+      awk '/^calibration FAIL/ { show = 1; print; next } show && /^  / { print; next } { show = 0 }' "$run_log" \
+        | head -n 40 | tee -a "$log"
+    fi
+    if grep -q "^point .* \(FAIL\|ERROR\)$" "$run_log"; then
+      say ""
+      say "Failing points of phase $name, case $case_name"
+      awk '/^point / { show = ($9 == "FAIL" || $9 == "ERROR") } show && !/^  edge 1 is/' "$run_log" | head -n 120 | tee -a "$log"
+    fi
+  done
 done <<< "$phases"
 
 # Summary per case and phase
 say ""
 printf "%-6s %-8s %-5s %7s %6s %5s %6s %16s %18s\n" Phase "clk ns" Case BEFORE AFTER FAIL ERROR "largest AFTER d" "smallest BEFORE d" | tee -a "$log"
 while read -r name period offset; do
-  for case_name in A B; do
+  for case_name in $cases; do
     awk -v c="$case_name" -v p="$name" -v t="$period" '
       $1 == "point" && $2 == c && $4 == p {
         n[$9]++
@@ -100,7 +108,7 @@ while read -r name period offset; do
       END {
         printf "%-6s %-8s %-5s %7d %6d %5d %6d %16s %18s\n", p, t, c, n["BEFORE"], n["AFTER"], n["FAIL"], n["ERROR"],
           (seen_after ? after : "none"), (seen_before ? before : "none")
-      }' "$work/phase_$name.log" | tee -a "$log"
+      }' "$work/phase_${name}_$case_name.log" 2>/dev/null | tee -a "$log"
   done
 done <<< "$phases"
 
