@@ -18,47 +18,53 @@ records of the runs are in ``runs/``.
 Release 2.1 (in progress)
 -------------------------
 
-Release 2.1 runs ``clk`` at 6.666 ns (150 MHz), 75 MS/s per element, with release 2.0's RTL
-unchanged (plan, Release 2.1). Ring, scan shift, the top's port delays, floorplan, pins,
-macro places and grid are release 2.0's, and the partition's abstract is release 1.0's byte
-for byte. The minimum ``rst_n`` is 48 ``clk`` cycles (interface, Resets). The speed grade has
-its own constraint sets (``v21/sdc``), budgets (plan, Partition budgets at 150 MHz), flow
-stages, sign-off configurations (``dbf_partition_150``, ``dbf_top_150``) and bench cases
-(``tests/cases/150mhz``).
+Release 2.1 runs ``clk`` at 6.666 ns (150 MHz), 75 MS/s per element (plan, Release 2.1). Its
+RTL is release 2.0's with one repair, ``v21/rtl/dwell.patch``: a write of the dwell table
+or of the last index shortly before a strobe could swap in a stale or half-fetched weight
+set while the position register reported the new dwell. The sequencer now offers the next
+position and its dwell at most every second cycle and steps to the position offered three
+cycles before the step, and each partition loads both shadow registers in one cycle
+(interface, Collisions; plan, Dwell switch and prefetch). Ring, scan shift, the top's port
+delays, floorplan, pins, macro places and grid are release 2.0's, and the partition's
+abstract is release 1.0's byte for byte. The minimum ``rst_n`` is 48 ``clk`` cycles
+(interface, Resets). The speed grade has its own constraint sets (``v21/sdc``), budgets
+(plan, Partition budgets at 150 MHz), flow stages, sign-off configurations
+(``dbf_partition_150``, ``dbf_top_150``) and bench cases (``tests/cases/150mhz``).
 
 The trial (p36, t30) left the partition's generator and beamformer products at +0.006 and
 +0.097 ns at the tree stage, and the top at -0.233 ns with its gated telemetry counters
 0.58 ns late. Both trees were rebuilt at their cause. In the partition every clock gate and
-SRAM is now fed from the register tree at its own delay, with none of the builder's delay
-buffers (first attempt, p37), and the tree is balanced again on extracted parasitics after
-routing (second attempt, p38). At the top each gate hangs at the tree height that matches
-its delay. No RTL change was needed.
+SRAM is fed from the register tree at its own delay, with none of the builder's delay
+buffers (p37), and the tree is balanced again on extracted parasitics after routing (p38).
+At the top each gate hangs at the tree height that matches its delay.
 
 Closed so far:
 
-* The 137 MHz cases rebuild byte for byte from the model and generators, which now take the
-  period. The twelve 150 MHz runs and seven at 6.5 ns pass the locked bench on the release
-  2.0 RTL (b01, 75.008 MS/s), with the reset points covering ring cycles 8 to 28 and 8 to 32.
-  The 137 MHz ``tlm_ring`` fails at 6.666 ns, as V1 predicted.
-* ``make signoff`` from a clean clone (b39b72a) gives ``SIGNOFF PASS`` at both levels with the
-  period, rate and power goals: partition p38 (setup +0.374 ns, hold +0.097 ns, 47.72 mW)
-  and top t32 (setup +0.348 ns, hold +0.055 ns, 213.69 mW against 226.7).
-* The partition's tree meets release 1.0's figures: skew 0.235 ns, port skew 0.118 ns, mean
-  latency +1.7 ps at slow and +2.6 ps at fast. Every SRAM capture flop is clocked after its
-  macro, and fast hold is +0.097 ns (release 2.0: +0.021).
-* The top's spare cover passes with tied groups along the partitions' clock feeds (V3).
-  Repair keeps out of the closed channels but for one placement buffer (t31) or one route
-  repeater (t32), each listed by name in its record.
+* The dwell repair: the sweep of the strobe against a table or last-index write passes on
+  all 630 points of release 2.1 and fails on release 2.0's RTL, and its nine mutants are
+  killed (``make v21-dwell-switch``, ``v21-dwell-switch-old``, ``v21-dwell-mutants``). The
+  locked bench passes the twelve 150 MHz runs and seven at 6.5 ns on the repaired RTL.
+* The 137 MHz cases rebuild byte for byte from the model and generators, which take the
+  period (b01). The 137 MHz ``tlm_ring`` fails at 6.666 ns, as V1 predicted.
+* ``make signoff`` from a clean clone (4df53ea) gives ``SIGNOFF PASS`` at both levels with the
+  period, rate and power goals: partition p39 (setup +0.164 ns, hold +0.092 ns, 48.01 mW)
+  and top t34 (setup +0.269 ns, hold +0.019 ns, 215.16 mW against 226.7).
+* The partition's tree meets release 1.0's skew (0.216 ns) and port skew (0.111 ns), and
+  every SRAM capture flop is clocked after its macro.
 * Every port meets its budget in flat timing after the one revision (``scan_out*`` minimum
-  -0.1 ns, from f14). ``tlm_*`` keeps 0.846 ns under its raised maximum of 2.6 ns (f15).
+  -0.1 ns, from f14). ``tlm_*`` keeps 0.889 ns under its raised maximum of 2.6 ns (f16).
 * Releases 1.0 to 2.0 rebuild byte for byte (r01), and the spread check's branch for
   tree-clocked flops fails on its bad input (``make v21-spares-flops-bad``).
 
 Open, each listed in ``signoff/pending`` with its figures:
 
 * Flat timing misses the 3.0 ns reset bound to ``u_partition3``'s ring reset synchronizer by
-  0.061 ns (f15), since each level bounds its part of the path to the whole bound.
-* The top's flop rule misses the 21 tied groups in regions without registers.
+  0.026 ns (f16), since each level bounds its part of the path to the whole bound.
+* The partition's mean register latency is +6.0 ps from release 1.0's at slow (p39), against
+  5 ps. It was +1.7 ps in p38, before the repair changed the netlist.
+* The top's spare cover misses 13 route repeaters west of the keep-out (t34). It passed in
+  t32.
+* The top's flop rule misses the 17 tied groups in regions without registers.
 * Not done yet: ``signoff run --release`` at both levels and the hand-off.
 
 Weaknesses found on the way:
@@ -67,6 +73,11 @@ Weaknesses found on the way:
   RTL at release 2.0's period.
 * The clock balance's slack floors come from one trial's offset between its own timing and
   sign-off's.
+* The top's hold margin is +0.019 ns (t34), on ``scan_en`` to a broadcast register in shift
+  mode at fast.
+* The interface's answer time of 12 ``clk`` cycles for a ring access looks exceeded for
+  pulse-word accesses with three generators, which wait up to six cycles for a free slot.
+  This was read from the RTL and not simulated.
 
 Release 2.0
 -----------

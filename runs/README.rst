@@ -1058,6 +1058,50 @@ the router's count, since the kit's DRC deck has not run yet.
      - -
      - -
      - p38_t32_clean_build_150.rst
+   * - p39
+     - 4df53ea
+     - partition
+     - make signoff of release 2.1 with the dwell repair: SIGNOFF PASS, 48.01 mW; stopped once at the global-route floor (-0.374 ns), routed from the new -0.40 ns floor; mean latency +6.0 ps at slow (open)
+     - 0.164
+     - 0.000
+     - - / 0.092
+     - 0
+     - 0
+     - 592,184
+     - p39_t34_dwell_repair.rst
+   * - t33
+     - 5b3e3a1
+     - top
+     - global route on p39's views: stopped at the floor on the dwell sequencer's offer enable
+     - -0.448
+     - -4.926
+     - - / 0.068
+     - 0
+     - -
+     - -
+     - p39_t34_dwell_repair.rst
+   * - t34
+     - 4df53ea
+     - top
+     - the same make signoff with the offer enable on positions only: SIGNOFF PASS, 215.16 mW; spare cover misses 13 route repeaters (open)
+     - 0.269
+     - 0.000
+     - - / 0.019
+     - 0
+     - 0
+     - 480,139
+     - p39_t34_dwell_repair.rst
+   * - f16
+     - 3925a50
+     - both
+     - flat timing of p39 and t34: every port within budget, whole design -0.026 ns on the reset bound to u_partition3's ring reset synchronizer (open)
+     - -0.026
+     - -0.052
+     - 0.149 / 0.019
+     - -
+     - -
+     - -
+     - p39_t34_dwell_repair.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.
