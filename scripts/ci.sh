@@ -30,11 +30,10 @@ step model make model-test
 step bench-top signoff run signoff/dbf_top.toml --only lock,design,bench --out build/signoff_ci_top
 
 # Release 2.0: its RTL and the locked bench at the top, and the power breakdown's bad inputs
+# The enable bench's bad mutants run in the own checks, which keeps CI near its 20 minutes
 step v2-source make v2-source
 step bench-top-v2 signoff run signoff/dbf_top_v2.toml --only lock,design,bench,coverage --out build/signoff_ci_top_v2
 step power-breakdown-bad make power-breakdown-bad
-step v2-bench-enable make v2-bench-enable V2_BENCH_JOBS=2
-step v2-mutants-bad make v2-mutants-bad V2_BENCH_JOBS=2
 
 # Release 2.1: the 137 MHz and 150 MHz cases rebuilt, the locked bench at 6.666 ns on its RTL with
 # mutants and coverage at the top, whose design holds the partition's RTL, the partition's own
@@ -47,6 +46,7 @@ step bench-top-v21 signoff run signoff/dbf_top_150.toml --only lock,design,bench
 step bench-partition-v21 signoff run signoff/dbf_partition_150.toml --only lock,design,bench \
   --out build/signoff_ci_partition_v21
 step fourstate-v21 make v21-fourstate
+step v21-bench-enable make v21-bench-enable V21_BENCH_JOBS=2
 step dwell-switch-v21 make v21-dwell-switch
 
 # Release 2.1: the partition through global placement and its checks, the early sign-off of both

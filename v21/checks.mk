@@ -334,7 +334,7 @@ v21-power-breakdown:
 .PHONY: own-checks-v21
 own-checks-v21: v21-source
 	@$(call v21_checks,$(V21_PARTITION_CHECK_TARGETS) $(V21_TOP_CHECK_TARGETS) v21-bench-enable v21-mutants \
-	  v21-power-breakdown handoff-v21-bad v21-dwell-switch v21-dwell-switch-old v21-dwell-mutants \
+	  v21-power-breakdown handoff-v21-bad v2-mutants-bad v21-dwell-switch v21-dwell-switch-old v21-dwell-mutants \
   v21-dwell-mutants-bad,OWN CHECKS V21)
 
 # Hand-off views of release 2.1

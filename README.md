@@ -111,10 +111,11 @@ at 2447460, and `make releases` rebuilds them.
 |---|---|---|
 | `model` | all | the reference model's tests |
 | `bench-top` | 1.0 | `signoff run --only lock,design,bench` on the top |
-| `v2-source`, `bench-top-v2`, `power-breakdown-bad`, `v2-bench-enable`, `v2-mutants-bad` | 2.0 | `--only lock,design,bench,coverage` on the top, the power breakdown on bad inputs, the enable bench and its bad mutants |
+| `v2-source`, `bench-top-v2`, `power-breakdown-bad` | 2.0 | `--only lock,design,bench,coverage` on the top, the power breakdown on bad inputs |
 | `v21-cases-137`, `v21-cases` | 2.1 | the locked 137 MHz cases and the 150 MHz cases rebuilt and compared |
 | `v21-source`, `bench-top-v21`, `bench-partition-v21` | 2.1 | `--only lock,design,bench,mutants,coverage` on the top, whose design holds the partition's RTL, and `--only lock,design,bench` on the partition (`signoff/dbf_top_150.toml`, `signoff/dbf_partition_150.toml`) |
 | `fourstate-v21` | 2.1 | the four-state simulation, in which no control output may be unknown after reset |
+| `v21-bench-enable` | 2.1 | the enable rules of the clock gates on every locked run |
 | `dwell-switch-v21` | 2.1 | the dwell strobe swept against a write of the dwell table and of the last index (`make v21-dwell-switch`) |
 | `flow-partition-v21` | 2.1 | the partition through global placement (`make v21-ci-flow`), which fails on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or an unconnected supply pin, then the floorplan and scan targets on that placement |
 | `floorplan-bad-v21` | 2.1 | the floorplan check on bad settings, which must fail |
