@@ -101,11 +101,13 @@ $(V21_PARTITION)/6_2_eco.odb: $(V21_PARTITION)/clock_reach.stamp
 	grep '^Clock reach' $(@D)/clock_reach.log
 	mv $(@D)/6_eco.odb $@
 
-# Clock balance on extracted parasitics, in two rounds of a plan and its change
+# Clock balance on extracted parasitics, in three rounds of a plan and its change
 # The tree stage balanced on placement estimates, which missed the routed arrivals by up to
 # 0.15 ns a gated group (run p37). Each round times every clk buffer at three sizes on the
 # extracted database and resizes trunk, feed and leaf buffers until both corners' means
 # come to release 1.0's and the skew to 0.23 ns, within slack floors for setup and hold.
+# Rerouting a round's resized buffers moved the mean by up to 6 ps from its plan (p39), so
+# the third round plans again from the routed result of the second.
 v21_clock_eco = $(V21_PARTITION_ENV) CLOCK_ECO_INPUT=$(1) CLOCK_ECO_PLAN=clock_eco_plan_$(2).tcl CLOCK_ECO_OUTPUT=$(3) \
   openroad -no_init -exit v21/clock_eco_plan.tcl > $(V21_PARTITION)/clock_eco_plan_$(2).log \
   && $(V21_PARTITION_ENV) CLOCK_ECO_INPUT=$(1) CLOCK_ECO_PLAN=clock_eco_plan_$(2).tcl CLOCK_ECO_OUTPUT=$(3) \
@@ -114,11 +116,13 @@ v21_clock_eco = $(V21_PARTITION_ENV) CLOCK_ECO_INPUT=$(1) CLOCK_ECO_PLAN=clock_e
   rm -f $(V21_PARTITION)/$(3); exit 1; }
 $(V21_PARTITION)/clock_eco.stamp: $(V21_PARTITION)/6_2_eco.odb v21/clock_eco_plan.tcl v21/clock_eco.tcl \
   v2/latency_1.0/slow.txt v2/latency_1.0/fast.txt $(V21_PARTITION_SETUP) FORCE
-	$(call stamp,openroad -version)
+	$(call stamp,openroad -version; echo "clock balance rounds 3")
 $(V21_PARTITION)/6_eco.odb: $(V21_PARTITION)/clock_eco.stamp
 	$(call v21_clock_eco,6_2_eco.odb,1,6_3_eco.odb)
-	$(call v21_clock_eco,6_3_eco.odb,2,6_eco.odb)
-	grep -h '^Clock ECO: \(start\|round [0-9] mean\|planned\)' $(@D)/clock_eco_plan_1.log $(@D)/clock_eco_plan_2.log
+	$(call v21_clock_eco,6_3_eco.odb,2,6_4_eco.odb)
+	$(call v21_clock_eco,6_4_eco.odb,3,6_eco.odb)
+	grep -h '^Clock ECO: \(start\|round [0-9] mean\|planned\)' $(@D)/clock_eco_plan_1.log $(@D)/clock_eco_plan_2.log \
+	  $(@D)/clock_eco_plan_3.log
 
 # Fill, final database, DEF, netlist and parasitics
 $(V21_PARTITION)/finish.stamp: $(V21_PARTITION)/6_eco.odb flow/finish.tcl $(V21_PARTITION_SETUP) FORCE
