@@ -840,7 +840,9 @@ Those feeds are balanced on placement estimates, which missed the routed arrival
 0.15 ns a group (run p37). A clock balance after routing (``v21/clock_eco_plan.tcl`` and
 ``v21/clock_eco.tcl``) therefore times every ``clk`` buffer at three sizes on the extracted
 database and resizes trunk, feed and leaf buffers until both corners' means come to release
-1.0's and the skew below 0.23 ns. A larger trunk buffer moves the slow corner much more than
+1.0's and the skew below 0.23 ns. It runs three rounds, each planned on the routed result of
+the one before, since rerouting a round's resized leaves moved the mean by up to 6 ps from
+its plan (run p39). A larger trunk buffer moves the slow corner much more than
 the fast one, and a smaller leaf moves both in their usual ratio, so the two corners can be
 set apart. The same stage feeds the ring reset synchronizer's halfway buffer from a
 ``ring_clk`` net whose arrival brings the synchronizer to that clock's mean.

@@ -41,28 +41,28 @@ At the top each gate hangs at the tree height that matches its delay.
 Closed so far:
 
 * The dwell repair: the sweep of the strobe against a table or last-index write passes on
-  all 630 points of release 2.1 and fails on release 2.0's RTL, and its nine mutants are
+  all 945 points of release 2.1 and fails on release 2.0's RTL, and its ten mutants are
   killed (``make v21-dwell-switch``, ``v21-dwell-switch-old``, ``v21-dwell-mutants``). The
   locked bench passes the twelve 150 MHz runs and seven at 6.5 ns on the repaired RTL.
 * The 137 MHz cases rebuild byte for byte from the model and generators, which take the
   period (b01). The 137 MHz ``tlm_ring`` fails at 6.666 ns, as V1 predicted.
-* ``make signoff`` from a clean clone (4df53ea) gives ``SIGNOFF PASS`` at both levels with the
-  period, rate and power goals: partition p39 (setup +0.164 ns, hold +0.092 ns, 48.01 mW)
-  and top t34 (setup +0.269 ns, hold +0.019 ns, 215.16 mW against 226.7).
-* The partition's tree meets release 1.0's skew (0.216 ns) and port skew (0.111 ns), and
-  every SRAM capture flop is clocked after its macro.
+* ``make signoff`` gives ``SIGNOFF PASS`` at both levels with the period, rate and power
+  goals: partition p40 (setup +0.164 ns, hold +0.091 ns, 47.96 mW) and top t35 (setup
+  +0.403 ns, hold +0.053 ns, 214.97 mW against 226.7), built at 595e7dd from the clean build
+  of p39 and t34.
+* The partition's tree meets release 1.0's skew (0.221 ns), port skew (0.110 ns) and mean
+  latency (-1.0 ps at slow, +1.1 ps at fast) with a third balance round (p40), and every
+  SRAM capture flop is clocked after its macro.
 * Every port meets its budget in flat timing after the one revision (``scan_out*`` minimum
-  -0.1 ns, from f14). ``tlm_*`` keeps 0.889 ns under its raised maximum of 2.6 ns (f16).
+  -0.1 ns, from f14). ``tlm_*`` keeps 0.774 ns under its raised maximum of 2.6 ns (f17).
 * Releases 1.0 to 2.0 rebuild byte for byte (r01), and the spread check's branch for
   tree-clocked flops fails on its bad input (``make v21-spares-flops-bad``).
 
 Open, each listed in ``signoff/pending`` with its figures:
 
 * Flat timing misses the 3.0 ns reset bound to ``u_partition3``'s ring reset synchronizer by
-  0.026 ns (f16), since each level bounds its part of the path to the whole bound.
-* The partition's mean register latency is +6.0 ps from release 1.0's at slow (p39), against
-  5 ps. It was +1.7 ps in p38, before the repair changed the netlist.
-* The top's spare cover misses 13 route repeaters west of the keep-out (t34). It passed in
+  0.218 ns (f17), since each level bounds its part of the path to the whole bound.
+* The top's spare cover misses 19 route repeaters west of the keep-out (t35). It passed in
   t32.
 * The top's flop rule misses the 17 tied groups in regions without registers.
 * Not done yet: ``signoff run --release`` at both levels and the hand-off.
@@ -73,8 +73,6 @@ Weaknesses found on the way:
   RTL at release 2.0's period.
 * The clock balance's slack floors come from one trial's offset between its own timing and
   sign-off's.
-* The top's hold margin is +0.019 ns (t34), on ``scan_en`` to a broadcast register in shift
-  mode at fast.
 * The interface's answer time of 12 ``clk`` cycles for a ring access looks exceeded for
   pulse-word accesses with three generators, which wait up to six cycles for a free slot.
   This was read from the RTL and not simulated.

@@ -1102,6 +1102,39 @@ the router's count, since the kit's DRC deck has not run yet.
      - -
      - -
      - p39_t34_dwell_repair.rst
+   * - p40
+     - 595e7dd
+     - partition
+     - p39 with a third clock-balance round: SIGNOFF PASS, 47.96 mW, mean latency -1.0 / +1.1 ps against release 1.0
+     - 0.164
+     - 0.000
+     - - / 0.091
+     - 0
+     - 0
+     - 592,137
+     - p40_t35_clock_round3.rst
+   * - t35
+     - 595e7dd
+     - top
+     - the top from placement on p40's views: SIGNOFF PASS, 214.97 mW; spare cover misses 19 route repeaters (open)
+     - 0.403
+     - 0.000
+     - - / 0.053
+     - 0
+     - 0
+     - 479,508
+     - p40_t35_clock_round3.rst
+   * - f17
+     - 595e7dd
+     - both
+     - flat timing of p40 and t35: every port within budget, whole design -0.218 ns on the reset bound to u_partition3's ring reset synchronizer (open)
+     - -0.218
+     - -0.456
+     - 0.189 / 0.053
+     - -
+     - -
+     - -
+     - p40_t35_clock_round3.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.

@@ -72,8 +72,8 @@ mean latency, fast            0.8475       0.8501       0.8493       +-5 ps
 ``make v21-partition-latency`` reads +6.0 ps at slow and +1.8 ps at fast over 3,613
 registers (``V21 LATENCY FAIL``). The balance planned 1.9815 ns on its own extraction, and the
 resized leaves' rerouted wires added 6 ps (p38: 1.5 ps). A third round on the routed
-result would correct it. It was not run, and the miss stands in ``signoff/pending`` as
-``v21-partition-latency``.
+result would correct it. It was not run in this build, and the miss stood in
+``signoff/pending`` as ``v21-partition-latency`` until run p40 added the round.
 
 ``SIGNOFF PASS dbf_partition_150: 29 passed``: setup +0.164 ns at slow, hold +0.092 ns at
 fast, 48.01 mW at the workload (p38 47.72), 75.008 MS/s, 37,175 synthesized cells, IR drop
@@ -146,7 +146,7 @@ Own checks
   working tree, not in this clone: 10 of 10 mutants killed, the three equivalent ones
   surviving in ``v21-dwell-mutants-bad``.
 
-The first two now have rows in ``signoff/pending``. Two checks were OPEN under their rows,
+The first two were given rows in ``signoff/pending`` with this record. Two checks were OPEN under their rows,
 the top's flop key (17 tied groups) and flat timing. Every other check passed:
 
 * the partition's floorplan (start 54.3%, placed 56.3%), scan structure and shift, spread
