@@ -29,9 +29,8 @@ keep-out for the clock synthesizer in the south-east corner. The floorplan is re
 
 The figures come from partition p40, top t35 and flat timing f17, made by `make signoff` at
 595e7dd on a copy of the clean build of p39 and t34 (4df53ea), from the stage that changed.
-Their sign-off figures are the rows of `runs/signoff.csv`. Timing
-is with extracted parasitics at slow_1p08V_125C and fast_1p32V_m40C, 5% OCV and the
-specified uncertainty. Release 2.0's figures are in the releases document.
+Their sign-off figures are the rows of `runs/signoff.csv`. Timing is with extracted
+parasitics at slow_1p08V_125C and fast_1p32V_m40C, 5% OCV and the specified uncertainty. Release 2.0's figures are in the releases document.
 
 | Target | Specification | Release 2.1 | Runs |
 |---|---|---|---|
@@ -54,9 +53,9 @@ specified uncertainty. Release 2.0's figures are in the releases document.
 ## Closed and open
 
 `make signoff` built release 2.1 with the dwell repair and gave `SIGNOFF PASS` at both
-levels (p40, t35) with the period, rate and power goals. A write of
-the dwell table or the last index near a strobe now switches all eight elements to the
-dwell of the position that the strobe steps to, from before or after the write by the
+levels (p40, t35) with the period, rate and power goals. A write of the dwell table or the
+last index near a strobe now switches all eight elements to the dwell of the position that
+the strobe steps to, from before or after the write by the
 collision table's window. The sweep of the strobe against the write passes on the repaired
 RTL, fails on release 2.0's, and kills every listed mutant of the repair. The locked bench
 passes all twelve 150 MHz runs and seven at 6.5 ns on the repaired RTL, and the 137 MHz
@@ -78,11 +77,11 @@ Open, each listed in `signoff/pending` with its figures:
 Release 2.1 is therefore not signed off in full. Release 2.0 keeps the dwell fault, and its
 own items stay as its release notes list them. Releases 1.0 to 2.0 rebuild byte for byte
 from a clean clone of 1bdf232 (`make releases`, r01), which is the commit at which the ECO
-stages of releases 1.1 to 1.3 last ran. At cd04e25, `make ci` gave 18 passed, 0 failed from a clean clone with an
-empty HOME at two threads, in 1,512 s on a machine that was also running a layout. The
-later commits change the clock balance after routing, which CI does not reach, and
-records. The release notes of releases 1.0 to 2.1, with every closed
-and open item and its run, are in the Mountaineer-DBF releases document. The RTL of release
+stages of releases 1.1 to 1.3 last ran. At cd04e25, `make ci` gave 18 passed, 0 failed
+from a clean clone with an empty HOME at two threads, in 1,512 s on a machine that was also
+running a layout. The later commits change the clock balance after routing, which CI does
+not reach, and records. The release notes of releases 1.0 to 2.1, with every closed and
+open item and its run, are in the Mountaineer-DBF releases document. The RTL of release
 1.0 is frozen at 95c5603 and held by the lock. The RTL and bench changes of releases 1.1,
 1.3, 2.0 and 2.1 are the patches in `eco/`, `v2/` and `v21/rtl/`.
 
@@ -152,6 +151,7 @@ The own checks run as one target per release, with one PASS or FAIL line each:
 |---|---|
 | `make own-checks`, `-eco`, `-spare`, `-metal`, `-v2`, `-v21` | all below on the databases of release 1.0, 1.1, 1.2, 1.3, 2.0 or 2.1 |
 | `make v21-cases`, `v21-cases-137`, `v21-bench`, `v21-bench-old-ring` | the 150 MHz cases rebuilt, the locked cases rebuilt byte for byte, the locked bench at 6.666 and 6.5 ns, the 137 MHz `tlm_ring` failing at 6.666 ns |
+| `make v21-dwell-switch`, `v21-dwell-switch-old`, `v21-dwell-mutants`, `v21-dwell-mutants-bad` | the dwell strobe swept against a table or last-index write on release 2.1 and on release 2.0's RTL, which must fail, and the repair's mutants |
 | `make v2-bench-enable`, `v2-mutants`, `v2-partition-latency`, `power-breakdown` | the enable rules on every locked run and their mutants; the latency against release 1.0; the power by unit and class |
 | floorplan checks | utilization at start, pins, channels, keep-out, rst_n sampling |
 | `make scan-shift-partition`, `make scan-shift-top` | a pattern flushed through every chain at 25 MHz |
