@@ -77,10 +77,9 @@ Open, each listed in `signoff/pending` with its figures:
 Release 2.1 is therefore not signed off in full. Release 2.0 keeps the dwell fault, and its
 own items stay as its release notes list them. Releases 1.0 to 2.0 rebuild byte for byte
 from a clean clone of 1bdf232 (`make releases`, r01), which is the commit at which the ECO
-stages of releases 1.1 to 1.3 last ran. At cd04e25, `make ci` gave 18 passed, 0 failed
-from a clean clone with an empty HOME at two threads, in 1,512 s on a machine that was also
-running a layout. The later commits change the clock balance after routing, which CI does
-not reach, and records. The release notes of releases 1.0 to 2.1, with every closed and
+stages of releases 1.1 to 1.3 last ran. At 2527060, `make ci` gave 18 passed, 0 failed
+from a clean clone with an empty HOME at two threads, in 1,528 s on an otherwise idle
+machine, above its 20 minutes. The release notes of releases 1.0 to 2.1, with every closed and
 open item and its run, are in the Mountaineer-DBF releases document. The RTL of release
 1.0 is frozen at 95c5603 and held by the lock. The RTL and bench changes of releases 1.1,
 1.3, 2.0 and 2.1 are the patches in `eco/`, `v2/` and `v21/rtl/`.
