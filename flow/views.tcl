@@ -57,4 +57,9 @@ read_spef $out/7_final_$corner.spef
 
 # Free scan_en, as the flow's repair does, so that the model carries its arcs
 unset_case_analysis [get_ports scan_en]
+# Leave out the checks on inputs that the level's settings name, with their reason there
+if {[info exists view_unchecked_inputs]} {
+  # The level bounds these inputs' paths itself, and the model is to carry no check on them
+  set_false_path -from [get_ports $view_unchecked_inputs]
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib

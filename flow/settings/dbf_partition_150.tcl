@@ -6,6 +6,13 @@ source flow/settings/dbf_partition.tcl
 set sdc_func {v21/sdc/dbf_partition.func.sdc v21/sdc/dbf_partition.ports.sdc}
 set sdc_shift {sdc/dbf_partition.shift.sdc v21/sdc/dbf_partition.ports.sdc}
 
+# Timing views without checks on the reset pins
+# Each level takes its own share of the reset bound (ports constraints). A model's check on
+# a reset pin would fold the partition's path and its clock latency into the top's
+# bound (the release 2.1 views gave ring_rst_n a setup of -0.455 ns at slow), so the top
+# would not hold its share. Without a check, the top's share ends at the pin.
+set view_unchecked_inputs {rst_n ring_rst_n}
+
 # Synthesis
 set abc_period_ps 6666
 

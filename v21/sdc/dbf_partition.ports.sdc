@@ -87,8 +87,14 @@ set_max_delay 39.78 -ignore_clock_latency -from [get_clocks clk] -through [get_p
 # pin would add the tree's mean arrival (5 ns at the top) to the reset's start.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
-# Bound both resets to the mode's reset_bound
-set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+# Bound both resets to the partition's share of the mode's reset_bound
+# The bound runs from the top's reset ports to every level's synchronizers, so each level
+# takes a share of it: the partition from its reset pins, the top to them (its ports
+# constraints hold the rest). In func the resets reach only the two synchronizers, which
+# run p40 reached in at most 0.49 ns; in shift they bypass them and reach every register,
+# which took at most 3.85 ns.
+set reset_partition_share [dict get {3.0 0.6 10.0 5.0} $reset_bound]
+set_max_delay $reset_partition_share -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # A reset edge has no hold relation to either clock. In function each side synchronizes
 # it, and in test the tester holds it steady while it clocks.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

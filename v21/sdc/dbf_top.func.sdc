@@ -18,7 +18,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # Reset bound
-# Resets reach the top's synchronizers and the partitions' reset pins here. A 3 ns bound,
-# with each partition's own 3 ns, lets every level's synchronizer see a reset edge within
-# one clk period, so all levels leave reset within one cycle of each other.
+# A 3 ns bound from the reset ports to every level's synchronizers lets each of them see a
+# reset edge within one clk period, so all levels leave reset within one cycle of each
+# other. The ports constraints share it between the top and the partitions.
 set reset_bound 3.0

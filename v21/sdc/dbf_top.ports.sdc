@@ -56,10 +56,19 @@ set_max_delay 39.78 -ignore_clock_latency -from [get_clocks clk] -through [get_p
 # pin would add the tree's mean arrival (5 ns at the top) to the reset's start.
 set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0.0 [get_ports ring_rst_n]
-# Bound both resets to the mode's reset_bound, to the top's synchronizers and partitions
+# Bound both resets to the mode's reset_bound, to the top's own synchronizers
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
-# Name the partitions' reset pins too, since each is an asynchronous input of a hard block
-set_max_delay $reset_bound -ignore_clock_latency -to [get_pins {u_partition*/rst_n u_partition*/ring_rst_n}]
+# Where the partitions are hard blocks, the top takes its share of the bound to their reset
+# pins, and each partition bounds the rest from its pins: the partition 0.6 ns of func's
+# 3.0 ns and 5.0 ns of shift's 10.0 ns, the top 2.4 ns and 5.0 ns. The partitions' timing
+# views carry no check on these pins, so the pins are the path's ends. A flat netlist has
+# the whole path from the port, which the bound above holds.
+if {[llength [get_lib_cells -quiet */dbf_partition]]} {
+  set reset_top_share [dict get {3.0 2.4 10.0 5.0} $reset_bound]
+  # The top's share, from the reset ports to the partitions' reset pins
+  set_max_delay $reset_top_share -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}] \
+    -to [get_pins {u_partition*/rst_n u_partition*/ring_rst_n}]
+}
 # A reset edge has no hold relation to either clock. In function each side synchronizes
 # it, and in test the tester holds it steady while it clocks.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
