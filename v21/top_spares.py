@@ -45,7 +45,7 @@ def inside(point, box):
 
 # Rules of release 1.2's top
 radius = 300 * dbu
-pitch = 250 * dbu
+grid_reach = 250 * dbu
 search_um = 60
 fill_search_um = 200
 group_box = 20 * dbu
@@ -361,28 +361,37 @@ def nearest(point, candidates):
     return min((distance(point, other) for other in candidates), default=math.inf)
 
 
-# Lay a grid over each region's logic
+# Lay a grid over each region's whole area
+# Later stages add cells where this stage finds none: in run t35 the route stage's repair
+# put 19 repeaters 307 to 387 um from the nearest group, in a part of the area between
+# u_partition3 and the keep-out that held no cell here. The grid therefore covers each
+# region's box, so that every place where a cell can stand lies within grid_reach of a
+# point, Manhattan, and within the radius of a group that stands up to 50 um from its
+# point. Each region takes the fewest points that do so, in equal columns and lines.
+def region_grid(box):
+    width = box[2] - box[0]
+    height = box[3] - box[1]
+    best = None
+    for lines in range(1, math.ceil(height / grid_reach) + 1):
+        left = grid_reach - height / (2 * lines)
+        if left <= 0:
+            continue
+        columns = max(1, math.ceil(width / (2 * left)))
+        if best is None or columns * lines < best[0] * best[1]:
+            best = (columns, lines)
+    return best
+
+
 points = []
 for name, box in regions:
-    cells = [point for point in logic if inside(point, box)]
-    if not cells:
-        print(f"Spares: region {name} holds no logic cell")
-        continue
-    x0 = min(x for x, _ in cells)
-    x1 = max(x for x, _ in cells)
-    y0 = min(y for _, y in cells)
-    y1 = max(y for _, y in cells)
-    columns = max(1, math.ceil((x1 - x0) / pitch))
-    lines = max(1, math.ceil((y1 - y0) / pitch))
-    kept = 0
+    cells = sum(1 for point in logic if inside(point, box))
+    columns, lines = region_grid(box)
     for line in range(lines):
         for column in range(columns):
-            point = (x0 + (2 * column + 1) * (x1 - x0) // (2 * columns),
-                     y0 + (2 * line + 1) * (y1 - y0) // (2 * lines))
-            if nearest(point, cells) <= radius:
-                points.append((name, point))
-                kept += 1
-    print(f"Spares: region {name}, {len(cells)} logic cells, grid {columns} x {lines}, {kept} points")
+            points.append((name, (box[0] + (2 * column + 1) * (box[2] - box[0]) // (2 * columns),
+                                  box[1] + (2 * line + 1) * (box[3] - box[1]) // (2 * lines))))
+    print(f"Spares: region {name}, {cells} logic cells, grid {columns} x {lines} over"
+          f" {um(box[2] - box[0]):.1f} x {um(box[3] - box[1]):.1f} um")
 
 # Place a group at each grid point, then at the farthest cell still uncovered
 groups = []
