@@ -773,10 +773,11 @@ Release 2.1
 -----------
 
 Release 2.1 is a 150 MHz speed grade of release 2.0. ``clk`` runs at 6.666 ns and every
-function stays release 2.0's, cycle for cycle, so the same locked bench judges it with the
-speed grade's cases (``tests/cases/150mhz``). The ring, the scan shift, the top's port delays,
-the floorplan and the partition's abstract stay as in release 2.0. The power goal is
-226.7 mW at the workload, release 2.0's 197.19 mW scaled to 150 MHz plus 5%.
+function stays release 2.0's, cycle for cycle, but for the dwell repair (see Dwell switch
+and prefetch), and the same locked bench judges it with the speed grade's cases
+(``tests/cases/150mhz``). The ring, the scan shift, the top's port delays, the floorplan
+and the partition's abstract stay as in release 2.0. The power goal is 226.7 mW at the
+workload, release 2.0's 197.19 mW scaled to 150 MHz plus 5%.
 
 At 6.666 ns every path loses 0.633 ns against release 2.0. In the trial (runs p36 and t30)
 the partition's worst paths, a generator's and the beamformer's products, kept +0.006 and
@@ -811,7 +812,8 @@ Ports                  Min, ns     Max, ns     Run f13, ns            Run p36 pa
 =====================  ==========  ==========  =====================  =========================
 
 Against release 2.0 two budgets change, the second in the one revision from the speed
-grade's first flat run (f14, on runs p37 and t31):
+grade's first flat run (f14, on runs p37 and t31), and the reset bound is shared between
+the levels:
 
 ==================  ==========  ==========  ===================================================
 Ports               Before, ns  After, ns   Slack that drove it
@@ -821,7 +823,21 @@ Ports               Before, ns  After, ns   Slack that drove it
 ``scan_out*`` min   0.0         -0.1        f14 needs ``u_partition3``'s outputs held 0.047 ns
                                             past the edge in ``func`` at slow; the minimum
                                             keeps 0.053 ns below that
+reset bound         3.0 at      0.6 in the  f17 missed the 3.0 ns bound to ``u_partition3``'s
+                    each level  partition,  ring reset synchronizer by 0.218 ns, the top's part
+                                2.4 to its  alone taking 2.773 ns
+                                pins
 ==================  ==========  ==========  ===================================================
+
+The reset bound runs from the top's reset ports to every level's synchronizers: 3.0 ns in
+``func`` and 10.0 ns in ``shift``, where the resets bypass the synchronizers and reach every
+register. Each level takes a share. The partition bounds its reset pins to 0.6 ns in
+``func`` and 5.0 ns in ``shift`` (run p40 reached its synchronizers in at most 0.49 ns and
+every register in 3.85 ns), and the top bounds its ports to the partitions' reset pins to
+the rest, 2.4 ns and 5.0 ns. The partition's timing views carry no check on ``rst_n`` and
+``ring_rst_n``, since the check folded the partition's path and its clock latency into the
+top's bound, so that the top's share ends at the pin. Flat timing holds the whole path to
+the bound.
 
 The set is now frozen for the speed grade.
 
@@ -857,8 +873,11 @@ mean. The partitions' feeds and the clock alignment after routing are release 2.
 Spares at 150 MHz
 ~~~~~~~~~~~~~~~~~
 
-The top's spare stage (``v21/top_spares.py``) adds tied groups at points along every feed
-path that the settings fix, before the tree, so that the feed buffers and pads that the tree
-and the alignment place later stay within the 300 um cover. Repair at the top's tree stage
+The top's spare stage (``v21/top_spares.py``) lays each region's grid over the region's whole
+area, with the fewest points whose grid cells reach no farther than 250 um from their centre,
+so that the repeaters that the route stage's repair adds where placement left no cell stay
+within the 300 um cover. It then adds tied groups at points along every feed path that the
+settings fix and that the grid leaves farther than 240 um from a group, so that the feed
+buffers and pads that the tree and the alignment place later stay within the cover too. Repair at the top's tree stage
 runs with the closed channels between partitions as hard blockages. The tied groups stand
 under the flop rule's pending key, as the other groups outside register regions do.

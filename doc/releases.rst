@@ -1,16 +1,17 @@
 Mountaineer-DBF releases
 ========================
 
-Mountaineer-DBF is the transmit digital beamformer of one eight-element subarray, with
-the top level ``dbf_top`` and four instances of the hardened partition ``dbf_partition``.
-Release 1.0 is the base implementation of both levels, built from RTL to GDS. Releases
-1.1 to 1.3 are changes on the routed databases of the release before. Release 1.1 adds the
+Mountaineer-DBF is the transmit digital beamformer of one eight-element subarray, with the
+top level ``dbf_top`` and four instances of the hardened partition ``dbf_partition``.
+Release 1.0 is the base implementation of both levels, built from RTL to GDS. Releases 1.1
+to 1.3 are changes on the routed databases of the release before. Release 1.1 adds the
 element mute as an engineering change, release 1.2 adds groups of spare cells, and release
 1.3 uses 15 of those spares in the metal layers alone to hold a muted element's telemetry
 low. Release 2.0 is the next base, built from RTL with those functions and with its power
-recovered. Release 2.1 is a 150 MHz speed grade of release 2.0 with the same function, cycle
-for cycle, while release 2.0 stays the 137 MHz part. Every release can still be rebuilt on its own and compared byte for byte with its
-release build, as the README describes under Building and testing.
+recovered. Release 2.1 is a 150 MHz speed grade of release 2.0 with the dwell repair, while
+release 2.0 stays the 137 MHz part. Every release can still be rebuilt on its own and
+compared byte for byte with its release build, as the README describes under Building and
+testing.
 
 The releases are listed newest first. Every figure names the run that made it, and the
 records of the runs are in ``runs/``.

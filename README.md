@@ -11,13 +11,14 @@ gains, the dwell sequencer, the head of the register ring and the telemetry coun
 broadcasts the beams to four instances of the hardened partition `dbf_partition`, each of
 which serves two elements with four SRAMs.
 
-There are two speed grades of the same function, cycle for cycle. Release 2.0 is the
-137 MHz part (68.5 MS/s per element), a new base release built from RTL with the element
-mute and muted telemetry of releases 1.1 and 1.3 and clock gates that take its power 18.7%
-below release 1.3's. Release 2.1, the current work, is the 150 MHz part (75 MS/s per
-element): release 2.0's RTL with a repair of the dwell switch after a write of the dwell
-table or the last index (`v21/rtl/dwell.patch`), both clock trees rebuilt, its own
-constraints and budgets, and cases for the locked bench at the new period.
+There are two speed grades. Release 2.1 has release 2.0's function, cycle for cycle, except
+the dwell switch after a write of the dwell table or the last index, which release 2.1
+repairs. Release 2.0 is the 137 MHz part (68.5 MS/s per element), a new base release built
+from RTL with the element mute and muted telemetry of releases 1.1 and 1.3 and clock gates
+that take its power 18.7% below release 1.3's. Release 2.1, the current work, is the
+150 MHz part (75 MS/s per element): release 2.0's RTL with that repair
+(`v21/rtl/dwell.patch`), both clock trees rebuilt, its own constraints and budgets, and
+cases for the locked bench at the new period.
 
 ![Top level of release 2.1 after routing, run t35](doc/images/top_routed_v21.png)
 
