@@ -103,12 +103,10 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in test mode scan_mode bypasses the reset synchronizers and the tester drives both resets directly"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-to = ["u_partition*"]
-modes = ["func"]
-reason = "each partition takes both raw resets at its pins and synchronizes them in its own reset_sync, which the partition's crossing check covers"
+# The partitions' reset pins need no entry: their timing views carry no check on them (the
+# top's share of the reset bound ends at the pins), so no crossing ends there at this level.
+# Each partition synchronizes both raw resets in its own reset_sync, which its own crossing
+# check covers.
 
 [[crossing]]
 scheme = "reset"
