@@ -621,12 +621,13 @@ add load to them.
 The 150 MHz speed grade, release 2.1
 ------------------------------------
 
-Release 2.1 is release 2.0's RTL at a ``clk`` period of 6.666 ns. No RTL change was made
-for any path: the trial's tightest paths, a generator's product (``tap_double`` to
-``pulse_q``, +0.006 ns at the tree stage) and the beamformer's product (``weights_held`` to
-``product_qi``, +0.097 ns), closed once the partition's tree was rebuilt (+0.374 ns at
-sign-off, run p38). Function, latency and the register map are release 2.0's, cycle for
-cycle. What differs for you:
+Release 2.1 is release 2.0's RTL with the dwell repair, at a ``clk`` period of 6.666 ns. No
+RTL change was made for timing: the trial's tightest paths, a generator's product
+(``tap_double`` to ``pulse_q``, +0.006 ns at the tree stage) and the beamformer's product
+(``weights_held`` to ``product_qi``, +0.097 ns), closed once the partition's tree was
+rebuilt (+0.200 ns at sign-off on the generator's product, run p41). Latency and the
+register map are release 2.0's, and so is every function but the dwell switch below. What
+differs for you:
 
 =========================  =========================  ================================
 Item                       Release 2.0 (137 MHz)      Release 2.1 (150 MHz)
@@ -638,14 +639,22 @@ crossing bound             7.0 ns                     6.446 ns
 ``tlm_*`` budget           -0.2 to 2.0 ns             -0.2 to 2.6 ns
 ``scan_out*`` budget       0.0 to 3.2 ns              -0.1 to 3.2 ns
 constraint sets            ``sdc/``                   ``v21/sdc/`` (``shift`` as before)
-partition mean latency     2.0534 / 0.8668 ns         1.9832 / 0.8501 ns (slow / fast)
-power at the workload      197.19 mW                  213.69 mW
+partition mean latency     2.0534 / 0.8668 ns         1.9820 / 0.8497 ns (slow / fast)
+power at the workload      197.19 mW                  215.47 mW
+reset bound in the block   3.0 ns (``func``),         0.6 ns (``func``), 5.0 ns
+                           10.0 ns (``shift``)        (``shift``); no check on the
+                                                      reset pins in the timing views
+reset bound to the         3.0 ns (``func``),         2.4 ns (``func``), 5.0 ns
+block's reset pins         10.0 ns (``shift``)        (``shift``)
+strobe after a table or    can swap in a stale or     before or after the write, the
+last-index write           half-fetched weight set    same in all eight elements
+                                                      (interface, Collisions)
 =========================  =========================  ================================
 
 Every other budget, the top's port delays, the ring at 25 MHz, the outlines, pins and the
 abstract stay as in release 2.0. The top's register tree now hangs each clock gate at the
-height that matches its delay, and its spare groups include tied groups along the
-partitions' clock feeds. Release 2.1's hand-off and its own sign-off from a clean build are
+height that matches its delay, and its spare groups stand on a grid over each region's
+whole area. Release 2.1's hand-off and its own sign-off from a clean build are
 still to come.
 
 Not run or not checked
