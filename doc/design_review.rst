@@ -389,8 +389,8 @@ the RTL of the commit that the README names. Runs marked planned have not been m
        later, so the top's cover misses cells along the south margin and in a closed
        channel.
      - serious
-     - Tied groups are placed along the partitions' clock feed paths before the tree,
-       and repair keeps out of the closed channels (plan, Release 2.1).
-     - ``make v21-spares-cover-top`` on t31 (worst 241.8 um) and on t32 of the clean build
-       (worst 243.5 um), with the cells left in closed channels listed by name (records
-       t31 and p38)
+     - Each region's grid covers the region's whole area, tied groups stand along the
+       partitions' clock feed paths where that grid leaves them uncovered, and the tree
+       stage's repair keeps out of the closed channels (plan, Release 2.1).
+     - ``make v21-spares-cover-top`` on t36 (worst 249.4 um), with the one route-stage
+       repair cell in a closed channel named in its record (record p41)

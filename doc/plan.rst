@@ -335,13 +335,13 @@ the top and 81,000 in all. The design does not meet them. The numerics' products
 for the excess, and ``GENERATORS`` = 1 is already the smallest setting, so the sizes cannot
 be met without cutting function. The measured sizes are below. The floorplan stage counts
 cells without synthesis buffers and with scan flops (run p12 for the partition, run t05 for
-the top), and sign-off counts the synthesized cells of release 2.1 (runs p38 and t32):
+the top), and sign-off counts the synthesized cells of release 2.1 (runs p41 and t36):
 
 ==========================================  ============  ============  =============
 Quantity                                    Partition     Top           Whole design
 ==========================================  ============  ============  =============
 Cells, without synthesis buffers            28,525        22,263        about 136,000
-Cells, synthesized, release 2.1             37,558        24,449
+Cells, synthesized, release 2.1             37,175        24,483
 Flip-flops                                  3,624         3,302
 Cell area                                   470,782 um2   385,905 um2
 ==========================================  ============  ============  =============
@@ -745,7 +745,7 @@ Gate                                          Passes a rising edge at the end of
 ``u_valid_gate`` of each delay line           a bit of ``valid_delay`` differs from the
                                               iteration's input valid in cycle c
 ``g_counter[k].u_clock_gate`` of              counter k's partition bit (or overrun or early
-``u_telemetry`` (top)                          strobe) was high at ``u_telemetry``'s input in
+``u_telemetry`` (top)                         strobe) was high at ``u_telemetry``'s input in
                                               cycle c - 1, or counter k is cleared in cycle c
 ============================================  ==============================================
 

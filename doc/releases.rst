@@ -37,7 +37,9 @@ The trial (p36, t30) left the partition's generator and beamformer products at +
 0.58 ns late. Both trees were rebuilt at their cause. In the partition every clock gate and
 SRAM is fed from the register tree at its own delay, with none of the builder's delay
 buffers (p37), and the tree is balanced again on extracted parasitics after routing (p38).
-At the top each gate hangs at the tree height that matches its delay.
+At the top each gate hangs at the tree height that matches its delay. Each level takes its
+own share of the reset bound, and the top's spare grid covers each region's whole area
+(p41, t36).
 
 Closed so far:
 
@@ -47,25 +49,25 @@ Closed so far:
   locked bench passes the twelve 150 MHz runs and seven at 6.5 ns on the repaired RTL.
 * The 137 MHz cases rebuild byte for byte from the model and generators, which take the
   period (b01). The 137 MHz ``tlm_ring`` fails at 6.666 ns, as V1 predicted.
-* ``make signoff`` gives ``SIGNOFF PASS`` at both levels with the period, rate and power
-  goals: partition p40 (setup +0.164 ns, hold +0.091 ns, 47.96 mW) and top t35 (setup
-  +0.403 ns, hold +0.053 ns, 214.97 mW against 226.7), built at 595e7dd from the clean build
-  of p39 and t34.
-* The partition's tree meets release 1.0's skew (0.221 ns), port skew (0.110 ns) and mean
-  latency (-1.0 ps at slow, +1.1 ps at fast) with a third balance round (p40), and every
+* Both levels give ``SIGNOFF PASS`` with the period, rate and power goals: partition p41
+  (setup +0.116 ns, hold +0.095 ns, 48.00 mW) and top t36 (setup +0.350 ns, hold
+  +0.058 ns, 215.47 mW against 226.7), built on a copy of the build of p40 and t35 from
+  eaa3586 to 65bb1d3.
+* The partition's tree meets release 1.0's skew (0.223 ns), port skew (0.124 ns) and mean
+  latency (+0.5 ps at slow, +2.2 ps at fast) with three balance rounds (p41), and every
   SRAM capture flop is clocked after its macro.
-* Every port meets its budget in flat timing after the one revision (``scan_out*`` minimum
-  -0.1 ns, from f14). ``tlm_*`` keeps 0.774 ns under its raised maximum of 2.6 ns (f17).
+* Flat timing meets setup (+0.200 ns) and hold (+0.058 ns) over both levels, and every
+  port meets its budget after the one revision (``scan_out*`` minimum -0.1 ns, from f14).
+  The reset path to ``u_partition3``'s synchronizer keeps +1.008 ns against 3.0 ns, the
+  partition bounding 0.6 ns from its reset pins and the top 2.4 ns to them (f18).
+* Every counted cell of the top lies within 300 um of a complete spare group (worst
+  249.4 um, t36), and the one repair cell in a closed channel is named in its record.
 * Releases 1.0 to 2.0 rebuild byte for byte (r01), and the spread check's branch for
   tree-clocked flops fails on its bad input (``make v21-spares-flops-bad``).
 
 Open, each listed in ``signoff/pending`` with its figures:
 
-* Flat timing misses the 3.0 ns reset bound to ``u_partition3``'s ring reset synchronizer by
-  0.218 ns (f17), since each level bounds its part of the path to the whole bound.
-* The top's spare cover misses 19 route repeaters west of the keep-out (t35). It passed in
-  t32.
-* The top's flop rule misses the 17 tied groups in regions without registers.
+* The top's flop rule misses the 31 tied groups in regions without registers (t36).
 * Not done yet: ``signoff run --release`` at both levels and the hand-off.
 
 Weaknesses found on the way:
@@ -77,6 +79,8 @@ Weaknesses found on the way:
 * The interface's answer time of 12 ``clk`` cycles for a ring access looks exceeded for
   pulse-word accesses with three generators, which wait up to six cycles for a free slot.
   This was read from the RTL and not simulated.
+* The ``tlm_*`` minimum keeps 12 ps inside its budget of -0.2 ns at ``u_partition1``
+  (f18; f17: 47 ps).
 
 Release 2.0
 -----------

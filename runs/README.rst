@@ -1135,6 +1135,39 @@ the router's count, since the kit's DRC deck has not run yet.
      - -
      - -
      - p40_t35_clock_round3.rst
+   * - p41
+     - eaa3586
+     - partition
+     - the whole partition with its share of the reset bound and views without checks on the reset pins: SIGNOFF PASS, 48.00 mW, mean latency +0.5 / +2.2 ps against release 1.0
+     - 0.116
+     - 0.000
+     - 0.284 / 0.095
+     - 0
+     - 0
+     - 592,229
+     - p41_t36_reset_shares.rst
+   * - t36
+     - 65bb1d3
+     - top
+     - the whole top on p41's views with its reset share and the spare grid over each region (flow at 389e2ec): SIGNOFF PASS, 215.47 mW; spare cover worst 249.4 um
+     - 0.350
+     - 0.000
+     - - / 0.058
+     - 0
+     - 0
+     - 484,247
+     - p41_t36_reset_shares.rst
+   * - f18
+     - 65bb1d3
+     - both
+     - flat timing of p41 and t36: every port within budget, whole design met, reset path +1.008 ns
+     - 0.200
+     - 0.000
+     - 0.248 / 0.058
+     - -
+     - -
+     - -
+     - p41_t36_reset_shares.rst
 
 Runs p01 to p04 were made on the working tree between commits 2cb0b13 and 6e8d11a, with
 ``GENERATORS`` = 2 and flow scripts that were committed later (cda0cb2) in a changed form.

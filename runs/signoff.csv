@@ -16,19 +16,19 @@ dbf_partition,timed_endpoints,25271
 dbf_partition,wire_length_um,1.57517e+06
 dbf_partition_150,bench_element_msps,75.008
 dbf_partition_150,bench_latency_cycles,285
-dbf_partition_150,cell_area_um2,592137
+dbf_partition_150,cell_area_um2,592229
 dbf_partition_150,core_area_um2,1.61199e+06
 dbf_partition_150,die_area_um2,1.66396e+06
 dbf_partition_150,excepted_endpoints,9949
 dbf_partition_150,exceptions,10
-dbf_partition_150,hold_slack_ns,0.090772
-dbf_partition_150,max_delays_ns,59.226
+dbf_partition_150,hold_slack_ns,0.094594
+dbf_partition_150,max_delays_ns,51.826
 dbf_partition_150,period_ns,6.666
-dbf_partition_150,power_mw,47.9637
-dbf_partition_150,setup_slack_ns,0.163976
+dbf_partition_150,power_mw,48.0045
+dbf_partition_150,setup_slack_ns,0.116142
 dbf_partition_150,synth_cells,37175
 dbf_partition_150,timed_endpoints,25973
-dbf_partition_150,wire_length_um,1.66102e+06
+dbf_partition_150,wire_length_um,1.66124e+06
 dbf_partition_eco,bench_element_msps,68.503
 dbf_partition_eco,bench_latency_cycles,286
 dbf_partition_eco,cell_area_um2,561355
@@ -106,19 +106,19 @@ dbf_top,timed_endpoints,24675
 dbf_top,wire_length_um,1.93016e+06
 dbf_top_150,bench_element_msps,75.008
 dbf_top_150,bench_latency_cycles,285
-dbf_top_150,cell_area_um2,479508
+dbf_top_150,cell_area_um2,484247
 dbf_top_150,core_area_um2,1.06464e+07
 dbf_top_150,die_area_um2,1.07386e+07
-dbf_top_150,excepted_endpoints,7492
+dbf_top_150,excepted_endpoints,7488
 dbf_top_150,exceptions,11
-dbf_top_150,hold_slack_ns,0.052655
-dbf_top_150,max_delays_ns,59.226
+dbf_top_150,hold_slack_ns,0.057908
+dbf_top_150,max_delays_ns,66.626
 dbf_top_150,period_ns,6.666
-dbf_top_150,power_mw,214.97
-dbf_top_150,setup_slack_ns,0.403086
+dbf_top_150,power_mw,215.474
+dbf_top_150,setup_slack_ns,0.34962
 dbf_top_150,synth_cells,24483
-dbf_top_150,timed_endpoints,25160
-dbf_top_150,wire_length_um,1.92515e+06
+dbf_top_150,timed_endpoints,25158
+dbf_top_150,wire_length_um,1.94123e+06
 dbf_top_eco,bench_element_msps,68.503
 dbf_top_eco,bench_latency_cycles,286
 dbf_top_eco,cell_area_um2,470539

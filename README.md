@@ -20,57 +20,55 @@ that take its power 18.7% below release 1.3's. Release 2.1, the current work, is
 (`v21/rtl/dwell.patch`), both clock trees rebuilt, its own constraints and budgets, and
 cases for the locked bench at the new period.
 
-![Top level of release 2.1 after routing, run t35](doc/images/top_routed_v21.png)
+![Top level of release 2.1 after routing, run t36](doc/images/top_routed_v21.png)
 
-The top level of release 2.1 after routing (run t35): the top logic in the north-west block,
+The top level of release 2.1 after routing (run t36, drawn from its GDS by
+`flow/image_gds.py`): the top logic in the north-west block,
 the west channel and the east of the lower strips, the four partition strips, and the
 keep-out for the clock synthesizer in the south-east corner. The floorplan is release 1.0's.
 
 ## Targets and results of release 2.1
 
-The figures come from partition p40, top t35 and flat timing f17, made by `make signoff` at
-595e7dd on a copy of the clean build of p39 and t34 (4df53ea), from the stage that changed.
+The figures come from partition p41, top t36 and flat timing f18, built on a copy of the
+build of p40 and t35: the partition by `make v21-partition` at eaa3586, the top by
+`make signoff` at 389e2ec, and the top's sign-off and the own checks again at 65bb1d3.
 Their sign-off figures are the rows of `runs/signoff.csv`. Timing is with extracted
 parasitics at slow_1p08V_125C and fast_1p32V_m40C, 5% OCV and the specified uncertainty. Release 2.0's figures are in the releases document.
 
 | Target | Specification | Release 2.1 | Runs |
 |---|---|---|---|
-| Core clock, setup, slow | 6.666 ns, 5% OCV, 0.22 ns uncertainty | partition +0.164 ns; top +0.403 ns; flat -0.218 ns on one reset path, open | p40, t35, f17 |
-| Hold, fast | 0.05 ns uncertainty | partition +0.091 ns; top +0.053 ns; flat +0.053 ns | p40, t35, f17 |
-| Element rate | at least 75.0 MS/s per element | 75.008 MS/s | p40, t35 (sign-off bench) |
+| Core clock, setup, slow | 6.666 ns, 5% OCV, 0.22 ns uncertainty | partition +0.116 ns; top +0.350 ns; flat +0.200 ns | p41, t36, f18 |
+| Hold, fast | 0.05 ns uncertainty | partition +0.095 ns; top +0.058 ns; flat +0.058 ns | p41, t36, f18 |
+| Element rate | at least 75.0 MS/s per element | 75.008 MS/s | p41, t36 (sign-off bench) |
 | Latency, beam to element | 285 or 286 cycles, equal on all eight | 285 to 286, equal on all eight | sign-off bench; own latency check |
-| Power, workload at 150 MHz | at most 226.7 mW | 214.97 mW; 47.96 mW a partition | t35, p40 |
-| Flat timing across both levels | one constraint set, every port within its budget | every port within its budget after the one revision (`scan_out*` min) | f17 |
-| Partition tree against release 1.0 | skew 0.298 ns, port skew 0.192 ns, mean latency within 5 ps | skew 0.221 ns, port skew 0.110 ns, latency -1.0 ps (slow) and +1.1 ps (fast) | p40 |
-| SRAM capture flops | clocked no earlier than their macro | at least 0.377 ns (slow) and 0.186 ns (fast) after it | p40 |
-| Spare cover at the top (V3) | every cell within 300 um of a group | 19 route repeaters beyond 300 um, worst 387.3 um, open; 52 groups | t35 |
-| Static IR drop | 3% per rail, shared | partition 0.100%, top 0.168% | p40, t35 |
-| DRC, LVS and antennas, kit decks | clean | clean at both levels | p40, t35 |
-| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | lines 100%, branches 99.4% and 99.2%; mutants 28 and 29 of 30, 18 and 19 of 20 | p40, t35 |
+| Power, workload at 150 MHz | at most 226.7 mW | 215.47 mW; 48.00 mW a partition | t36, p41 |
+| Flat timing across both levels | one constraint set, every port within its budget, the reset within 3.0 ns | every port within its budget after the one revision (`scan_out*` min); reset path +1.008 ns | f18 |
+| Partition tree against release 1.0 | skew 0.298 ns, port skew 0.192 ns, mean latency within 5 ps | skew 0.223 ns, port skew 0.124 ns, latency +0.5 ps (slow) and +2.2 ps (fast) | p41 |
+| SRAM capture flops | clocked no earlier than their macro | at least 0.414 ns (slow) and 0.197 ns (fast) after it | p41 |
+| Spare cover at the top (V3) | every cell within 300 um of a group | worst 249.4 um over 28,335 cells; 65 groups | t36 |
+| Static IR drop | 3% per rail, shared | partition 0.100%, top 0.124% | p41, t36 |
+| DRC, LVS and antennas, kit decks | clean | clean at both levels | p41, t36 |
+| Coverage and mutants | 90% of lines and branches; 26 of 30 and 14 of 20 | lines 100%, branches 99.4% and 99.2%; mutants 28 and 29 of 30, 17 and 19 of 20 | p41, t36 |
 | Dwell switch after a table or last-index write | the position and all eight elements' weights agree | 945 of 945 sweep points, 10 of 10 repair mutants killed | own checks |
-| Outline, pins, keep-out, channels, layers | as release 2.0 | release 1.0's floorplan; the abstract is release 1.0's byte for byte | p40, t35 |
-| Size | about 17,000 cells a partition, 13,000 at the top, 81,000 in all | missed: 28,525 cells a partition and 22,263 at the top without synthesis buffers, about 136,000 in all; 37,175 and 24,483 synthesized | p12, t05 (without buffers); p40, t35 (synthesized) |
+| Outline, pins, keep-out, channels, layers | as release 2.0 | release 1.0's floorplan; the abstract is release 1.0's byte for byte | p41, t36 |
+| Size | about 17,000 cells a partition, 13,000 at the top, 81,000 in all | missed: 28,525 cells a partition and 22,263 at the top without synthesis buffers, about 136,000 in all; 37,175 and 24,483 synthesized | p12, t05 (without buffers); p41, t36 (synthesized) |
 
 ## Closed and open
 
-`make signoff` built release 2.1 with the dwell repair and gave `SIGNOFF PASS` at both
-levels (p40, t35) with the period, rate and power goals. A write of the dwell table or the
-last index near a strobe now switches all eight elements to the dwell of the position that
-the strobe steps to, from before or after the write by the
-collision table's window. The sweep of the strobe against the write passes on the repaired
-RTL, fails on release 2.0's, and kills every listed mutant of the repair. The locked bench
-passes all twelve 150 MHz runs and seven at 6.5 ns on the repaired RTL, and the 137 MHz
-cases rebuild byte for byte (b01). The partition's tree meets release 1.0's skew, port
-skew and mean latency at both corners after a third balance round.
+Release 2.1 with the dwell repair gives `SIGNOFF PASS` at both levels (p41, t36) with the
+period, rate and power goals. A write of the dwell table or the last index near a strobe
+now switches all eight elements to the dwell of the position that the strobe steps to, from
+before or after the write by the collision table's window. The sweep of the strobe against
+the write passes on the repaired RTL, fails on release 2.0's, and kills every listed mutant
+of the repair. The locked bench passes all twelve 150 MHz runs and seven at 6.5 ns on the
+repaired RTL, and the 137 MHz cases rebuild byte for byte (b01). The partition's tree meets
+release 1.0's skew, port skew and mean latency at both corners. Each level takes its own
+share of the 3.0 ns reset bound, and flat timing meets setup and hold with every port
+within its budget (f18). Every cell of the top lies within 300 um of a spare group (t36).
 
 Open, each listed in `signoff/pending` with its figures:
 
-- Flat timing misses the 3.0 ns reset bound from `ring_rst_n` to `u_partition3`'s ring reset
-  synchronizer by 0.218 ns, because each level bounds its own part to the whole 3.0 ns
-  (f17).
-- The top's spare cover misses 19 route repeaters west of the keep-out, up to 387.3 um from
-  a group (t35).
-- The top's spread keeps 17 tied groups in regions without registers outside its flop rule.
+- The top's spread keeps 31 tied groups in regions without registers outside its flop rule.
 - The size misses the statement of work's (Size in the table above). `GENERATORS` = 1 is
   already the smallest setting, so it cannot be met without cutting function.
 - Release 2.1 has not yet been run with `signoff run --release` or handed off.
@@ -78,9 +76,9 @@ Open, each listed in `signoff/pending` with its figures:
 Release 2.1 is therefore not signed off in full. Release 2.0 keeps the dwell fault, and its
 own items stay as its release notes list them. Releases 1.0 to 2.0 rebuild byte for byte
 from a clean clone of 1bdf232 (`make releases`, r01), which is the commit at which the ECO
-stages of releases 1.1 to 1.3 last ran. At 2527060, `make ci` gave 18 passed, 0 failed
-from a clean clone with an empty HOME at two threads, in 1,528 s on an otherwise idle
-machine, above its 20 minutes. The release notes of releases 1.0 to 2.1, with every closed and
+stages of releases 1.1 to 1.3 last ran. At 65bb1d3, `make ci` gave 18 passed, 0 failed
+from a clean clone with an empty HOME at two threads, in 1,590 s while the own checks ran
+beside it at eight threads, above its 20 minutes (1,528 s on an idle machine at 2527060). The release notes of releases 1.0 to 2.1, with every closed and
 open item and its run, are in the Mountaineer-DBF releases document. The RTL of release
 1.0 is frozen at 95c5603 and held by the lock. The RTL and bench changes of releases 1.1,
 1.3, 2.0 and 2.1 are the patches in `eco/`, `v2/` and `v21/rtl/`.
